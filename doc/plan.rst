@@ -1,0 +1,236 @@
+DWC engine plan
+===============
+
+The DWC engine computes a 3x3, stride 1, depthwise convolution on INT8
+activations with pattern-pruned kernels, for one NPU core of a phone SoC.
+Four identical convolution slices do the arithmetic, and the top schedules
+channels, feeds the slices, gathers their results, passes the matrix
+engine's fabric bus through and holds the register ring node. The kit is
+ASAP7 and the core clock is 1.125 GHz (888 ps) at SS, 0.63 V, 100 C with
+5% OCV. What is seen at the ports and registers is specified in the DWC
+engine interface. This note gives the structure, the floorplan, the clocks,
+power and the budgets, with the figures they are derived from.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - contents
+   * - ``dwc_top``
+     - 1
+     - channel scheduler with two ``fakeram_256x128`` descriptor SRAMs,
+       input distributor, output gather with two ``fakeram7_64x256``
+       staging SRAMs, ring node and register bank, fabric pass-through,
+       reset synchronizers
+   * - ``dwc_slice``
+     - 4 (``u_slice0`` to ``u_slice3``)
+     - four ``fakeram_256x64`` line buffers, window register, pattern
+       crossbar, ``LANES`` lanes with requantize, lane weight store
+
+The slice is hardened once and placed four times. All four slices run in
+lockstep on the same slot and word, so the distributor is a register stage
+and a fan-out, and one command stream serves all of them.
+
+Throughput is 32 output pixels (128 MACs) a cycle with ``LANES`` = 8. The
+specification's goal is at least 30,400 output pixels per 1000 cycles,
+from the first to the last result beat of the bench's workload of two
+layers back to back.
+
+Sizing
+------
+
+The plan's estimate is 27,000 slice cells of about 0.17 um2 with
+``LANES`` = 8, plus about 2,000 cells for the lane weight store, and
+14,000 top cells including the 1,028 fabric flops. ``LANES`` may be set
+from 6 to 8 after the trial synthesis, to come nearest 27,000 slice cells.
+The trial synthesis sets the real figures, which are recorded in the run
+table under ``runs/``.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a 3:2 rectangle with its long side horizontal, at 54%
+utilization (standard cells, taps and SRAMs over the core area).
+
+- Cells: 29,000 x 0.17 um2 = 4,930 um2.
+- SRAMs: 4 x 16.72 x 42 um = 2,809 um2.
+- Core: (4,930 + 2,809) / 0.54 = 14,330 um2, so about 147 x 98 um at 3:2.
+
+The pin edge is the side that faces the top's spine. The four line-buffer
+SRAMs sit at the opposite end, two high in two columns (84 um of height),
+mirrored so that their pin edges (all pins on M4) face the window register,
+with a routing gap in front of each column. The window register and the
+crossbar sit next to the SRAM columns, and the lanes fill the rest up to
+the pin edge, where the input and output registers sit under their pins.
+The clock pin is at the pin-edge corner that lies nearest the die centre
+once the slice is placed. The slice routes on M1 to M6 and has its supply
+pins on M6.
+
+Top
+~~~
+
+The top is a 2:1 rectangle with the long side east-west, about 448 x 224 um
+with the estimate.
+
+::
+
+        north strip: fabric stage 2 (data, valid), credit stage 1
+   +------+------------+-------+--------------+----------+
+   | west | slice 1 MX | spine | slice 3 R180 | east     |
+   | col  |----------- 12 um channel -------------| column   |
+   | input| slice 0 R0 | desc  | slice 2 MY   | staging  |
+   +------+------------+-------+--------------+----------+
+        south strip: fabric stage 1, credit stage 2; clk, ring, test pins mid-south
+
+- Width: a 20 um west column, two slices of 147 um, a 70 um spine and a
+  45 um east column with the staging SRAMs (33.25 um wide) give about
+  430 um, which we round to 448 um for the channel mouths and the pins.
+- Height: two slices of 98 um, the 12 um channel and two 10 um fabric
+  strips give 228 um, near the 224 um of the 2:1 outline.
+- The orientations put every slice's pin edge against the spine and its
+  clock pin at the corner nearest the die centre.
+- The plain channel between the slice rows is 12 um, at most the 12 um
+  that the requirements allow. The input and result buses reach the spine
+  through the centre channel.
+- Fabric bit i has its south and north pins at the same x, and the bus runs
+  north on M7 over the slices, which route only up to M6.
+- The top routes on M1 to M7. M8 and M9 carry power only.
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge. A trunk runs up the spine to
+the die centre, where a small H reaches the four slice clock pins. Branches
+from the trunk feed the spine, the two columns and the fabric strips. The
+delay that brings every sink to about 470 ps sits in the trunk ahead of its
+first branch, so that at least 250 ps is common to every sink and its
+variation cancels between launch and capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink
+     - nominal target
+     - requirement
+   * - every core flop, flat
+     - 470 ps +/- 25 ps
+     - skew at most 100 ps
+   * - fabric flops
+     - 455 to 485 ps
+     - 430 to 510 ps
+   * - SRAM clock pins
+     - 60 to 120 ps before the flops of their level
+     - at most 595 ps
+   * - slice clock port
+     - 270 ps +/- 5 ps from ``clk``, equal for all four
+     -
+   * - inside a slice
+     - 200 ps +/- 20 ps to flops
+     -
+
+All figures are at SS with extracted parasitics. The nominal targets sit
+inside the requirements by more than the 5% derate, so they still hold when
+OCV is applied: a fabric flop at 485 ps reads 509 ps late-derated, and two
+flops at 445 and 495 ps that share 250 ps of tree read
+50 + 0.05 x (195 + 245) = 72 ps of derated skew.
+
+The slice clock budget is therefore 270 ps at its clock port and a spread of
+at most 40 ps (200 +/- 20 ps) from the port to its flops. The SRAM clock pins
+are hung on the register tree after it is built, 60 to 120 ps early, which
+gives the line-buffer read its margin and removes most SRAM hold buffers.
+
+``ring_clk`` (200 MHz) is asynchronous to ``clk``. Its only crossings are the
+ring handshake toggles and the reset copies, each bounded by one core period
+(888 ps) of maximum delay. In scan shift both clocks run at 100 MHz and
+every chain stays in one domain.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at our registers, at every
+corner. Minimum delays are 0, and every port has a BUFx4 (LVT) driver and a
+5 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside delay
+     - inside path, after 25 ps uncertainty and setup or clock to output
+   * - activation in (west)
+     - 400 ps
+     - about 420 ps
+   * - results out (east)
+     - 445 ps
+     - about 375 ps
+   * - fabric (south in, north out)
+     - 440 ps
+     - about 380 ps in, 360 ps out
+   * - ring (south)
+     - 40% of 5 ns
+     - about 2.9 ns
+   * - every port in shift
+     - 40% of 10 ns
+     - about 5.9 ns
+
+The fabric hop from stage 1 to stage 2 is about 210 um of M7 and has a full
+cycle. With minimum delays of 0, every input bit needs its capture skew plus
+10 ps of hold uncertainty and the flop's hold time as path delay, which is one
+or two hold buffers. For the top's 1,300 port bits that is about 150 um2,
+well inside the 10% hold-buffer limit.
+
+The line-buffer read is the SRAM's clock to output (218 ps, 240 ps with the
+10% derate on its typical-only view) plus the bank select and row gating into
+the window register, in one cycle. The early SRAM clock adds 60 to 120 ps to
+it.
+
+A descriptor takes exactly 5 cycles from scheduler issue to the lane weight
+store: the SRAM read, two top registers, the slice's input register and the
+store write, the same for every slice.
+
+Long arithmetic is pipelined in the RTL until placed timing at SS, with scan
+flops, clock gates, 5% OCV and the uncertainties, is within 5% of the period
+(setup WNS no worse than -44 ps). LVT is the base flavour for flops, clock
+buffers and most logic, and SLVT is held under 32% of cells.
+
+Power
+-----
+
+Each slice has an M1 to M6 grid with its supply pins on M6. The top adds M7
+straps and M8 and M9 meshes, and joins the slices from M7. Power enters at
+bumps 50 um apart on each rail, which are the top's sources for the IR
+check.
+
+The static IR limit of 3% per rail is shared as 1% inside a slice and 2% in
+the top, because the drops of the two levels add. The SRAMs count 1.5 mW
+(256x64) and 3 mW (256x128 and 64x256) at full load. At the top, each slice
+is loaded with its own level's power on the workload, which includes its
+four line buffers, so the top's 2% covers the current of the whole engine.
+
+Test
+----
+
+Every flop except the reset synchronizers is a scan flop. Chains are
+stitched by location after a first placement, each in one clock domain and
+at most 512 flops long: 12 chains in each slice, 10 for the top's core flops
+and one for the ring domain. Clock gates take ``scan_en`` as their test
+enable, and ``test_mode`` bypasses the reset synchronizers.
+
+Verification and sign-off
+-------------------------
+
+The reference model in ``model/`` generates the cases of the self-checking
+top-level testbench in ``tb/``, which is written from the interface
+specification. The slice is tested where it stands, as ``dut.u_slice0``.
+The sign-off command judges each level with the specification's limits.
+The project's own scripts cover flat timing over both levels at SS and FF,
+the clock targets above, slice utilization, the SLVT share, hold-buffer
+area, channel widths, pin sides, the scan shift simulation and the
+four-state reset check.
