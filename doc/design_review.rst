@@ -1,0 +1,162 @@
+DWC engine design review
+========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Each finding below was shown with a failing case, and the plan and
+the interface specification were changed as stated. A second round of cases
+was worked through the plan later and is listed in the second table.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 35 35
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - The kit's simulation views of ``fakeram_256x64`` and
+       ``fakeram_256x128`` OR each write into the old word, so a line-buffer
+       word rewritten four rows later reads the OR of both rows, and
+       ``fakeram7_64x256`` has an empty view, so no result beat is driven.
+     - high
+     - Own behavioural model of each macro, with its name and pins, that
+       overwrites on write, returns X with ``ce_in`` low and corrupts on an
+       unknown address. It is used in RTL and netlist simulation and named
+       as the macro model for sign-off.
+     - Bench run ``sram`` (each macro type written twice and read back
+       through the design) and the two-layer workload.
+   * - At W = 14 a slot lasts 2 cycles but needs 4 descriptor reads from
+       one single-port SRAM, so issue falls to 40% of full rate, and all 64
+       descriptors were fetched again on every row.
+     - high
+     - A 16-entry lane weight store in each slice, loaded once a group.
+       Entry s of the next group is written after slot s of the last row has
+       started.
+     - Workload run at W = 128 against the goal; bench run ``widths``
+       (back-to-back slots of different patterns at narrow tiles).
+   * - Loading 512 descriptors over the 8-bit ring takes 31,000 to 40,000
+       core cycles, while a 14 x 14 x 512 layer computes in 3,584.
+     - medium
+     - Header and descriptors arrive in band on the activation stream, two a
+       beat. The ring keeps control, status and debug.
+     - Workload run with two layers back to back, header and descriptors
+       inside the measured window.
+   * - Ranking needed a second pass and a read-modify-write of the
+       descriptor SRAM, about 1,000 cycles at each layer start.
+     - medium
+     - Each descriptor word is written with a link to the previous channel of
+       its pattern. List heads and counts are flops.
+     - Bench run ``ranking`` against the reference model: random pattern
+       mixes, all pruned, one channel, 512 channels, all one pattern.
+   * - A core reset alone cleared the fabric stages, so 2 + L beats and
+       credits of the matrix engine's link were lost and the link hung.
+     - high
+     - The pass-through flops have no reset and no clock gate. The link
+       owner clears them by holding its valid and credit low for two
+       cycles.
+     - Bench run ``fabric`` (back-to-back traffic through a core reset,
+       beats and credits counted at both ends); the four-state reset check.
+   * - The ring handshake repeated or made up an access after either reset
+       alone, because the toggles were cleared on one side only.
+     - high
+     - Superseded by the second round's first case below.
+     - See below.
+   * - Output column 0 of slot s+1 used pixel 127 of slot s as its left tap,
+       and W = 100 sent tail bytes with ``tkeep`` set.
+     - medium
+     - Column -1 and every column at or beyond W read as zero. A slot row is
+       ceil(W/8) beats, bytes with ``tkeep`` clear are written as zero, and
+       results clear ``tkeep`` at or beyond W.
+     - Bench run ``widths``: W = 1, 7, 8, 9, 100, 127 and 128 with all 8
+       patterns.
+   * - A descriptor write for the next layer over the ring replaced a whole
+       128-bit word of the running layer, link and all.
+     - medium
+     - Descriptors arrive only in band. A ring write that would change a
+       running layer (``CTRL``) is answered as BUSY.
+     - Bench run ``ring``: ``CTRL`` writes in the first cycle of a layer,
+       during the header and mid-row.
+   * - The fabric budget left out uncertainty, clock to output and hold, and
+       minimum delays of 0 make every port bit need hold delay.
+     - medium
+     - Budgets derived net of those terms (about 380 ps in, 360 ps out) and
+       about 150 um2 of port hold buffers estimated.
+     - Fabric and stream port paths at SS and FF after routing; the
+       hold-buffer area figure.
+   * - Clock targets at the requirement limits leave nothing for OCV: a
+       fabric flop at 500 ps reads 525 ps derated.
+     - medium
+     - Nominal targets inside the limits by more than the derate, and trunk
+       padding ahead of the first branch so that at least 250 ps is common
+       to every sink.
+     - Flat clock report at SS, nominal and derated, with FF beside it.
+
+The requirement says that the whole fabric bus enters south. The credit runs
+north to south, against the data, because it is the link's flow control,
+and the interface specification states this.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 35 35
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - With the rule that each side loads its toggle from the other side's
+       synchronized toggle on its own reset, a ring write followed by a ring
+       reset before the acknowledge is seen makes the toggles chase each
+       other, so the core executes the write again for as long as the reset
+       lasts. With both resets asserted at power-up a random pattern can
+       circulate and leave a phantom access at release.
+     - high
+     - Either reset clears both toggles. Each side holds its toggle at 0
+       while its own reset or its synchronized copy of the other reset is
+       asserted, and the core side always leaves reset first.
+     - The handshake's Murphi model (``make model``); bench run ``resets``
+       (each reset alone in every cycle of a transfer, after odd and even
+       numbers of accesses, from a random start).
+   * - The next layer's header and descriptors arrived while the current
+       layer's walk still had ranks to read (64 channels, W = 8, H = 2), so
+       later slots took the next layer's weights or a broken list.
+     - high
+     - ``act_tready`` stays low at a header until the scheduler has read the
+       previous layer's last descriptor, and rows keep their own layer's W
+       and H.
+     - Bench run ``back_to_back``.
+   * - The slot issue rule counted only results in flight, not the new
+       slot's, so a long output stall at W = 128 put 144 beats into the
+       128-beat buffer.
+     - high
+     - Work is issued a word at a time, and only when the staging buffer has
+       a free place for that word and for every word in flight.
+     - Bench run ``backpressure`` with a stall longer than the buffer.
+   * - The reset synchronizer asserted asynchronously while its output was
+       used as a synchronous reset, so a reset edge inside the setup window
+       could split the stream handshake flops.
+     - medium
+     - Each reset passes two plain flops in each domain for assertion as
+       well as release. The minimum reset lengths include these cycles.
+     - Bench run ``resets`` at the minimum length and random phases;
+       sign-off's crossing check of the reset scheme.
+   * - After a core reset in mid-layer, the producer's remaining pixel beats
+       could be taken as a header, and one ``tuser`` bit could not mark
+       beat types and ranks.
+     - medium
+     - ``act_tuser`` carries a beat type and a rank. After a core reset the
+       engine discards beats until a header.
+     - Bench run ``resets`` (core reset mid-layer, then a new layer).
+   * - The top's IR check had no load for the four slices, which draw most
+       of the engine's current.
+     - medium
+     - At the top each slice is loaded with its own level's power on the
+       workload, which includes its four line buffers at 1.5 mW each.
+     - The top's IR check in a whole sign-off run.
