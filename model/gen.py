@@ -1,0 +1,280 @@
+"""Writes the bench's case files: python3 -m model.gen tests/cases"""
+
+import random
+import sys
+from pathlib import Path
+
+from model.dwc import (
+    DESCRIPTOR,
+    PIXEL,
+    RESERVED,
+    RESERVED_DESCRIPTOR_MASK,
+    Descriptor,
+    Layer,
+    fnv_hash,
+    lcg_fill,
+    make_user,
+)
+
+COMMAND = "python3 -m model.gen tests/cases"
+
+# RECORD LAYOUT
+# One record a line, a hex number of up to 316 bits: kind [3:0], layer [15:4],
+# last [16], user [27:17], keep [59:28], data [315:60]. Data sits on top so that
+# hashed and info records stay short.
+ACT_BEAT = 0
+ACT_LCG = 1                            # pixel beats from the generator, seed in data [31:0]
+ACT_INFO = 2                           # sizes of the layer, see info_record
+EXPECT_BEAT = 0
+EXPECT_HASH = 1                        # FNV-1a of the data in data [31:0]
+END = 15
+
+# Error flags of a layer, in info data [159:128]
+FLAG_FRAME_ERR = 1
+FLAG_ORDER_ERR = 2
+
+# Layers with more result beats than this are checked by hash, to keep the files small.
+HASH_ABOVE = 600
+
+
+def record(kind, layer, data=0, keep=0, user=0, last=0):
+    return kind | (layer << 4) | (last << 16) | (user << 17) | (keep << 28) | (data << 60)
+
+
+def info_record(number, layer, result_beats, flags):
+    data = (
+        layer.width
+        | (layer.height << 16)
+        | (layer.channels << 32)
+        | (layer.live << 48)
+        | (layer.pixel_beat_count() << 64)
+        | (result_beats << 96)
+        | (flags << 128)
+    )
+    return record(ACT_INFO, number, data)
+
+
+def random_weights(rng):
+    while True:
+        weights = tuple(rng.choice((0, 0, rng.randint(-128, 127), rng.randint(-128, 127), -128, 127)) for _ in range(4))
+        if any(weights):
+            return weights
+
+
+def random_descriptor(rng, pattern=None, pruned=False, reserved=False):
+    weights = (0, 0, 0, 0) if pruned else random_weights(rng)
+    scale = rng.choice((rng.randint(1, 0xFFFF), rng.randint(1, 0xFF), 0xFFFF, 1))
+    # Aim the shift so that most outputs land inside INT8, with some saturation.
+    shift = max(0, min(31, scale.bit_length() + 16 - 7 + rng.randint(-3, 2)))
+    bias = rng.choice((rng.randint(-5000, 5000), rng.randint(-(1 << 31), (1 << 31) - 1), 0))
+    return Descriptor(
+        weights=weights,
+        pattern=rng.randint(0, 7) if pattern is None else pattern,
+        bias=bias,
+        scale=scale,
+        shift=shift,
+        reserved=rng.getrandbits(128) & RESERVED_DESCRIPTOR_MASK if reserved else 0,
+    )
+
+
+def corner_descriptors(rng):
+    """Arithmetic corners: shift 0 and 31, scale 0 and 65535, wrapping bias, extreme weights."""
+    return [
+        Descriptor((127, 127, 127, 127), 0, (1 << 31) - 16, 1, 0),
+        Descriptor((-128, -128, -128, -128), 3, -(1 << 31) + 8, 0xFFFF, 31),
+        Descriptor((1, -1, 1, -1), 5, 0, 0, 5),
+        Descriptor((-128, 127, -128, 127), 6, 12345, 0xFFFF, 0),
+        Descriptor((3, 0, 0, 0), 1, -7, 0x8000, 16),
+        Descriptor((0, 0, 0, 9), 7, 64, 0x1234, 14),
+    ]
+
+
+class CaseFile:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.act = []
+        self.expect = []
+        self.layers = 0
+
+    def add_layer(self, layer, source="explicit", garbage=True, mutate=None, flags=0):
+        """Adds a layer. source is "explicit" (random bytes in every kept byte) or
+        "lcg" (the bench runs the generator). mutate(beats) may alter the pixel beats
+        in ways that the engine must still take as the expected beat."""
+        rng = self.rng
+        number = self.layers
+        self.layers += 1
+
+        if source == "lcg":
+            seed = rng.getrandbits(32)
+            fill = lcg_fill(seed)
+        else:
+            def fill(index, g, y, s, w, keep):
+                data = 0
+                for lane in range(32):
+                    if (keep >> lane) & 1 or garbage:
+                        data |= rng.getrandbits(8) << (8 * lane)
+                return data
+
+        pixel_beats = layer.pixel_beats(fill)
+        results = layer.result_beats(layer.outputs(layer.inputs(pixel_beats)))
+        if mutate is not None:
+            mutate(pixel_beats)
+
+        self.act.append(info_record(number, layer, len(results), flags))
+        noise = rng.getrandbits(32) if garbage else 0
+        for beat in [layer.header_beat(noise)] + layer.descriptor_beats(noise):
+            self.act.append(record(ACT_BEAT, number, beat.data, beat.keep, beat.user, beat.last))
+        if source == "lcg":
+            self.act.append(record(ACT_LCG, number, seed))
+        else:
+            for beat in pixel_beats:
+                self.act.append(record(ACT_BEAT, number, beat.data, beat.keep, beat.user, beat.last))
+
+        hashed = len(results) > HASH_ABOVE
+        for beat in results:
+            if hashed:
+                self.expect.append(record(EXPECT_HASH, number, fnv_hash(beat.data), beat.keep, beat.user, beat.last))
+            else:
+                self.expect.append(record(EXPECT_BEAT, number, beat.data, beat.keep, beat.user, beat.last))
+        return number
+
+    def write(self, folder):
+        for suffix, records in (("act", self.act), ("exp", self.expect)):
+            path = Path(folder) / f"{self.name}.{suffix}.hex"
+            with open(path, "w") as out:
+                out.write(f"// Generated by {COMMAND}, do not edit\n")
+                for value in records + [record(END, 0)]:
+                    out.write(f"{value:x}\n")
+
+
+def layer_of(rng, width, height, channels, pruned=0, patterns=None, reserved=False, odd_filler=False):
+    pruned_set = set(rng.sample(range(channels), pruned))
+    descriptors = []
+    for c in range(channels):
+        pattern = None if patterns is None else rng.choice(patterns)
+        descriptors.append(random_descriptor(rng, pattern, c in pruned_set, reserved))
+    filler = random_descriptor(rng).pack() if odd_filler else 0
+    return Layer(width, height, descriptors, odd_filler=filler)
+
+
+# CASES
+def workload():
+    case = CaseFile("workload", 1)
+    rng = case.rng
+    case.add_layer(layer_of(rng, 128, 16, 136, pruned=8), source="lcg")
+    case.add_layer(layer_of(rng, 128, 16, 130, pruned=2), source="lcg")
+    return case
+
+
+def backpressure():
+    case = CaseFile("backpressure", 2)
+    rng = case.rng
+    case.add_layer(layer_of(rng, 128, 6, 64), source="lcg")
+    case.add_layer(layer_of(rng, 40, 5, 70, pruned=3))
+    case.add_layer(layer_of(rng, 128, 3, 9, pruned=1))
+    return case
+
+
+def widths():
+    case = CaseFile("widths", 3)
+    rng = case.rng
+    for width in (1, 7, 8, 9, 100, 127, 128):
+        descriptors = [random_descriptor(rng, pattern) for pattern in range(8)]
+        descriptors += [random_descriptor(rng, pattern) for pattern in rng.sample(range(8), 3)]
+        descriptors += [random_descriptor(rng, pruned=True)]
+        rng.shuffle(descriptors)
+        height = 1 if width == 1 else 3
+        case.add_layer(Layer(width, height, descriptors))
+    corners = corner_descriptors(rng)
+    case.add_layer(Layer(9, 4, corners))
+    case.add_layer(Layer(1, 5, corners[:3]))
+    return case
+
+
+def ranking():
+    case = CaseFile("ranking", 4)
+    rng = case.rng
+    case.add_layer(layer_of(rng, 8, 2, 37, pruned=6, reserved=True, odd_filler=True))
+    case.add_layer(layer_of(rng, 16, 2, 5, pruned=5))
+    case.add_layer(layer_of(rng, 8, 3, 1))
+    case.add_layer(layer_of(rng, 8, 1, 512, pruned=17, reserved=True))
+    case.add_layer(layer_of(rng, 8, 2, 20, patterns=[3]))
+    case.add_layer(layer_of(rng, 24, 2, 67, pruned=2, patterns=[0, 7], odd_filler=True))
+    case.add_layer(layer_of(rng, 8, 2, 3, pruned=3))
+    case.add_layer(layer_of(rng, 16, 3, 129, pruned=64, patterns=[2, 5, 6]))
+    return case
+
+
+def overlap():
+    case = CaseFile("overlap", 5)
+    rng = case.rng
+    case.add_layer(layer_of(rng, 8, 2, 64))
+    case.add_layer(layer_of(rng, 16, 3, 45, pruned=4))
+    case.add_layer(layer_of(rng, 8, 2, 64))
+    case.add_layer(layer_of(rng, 8, 1, 7))
+    return case
+
+
+def resets():
+    case = CaseFile("resets", 6)
+    rng = case.rng
+    case.add_layer(layer_of(rng, 64, 4, 40, pruned=2))
+    case.add_layer(layer_of(rng, 16, 3, 12))
+    case.add_layer(layer_of(rng, 128, 4, 20, pruned=1))
+    case.add_layer(layer_of(rng, 8, 2, 6))
+    return case
+
+
+def ring():
+    case = CaseFile("ring", 7)
+    rng = case.rng
+    case.add_layer(layer_of(rng, 16, 2, 8))
+
+    def wrong_rank(beats):
+        beats[3].user = make_user(PIXEL, beats[3].rank + 4)
+
+    case.add_layer(layer_of(rng, 16, 2, 12), mutate=wrong_rank, flags=FLAG_ORDER_ERR)
+
+    def wrong_type(beats):
+        beats[2].user = make_user(DESCRIPTOR, beats[2].rank)
+
+    case.add_layer(layer_of(rng, 16, 2, 12), mutate=wrong_type, flags=FLAG_FRAME_ERR)
+
+    def early_last(beats):
+        beats[1].last = 1
+
+    case.add_layer(layer_of(rng, 16, 2, 12), mutate=early_last, flags=FLAG_FRAME_ERR)
+
+    def reserved_type(beats):
+        beats[4].user = make_user(RESERVED, beats[4].rank)
+
+    case.add_layer(layer_of(rng, 16, 2, 12), mutate=reserved_type, flags=FLAG_FRAME_ERR)
+    case.add_layer(layer_of(rng, 128, 4, 16), source="lcg")
+    return case
+
+
+def memories():
+    case = CaseFile("memories", 8)
+    rng = case.rng
+    case.add_layer(layer_of(rng, 128, 12, 4))
+    case.add_layer(layer_of(rng, 16, 6, 16))
+    case.add_layer(layer_of(rng, 16, 6, 16))
+    case.add_layer(layer_of(rng, 32, 9, 68, pruned=1))
+    return case
+
+
+CASES = (workload, backpressure, widths, ranking, overlap, resets, ring, memories)
+
+
+def main(argv):
+    folder = Path(argv[1] if len(argv) > 1 else "tests/cases")
+    folder.mkdir(parents=True, exist_ok=True)
+    for make in CASES:
+        case = make()
+        case.write(folder)
+        print(f"{case.name}: {case.layers} layers, {len(case.act)} act records, {len(case.expect)} expected beats")
+
+
+if __name__ == "__main__":
+    main(sys.argv)

@@ -1,0 +1,158 @@
+from model.dwc import (
+    Descriptor,
+    Layer,
+    group_count,
+    group_slots,
+    lcg_next,
+    pack_header,
+    place,
+    rank_channels,
+    requantize,
+    unpack_header,
+)
+
+
+def plain(pattern, weights=(1, 1, 1, 1), bias=0, scale=1, shift=0):
+    return Descriptor(weights, pattern, bias, scale, shift)
+
+
+def image_beats(layer, rows):
+    """Pixel beats of a one-channel layer of width up to 8 from a list of rows."""
+    def fill(index, g, y, s, w, keep):
+        data = 0
+        for x, value in enumerate(rows[y]):
+            data |= (value & 0xFF) << (8 * x)
+        return data
+    return layer.pixel_beats(fill)
+
+
+# RANKING AND DEALING
+def test_rank_example_of_the_interface():
+    descriptors = [plain(5), plain(0), plain(0), plain(2)]
+    assert rank_channels(descriptors) == [2, 1, 3, 0]
+
+
+def test_pruned_channels_are_skipped():
+    descriptors = [plain(1), plain(0, weights=(0, 0, 0, 0)), plain(1, weights=(0, 0, 0, 5))]
+    assert rank_channels(descriptors) == [2, 0]
+
+
+def test_dealing():
+    assert place(0) == (0, 0, 0)
+    assert place(5) == (1, 1, 0)
+    assert place(63) == (3, 15, 0)
+    assert place(64) == (0, 0, 1)
+    assert place(70) == (2, 1, 1)
+    assert group_count(70) == 2
+    assert group_slots(70, 0) == 16
+    assert group_slots(70, 1) == 2
+    assert group_slots(1, 0) == 1
+
+
+# PACKING
+def test_header():
+    assert pack_header(128, 256, 512) == 0x1FFFF7F
+    assert pack_header(1, 1, 1) == 0
+    assert unpack_header(0x0230110) == (17, 2, 36)
+
+
+def test_descriptor():
+    word = Descriptor((1, -1, 2, -128), 5, -2, 0x1234, 7).pack()
+    assert word & 0xFFFFFFFF == 0x8002FF01
+    assert (word >> 32) & 0xFFFFFFFF == 5
+    assert (word >> 64) & 0xFFFFFFFF == 0xFFFFFFFE
+    assert (word >> 96) & 0xFFFF == 0x1234
+    assert word >> 112 == 7
+    assert Descriptor.unpack(word) == Descriptor((1, -1, 2, -128), 5, -2, 0x1234, 7)
+
+
+def test_descriptor_beats_with_odd_count():
+    layer = Layer(8, 1, [plain(0), plain(1), plain(2)], odd_filler=0xABC)
+    beats = layer.descriptor_beats()
+    assert [b.user for b in beats] == [(0 << 2) | 2, (2 << 2) | 2]
+    assert beats[1].data >> 128 == 0xABC
+    assert [b.last for b in beats] == [0, 0]
+
+
+def test_last_on_descriptor_when_nothing_is_live():
+    layer = Layer(8, 2, [plain(0, weights=(0, 0, 0, 0))] * 3)
+    assert [b.last for b in layer.descriptor_beats()] == [0, 1]
+    assert layer.pixel_beat_count() == 0
+
+
+# REQUANTIZE
+def test_requantize_rounding():
+    assert requantize(100, 3, 2) == 75
+    assert requantize(-5, 1, 1) == -2
+    assert requantize(-3, 1, 1) == -1
+    assert requantize(-6, 1, 2) == -1
+    assert requantize(7, 1, 0) == 7
+
+
+def test_requantize_saturates():
+    assert requantize(1000, 1, 0) == 127
+    assert requantize(-1000, 1, 0) == -128
+    assert requantize(0x7FFFFFFF, 0xFFFF, 31) == 127
+    assert requantize(0x80000000, 0xFFFF, 31) == -128
+    assert requantize(0x80000000, 0, 31) == 0
+
+
+# WINDOWS
+def test_pattern0_window_with_zero_edges():
+    layer = Layer(3, 3, [plain(0, weights=(1, 2, 3, 4))])
+    rows = [[1, 2, 3], [4, 5, 6], [7, 8, 9]]
+    out = layer.outputs(layer.inputs(image_beats(layer, rows)))[0]
+    assert out[0][0] == 4
+    assert out[1][1] == 37
+    assert out[2][2] == 77
+    assert out[0][2] == 18
+
+
+def test_pattern3_window_with_zero_edges():
+    layer = Layer(3, 3, [plain(3)])
+    rows = [[1, 2, 3], [4, 5, 6], [7, 8, 9]]
+    out = layer.outputs(layer.inputs(image_beats(layer, rows)))[0]
+    assert out[0][0] == 12
+    assert out[0][2] == 9
+    assert out[2][2] == 9
+
+
+def test_bias_wraps_at_32_bits():
+    layer = Layer(1, 1, [plain(0, weights=(0, 0, 0, 127), bias=0x7FFFFFFF)])
+    out = layer.outputs(layer.inputs(image_beats(layer, [[1]])))[0]
+    assert out[0][0] == -128
+
+
+# STREAMS
+def test_keep_of_a_partial_word():
+    layer = Layer(9, 1, [plain(0)] * 3)
+    positions = list(layer.pixel_positions())
+    assert len(positions) == 2
+    assert positions[0][4] == 0x00FFFFFF
+    assert positions[1][4] == 0x00010101
+
+
+def test_bytes_without_keep_are_zero():
+    layer = Layer(2, 1, [plain(4, weights=(0, 0, 1, 0))])
+    beats = layer.pixel_beats(lambda *args: 0x7F7F7F05)
+    image = layer.inputs(beats)
+    assert image[0] == [[5, 0x7F]]
+    results = layer.result_beats(layer.outputs(image))
+    assert results[0].data == 0x7F05
+    assert results[0].keep == 0x3
+    assert results[0].last == 1
+
+
+def test_stream_order_and_ranks():
+    layer = Layer(16, 2, [plain(0)] * 70)
+    users = [p[5] >> 2 for p in layer.pixel_positions()]
+    assert len(users) == (16 * 2 + 2 * 2) * 2
+    assert users[:4] == [0, 0, 4, 4]
+    assert users[30:34] == [60, 60, 0, 0]
+    assert users[64:66] == [64, 64]
+    assert users[-4:] == [64, 64, 68, 68]
+
+
+def test_generator_sequence():
+    assert lcg_next(0) == 1013904223
+    assert lcg_next(1013904223) == 1196435762
