@@ -1,0 +1,322 @@
+// Output gather: staging buffer of result beats and the result stream.
+module dwc_top_gather
+  import dwc_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // LAYERS
+  input  logic                 layer_push,
+  input  logic [23:0]          layer_sizes,       // {W-1, H-1, live-1}
+  output logic                 layer_full,
+
+  // SPACE
+  input  logic                 emit,
+  output logic                 space_ok,
+
+  // SLICE RESULTS
+  input  logic                 pix_valid,
+  input  logic [WORD_BITS-1:0] pix_data [SLICES],
+
+  // RESULT STREAM
+  output logic [BEAT_BITS-1:0] res_tdata,
+  output logic [KEEP_BITS-1:0] res_tkeep,
+  output logic [USER_BITS-1:0] res_tuser,
+  output logic                 res_tlast,
+  output logic                 res_tvalid,
+  input  logic                 res_tready,
+
+  // STATUS
+  output logic                 result_beat,
+  output logic                 layer_done
+);
+
+  localparam int STAGE_BEATS = 128;
+
+  // LAYER QUEUE
+  logic        layer_empty;
+  logic [23:0] layer_head;
+  logic [6:0]  width_m1;
+  logic [7:0]  height_m1;
+  logic [8:0]  live_m1;
+
+  // CAPTURE
+  logic                 capture_clk;
+  logic                 capture_valid;
+  logic [BEAT_BITS-1:0] capture_data;
+
+  // STAGING
+  logic [7:0]           write_index;
+  logic                 hold_clk;
+  logic                 hold_valid;
+  logic [7:0]           hold_index;
+  logic [BEAT_BITS-1:0] hold_data;
+  logic                 hold_load;
+  logic                 direct_write;
+  logic [7:0]           read_index;
+  logic [7:0]           read_limit;
+  logic                 read_possible;
+  logic                 read;
+  logic [8:0]           space;
+  logic                 sram_read [2];
+  logic                 sram_write [2];
+  logic [5:0]           sram_addr [2];
+  logic [BEAT_BITS-1:0] sram_write_data [2];
+  logic [BEAT_BITS-1:0] sram_read_data [2];
+
+  // RESULT METADATA
+  logic [3:0]           word;
+  logic [3:0]           slot;
+  logic [7:0]           row;
+  logic [2:0]           group;
+  logic                 last_word;
+  logic                 last_slot;
+  logic                 last_row;
+  logic                 last_group;
+  logic                 layer_end;
+  logic [3:0]           lane_mask;
+  logic [7:0]           byte_mask;
+  logic [KEEP_BITS-1:0] keep;
+
+  // OUTPUT QUEUE
+  logic                 arrive;
+  logic                 arrive_bank;
+  logic [KEEP_BITS-1:0] arrive_keep;
+  logic [6:0]           arrive_rank;
+  logic                 arrive_last;
+  logic [BEAT_BITS-1:0] arrive_data;
+  logic [1:0]           waiting;
+  logic                 pop;
+  logic                 out_load;
+  logic                 skid_load;
+  logic                 out_clk;
+  logic                 skid_clk;
+  logic                 skid_valid;
+  logic [BEAT_BITS-1:0] skid_data;
+  logic [KEEP_BITS-1:0] skid_keep;
+  logic [6:0]           skid_rank;
+  logic                 skid_last;
+  logic [6:0]           out_rank;
+
+  dwc_top_layer_fifo #(
+    .DEPTH(4),
+    .BITS(24)
+  ) u_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(layer_push),
+    .push_data(layer_sizes),
+    .pop(read && layer_end),
+    .empty(layer_empty),
+    .full(layer_full),
+    .head(layer_head)
+  );
+
+  assign {width_m1, height_m1, live_m1} = layer_head;
+
+  // CAPTURE
+  dwc_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(pix_valid),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    for (int i = 0; i < SLICES; i++) begin
+      capture_data[WORD_BITS*i +: WORD_BITS] <= pix_data[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= pix_valid;
+    end
+  end
+
+  // STAGING
+  // Even beats go to one SRAM and odd beats to the other. A beat that meets a
+  // read of its SRAM waits in the holding register, which writes first in the
+  // next cycle, so both streams keep one beat a cycle.
+  assign read_limit = hold_valid ? hold_index : write_index;
+  assign read_possible = (read_index != read_limit) && !(hold_valid && hold_index[0] == read_index[0]);
+
+  // The output queue takes two beats. A read is started only where its beat
+  // will find a place, counting the beat that res_tready takes this cycle.
+  assign pop = res_tvalid && res_tready;
+  assign waiting = {1'b0, res_tvalid} + {1'b0, skid_valid} + {1'b0, arrive};
+  assign read = read_possible && ((waiting < 2'd2) || (waiting == 2'd2 && res_tready));
+
+  assign direct_write = capture_valid
+                        && !(hold_valid && hold_index[0] == write_index[0])
+                        && !(read && read_index[0] == write_index[0]);
+  assign hold_load = capture_valid && !direct_write;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic hold_here;
+
+    assign hold_here = hold_valid && hold_index[0] == 1'(b);
+    assign sram_read[b] = read && read_index[0] == 1'(b);
+    assign sram_write[b] = hold_here || (direct_write && write_index[0] == 1'(b));
+    assign sram_write_data[b] = hold_here ? hold_data : capture_data;
+    assign sram_addr[b] = sram_read[b] ? read_index[6:1] : (hold_here ? hold_index[6:1] : write_index[6:1]);
+
+    dwc_stage_sram u_stage (
+      .clk(clk),
+      .read(sram_read[b]),
+      .write(sram_write[b]),
+      .addr(sram_addr[b]),
+      .write_data(sram_write_data[b]),
+      .read_data(sram_read_data[b])
+    );
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(sram_read[b] && sram_write[b]));
+  end
+
+  dwc_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_load),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= capture_data;
+    hold_index <= write_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      write_index <= '0;
+      read_index <= '0;
+      space <= 9'(STAGE_BEATS);
+    end else begin
+      hold_valid <= hold_load;
+      if (capture_valid) begin
+        write_index <= write_index + 8'd1;
+      end
+      if (read) begin
+        read_index <= read_index + 8'd1;
+      end
+      space <= space - (emit ? 9'd1 : 9'd0) + (read ? 9'd1 : 9'd0);
+    end
+  end
+
+  assign space_ok = (space != '0);
+
+  // RESULT METADATA
+  dwc_top_cursor u_cursor (
+    .clk(clk),
+    .rst_n(rst_n),
+    .step(read),
+    .width_m1(width_m1),
+    .height_m1(height_m1),
+    .live_m1(live_m1),
+    .word(word),
+    .slot(slot),
+    .row(row),
+    .group(group),
+    .last_word(last_word),
+    .last_slot(last_slot),
+    .last_row(last_row),
+    .last_group(last_group),
+    .layer_end(layer_end),
+    .lane_mask(lane_mask),
+    .byte_mask(byte_mask)
+  );
+
+  always_comb begin
+    for (int i = 0; i < SLICES; i++) begin
+      keep[8*i +: 8] = byte_mask & {8{lane_mask[i]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrive <= 1'b0;
+    end else begin
+      arrive <= read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      arrive_bank <= read_index[0];
+      arrive_keep <= keep;
+      arrive_rank <= {group, slot};
+      arrive_last <= layer_end;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < KEEP_BITS; b++) begin
+      arrive_data[8*b +: 8] = arrive_keep[b] ? sram_read_data[arrive_bank][8*b +: 8] : 8'd0;
+    end
+  end
+
+  // OUTPUT QUEUE
+  assign out_load = (!res_tvalid || pop) && (skid_valid || arrive);
+  assign skid_load = arrive && (skid_valid ? pop : (res_tvalid && !pop));
+
+  dwc_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_load),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  dwc_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_load),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (skid_valid) begin
+      res_tdata <= skid_data;
+      res_tkeep <= skid_keep;
+      out_rank <= skid_rank;
+      res_tlast <= skid_last;
+    end else begin
+      res_tdata <= arrive_data;
+      res_tkeep <= arrive_keep;
+      out_rank <= arrive_rank;
+      res_tlast <= arrive_last;
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= arrive_data;
+    skid_keep <= arrive_keep;
+    skid_rank <= arrive_rank;
+    skid_last <= arrive_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
+      result_beat <= 1'b0;
+      layer_done <= 1'b0;
+    end else begin
+      res_tvalid <= (res_tvalid && !pop) || skid_valid || arrive;
+      skid_valid <= skid_valid ? (!pop || arrive) : (res_tvalid && !pop && arrive);
+      result_beat <= pop;
+      layer_done <= pop && res_tlast;
+    end
+  end
+
+  assign res_tuser = {out_rank, 2'b00, BEAT_PIXEL};
+
+  // STAGING CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) !(emit && !space_ok));
+  assert property (@(posedge clk) disable iff (!rst_n) space <= 9'(STAGE_BEATS));
+  assert property (@(posedge clk) disable iff (!rst_n) !(read && layer_empty));
+  assert property (@(posedge clk) disable iff (!rst_n) !(skid_valid && arrive && !pop));
+
+endmodule
