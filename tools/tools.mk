@@ -1,0 +1,29 @@
+# Team tools: synthesis gatesyn, place and route laypnr, simulation poppy,
+# equivalence eqcheck. Every option that belongs to one of them lives here.
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+EQUIV ?= eqcheck
+SIM ?= poppy
+
+FLOW_THREADS ?= 4
+export FLOW_THREADS
+
+# SYNTHESIS
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT ?= high
+SYNTH_LEAK_PRICE ?= 0.25
+export SYNTH_EFFORT SYNTH_LEAK_PRICE
+SYNTH_CMD = $(SYNTH) $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+# laypnr runs plain OpenROAD Tcl. The hook adds its own settings ahead of each stage.
+PNR_HOOK := tools/pnr_hook.tcl
+export PNR_HOOK
+PNR_CMD = $(PNR) -exit -threads $(FLOW_THREADS)
+PNR_EFFORT ?= normal
+export PNR_EFFORT
+
+# EQUIVALENCE
+EQUIV_CMD = $(EQUIV) --config
+EQUIV_WALL_S ?= 1200
