@@ -1,0 +1,93 @@
+# CORE CLOCK
+create_clock -name clk -period 888 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# RING CLOCK
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 25 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+# OCV
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The descriptor and staging SRAMs have a typical view only, so they carry twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+
+# TEST CONTROLS
+# Scan shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+# The reset bypass of test mode is off in functional mode.
+set_case_analysis 0 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# CORE PORTS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+set activation_inputs [get_ports {act_tdata[*] act_tkeep[*] act_tuser[*] act_tlast act_tvalid}]
+set_input_delay {*}$core -max 400 $activation_inputs
+set_input_delay {*}$core -min 0 $activation_inputs
+set_output_delay {*}$core -max 400 [get_ports act_tready]
+set_output_delay {*}$core -min 0 [get_ports act_tready]
+
+set result_outputs [get_ports {res_tdata[*] res_tkeep[*] res_tuser[*] res_tlast res_tvalid}]
+set_output_delay {*}$core -max 445 $result_outputs
+set_output_delay {*}$core -min 0 $result_outputs
+set_input_delay {*}$core -max 445 [get_ports res_tready]
+set_input_delay {*}$core -min 0 [get_ports res_tready]
+
+set fabric_inputs [get_ports {fab_s_data[*] fab_s_valid fab_n_credit}]
+set_input_delay {*}$core -max 440 $fabric_inputs
+set_input_delay {*}$core -min 0 $fabric_inputs
+set fabric_outputs [get_ports {fab_n_data[*] fab_n_valid fab_s_credit}]
+set_output_delay {*}$core -max 440 $fabric_outputs
+set_output_delay {*}$core -min 0 $fabric_outputs
+
+# Chains 0 to 57 shift on the core clock, chain 58 on the ring clock.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 58} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+
+set test_inputs [get_ports [concat rst_n scan_en test_mode $core_scan_in]]
+set_input_delay {*}$core -max 356 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+set_output_delay {*}$core -max 356 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+
+# RING PORTS
+set ring [at_mean_arrival ring_clk]
+
+set ring_inputs [get_ports {ring_rst_n ring_in_data[*] ring_in_valid scan_in[58]}]
+set_input_delay {*}$ring -max 2000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set ring_outputs [get_ports {ring_out_data[*] ring_out_valid scan_out[58]}]
+set_output_delay {*}$ring -max 2000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# CROSSINGS
+# The ring handshake toggles and the data they hold stable cross through synchronizers, so
+# their delay is bounded to one core period and hold does not apply.
+set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Same bound from the ring side to the core side.
+set_max_delay 888 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Crossing paths are synchronized, so they carry no hold check.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Crossing paths are synchronized, so they carry no hold check.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Both resets are asynchronous and enter two-flop synchronizers in each domain that uses
+# them, so they are bounded to one core period and carry no hold check.
+set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Resets are synchronized before use, so they carry no hold check.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
