@@ -1,0 +1,89 @@
+include tools/tools.mk
+-include model/murphi/model.mk
+
+PYTHON ?= python3
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME PLATFORM_DIR
+
+.PHONY: all synth floorplan place ci check test clean FORCE
+all: place
+
+# SOURCES
+RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
+RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+# KIT VIEWS FOR SYNTHESIS
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+SYNTH_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(foreach group,SIMPLE AO OA,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
+SYNTH_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* DFFL* DHL* DLL*
+export SYNTH_LIBS SYNTH_DONT_USE
+
+# BLOCKS
+dwc_slice_MACROS := fakeram_256x64
+dwc_slice_BLACKBOXES :=
+dwc_slice_LAYOUT_VIEWS :=
+dwc_top_MACROS := fakeram_256x128 fakeram7_64x256
+dwc_top_BLACKBOXES := dwc_slice
+dwc_top_LAYOUT_VIEWS := $(BUILD)/dwc_slice/dwc_slice.lef $(BUILD)/dwc_slice/dwc_slice.lib
+
+# STAGES
+# Each stage reruns when the hash of its inputs changes, not their dates: the
+# stamp file is rewritten only when the hash differs.
+stamp = @mkdir -p $(@D) && $(PYTHON) scripts/stamp.py $@
+
+define block_rules
+$(BUILD)/$(1)/1_synth.stamp: FORCE
+	$$(stamp) $(RTL_FILES) constraints/$(1).func.sdc $(SYNTH_SCRIPT) tools/tools.mk \
+	  EFFORT=$(SYNTH_EFFORT) LEAK=$(SYNTH_LEAK_PRICE) "DONT_USE=$(SYNTH_DONT_USE)" "BOXES=$($(1)_BLACKBOXES)"
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
+	@mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/logs
+	SYNTH_MACRO_LIBS="$(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib)" \
+	SYNTH_LEFS="$(SYNTH_LEFS) $(foreach m,$($(1)_MACROS),$(LEF_DIR)/$(m).lef)" \
+	  $(SYNTH_CMD) $(1) $(BUILD)/$(1)/synth constraints/$(1).func.sdc "$($(1)_BLACKBOXES)" $(RTL_FILES) \
+	  > $(BUILD)/$(1)/logs/1_synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/1_synth.log; false)
+	cp $(BUILD)/$(1)/synth/synth.v $$@
+
+$(BUILD)/$(1)/2_floorplan.stamp: $(BUILD)/$(1)/1_synth.v $($(1)_LAYOUT_VIEWS) FORCE
+	$$(stamp) $(BUILD)/$(1)/1_synth.v $($(1)_LAYOUT_VIEWS) constraints/$(1).func.sdc $(FLOW_LIB) \
+	  flow/stages/2_floorplan.tcl $(wildcard flow/$(1)/*.tcl) $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT)
+
+$(BUILD)/$(1)/3_scan.stamp: $(BUILD)/$(1)/2_floorplan.odb FORCE
+	$$(stamp) $(BUILD)/$(1)/2_floorplan.odb flow/stages/3_scan.tcl $(FLOW_LIB) $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT)
+
+$(BUILD)/$(1)/4_global_place.stamp: $(BUILD)/$(1)/3_scan.odb FORCE
+	$$(stamp) $(BUILD)/$(1)/3_scan.odb flow/stages/4_global_place.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT)
+
+$(BUILD)/$(1)/5_place.stamp: $(BUILD)/$(1)/4_global_place.odb FORCE
+	$$(stamp) $(BUILD)/$(1)/4_global_place.odb flow/stages/5_place.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT)
+
+$(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.stamp
+	@mkdir -p $(BUILD)/$(1)/logs
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v \
+	  $(PNR_CMD) flow/stages/$$*.tcl > $(BUILD)/$(1)/logs/$$*.log 2>&1 \
+	  || (grep -B2 -A8 -i "error" $(BUILD)/$(1)/logs/$$*.log | tail -30; false)
+	@grep -h "^TIMING\|^UTILIZATION" $(BUILD)/$(1)/logs/$$*.log || true
+
+synth-$(1): $(BUILD)/$(1)/1_synth.v
+floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
+scan-$(1): $(BUILD)/$(1)/3_scan.odb
+global_place-$(1): $(BUILD)/$(1)/4_global_place.odb
+place-$(1): $(BUILD)/$(1)/5_place.odb
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) global_place-$(1) place-$(1)
+endef
+
+$(foreach block,dwc_slice dwc_top,$(eval $(call block_rules,$(block))))
+
+synth: synth-dwc_slice synth-dwc_top
+floorplan: floorplan-dwc_slice floorplan-dwc_top
+place: place-dwc_slice place-dwc_top
+
+FORCE:

@@ -1,0 +1,32 @@
+# FILES
+set ::block_sdc constraints/dwc_slice.func.sdc
+set ::block_macro_lefs [list [kit_macro_lef fakeram_256x64]]
+set ::block_macro_libs [list [kit_macro_lib fakeram_256x64]]
+
+# FLOORPLAN
+set ::floorplan(utilization) 0.54     ;# cells, taps and SRAMs over the core, final database
+set ::floorplan(growth) 1.15          ;# cell area from synthesis to the final database
+set ::floorplan(aspect) 1.5           ;# width over height
+set ::floorplan(core_margin) 1.08     ;# die edge to core, both axes
+set ::floorplan(sram_gap) 8.0         ;# routing gap in front of each SRAM column
+set ::floorplan(sram_halo_y) 1.08
+
+# PINS
+set ::pins(layer) M4
+set ::pins(length) 0.192
+
+# ROUTING
+set ::routing(min_layer) M2
+set ::routing(max_layer) M6
+
+# POWER
+set ::power(pin_layer) M6
+
+# SCAN
+set ::scan(chains) {clk 0 12}        ;# clock, first chain, chain count
+set ::scan(max_length) 512
+set ::scan(excluded) {}
+set ::scan(band) 5.4                 ;# serpentine band height, um
+
+# PLACEMENT
+set ::place(density) 0.62

@@ -1,0 +1,92 @@
+# Floorplan procs: sizes from the netlist, macros and pins by query.
+
+proc fp_snap {value pitch} {
+  return [expr {round($value / $pitch) * $pitch}]
+}
+
+proc fp_snap_up {value pitch} {
+  return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
+}
+
+# Standard cell and macro areas of the linked netlist, in um2.
+proc fp_netlist_areas {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [list $cells $macros]
+}
+
+proc fp_instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -dictionary -command fp_compare_names $found]
+}
+
+proc fp_compare_names {a b} {
+  return [string compare -nocase [$a getName] [$b getName]]
+}
+
+proc fp_master_size {master_name} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# Lower-left corner in um, whatever the orientation.
+proc fp_place_macro {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+}
+
+# Places pins one by one along a side, evenly from start to end (um along the side).
+proc fp_place_pins_along {side layer names start end die_width die_height} {
+  set count [llength $names]
+  if {$count == 0} return
+  set step [expr {$count > 1 ? ($end - $start) / ($count - 1) : 0.0}]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set width [expr {2.0 * [[[ord::get_db_tech] findLayer $layer] getWidth] / $dbu}]
+  set length $::pins(length)
+  set size [expr {$side in {east west} ? [list $length $width] : [list $width $length]}]
+  set index 0
+  foreach name $names {
+    set along [expr {$start + $index * $step}]
+    switch $side {
+      east  { set location [list $die_width $along] }
+      west  { set location [list 0 $along] }
+      north { set location [list $along $die_height] }
+      south { set location [list $along 0] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr index
+  }
+}
+
+# Port names in bus order for a list of patterns, each pattern in turn.
+proc fp_port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name] && $name ni $names && [$bterm getSigType] ni {POWER GROUND}} {
+        lappend matched $name
+      }
+    }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  return $names
+}
