@@ -66,14 +66,8 @@ module dwc_top_gather
   logic [BEAT_BITS-1:0] sram_read_data [2];
 
   // RESULT METADATA
-  logic [3:0]           word;
   logic [3:0]           slot;
-  logic [7:0]           row;
   logic [2:0]           group;
-  logic                 last_word;
-  logic                 last_slot;
-  logic                 last_row;
-  logic                 last_group;
   logic                 layer_end;
   logic [3:0]           lane_mask;
   logic [7:0]           byte_mask;
@@ -216,14 +210,14 @@ module dwc_top_gather
     .width_m1(width_m1),
     .height_m1(height_m1),
     .live_m1(live_m1),
-    .word(word),
+    .word(),
     .slot(slot),
-    .row(row),
+    .row(),
     .group(group),
-    .last_word(last_word),
-    .last_slot(last_slot),
-    .last_row(last_row),
-    .last_group(last_group),
+    .last_word(),
+    .last_slot(),
+    .last_row(),
+    .last_group(),
     .layer_end(layer_end),
     .lane_mask(lane_mask),
     .byte_mask(byte_mask)

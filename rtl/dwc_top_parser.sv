@@ -76,12 +76,9 @@ module dwc_top_parser
 
   logic [3:0]  word;
   logic [3:0]  slot;
-  logic [7:0]  row;
   logic [2:0]  group;
   logic        last_word;
   logic        last_slot;
-  logic        last_row;
-  logic        last_group;
   logic        layer_end;
   logic [3:0]  cursor_lanes;
   logic [7:0]  cursor_bytes;
@@ -121,12 +118,12 @@ module dwc_top_parser
     .live_m1(live_m1),
     .word(word),
     .slot(slot),
-    .row(row),
+    .row(),
     .group(group),
     .last_word(last_word),
     .last_slot(last_slot),
-    .last_row(last_row),
-    .last_group(last_group),
+    .last_row(),
+    .last_group(),
     .layer_end(layer_end),
     .lane_mask(cursor_lanes),
     .byte_mask(cursor_bytes)
@@ -181,6 +178,8 @@ module dwc_top_parser
     end
   end
 
+  // The descriptor count and flag rest at zero outside the descriptor beats,
+  // which keeps act_tvalid off their clear.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= DISCARD;
@@ -193,23 +192,16 @@ module dwc_top_parser
     end else begin
       state <= state_next;
       fill_row <= fill_row_next;
-      sizes_pending <= 1'b0;
-
-      if (layer_start) begin
+      if (state != DESC) begin
         desc_count <= '0;
         any_live <= 1'b0;
-        live_count <= '0;
-        live_add <= '0;
-      end else if (accept && state == DESC) begin
+      end else if (accept) begin
         desc_count <= desc_count + 8'd1;
         any_live <= any_live_next;
-        live_count <= live_total;
-        live_add <= {1'b0, live_low} + {1'b0, live_high};
-        sizes_pending <= last_desc && any_live_next;
-      end else begin
-        live_count <= live_total;
-        live_add <= '0;
       end
+      live_count <= layer_start ? 10'd0 : live_total;
+      live_add <= (accept && state == DESC) ? {1'b0, live_low} + {1'b0, live_high} : 2'd0;
+      sizes_pending <= accept && state == DESC && last_desc && any_live_next;
     end
   end
 

@@ -35,6 +35,9 @@ module dwc_top_scheduler
   // LIST STATE
   logic [8:0]   heads [8];
   logic [9:0]   counts [8];
+  logic [1:0]   count_add [8];
+  logic         count_clear;
+  logic         push_delayed;
   logic [7:0]   nonempty;
 
   // SRAM PORTS
@@ -64,7 +67,7 @@ module dwc_top_scheduler
   logic [9:0]   rank;
   logic         walk_parity;
   logic [2:0]   pattern;
-  logic [9:0]   remain;             // reads left in the pattern after the next one
+  logic [9:0]   remain;             // reads left in the pattern, the next one included
   logic         from_link;          // next address is the link being read out
   logic [8:0]   pointer;
   logic         read_bank;          // SRAM read in the previous cycle
@@ -116,19 +119,34 @@ module dwc_top_scheduler
     write_odd[LINK_LSB +: 9] = link_high;
   end
 
+  // The counts run a cycle behind the beats, which the walk start allows for.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_clear <= 1'b0;
+      for (int p = 0; p < 8; p++) begin
+        count_add[p] <= '0;
+      end
+    end else begin
+      count_clear <= beat_header;
+      for (int p = 0; p < 8; p++) begin
+        count_add[p] <= {1'b0, beat_desc && live_low && pattern_low == 3'(p)}
+                        + {1'b0, beat_desc && live_high && pattern_high == 3'(p)};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int p = 0; p < 8; p++) begin
         counts[p] <= '0;
       end
-    end else if (beat_header) begin
+    end else if (count_clear) begin
       for (int p = 0; p < 8; p++) begin
         counts[p] <= '0;
       end
-    end else if (beat_desc) begin
+    end else begin
       for (int p = 0; p < 8; p++) begin
-        counts[p] <= counts[p] + {9'd0, live_low && pattern_low == 3'(p)}
-                               + {9'd0, live_high && pattern_high == 3'(p)};
+        counts[p] <= counts[p] + {8'd0, count_add[p]};
       end
     end
   end
@@ -179,18 +197,20 @@ module dwc_top_scheduler
   assign group_end = layer_end || (rank[5:0] == 6'd63);
   assign issue = walk_active && !(slot_start && entry_busy[rank_slot]);
   assign issue_read = issue && real_rank;
-  assign sram_free = !walk_active && !layer_pending && !layer_push;
+  assign sram_free = !walk_active && !layer_pending && !push_delayed && !layer_push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
       layer_pending <= 1'b0;
+      push_delayed <= 1'b0;
       rank <= '0;
       walk_parity <= 1'b0;
       from_link <= 1'b0;
       read_bank <= 1'b0;
     end else begin
-      if (layer_push) begin
+      push_delayed <= layer_push;
+      if (push_delayed) begin
         layer_pending <= 1'b1;
       end
 
@@ -208,7 +228,7 @@ module dwc_top_scheduler
           walk_active <= 1'b0;
         end
         if (issue_read) begin
-          from_link <= (remain != '0);
+          from_link <= (remain != 10'd1);
         end else begin
           from_link <= 1'b0;
         end
@@ -224,14 +244,14 @@ module dwc_top_scheduler
     if (!walk_active && layer_pending) begin
       pattern <= first_pattern;
       pointer <= heads[first_pattern];
-      remain <= counts[first_pattern] - 10'd1;
+      remain <= counts[first_pattern];
     end else if (issue_read) begin
-      if (remain != '0) begin
+      if (remain != 10'd1) begin
         remain <= remain - 10'd1;
       end else begin
         pattern <= following_pattern;
         pointer <= heads[following_pattern];
-        remain <= counts[following_pattern] - 10'd1;
+        remain <= counts[following_pattern];
       end
     end else if (from_link) begin
       pointer <= link_out;
@@ -245,7 +265,7 @@ module dwc_top_scheduler
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(layer_push && (walk_active || layer_pending)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(layer_push && (walk_active || layer_pending || push_delayed)));
 
   // ENTRY STATE
   always_ff @(posedge clk) begin

@@ -36,7 +36,6 @@ module dwc_top_sequencer
 
   // LAYER QUEUE
   logic        queue_empty;
-  logic        queue_full;
   logic [23:0] queue_head;
   logic        load;
 
@@ -48,11 +47,9 @@ module dwc_top_sequencer
   logic [3:0]  word;
   logic [3:0]  slot;
   logic [7:0]  row;
-  logic [2:0]  group;
   logic        last_word;
   logic        last_slot;
   logic        last_row;
-  logic        last_group;
   logic        layer_end;
   logic [3:0]  read_row;
   logic        read_parity;
@@ -69,6 +66,8 @@ module dwc_top_sequencer
   logic        pend_last_row;
   logic        pend_parity;
   logic        entry_ok;
+  logic        entry_ok_read;
+  logic        entry_ok_hold;
   logic        emit_ok;
   logic        read;
 
@@ -91,7 +90,7 @@ module dwc_top_sequencer
     .push_data(layer_sizes),
     .pop(load),
     .empty(queue_empty),
-    .full(queue_full),
+    .full(),
     .head(queue_head)
   );
 
@@ -116,11 +115,11 @@ module dwc_top_sequencer
     .word(word),
     .slot(slot),
     .row(row),
-    .group(group),
+    .group(),
     .last_word(last_word),
     .last_slot(last_slot),
     .last_row(last_row),
-    .last_group(last_group),
+    .last_group(),
     .layer_end(layer_end),
     .lane_mask(),
     .byte_mask()
@@ -137,7 +136,10 @@ module dwc_top_sequencer
   // COMMAND CHOICE
   // An emit that is not the last word of its slot must carry the read of the
   // next word, since that word gives its right neighbour pixel.
-  assign entry_ok = !pend_word0 || (entry_ready[pend_slot] && entry_parity[pend_slot] == pend_parity);
+  // The entry check of the pending emit is registered, so a descriptor that
+  // has just been delivered is seen one cycle later than it could be.
+  assign entry_ok_read = (word != 4'd0) || (entry_ready[slot] && entry_parity[slot] == read_parity);
+  assign entry_ok_hold = !pend_word0 || (entry_ready[pend_slot] && entry_parity[pend_slot] == pend_parity);
   assign emit_ok = pend_valid && space_ok && entry_ok;
   assign emit = emit_ok;
   assign read = pend_valid ? (emit_ok && (!pend_last_word || read_ok)) : read_ok;
@@ -151,7 +153,9 @@ module dwc_top_sequencer
       read_row <= '0;
       read_parity <= 1'b0;
       pend_valid <= 1'b0;
+      entry_ok <= 1'b0;
     end else begin
+      entry_ok <= read ? entry_ok_read : entry_ok_hold;
       read_row <= read_row_next;
       if (load) begin
         layer_valid <= 1'b1;
