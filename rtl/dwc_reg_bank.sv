@@ -44,7 +44,12 @@ module dwc_reg_bank
 
   // HANDSHAKE
   // Either reset holds the acknowledge at 0 and the request copy in reset, so
-  // that both toggles are 0 when the two sides start again.
+  // that both toggles are 0 when the two sides start again. Each reset holds
+  // this side within three clk cycles, before a request that the ring side
+  // drops in the same reset can get through the synchronizer, which needs
+  // two ring_clk cycles and two clk cycles. That order stops the drop from
+  // looking like a new request, and it holds while a clk period is shorter
+  // than two ring_clk periods.
   assign handshake_ok = core_rst_n && ring_rst_n;
 
   dwc_sync u_req_sync (

@@ -89,8 +89,7 @@ module dwc_ring_node
   assign frame_end = ring_in_valid && (in_position == 3'(LAST_POSITION));
 
   // A read leaves after byte 1, or up to two bytes later while the previous
-  // access is still open. At 200 MHz against 1.125 GHz the acknowledge is
-  // back within three ring cycles, so that a read right behind a write for
+  // access is still open, so that at 200 MHz a read right behind a write for
   // this node is not refused.
   assign read_request = ring_in_valid && in_read_wait
                         && (in_position != 3'd0) && (in_position <= 3'(LAST_READ_POSITION));
@@ -168,6 +167,11 @@ module dwc_ring_node
   // The frame record moves to the output side when byte 6 arrives, one cycle
   // before byte 0 reaches the last stage. While it follows the open access,
   // the response comes straight from the core side's held flops.
+  //
+  // The acknowledge has passed its synchronizer at most three ring cycles
+  // after the request at 200 MHz against 1.125 GHz, and at most five with
+  // both clocks at 100 MHz. A read leaves five cycles before its byte 2 is
+  // formed and a write six cycles before its status, so both are in time.
   assign commit = out_active && out_read && (out_count == 3'd2);
   assign data_now = out_follow ? rsp_data : out_data;
   assign data_index = 2'(out_count - 3'd2);
