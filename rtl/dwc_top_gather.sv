@@ -271,16 +271,19 @@ module dwc_top_gather
   );
 
   always_ff @(posedge out_clk) begin
-    if (skid_valid) begin
-      res_tdata <= skid_data;
-      res_tkeep <= skid_keep;
-      out_rank <= skid_rank;
-      res_tlast <= skid_last;
-    end else begin
-      res_tdata <= arrive_data;
-      res_tkeep <= arrive_keep;
-      out_rank <= arrive_rank;
-      res_tlast <= arrive_last;
+    res_tdata <= skid_valid ? skid_data : arrive_data;
+  end
+
+  // The sideband has a reset, so no stream output is unknown after reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_tkeep <= '0;
+      out_rank <= '0;
+      res_tlast <= 1'b0;
+    end else if (out_load) begin
+      res_tkeep <= skid_valid ? skid_keep : arrive_keep;
+      out_rank <= skid_valid ? skid_rank : arrive_rank;
+      res_tlast <= skid_valid ? skid_last : arrive_last;
     end
   end
 
