@@ -11,8 +11,9 @@ export FLOW_HOME PLATFORM_DIR
 all: place
 
 # SOURCES
-RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
-RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+RTL_DIR ?= rtl
+RTL_PACKAGES := $(sort $(wildcard $(RTL_DIR)/*_pkg.sv))
+RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(RTL_DIR)/*.sv)))
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
 # KIT VIEWS FOR SYNTHESIS
@@ -81,6 +82,26 @@ place-$(1): $(BUILD)/$(1)/5_place.odb
 endef
 
 $(foreach block,dwc_slice dwc_top,$(eval $(call block_rules,$(block))))
+
+# SLICE VIEWS FOR THE TOP
+$(BUILD)/dwc_slice/6_abstract.stamp: $(BUILD)/dwc_slice/5_place.odb FORCE
+	$(stamp) $(BUILD)/dwc_slice/5_place.odb flow/stages/6_abstract.tcl $(FLOW_LIB) flow/dwc_slice/setup.tcl \
+	  constraints/dwc_slice.func.sdc $(PNR_HOOK)
+
+$(BUILD)/dwc_slice/dwc_slice.lef $(BUILD)/dwc_slice/dwc_slice.lib &: $(BUILD)/dwc_slice/6_abstract.stamp
+	BLOCK=dwc_slice BUILD_DIR=$(BUILD)/dwc_slice $(PNR_CMD) flow/stages/6_abstract.tcl \
+	  > $(BUILD)/dwc_slice/logs/6_abstract.log 2>&1 || (tail -20 $(BUILD)/dwc_slice/logs/6_abstract.log; false)
+
+abstract-dwc_slice: $(BUILD)/dwc_slice/dwc_slice.lef
+.PHONY: abstract-dwc_slice
+
+# PICTURES
+$(BUILD)/%.png: $(BUILD)/%.def
+	BLOCK=$(firstword $(subst /, ,$*)) DEF=$< PNG=$@ RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/stages/picture.tcl > $(basename $@).picture.log 2>&1
+
+picture-%: $(BUILD)/%/5_place.png
+	@echo $<
 
 synth: synth-dwc_slice synth-dwc_top
 floorplan: floorplan-dwc_slice floorplan-dwc_top

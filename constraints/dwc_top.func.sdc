@@ -59,7 +59,7 @@ for {set chain 0} {$chain < 58} {incr chain} {
   lappend core_scan_out "scan_out\[$chain\]"
 }
 
-set test_inputs [get_ports [concat rst_n scan_en test_mode $core_scan_in]]
+set test_inputs [get_ports [concat scan_en test_mode $core_scan_in]]
 set_input_delay {*}$core -max 356 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 set_output_delay {*}$core -max 356 [get_ports $core_scan_out]
@@ -68,7 +68,7 @@ set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 # RING PORTS
 set ring [at_mean_arrival ring_clk]
 
-set ring_inputs [get_ports {ring_rst_n ring_in_data[*] ring_in_valid scan_in[58]}]
+set ring_inputs [get_ports {ring_in_data[*] ring_in_valid scan_in[58]}]
 set_input_delay {*}$ring -max 2000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set ring_outputs [get_ports {ring_out_data[*] ring_out_valid scan_out[58]}]
@@ -86,8 +86,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Crossing paths are synchronized, so they carry no hold check.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# Both resets are asynchronous and enter two-flop synchronizers in each domain that uses
-# them, so they are bounded to one core period and carry no hold check.
+# RESETS
+# Both resets are asynchronous to both clocks and enter two-flop synchronizers in
+# each domain that uses them. Their delay counts from the pin and is bounded to
+# one core period, in place of a budget against a clock.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Resets are synchronized before use, so they carry no hold check.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

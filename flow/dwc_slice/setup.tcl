@@ -26,6 +26,7 @@ set ::power(pin_layer) M6
 set ::scan(chains) {clk 0 12}        ;# clock, first chain, chain count
 set ::scan(max_length) 512
 set ::scan(excluded) {}
+set ::scan(no_chain_end) {}
 set ::scan(band) 5.4                 ;# serpentine band height, um
 
 # PLACEMENT

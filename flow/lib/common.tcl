@@ -35,12 +35,14 @@ proc flow_read_kit {} {
   }
 }
 
-# The flow times with scan_en and test_mode free, so that the scan enable
-# tree and the shift paths are built and repaired with the functional ones.
+# The flow leaves scan_en free, so that the scan enable gets its buffer tree
+# and the shift paths their hold repair along with the functional paths. Its
+# setup is not timed at the core clock, because it switches only between
+# shift and capture, at the shift clock.
 proc flow_read_constraints {} {
   read_sdc $::block_sdc
   unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports test_mode]
+  set_false_path -setup -from [get_ports scan_en]
   source $::platform_dir/setRC.tcl
 
   # Settings of the place and route tool itself, kept apart from the flow.
@@ -96,7 +98,7 @@ proc flow_report_utilization {stage} {
 # that is not on a supply net.
 proc flow_check_constraints {} {
   with_output_to_variable text {
-    check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay
+    check_setup -verbose -unconstrained_endpoints -no_clock
   }
   set unmatched [flow_count_unmatched $::block_sdc]
   if {[string trim $text] ne "" || $unmatched > 0} {

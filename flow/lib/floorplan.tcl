@@ -90,3 +90,27 @@ proc fp_port_names {patterns} {
   }
   return $names
 }
+
+# A fence that holds the matching cells inside box (um); other cells may share it.
+proc fp_fence {name box patterns} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  lassign [lmap value $box { expr {int(round($value * $dbu))} }] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "floorplan: fence $name holds $members cells"
+  if {$members == 0} {
+    error "floorplan: fence $name matches no cell"
+  }
+}

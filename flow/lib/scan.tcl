@@ -2,8 +2,9 @@
 # chains are stitched by location after the first global placement.
 
 # ASAP7's scan flop SDFHx* has only QN, like DFFHQNx*, so the swap keeps
-# polarity and every chain inverts from one flop to the next.
-proc scan_swap_flops {} {
+# polarity and every chain inverts from one flop to the next. The excluded
+# flops (the reset synchronizers) stay plain flops.
+proc scan_swap_flops {excluded} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set scan_en [$block findNet scan_en]
@@ -14,6 +15,7 @@ proc scan_swap_flops {} {
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|SL)$} $name -> size flavour]} continue
+    if {[scan_matches [$inst getName] $excluded]} continue
     set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_L]
     set connections {}
     foreach iterm [$inst getITerms] {
@@ -24,10 +26,16 @@ proc scan_swap_flops {} {
     set inst_name [$inst getName]
     set location [$inst getLocation]
     set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $scan_master $inst_name]
     $scan_inst setLocation {*}$location
     $scan_inst setOrient $orient
+    $scan_inst setPlacementStatus $status
+    if {$group ne "NULL"} {
+      $group addInst $scan_inst
+    }
     foreach {pin net} $connections {
       [$scan_inst findITerm $pin] connect $net
     }
@@ -45,13 +53,16 @@ proc scan_domain_flops {clock excluded} {
     set name [get_full_name $cell]
     set inst [[ord::get_db_block] findInst $name]
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set skip 0
-    foreach pattern $excluded {
-      if {[string match $pattern $name]} { set skip 1 }
-    }
-    if {!$skip} { lappend flops $inst }
+    if {![scan_matches $name $excluded]} { lappend flops $inst }
   }
   return $flops
+}
+
+proc scan_matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
 }
 
 # Orders flops along a serpentine of horizontal bands, so that neighbours in a
@@ -103,7 +114,7 @@ proc scan_free_output {block name} {
 
 # Splits each domain's flops into its chains and wires SI and the scan ports.
 # chains is a list of {clock first_chain count}, ports are scan_in[i] and scan_out[i].
-proc scan_stitch {chains excluded max_length band} {
+proc scan_stitch {chains excluded no_end max_length band} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set record {}
@@ -117,6 +128,11 @@ proc scan_stitch {chains excluded max_length band} {
     for {set chain 0} {$chain < $count} {incr chain} {
       set index [expr {$first + $chain}]
       set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+      set turns 0
+      while {[scan_matches [[lindex $members end] getName] $no_end] && $turns < [llength $members]} {
+        set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
+        incr turns
+      }
       set previous [scan_port_net $block "scan_in\[$index\]"]
       foreach inst $members {
         [$inst findITerm SI] connect $previous

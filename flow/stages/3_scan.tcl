@@ -3,7 +3,7 @@ source flow/lib/scan.tcl
 flow_start
 flow_load 2_floorplan
 
-scan_swap_flops
+scan_swap_flops $::scan(excluded)
 global_connect
 
 flow_check_supplies

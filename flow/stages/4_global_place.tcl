@@ -9,7 +9,7 @@ set_routing_layers -signal $::routing(min_layer)-$::routing(max_layer)
 global_placement -timing_driven -routability_driven -density $::place(density) -skip_io
 
 # SCAN STITCH
-set record [scan_stitch $::scan(chains) $::scan(excluded) $::scan(max_length) $::scan(band)]
+set record [scan_stitch $::scan(chains) $::scan(excluded) $::scan(no_chain_end) $::scan(max_length) $::scan(band)]
 scan_write_record $record $::build_dir/reports/scan_chains.txt
 
 # CHECKS

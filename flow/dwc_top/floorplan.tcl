@@ -1,0 +1,103 @@
+# DIE AND CORE
+# The outline follows from the slice: two slice rows, the channel and the two
+# fabric strips give the height, and the width is twice that.
+set row $::kit(row_height)
+set site $::kit(site_width)
+set margin $::floorplan(core_margin)
+lassign [fp_master_size dwc_slice] slice_width slice_height
+
+set core_height [fp_snap_up [expr {2 * $slice_height + $::floorplan(channel) + 2 * $::floorplan(strip)}] $row]
+set die_height [expr {$core_height + 2 * $margin}]
+set die_width [expr {[fp_snap [expr {$::floorplan(aspect) * $die_height - 2 * $margin}] $site] + 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
+set spine_width [expr {$core_width - 2 * $slice_width - $::floorplan(west_column) - $::floorplan(east_column)}]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+  -site $::kit(site)
+source $::platform_dir/openRoad/make_tracks.tcl
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, slice %.3f x %.3f um, spine %.3f um" \
+  $die_width $die_height $core_width $core_height $slice_width $slice_height $spine_width]
+
+# SLICES
+# Every pin edge faces the spine and every clock pin the die centre.
+set west_x [fp_snap [expr {$margin + $::floorplan(west_column)}] $site]
+set east_x [fp_snap [expr {$west_x + $slice_width + $spine_width}] $site]
+set south_y [fp_snap [expr {$margin + $::floorplan(strip)}] $row]
+set north_y [fp_snap_up [expr {$south_y + $slice_height + $::floorplan(channel)}] $row]
+set block [ord::get_db_block]
+foreach {name x y orient} [list \
+  u_slice0 $west_x $south_y R0 \
+  u_slice1 $west_x $north_y MX \
+  u_slice2 $east_x $south_y MY \
+  u_slice3 $east_x $north_y R180] {
+  fp_place_macro [$block findInst $name] $x $y $orient
+}
+set spine_left [expr {$west_x + $slice_width}]
+set spine_right $east_x
+set centre_y [expr {($south_y + $slice_height + $north_y) / 2.0}]
+
+# DESCRIPTOR SRAMS
+# One in each half of the spine, in its middle, pins facing west. The south
+# one leaves room below it for the ring node and the reset synchronizers.
+lassign [fp_master_size fakeram_256x128] desc_width desc_height
+set desc_x [fp_snap [expr {($spine_left + $spine_right - $desc_width) / 2.0}] $site]
+set descriptors [fp_instances_of fakeram_256x128]
+fp_place_macro [lindex $descriptors 0] $desc_x [fp_snap [expr {$centre_y - $::floorplan(channel) / 2.0 - $desc_height}] $row] R0
+fp_place_macro [lindex $descriptors 1] $desc_x [fp_snap [expr {$centre_y + $::floorplan(channel) / 2.0}] $row] MX
+
+# STAGING SRAMS
+# Flush with the east core edge on both sides of the centre line, pins facing
+# west toward the gather.
+lassign [fp_master_size fakeram7_64x256] stage_width stage_height
+set stage_x [expr {$die_width - $margin - $stage_width}]
+set staging [fp_instances_of fakeram7_64x256]
+fp_place_macro [lindex $staging 0] $stage_x [fp_snap [expr {$centre_y - 1.0 - $stage_height}] $row] R0
+fp_place_macro [lindex $staging 1] $stage_x [fp_snap [expr {$centre_y + 1.0}] $row] MX
+
+# ROWS AND TAPS
+cut_rows -halo_width_x $::floorplan(slice_halo) -halo_width_y $::floorplan(slice_halo)
+tapcell -distance 25 -tapcell_master $::kit(tap_cell) -endcap_master $::kit(tap_cell)
+
+# FABRIC STRIPS
+# Stage 1 of the bus and stage 2 of the credit in the south strip, the others
+# in the north strip, each flop under its own pin.
+set strip_top [expr {$margin + $::floorplan(strip)}]
+set strip_bottom [expr {$die_height - $margin - $::floorplan(strip)}]
+fp_fence fabric_south [list $margin $margin [expr {$die_width - $margin}] $strip_top] \
+  {u_fabric.stage1_* u_fabric.credit_stage2*}
+fp_fence fabric_north [list $margin $strip_bottom [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+  {u_fabric.stage2_* u_fabric.credit_stage1*}
+
+# PINS
+# Fabric bit i has its south and north pins at the same x, so that each bit is
+# one straight wire. The clock sits at the middle of the south edge, between
+# the ring and test pins, inside a window that the bus leaves free.
+set middle [expr {$die_width / 2.0}]
+set window [expr {$::floorplan(core_margin) + $::pins(middle_window) / 2.0}]
+set fabric_pins [fp_port_names {fab_s_valid fab_s_data*}]
+set half [expr {[llength $fabric_pins] / 2}]
+set edge_start [expr {$margin + 1.0}]
+set edge_end [expr {$die_width - $margin - 1.0}]
+set horizontal $::pins(layer_horizontal_edge)
+fp_place_pins_along south $horizontal [lrange $fabric_pins 0 [expr {$half - 1}]] $edge_start [expr {$middle - $window}] $die_width $die_height
+fp_place_pins_along south $horizontal [lrange $fabric_pins $half end] [expr {$middle + $window}] $edge_end $die_width $die_height
+set fabric_pins [fp_port_names {fab_n_valid fab_n_data*}]
+fp_place_pins_along north $horizontal [lrange $fabric_pins 0 [expr {$half - 1}]] $edge_start [expr {$middle - $window}] $die_width $die_height
+fp_place_pins_along north $horizontal [lrange $fabric_pins $half end] [expr {$middle + $window}] $edge_end $die_width $die_height
+
+set left_of_clock [fp_port_names {fab_s_credit ring_clk ring_rst_n ring_in_* ring_out_* rst_n}]
+set right_of_clock [fp_port_names {scan_en test_mode scan_in* scan_out*}]
+fp_place_pins_along south $horizontal $left_of_clock [expr {$middle - $window + 2.0}] [expr {$middle - 1.0}] $die_width $die_height
+fp_place_pins_along south $horizontal clk $middle $middle $die_width $die_height
+fp_place_pins_along south $horizontal $right_of_clock [expr {$middle + 1.0}] [expr {$middle + $window - 2.0}] $die_width $die_height
+fp_place_pins_along north $horizontal fab_n_credit $middle $middle $die_width $die_height
+
+set vertical $::pins(layer_vertical_edge)
+set stream_low [expr {$centre_y - 75.0}]
+set stream_high [expr {$centre_y + 75.0}]
+fp_place_pins_along west $vertical [fp_port_names {act_tvalid act_tready act_tlast act_tuser* act_tkeep* act_tdata*}] $stream_low $stream_high $die_width $die_height
+fp_place_pins_along east $vertical [fp_port_names {res_tvalid res_tready res_tlast res_tuser* res_tkeep* res_tdata*}] $stream_low $stream_high $die_width $die_height
+
+# POWER GRID
+source flow/dwc_top/power.tcl

@@ -1,0 +1,36 @@
+# FILES
+set ::block_sdc constraints/dwc_top.func.sdc
+set ::block_macro_lefs [list [kit_macro_lef fakeram_256x128] [kit_macro_lef fakeram7_64x256] \
+  [flow_env SLICE_LEF build/dwc_slice/dwc_slice.lef]]
+set ::block_macro_libs [list [kit_macro_lib fakeram_256x128] [kit_macro_lib fakeram7_64x256] \
+  [flow_env SLICE_LIB build/dwc_slice/dwc_slice.lib]]
+
+# FLOORPLAN
+set ::floorplan(aspect) 2.0           ;# width over height
+set ::floorplan(core_margin) 1.08
+set ::floorplan(strip) 10.0           ;# fabric strips along the south and north edges
+set ::floorplan(channel) 12.0         ;# plain channel between the slice rows
+set ::floorplan(west_column) 22.0     ;# activation input
+set ::floorplan(east_column) 50.0     ;# staging SRAMs and result stream
+set ::floorplan(sram_halo) 2.0
+set ::floorplan(slice_halo) 0.54
+
+# PINS
+set ::pins(layer_vertical_edge) M4
+set ::pins(layer_horizontal_edge) M5
+set ::pins(length) 0.192
+set ::pins(middle_window) 64.0       ;# clock, ring and test pins at the middle of the south edge
+
+# ROUTING
+set ::routing(min_layer) M2
+set ::routing(max_layer) M7
+
+# SCAN
+set ::scan(chains) {clk 48 10 ring_clk 58 1}
+set ::scan(max_length) 512
+set ::scan(excluded) {u_reset_sync.* u_ring.u_ring_reset_ring.* u_ring.u_core_reset_ring.* u_ring.u_ring_reset_core.*}
+set ::scan(no_chain_end) {*.meta$*}   ;# a first synchronizer stage never ends a chain
+set ::scan(band) 10.8
+
+# PLACEMENT
+set ::place(density) 0.55
