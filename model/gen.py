@@ -223,6 +223,11 @@ def resets():
     case.add_layer(layer_of(rng, 16, 3, 12))
     case.add_layer(layer_of(rng, 128, 4, 20, pruned=1))
     case.add_layer(layer_of(rng, 8, 2, 6))
+
+    def wrong_type(beats):
+        beats[5].user = make_user(DESCRIPTOR, beats[5].rank)
+
+    case.add_layer(layer_of(rng, 16, 2, 10), mutate=wrong_type, flags=FLAG_FRAME_ERR)
     return case
 
 
