@@ -188,6 +188,7 @@ module dwc_top
   dwc_top_scheduler u_scheduler (
     .clk(clk),
     .rst_n(core_rst_n),
+    .reset_pin_n(rst_n),
     .scan_en(scan_en),
     .beat_header(beat_header),
     .beat_desc(beat_desc),
@@ -210,6 +211,7 @@ module dwc_top
   dwc_top_sequencer u_sequencer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .reset_pin_n(rst_n),
     .layer_push(layer_push),
     .layer_sizes(layer_sizes),
     .gather_full(gather_full),
@@ -234,6 +236,7 @@ module dwc_top
   dwc_top_gather u_gather (
     .clk(clk),
     .rst_n(core_rst_n),
+    .reset_pin_n(rst_n),
     .scan_en(scan_en),
     .layer_push(gather_push),
     .layer_sizes(gather_sizes),
@@ -384,12 +387,14 @@ module dwc_top
 
   // SLICE CHECKS
   // The four slices run in lockstep, and no fill meets a read of its bank.
+  // Checks wait for the reset pin as well, because the synchronized reset is
+  // unknown for its first cycles after power-up.
   for (genvar i = 1; i < SLICES; i++) begin : g_lockstep
-    assert property (@(posedge clk) disable iff (!core_rst_n)
+    assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || rst_n !== 1'b1)
                      slice_pix_valid[i] == slice_pix_valid[0]);
   end
 
-  assert property (@(posedge clk) disable iff (!core_rst_n)
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || rst_n !== 1'b1)
                    !(slice_fill_valid[0] && slice_cmd_read[0] &&
                      (slice_fill_bank[0] == slice_cmd_banks[0][1:0] ||
                       slice_fill_bank[0] == slice_cmd_banks[0][3:2] ||

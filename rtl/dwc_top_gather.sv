@@ -4,6 +4,7 @@ module dwc_top_gather
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 reset_pin_n,       // holds the checks off until rst_n has settled
   input  logic                 scan_en,
 
   // LAYERS
@@ -99,6 +100,7 @@ module dwc_top_gather
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .reset_pin_n(reset_pin_n),
     .push(layer_push),
     .push_data(layer_sizes),
     .pop(read && layer_end),
@@ -167,7 +169,8 @@ module dwc_top_gather
       .read_data(sram_read_data[b])
     );
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(sram_read[b] && sram_write[b]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1)
+                     !(sram_read[b] && sram_write[b]));
   end
 
   dwc_clock_gate u_hold_gate (
@@ -311,9 +314,13 @@ module dwc_top_gather
   assign res_tuser = {out_rank, 2'b00, BEAT_PIXEL};
 
   // STAGING CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(emit && !space_ok));
-  assert property (@(posedge clk) disable iff (!rst_n) space <= 9'(STAGE_BEATS));
-  assert property (@(posedge clk) disable iff (!rst_n) !(read && layer_empty));
-  assert property (@(posedge clk) disable iff (!rst_n) !(skid_valid && arrive && !pop));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1)
+                   !(emit && !space_ok));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1)
+                   space <= 9'(STAGE_BEATS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1)
+                   !(read && layer_empty));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1)
+                   !(skid_valid && arrive && !pop));
 
 endmodule

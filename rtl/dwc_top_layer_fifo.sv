@@ -5,6 +5,7 @@ module dwc_top_layer_fifo #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            reset_pin_n,    // holds the checks off until rst_n has settled
   input  logic            push,
   input  logic [BITS-1:0] push_data,
   input  logic            pop,
@@ -47,7 +48,9 @@ module dwc_top_layer_fifo #(
   end
 
   // A push into a full queue or a pop from an empty one is a design fault.
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && full && !pop));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1)
+                   !(push && full && !pop));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1)
+                   !(pop && empty));
 
 endmodule

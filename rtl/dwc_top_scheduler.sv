@@ -4,6 +4,7 @@ module dwc_top_scheduler
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  reset_pin_n,      // holds the checks off until rst_n has settled
   input  logic                  scan_en,
 
   // DESCRIPTOR BEATS
@@ -265,7 +266,8 @@ module dwc_top_scheduler
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(layer_push && (walk_active || layer_pending || push_delayed)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1)
+                   !(layer_push && (walk_active || layer_pending || push_delayed)));
 
   // ENTRY STATE
   always_ff @(posedge clk) begin
@@ -398,8 +400,9 @@ module dwc_top_scheduler
   end
 
   // A slot is loaded only once its entry has been released.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1)
                    !(issue && slot_start && entry_busy[rank_slot]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(beat_desc && issue_read));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1)
+                   !(beat_desc && issue_read));
 
 endmodule

@@ -4,6 +4,7 @@ module dwc_top_sequencer
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              reset_pin_n,       // holds the checks off until rst_n has settled
 
   // LAYERS
   input  logic              layer_push,
@@ -86,6 +87,7 @@ module dwc_top_sequencer
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .reset_pin_n(reset_pin_n),
     .push(layer_push),
     .push_data(layer_sizes),
     .pop(load),
@@ -227,7 +229,7 @@ module dwc_top_sequencer
   end
 
   // The read of the next word within a slot is always possible.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1)
                    !(pend_valid && !pend_last_word && !read_ok));
 
 endmodule
