@@ -186,8 +186,9 @@ module dwc_top_scheduler
   end
 
   // WALK
-  // One rank a cycle. The address of the next rank comes straight from the
-  // link read in the previous cycle, which is the critical path of the top.
+  // One rank a cycle. The address of the next rank is the link read out in
+  // this cycle, so the SRAM output reaches both SRAM address inputs through
+  // two multiplexers. The link is kept in pointer when the walk waits.
   assign link_out = read_bank ? data_odd[LINK_LSB +: 9] : data_even[LINK_LSB +: 9];
   assign next_address = from_link ? link_out : pointer;
 

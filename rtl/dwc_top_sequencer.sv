@@ -135,13 +135,15 @@ module dwc_top_sequencer
   assign row_ready = last_row ? (rows_written >= 4'd1) : (rows_written >= 4'd2);
   assign read_ok = layer_valid && (!row_start || row_ready);
 
-  // COMMAND CHOICE
-  // An emit that is not the last word of its slot must carry the read of the
-  // next word, since that word gives its right neighbour pixel.
+  // ENTRY CHECK
   // The entry check of the pending emit is registered, so a descriptor that
   // has just been delivered is seen one cycle later than it could be.
   assign entry_ok_read = (word != 4'd0) || (entry_ready[slot] && entry_parity[slot] == read_parity);
   assign entry_ok_hold = !pend_word0 || (entry_ready[pend_slot] && entry_parity[pend_slot] == pend_parity);
+
+  // COMMAND CHOICE
+  // An emit that is not the last word of its slot must carry the read of the
+  // next word, since that word gives its right neighbour pixel.
   assign emit_ok = pend_valid && space_ok && entry_ok;
   assign emit = emit_ok;
   assign read = pend_valid ? (emit_ok && (!pend_last_word || read_ok)) : read_ok;
