@@ -36,6 +36,7 @@ foreach pair [list [lrange $srams 0 1] [lrange $srams 2 3]] {
     fp_place_macro $sram $x $y MY
     set y [expr {$y + $sram_height}]
   }
+  fp_keepout [list [expr {$x + $sram_width}] $margin [expr {$x + $sram_width + $gap}] [expr {$margin + 2 * $sram_height}]]
   incr column
 }
 

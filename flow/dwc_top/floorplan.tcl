@@ -24,7 +24,7 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, slice %.3f x %
 set west_x [fp_snap [expr {$margin + $::floorplan(west_column)}] $site]
 set east_x [fp_snap [expr {$west_x + $slice_width + $spine_width}] $site]
 set south_y [fp_snap [expr {$margin + $::floorplan(strip)}] $row]
-set north_y [fp_snap_up [expr {$south_y + $slice_height + $::floorplan(channel)}] $row]
+set north_y [fp_snap_down [expr {$south_y + $slice_height + $::floorplan(channel)}] $row]
 set block [ord::get_db_block]
 foreach {name x y orient} [list \
   u_slice0 $west_x $south_y R0 \
@@ -59,15 +59,10 @@ fp_place_macro [lindex $staging 1] $stage_x [fp_snap [expr {$centre_y + 1.0}] $r
 cut_rows -halo_width_x $::floorplan(slice_halo) -halo_width_y $::floorplan(slice_halo)
 tapcell -distance 25 -tapcell_master $::kit(tap_cell) -endcap_master $::kit(tap_cell)
 
-# FABRIC STRIPS
-# Stage 1 of the bus and stage 2 of the credit in the south strip, the others
-# in the north strip, each flop under its own pin.
-set strip_top [expr {$margin + $::floorplan(strip)}]
-set strip_bottom [expr {$die_height - $margin - $::floorplan(strip)}]
-fp_fence fabric_south [list $margin $margin [expr {$die_width - $margin}] $strip_top] \
-  {u_fabric.stage1_* u_fabric.credit_stage2*}
-fp_fence fabric_north [list $margin $strip_bottom [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
-  {u_fabric.stage2_* u_fabric.credit_stage1*}
+# ACTIVATION INPUT
+# The stream parser answers act_tvalid with act_tready in the same cycle, so
+# its registers are held in the west column beside the activation pins.
+fp_fence activation_west [list $margin $margin $west_x [expr {$die_height - $margin}]] {u_parser.*}
 
 # PINS
 # Fabric bit i has its south and north pins at the same x, so that each bit is
@@ -98,6 +93,21 @@ set stream_low [expr {$centre_y - 75.0}]
 set stream_high [expr {$centre_y + 75.0}]
 fp_place_pins_along west $vertical [fp_port_names {act_tvalid act_tready act_tlast act_tuser* act_tkeep* act_tdata*}] $stream_low $stream_high $die_width $die_height
 fp_place_pins_along east $vertical [fp_port_names {res_tvalid res_tready res_tlast res_tuser* res_tkeep* res_tdata*}] $stream_low $stream_high $die_width $die_height
+
+# FABRIC STRIPS
+# Stage 1 of the bus and stage 2 of the credit sit in the south strip, the
+# others in the north strip, each flop right under its own pin and fixed there.
+set south_pairs {}
+set north_pairs {}
+for {set bit 0} {$bit < 512} {incr bit} {
+  lappend south_pairs "u_fabric.stage1_data\[$bit\]\$_DFF_P_" "fab_s_data\[$bit\]"
+  lappend north_pairs "u_fabric.stage2_data\[$bit\]\$_DFF_P_" "fab_n_data\[$bit\]"
+}
+lappend south_pairs {u_fabric.stage1_valid$_DFF_P_} fab_s_valid {u_fabric.credit_stage2$_DFF_P_} fab_s_credit
+lappend north_pairs {u_fabric.stage2_valid$_DFF_P_} fab_n_valid {u_fabric.credit_stage1$_DFF_P_} fab_n_credit
+lassign [fp_master_size SDFHx1_ASAP7_75t_L] scan_flop_width
+fp_place_under_pins $south_pairs south 3 $scan_flop_width
+fp_place_under_pins $north_pairs north 3 $scan_flop_width
 
 # POWER GRID
 source flow/dwc_top/power.tcl

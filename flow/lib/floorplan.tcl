@@ -4,6 +4,10 @@ proc fp_snap {value pitch} {
   return [expr {round($value / $pitch) * $pitch}]
 }
 
+proc fp_snap_down {value pitch} {
+  return [expr {floor($value / $pitch + 1e-9) * $pitch}]
+}
+
 proc fp_snap_up {value pitch} {
   return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
 }
@@ -113,4 +117,65 @@ proc fp_fence {name box patterns} {
   if {$members == 0} {
     error "floorplan: fence $name matches no cell"
   }
+}
+
+# A hard placement blockage over box (um), kept free of cells for routing.
+proc fp_keepout {box} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [lmap value $box { expr {int(round($value * $dbu))} }] x0 y0 x1 y1
+  odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1
+}
+
+# Places each register of pairs {instance port} on the row nearest the port's
+# edge, under the port, spreading neighbours over rows rows. The cells are
+# fixed, so that placement and legalization leave them under their pins.
+# width is the widest twin of the cell (the scan flop replaces it later).
+proc fp_place_under_pins {pairs side rows width} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set site_width [expr {int(round($::kit(site_width) * $dbu))}]
+  set row_height [expr {int(round($::kit(row_height) * $dbu))}]
+  set cell_width [expr {int(ceil($width * $dbu / $site_width)) * $site_width}]
+  set occupied {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set index 0
+  foreach {name port} $pairs {
+    set inst [$block findInst $name]
+    set bterm [$block findBTerm $port]
+    if {$inst eq "NULL" || $bterm eq "NULL"} {
+      error "floorplan: no cell $name or port $port"
+    }
+    lassign [$bterm getFirstPinLocation] ok pin_x pin_y
+    set row [expr {$index % $rows}]
+    if {$side eq "south"} {
+      set y [expr {[$core yMin] + $row * $row_height}]
+    } else {
+      set y [expr {[$core yMax] - ($row + 1) * $row_height}]
+    }
+    set x [expr {[$core xMin] + (($pin_x - [$core xMin] - $cell_width / 2) / $site_width) * $site_width}]
+    while {[fp_overlaps $occupied $y $x [expr {$x + $cell_width}]]} {
+      incr x $site_width
+    }
+    dict lappend occupied $y [list $x [expr {$x + $cell_width}]]
+    set orient [expr {(($y - [$core yMin]) / $row_height) % 2 ? "MX" : "R0"}]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+}
+
+proc fp_overlaps {occupied y x0 x1} {
+  if {![dict exists $occupied $y]} { return 0 }
+  foreach span [dict get $occupied $y] {
+    lassign $span a b
+    if {$x0 < $b && $a < $x1} { return 1 }
+  }
+  return 0
 }

@@ -30,8 +30,8 @@ proc scan_swap_flops {excluded} {
     set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $scan_master $inst_name]
-    $scan_inst setLocation {*}$location
     $scan_inst setOrient $orient
+    $scan_inst setLocation {*}$location
     $scan_inst setPlacementStatus $status
     if {$group ne "NULL"} {
       $group addInst $scan_inst

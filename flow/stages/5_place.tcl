@@ -8,6 +8,10 @@ estimate_parasitics -placement
 # ELECTRICAL REPAIR
 # Buffers the scan enable and other wide nets, and mends slew and load.
 repair_design
+flow_report_timing 5_place_design
+
+# SETUP REPAIR
+repair_timing -setup -skip_pin_swap
 
 # DETAILED PLACEMENT
 detailed_placement
