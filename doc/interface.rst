@@ -43,7 +43,8 @@ carries the core reset into each slice, and one clear cycle.
      - minimum low time
      - what it does alone
    * - ``rst_n``
-     - 20 ns (4 ``ring_clk`` periods, 23 ``clk`` periods)
+     - the longer of 4 ``ring_clk`` and 23 ``clk`` periods (20 ns at full
+       speed)
      - Aborts the running layer and clears the scheduler, line-buffer
        control, gather and registers. ``act_tready`` and ``res_tvalid`` are
        low while it is asserted and for the synchronizer cycles after it.
@@ -52,7 +53,8 @@ carries the core reset into each slice, and one clear cycle.
        in flight when it is asserted, is answered as in reset. The fabric
        pass-through keeps running.
    * - ``ring_rst_n``
-     - 20 ns (4 ``ring_clk`` periods, 23 ``clk`` periods)
+     - the longer of 4 ``ring_clk`` and 23 ``clk`` periods (20 ns at full
+       speed)
      - Idles the ring node. ``ring_out_valid`` is low and arriving bytes are
        dropped while it is asserted, and frames passing through are lost.
        The core, its registers and both streams keep running. An access in
@@ -61,10 +63,14 @@ carries the core reset into each slice, and one clear cycle.
 Either reset clears the access handshake on both sides. The ring side and
 the core side each hold their toggle at 0 while their own reset or their
 synchronized copy of the other reset is asserted, so neither reset alone
-can make, repeat or lose an acknowledged access. After the core reset is
-released the core side leaves its reset two to three ``clk`` cycles later,
-and the ring side two to three ``ring_clk`` cycles later. A frame that
-arrives before the ring side has left its reset is answered as in reset.
+can make, repeat or lose an acknowledged access. This needs either reset to
+reach the core side before a request that the ring side drops in the same
+reset can reach the core, which holds while one ``clk`` period and a setup
+window are shorter than two ``ring_clk`` periods, as at every clock ratio
+that the requirements allow. After the core reset is released the core side
+leaves its reset two to three ``clk`` cycles later, and the ring side two to
+three ``ring_clk`` cycles later. A frame that arrives before the ring side
+has left its reset is answered as in reset.
 
 Ports of dwc_top
 ----------------
@@ -296,8 +302,10 @@ sets ``STATUS.FRAME_ERR`` and the beat is used as the expected type. With
 ``CTRL.CHECK_ORDER`` set, a descriptor or pixel beat whose ``act_tuser[10:2]``
 differs from the expected number sets ``STATUS.ORDER_ERR``.
 
-After ``rst_n`` the engine accepts and discards beats (``act_tready`` high,
-``STATUS.DISCARDING`` set) until a header beat arrives, which starts a layer.
+After ``rst_n`` the engine accepts and discards beats (``STATUS.DISCARDING``
+set) until a header beat arrives, which starts a layer. While it discards,
+``act_tready`` follows ``CTRL.ENABLE``, because any beat may be the header.
+A missing ``act_tlast`` on the last beat of a layer is not checked.
 A producer that was not reset therefore finishes its layer into the void, and
 the next layer is taken whole.
 
@@ -362,7 +370,10 @@ Layer sequencing and flow control
 - during ``rst_n`` and its synchronizer cycles;
 - at a header, while ``CTRL.ENABLE`` is clear;
 - at a header, while the scheduler has not yet read the last descriptor of
-  the layer before (the descriptor SRAMs hold one layer);
+  the layer before (the descriptor SRAMs hold one layer), which can take a
+  few cycles after the last descriptor read while the empty lanes of the last
+  slot are loaded;
+- at a header, while four earlier layers still have results in the engine;
 - at a pixel beat whose line-buffer bank still holds a row that the engine
   needs. Input row m of the layer's row sequence (counted over all groups)
   fills bank m mod 4, and waits until output row m-3 has been issued.
@@ -376,7 +387,9 @@ the next layer's header and descriptors arrive.
 
 With W a multiple of 8, beats offered every cycle and ``res_tready`` high, the
 engine gives one result beat a cycle, apart from a few cycles at the start
-of each group for W below 33.
+of each group for W below 33 (the walk loads 4 entries a slot), and a gap
+of about C/2 + 2 cycles at each layer boundary while the next layer's
+descriptors arrive.
 
 The ring node
 -------------
@@ -405,7 +418,13 @@ first byte, and a shorter remainder passes unchanged and is not executed.
 A read or write frame with a hop count above 0 leaves with the count less
 one. One with a hop count of 0 is for this node: it leaves as a response
 (op 2, hop 0), with the read data in bytes 2 to 5 for a successful read and
-the status in byte 6. A response or reserved frame passes unchanged.
+the status in byte 6. A response frame, and a reserved frame with a hop
+count above 0, pass unchanged. A reserved frame with a hop count of 0 is
+answered as a response with ERROR.
+
+An access that was sent is answered as in reset if the node sees the core
+reset, or has no acknowledge yet, when its answer is fixed: when byte 2
+leaves for a read, and when byte 6 leaves for a write.
 
 .. list-table::
    :header-rows: 1
@@ -431,8 +450,10 @@ the status in byte 6. A response or reserved frame passes unchanged.
      - an unknown register, a write to a read-only register or op 3 at
        hop 0, not executed
 
-A read is sent to the core after byte 1, and a write after byte 5, by a
-request and acknowledge handshake with toggle synchronizers and held data.
+A read is sent to the core after byte 1, or up to two bytes later while the
+previous access of the node is still open, and a write after byte 6, so that
+a 6-byte remainder is never executed. Both go by a request and acknowledge
+handshake with toggle synchronizers and held data.
 The core executes it within a few ``clk`` cycles. The acknowledge is back in
 time for the response for every clock ratio that the requirements allow, so
 RETRY is given only when frames for this node follow each other faster than
@@ -479,7 +500,8 @@ Registers
      - ``LIVE``
      - read
      - 0
-     - [9:0] live channels of the latest header's layer
+     - [9:0] live channels of the latest layer, counted as its descriptors
+       arrive
    * - 6
      - ``SCRATCH``
      - read, write
