@@ -25,7 +25,8 @@ Resets
 ------
 
 - ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each must
-  be held low for at least 20 ns. Each is synchronized inside the block,
+  be held low for the longer of 4 ``ring_clk`` periods and 23 ``clk``
+  periods (20 ns at full speed). Each is synchronized inside the block,
   assertion as well as release.
 - A core reset alone leaves the fabric pass-through running. The link owner
   clears the pass-through by holding ``fab_s_valid`` and ``fab_n_credit``
