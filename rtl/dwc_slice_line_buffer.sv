@@ -1,0 +1,73 @@
+// Line-buffer banks of a slice and the bank select of the three rows read.
+module dwc_slice_line_buffer
+  import dwc_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  // WRITE
+  input  logic                      fill_valid,
+  input  logic [1:0]                fill_bank,
+  input  logic [7:0]                fill_addr,
+  input  logic [WORD_BITS-1:0]      fill_data,
+
+  // READ
+  input  logic                      read,
+  input  logic [7:0]                read_addr,
+  input  logic [5:0]                read_banks,     // rows r-1, r, r+1
+  input  logic [2:0]                read_rows,      // row inside the tile
+  output logic [2:0][WORD_BITS-1:0] row_data        // the cycle after the read
+);
+
+  // BANK ENABLES
+  logic [BANKS-1:0] bank_read;
+  logic [BANKS-1:0] bank_write;
+
+  // A row outside the tile is not read at all, because the top may name the
+  // bank that it fills for such a row.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_write[bank] = fill_valid && fill_bank == 2'(bank);
+      bank_read[bank] = 1'b0;
+      for (int row = 0; row < 3; row++) begin
+        if (read && read_rows[row] && read_banks[2*row +: 2] == 2'(bank)) begin
+          bank_read[bank] = 1'b1;
+        end
+      end
+    end
+  end
+
+  fill_not_on_read_bank: assert property (
+    @(posedge clk) disable iff (!rst_n) (bank_write & bank_read) == '0
+  );
+
+  // BANKS
+  logic [BANKS-1:0][WORD_BITS-1:0] bank_data;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    dwc_lb_sram u_sram (
+      .clk(clk),
+      .read(bank_read[bank]),
+      .write(bank_write[bank]),
+      .addr(bank_write[bank] ? fill_addr : read_addr),
+      .write_data(fill_data),
+      .read_data(bank_data[bank])
+    );
+  end
+
+  // ROW SELECT
+  logic [5:0] select_banks;
+  logic [2:0] select_rows;
+
+  always_ff @(posedge clk) begin
+    select_banks <= read_banks;
+    select_rows <= read_rows;
+  end
+
+  always_comb begin
+    for (int row = 0; row < 3; row++) begin
+      row_data[row] = select_rows[row] ? bank_data[select_banks[2*row +: 2]] : '0;
+    end
+  end
+
+endmodule
