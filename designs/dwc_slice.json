@@ -72,7 +72,9 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/",
-  "macros": [],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": null,
   "goal": null,

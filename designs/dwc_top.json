@@ -83,7 +83,11 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/",
-  "macros": [],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": null,
   "goal": {

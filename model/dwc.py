@@ -1,5 +1,3 @@
-"""Reference model of the DWC engine at its ports."""
-
 from dataclasses import dataclass, field
 
 # SIZES
@@ -93,10 +91,6 @@ class Beat:
     keep: int
     user: int
     last: int
-
-    @property
-    def kind(self):
-        return self.user & 0x3
 
     @property
     def rank(self):

@@ -1,5 +1,3 @@
-"""Writes the bench's case files: python3 -m model.gen tests/cases"""
-
 import random
 import sys
 from pathlib import Path
@@ -97,10 +95,12 @@ class CaseFile:
         self.expect = []
         self.layers = 0
 
-    def add_layer(self, layer, source="explicit", garbage=True, mutate=None, flags=0):
+    def add_layer(self, layer, source="explicit", garbage=True, mutate=None, flags=0, holes=0):
         """Adds a layer. source is "explicit" (random bytes in every kept byte) or
         "lcg" (the bench runs the generator). mutate(beats) may alter the pixel beats
-        in ways that the engine must still take as the expected beat."""
+        in ways that the engine must still take as the expected beat. holes clears
+        that many random tkeep bits of pixels inside the tile, whose garbage the engine
+        must take as zero."""
         rng = self.rng
         number = self.layers
         self.layers += 1
@@ -117,6 +117,9 @@ class CaseFile:
                 return data
 
         pixel_beats = layer.pixel_beats(fill)
+        for _ in range(holes):
+            beat = rng.choice(pixel_beats)
+            beat.keep &= ~(1 << rng.randrange(32))
         results = layer.result_beats(layer.outputs(layer.inputs(pixel_beats)))
         if mutate is not None:
             mutate(pixel_beats)
@@ -189,6 +192,8 @@ def widths():
     corners = corner_descriptors(rng)
     case.add_layer(Layer(9, 4, corners))
     case.add_layer(Layer(1, 5, corners[:3]))
+    case.add_layer(layer_of(rng, 100, 3, 16), holes=40)
+    case.add_layer(layer_of(rng, 9, 4, 13, pruned=1), holes=10)
     return case
 
 

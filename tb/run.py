@@ -1,12 +1,6 @@
 #!/usr/bin/env python3
-"""Builds the bench with Verilator and runs every plusargs entry of a design file.
-
-    python3 tb/run.py [--design designs/dwc_top.json] [--out build/tb/run] [--only NAME]
-"""
-
 import argparse
 import json
-import os
 import subprocess
 import sys
 import time
