@@ -1,6 +1,4 @@
 #!/bin/sh
-# Four-state check in Poppy: after reset, no control output of dwc_top is unknown.
-# usage: tools/poppy_reset_check.sh [output folder]
 set -eu
 cd "$(dirname "$0")/.."
 out=${1:-build/tb/poppy}
