@@ -25,5 +25,6 @@ PNR_EFFORT ?= normal
 export PNR_EFFORT
 
 # EQUIVALENCE
-EQUIV_CMD = $(EQUIV) --config
+EQUIV_RUN := tools/equiv.sh
 EQUIV_WALL_S ?= 1200
+export EQUIV_WALL_S
