@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME PLATFORM_DIR
 
-.PHONY: all synth floorplan place ci check test clean FORCE
+.PHONY: all synth floorplan place ci check clean FORCE
 all: place
 
 # SOURCES
@@ -108,3 +108,51 @@ floorplan: floorplan-dwc_slice floorplan-dwc_top
 place: place-dwc_slice place-dwc_top
 
 FORCE:
+
+# EQUIVALENCE
+# The last netlist of the placement flow against the RTL, scan_en held at 0.
+dwc_slice_CLOCKS := clk
+dwc_top_CLOCKS := clk ring_clk
+equiv-%: $(BUILD)/%/4_global_place.odb
+	$(EQUIV_RUN) $(BUILD)/$*/equiv $* $(BUILD)/$*/4_global_place.v $(BUILD)/$*/synth/stages "$($*_CLOCKS)" \
+	  "$(SYNTH_LIBS) $(foreach m,$($*_MACROS),$(LIB_DIR)/$(m).lib)" $(RTL_FILES)
+
+# SIGN-OFF
+early-dwc_slice: $(BUILD)/dwc_slice/4_global_place.odb
+	signoff run signoff/dwc_slice.toml --early $(BUILD)/dwc_slice/4_global_place.def
+
+early-dwc_top: $(BUILD)/dwc_top/1_synth.v
+	signoff run signoff/dwc_top.toml --early $(BUILD)/dwc_top/1_synth.v
+
+bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench
+
+# CHECKS
+check-floorplan-dwc_slice: $(BUILD)/dwc_slice/4_global_place.odb
+	$(PYTHON) scripts/check_floorplan.py dwc_slice $(BUILD)/dwc_slice/4_global_place.def
+
+check-floorplan-dwc_top: $(BUILD)/dwc_top/5_place.odb
+	$(PYTHON) scripts/check_floorplan.py dwc_top $(BUILD)/dwc_top/5_place.def --lef $(BUILD)/dwc_slice/dwc_slice.lef
+
+check-floorplan-test:
+	$(PYTHON) scripts/test_check_floorplan.py
+
+check: check-floorplan-test check-floorplan-dwc_slice
+
+# CI
+# Every step runs, and the run fails if any of them failed.
+CI_STEPS := bench-dwc_top bench-dwc_slice global_place-dwc_slice equiv-dwc_slice early-dwc_slice \
+  early-dwc_top check-floorplan-test check-floorplan-dwc_slice
+ci:
+	@failed=0; passed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=PASS; \
+	  else failed=$$((failed + 1)); result=FAIL; fi; \
+	  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)/dwc_slice $(BUILD)/dwc_top

@@ -13,3 +13,38 @@ model = ["rtl/models/fakeram_256x128.sv", "rtl/models/dwc_sram_model.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv", "rtl/models/dwc_sram_model.sv"]
+
+# Timing modes of the layout
+[[mode]]
+name = "func"
+sdc = ["constraints/dwc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dwc_slice.shift.sdc"]
+
+# Scan flops and chains come from the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop for a scan flop after the floorplan and stitches the chains after global placement"
+
+# Port budgets, one set for all four places in the top: the outside share covers
+# 50 ps of clock skew between the levels, the top register's clock to output and
+# the longest top route from the spine to a slice pin, with the margin split evenly
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
