@@ -84,6 +84,7 @@
   "spec": "doc/interface.rst",
   "model": "model/",
   "macros": [
+    "dwc_slice",
     "fakeram_256x128",
     "fakeram7_64x256",
     "fakeram_256x64"

@@ -4,6 +4,7 @@ from pathlib import Path
 
 from model.dwc import (
     DESCRIPTOR,
+    HEADER,
     PIXEL,
     RESERVED,
     RESERVED_DESCRIPTOR_MASK,
@@ -95,10 +96,11 @@ class CaseFile:
         self.expect = []
         self.layers = 0
 
-    def add_layer(self, layer, source="explicit", garbage=True, mutate=None, flags=0, holes=0):
+    def add_layer(self, layer, source="explicit", garbage=True, mutate=None, flags=0, holes=0, mutate_descriptors=None):
         """Adds a layer. source is "explicit" (random bytes in every kept byte) or
         "lcg" (the bench runs the generator). mutate(beats) may alter the pixel beats
-        in ways that the engine must still take as the expected beat. holes clears
+        in ways that the engine must still take as the expected beat, and
+        mutate_descriptors(beats) the descriptor beats likewise. holes clears
         that many random tkeep bits of pixels inside the tile, whose garbage the engine
         must take as zero."""
         rng = self.rng
@@ -126,7 +128,10 @@ class CaseFile:
 
         self.act.append(info_record(number, layer, len(results), flags))
         noise = rng.getrandbits(32) if garbage else 0
-        for beat in [layer.header_beat(noise)] + layer.descriptor_beats(noise):
+        descriptor_beats = layer.descriptor_beats(noise)
+        if mutate_descriptors is not None:
+            mutate_descriptors(descriptor_beats)
+        for beat in [layer.header_beat(noise)] + descriptor_beats:
             self.act.append(record(ACT_BEAT, number, beat.data, beat.keep, beat.user, beat.last))
         if source == "lcg":
             self.act.append(record(ACT_LCG, number, seed))
@@ -261,6 +266,21 @@ def ring():
 
     case.add_layer(layer_of(rng, 16, 2, 12), mutate=reserved_type, flags=FLAG_FRAME_ERR)
     case.add_layer(layer_of(rng, 128, 4, 16), source="lcg")
+
+    def wrong_channel(beats):
+        beats[1].user = make_user(DESCRIPTOR, 6)
+
+    case.add_layer(layer_of(rng, 16, 2, 9), mutate_descriptors=wrong_channel, flags=FLAG_ORDER_ERR)
+
+    def header_type(beats):
+        beats[3].user = make_user(HEADER, beats[3].rank)
+
+    case.add_layer(layer_of(rng, 16, 2, 12), mutate=header_type, flags=FLAG_FRAME_ERR)
+
+    def pixel_type(beats):
+        beats[2].user = make_user(PIXEL, 4)
+
+    case.add_layer(layer_of(rng, 16, 2, 9), mutate_descriptors=pixel_type, flags=FLAG_FRAME_ERR)
     return case
 
 
