@@ -78,7 +78,7 @@
       "+test=reset_sweep +seed=1 +ring_phase_ns=0.53",
       "+test=fabric +seed=3 +verilator+rand+reset+2",
       "+test=ring +seed=1 +ring_phase_ns=2.77",
-      "+test=widths +seed=2 +ring_phase_ns=4.4"
+      "+test=mixed +seed=2 +ring_phase_ns=4.4"
     ]
   },
   "spec": "doc/interface.rst",

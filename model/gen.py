@@ -294,7 +294,21 @@ def memories():
     return case
 
 
-CASES = (workload, backpressure, widths, ranking, overlap, resets, ring, memories)
+def mixed():
+    case = CaseFile("mixed", 9)
+    rng = case.rng
+    for _ in range(24):
+        channels = rng.choice((rng.randint(1, 12), rng.randint(1, 80), rng.randint(60, 140)))
+        width = rng.choice((rng.randint(1, 128), rng.randint(1, 24), 8 * rng.randint(1, 16)))
+        height = rng.randint(1, 4)
+        pruned = rng.randint(0, channels // 3)
+        patterns = rng.choice((None, None, rng.sample(range(8), rng.randint(1, 3))))
+        case.add_layer(layer_of(rng, width, height, channels, pruned, patterns, reserved=rng.random() < 0.3,
+                                odd_filler=rng.random() < 0.5), holes=rng.choice((0, 0, 5)))
+    return case
+
+
+CASES = (workload, backpressure, widths, ranking, overlap, resets, ring, memories, mixed)
 
 
 def main(argv):
