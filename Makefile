@@ -113,13 +113,13 @@ FORCE:
 # The last netlist of the placement flow against the RTL, scan_en held at 0.
 dwc_slice_CLOCKS := clk
 dwc_top_CLOCKS := clk ring_clk
-equiv-%: $(BUILD)/%/4_global_place.odb
-	$(EQUIV_RUN) $(BUILD)/$*/equiv $* $(BUILD)/$*/4_global_place.v $(BUILD)/$*/synth/stages "$($*_CLOCKS)" \
+equiv-%: $(BUILD)/%/5_place.odb
+	$(EQUIV_RUN) $(BUILD)/$*/equiv $* $(BUILD)/$*/5_place.v $(BUILD)/$*/synth/stages "$($*_CLOCKS)" \
 	  "$(SYNTH_LIBS) $(foreach m,$($*_MACROS),$(LIB_DIR)/$(m).lib)" $(RTL_FILES)
 
 # SIGN-OFF
-early-dwc_slice: $(BUILD)/dwc_slice/4_global_place.odb
-	signoff run signoff/dwc_slice.toml --early $(BUILD)/dwc_slice/4_global_place.def
+early-dwc_slice: $(BUILD)/dwc_slice/5_place.odb
+	signoff run signoff/dwc_slice.toml --early $(BUILD)/dwc_slice/5_place.def
 
 early-dwc_top: $(BUILD)/dwc_top/1_synth.v
 	signoff run signoff/dwc_top.toml --early $(BUILD)/dwc_top/1_synth.v
@@ -128,8 +128,8 @@ bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench
 
 # CHECKS
-check-floorplan-dwc_slice: $(BUILD)/dwc_slice/4_global_place.odb
-	$(PYTHON) scripts/check_floorplan.py dwc_slice $(BUILD)/dwc_slice/4_global_place.def
+check-floorplan-dwc_slice: $(BUILD)/dwc_slice/5_place.odb
+	$(PYTHON) scripts/check_floorplan.py dwc_slice $(BUILD)/dwc_slice/5_place.def
 
 check-floorplan-dwc_top: $(BUILD)/dwc_top/5_place.odb
 	$(PYTHON) scripts/check_floorplan.py dwc_top $(BUILD)/dwc_top/5_place.def --lef $(BUILD)/dwc_slice/dwc_slice.lef
@@ -140,8 +140,10 @@ check-floorplan-test:
 check: check-floorplan-test check-floorplan-dwc_slice
 
 # CI
-# Every step runs, and the run fails if any of them failed.
-CI_STEPS := bench-dwc_top bench-dwc_slice global_place-dwc_slice equiv-dwc_slice early-dwc_slice \
+# Every step runs, and the run fails if any of them failed. The slice flow
+# goes one stage past global placement, because its legalized placement is
+# what the keep-outs and the equivalence are judged on.
+CI_STEPS := bench-dwc_top bench-dwc_slice place-dwc_slice equiv-dwc_slice early-dwc_slice \
   early-dwc_top check-floorplan-test check-floorplan-dwc_slice
 ci:
 	@failed=0; passed=0; \

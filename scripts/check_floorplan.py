@@ -346,14 +346,14 @@ def check_chains(report, design, targets):
 
 
 def through_buffers(net, sinks, net_of, masters, out_nets):
-    """Follows a chain net through repair buffers to the net that holds the next SI or the scan output."""
+    """Follows a chain net through repair buffers and inverters to the net that holds the next SI or the scan output."""
     frontier = [net]
     for _ in range(20):
         for candidate in frontier:
             if candidate in out_nets or any(pin == "SI" for _, pin in sinks.get(candidate, [])):
                 return candidate
         frontier = [net_of.get((inst, "Y")) for candidate in frontier for inst, pin in sinks.get(candidate, [])
-                    if pin == "A" and masters.get(inst, "").startswith("BUF")]
+                    if pin == "A" and masters.get(inst, "").startswith(("BUF", "INV"))]
         frontier = [candidate for candidate in frontier if candidate]
         if not frontier:
             break
