@@ -96,7 +96,7 @@ module dwc_slice
   );
 
   // EMIT PIPELINE
-  // Stage k is the cycle in which a word's registers of that stage are read,
+  // Stage k is the cycle in which the logic of that stage works on a word,
   // counted from the command at the pins in stage 0.
   logic       read_2;
   logic [7:0] addr_2;
@@ -147,7 +147,7 @@ module dwc_slice
   logic signed [31:0] lane_bias;
   logic [15:0]        requant_scale;
   logic [4:0]         round_shift;
-  logic [4:0]         final_shift;
+  logic [2:0]         final_shift;
   logic [8:3]         stage_live;
 
   dwc_slice_weight_store u_weight_store (
@@ -169,17 +169,17 @@ module dwc_slice
   );
 
   // LANE STAGE GATES
-  // The gate of stage k opens for a word in stage k - 1. Stages 4 to 8 stay
-  // still for an empty slot, whose pixels leave as zero.
+  // Each gate clocks the registers at the end of its stage. Stages 3 to 7
+  // stay still for an empty slot, whose pixels leave as zero.
   logic [8:3] lane_enable;
-  logic [9:4] lane_clk;
+  logic [8:3] lane_clk;
 
   assign lane_enable = {emit_stage[8], emit_stage[7:3] & stage_live[7:3]};
 
-  for (genvar stage = 4; stage <= 9; stage++) begin : g_lane_gate
+  for (genvar stage = 3; stage <= 8; stage++) begin : g_lane_gate
     dwc_clock_gate u_gate (
       .clk(clk),
-      .enable(lane_enable[stage - 1]),
+      .enable(lane_enable[stage]),
       .test_enable(scan_en),
       .gated_clk(lane_clk[stage])
     );
@@ -189,7 +189,7 @@ module dwc_slice
   logic [LANES-1:0][3:0][7:0] operands;
 
   dwc_slice_crossbar u_crossbar (
-    .clk(lane_clk[4]),
+    .clk(lane_clk[3]),
     .pattern(crossbar_pattern),
     .window(window),
     .operands(operands)
@@ -200,8 +200,8 @@ module dwc_slice
     logic signed [31:0] accumulator;
 
     dwc_slice_lane u_lane (
-      .product_clk(lane_clk[5]),
-      .sum_clk(lane_clk[6]),
+      .product_clk(lane_clk[4]),
+      .sum_clk(lane_clk[5]),
       .operands(operands[lane]),
       .weights(lane_weights),
       .bias(lane_bias),
@@ -209,9 +209,9 @@ module dwc_slice
     );
 
     dwc_slice_requantize u_requantize (
-      .product_clk(lane_clk[7]),
-      .round_clk(lane_clk[8]),
-      .pixel_clk(lane_clk[9]),
+      .product_clk(lane_clk[6]),
+      .round_clk(lane_clk[7]),
+      .pixel_clk(lane_clk[8]),
       .accumulator(accumulator),
       .scale(requant_scale),
       .round_shift(round_shift),

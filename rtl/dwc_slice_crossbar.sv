@@ -2,7 +2,7 @@
 module dwc_slice_crossbar
   import dwc_pkg::*;
 (
-  input  logic                            clk,        // gated, operand stage
+  input  logic                            clk,        // gated, stage 3
   input  logic [2:0]                      pattern,
   input  logic [2:0][LANES+1:0][7:0]      window,
   output logic [LANES-1:0][3:0][7:0]      operands

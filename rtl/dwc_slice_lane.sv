@@ -8,23 +8,19 @@ module dwc_slice_lane (
   output logic signed [31:0]      accumulator
 );
 
-  // PRODUCTS
-  logic [3:0][15:0] products;
+  // PRODUCTS IN PAIRS
+  logic signed [16:0] pair_low;
+  logic signed [16:0] pair_high;
 
   always_ff @(posedge product_clk) begin
-    for (int tap = 0; tap < 4; tap++) begin
-      products[tap] <= $signed(operands[tap]) * $signed(weights[tap]);
-    end
+    pair_low <= $signed(operands[0]) * $signed(weights[0]) + $signed(operands[1]) * $signed(weights[1]);
+    pair_high <= $signed(operands[2]) * $signed(weights[2]) + $signed(operands[3]) * $signed(weights[3]);
   end
 
   // SUM AND BIAS
   // The sum wraps at 32 bits.
   always_ff @(posedge sum_clk) begin
-    accumulator <= bias
-      + 32'($signed(products[0]))
-      + 32'($signed(products[1]))
-      + 32'($signed(products[2]))
-      + 32'($signed(products[3]));
+    accumulator <= bias + 32'(pair_low) + 32'(pair_high);
   end
 
 endmodule

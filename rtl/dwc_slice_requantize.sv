@@ -6,7 +6,7 @@ module dwc_slice_requantize (
   input  logic signed [31:0]      accumulator,
   input  logic [15:0]             scale,          // stage 6
   input  logic [4:0]              round_shift,    // stage 7
-  input  logic [4:0]              final_shift,    // stage 8
+  input  logic [2:0]              final_shift,    // stage 8, within the byte
   input  logic                    live,           // stage 8
   output logic [7:0]              pixel
 );
@@ -22,9 +22,14 @@ module dwc_slice_requantize (
     product_low <= accumulator * $signed({1'b0, scale[7:0]});
   end
 
-  // ROUND
+  // ROUND AND COARSE SHIFT
+  // The shift by whole bytes happens here, so that only 16 bits of the
+  // product and two flags go on to the last stage.
   logic [47:0] round_bit;
   logic [47:0] rounded;
+  logic [1:0]  coarse;
+  logic [3:0]  upper_same;
+  logic [15:0] coarse_window;
 
   always_comb begin
     round_bit = '0;
@@ -33,16 +38,30 @@ module dwc_slice_requantize (
     end
   end
 
-  always_ff @(posedge round_clk) begin
-    rounded <= {product_high, 8'd0} + 48'(product_low) + round_bit;
+  assign rounded = {product_high, 8'd0} + 48'(product_low) + round_bit;
+  assign coarse = round_shift[4:3];
+  assign coarse_window = rounded[{1'b0, coarse, 3'd0} +: 16];
+
+  for (genvar bytes = 0; bytes < 4; bytes++) begin : g_upper
+    assign upper_same[bytes] = rounded[47:15 + 8*bytes] == '0 || rounded[47:15 + 8*bytes] == '1;
   end
 
-  // SHIFT AND SATURATE
-  logic signed [47:0] shifted;
+  logic [15:0] window_bits;
+  logic        window_fits;
+  logic        negative;
+
+  always_ff @(posedge round_clk) begin
+    window_bits <= coarse_window;
+    window_fits <= upper_same[coarse];
+    negative <= rounded[47];
+  end
+
+  // FINE SHIFT AND SATURATE
+  logic signed [15:0] shifted;
   logic               in_range;
 
-  assign shifted = $signed(rounded) >>> final_shift;
-  assign in_range = shifted[47:7] == '0 || shifted[47:7] == '1;
+  assign shifted = $signed(window_bits) >>> final_shift;
+  assign in_range = window_fits && (shifted[15:7] == '0 || shifted[15:7] == '1);
 
   always_ff @(posedge pixel_clk) begin
     if (!live) begin
@@ -50,7 +69,7 @@ module dwc_slice_requantize (
     end else if (in_range) begin
       pixel <= shifted[7:0];
     end else begin
-      pixel <= shifted[47] ? 8'h80 : 8'h7f;
+      pixel <= negative ? 8'h80 : 8'h7f;
     end
   end
 

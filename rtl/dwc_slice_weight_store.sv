@@ -21,7 +21,7 @@ module dwc_slice_weight_store
   output logic signed [31:0]  lane_bias,        // stage 5
   output logic [15:0]         requant_scale,    // stage 6
   output logic [4:0]          round_shift,      // stage 7
-  output logic [4:0]          final_shift,      // stage 8
+  output logic [2:0]          final_shift,      // stage 8
   output logic [8:3]          stage_live
 );
 
@@ -118,7 +118,7 @@ module dwc_slice_weight_store
   end
 
   always_ff @(posedge stage_clk[8]) begin
-    final_shift <= round_shift;
+    final_shift <= round_shift[2:0];
     live_8 <= live_7;
   end
 
