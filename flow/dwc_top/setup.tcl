@@ -11,7 +11,7 @@ set ::floorplan(core_margin) 1.08
 set ::floorplan(strip) 10.0           ;# fabric strips along the south and north edges
 set ::floorplan(channel) 12.0         ;# plain channel between the slice rows
 set ::floorplan(west_column) 22.0     ;# activation input
-set ::floorplan(east_column) 50.0     ;# staging SRAMs and result stream
+set ::floorplan(east_column) 70.0     ;# staging SRAMs and result stream
 set ::floorplan(sram_halo) 2.0
 set ::floorplan(slice_halo) 0.54
 
