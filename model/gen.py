@@ -223,6 +223,8 @@ def overlap():
     case.add_layer(layer_of(rng, 16, 3, 45, pruned=4))
     case.add_layer(layer_of(rng, 8, 2, 64))
     case.add_layer(layer_of(rng, 8, 1, 7))
+    case.add_layer(layer_of(rng, 16, 4, 128))
+    case.add_layer(layer_of(rng, 8, 4, 128))
     return case
 
 
