@@ -158,9 +158,12 @@ proc fp_place_under_pins {pairs side rows width} {
     } else {
       set y [expr {[$core yMax] - ($row + 1) * $row_height}]
     }
-    set x [expr {[$core xMin] + (($pin_x - [$core xMin] - $cell_width / 2) / $site_width) * $site_width}]
-    while {[fp_overlaps $occupied $y $x [expr {$x + $cell_width}]]} {
-      incr x $site_width
+    set centre [expr {[$core xMin] + (($pin_x - [$core xMin] - $cell_width / 2) / $site_width) * $site_width}]
+    set x $centre
+    set step 0
+    while {$x < [$core xMin] || $x + $cell_width > [$core xMax] || [fp_overlaps $occupied $y $x [expr {$x + $cell_width}]]} {
+      incr step
+      set x [expr {$centre + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site_width}]
     }
     dict lappend occupied $y [list $x [expr {$x + $cell_width}]]
     set orient [expr {(($y - [$core yMin]) / $row_height) % 2 ? "MX" : "R0"}]
