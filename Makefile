@@ -55,7 +55,8 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 
 $(BUILD)/$(1)/2_floorplan.stamp: $(BUILD)/$(1)/1_synth.v $($(1)_LAYOUT_VIEWS) FORCE
 	$$(stamp) $(BUILD)/$(1)/1_synth.v $($(1)_LAYOUT_VIEWS) constraints/$(1).func.sdc $(FLOW_LIB) \
-	  flow/stages/2_floorplan.tcl $(wildcard flow/$(1)/*.tcl) $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT)
+	  flow/stages/2_floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+	  $(wildcard flow/$(1)/power.tcl) $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT)
 
 $(BUILD)/$(1)/3_scan.stamp: $(BUILD)/$(1)/2_floorplan.odb FORCE
 	$$(stamp) $(BUILD)/$(1)/2_floorplan.odb flow/stages/3_scan.tcl $(FLOW_LIB) $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT)
