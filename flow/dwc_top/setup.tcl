@@ -1,9 +1,10 @@
 # FILES
 set ::block_sdc constraints/dwc_top.func.sdc
+set slice_views [file join [file dirname $::build_dir] dwc_slice]
 set ::block_macro_lefs [list [kit_macro_lef fakeram_256x128] [kit_macro_lef fakeram7_64x256] \
-  [flow_env SLICE_LEF build/dwc_slice/dwc_slice.lef]]
+  [flow_env SLICE_LEF $slice_views/dwc_slice.lef]]
 set ::block_macro_libs [list [kit_macro_lib fakeram_256x128] [kit_macro_lib fakeram7_64x256] \
-  [flow_env SLICE_LIB build/dwc_slice/dwc_slice.lib]]
+  [flow_env SLICE_LIB $slice_views/dwc_slice.lib]]
 
 # FLOORPLAN
 set ::floorplan(aspect) 2.0           ;# width over height

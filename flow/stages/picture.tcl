@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 set ::block [flow_env BLOCK]
+set ::build_dir [file dirname [flow_env DEF]]
 set ::platform_dir [flow_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 source flow/lib/kit.tcl
 source flow/$::block/setup.tcl
