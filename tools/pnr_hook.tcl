@@ -5,7 +5,9 @@ set_effort $::env(PNR_EFFORT)
 # four-state reset check keep seeing a plain synchronous reset.
 set_opt_config -keep_reset_gates 1
 
-# Repair may not size into a cell of more than three times the leakage, which
-# keeps most swaps within LVT: unlimited, placement alone took the slice from
-# 4% to 29% SLVT against the cap of 32%, and this limit holds it near 15%.
-set_opt_config -limit_sizing_leakage 3
+# A block may cap the leakage of the cell that repair sizes into, as a
+# multiple of the cell it replaces. Unlimited, placement alone took the slice
+# from 4% to 29% SLVT against the cap of 32%, and a limit of 3 holds it near 15%.
+if {[info exists ::place(leakage_limit)]} {
+  set_opt_config -limit_sizing_leakage $::place(leakage_limit)
+}
