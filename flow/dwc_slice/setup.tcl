@@ -31,3 +31,4 @@ set ::scan(band) 5.4                 ;# serpentine band height, um
 
 # PLACEMENT
 set ::place(density) 0.62
+set ::place(leakage_limit) 3        ;# keeps repair mostly in LVT, SLVT near 15% of cells
