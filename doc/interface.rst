@@ -386,8 +386,9 @@ that row has started. Rows of a layer use that layer's W and H, even while
 the next layer's header and descriptors arrive.
 
 With W a multiple of 8, beats offered every cycle and ``res_tready`` high, the
-engine gives one result beat a cycle, apart from a few cycles at the start
-of each group for W below 33 (the walk loads 4 entries a slot), and a gap
+engine gives one result beat a cycle, apart from the first row of each
+group for W below 33, whose slots take up to 4 cycles each because the walk
+loads 4 entries a slot (at W = 8 this costs about 30 cycles a group), and a gap
 of about C/2 + 2 cycles at each layer boundary while the next layer's
 descriptors arrive.
 
@@ -483,14 +484,14 @@ Registers
    * - 2
      - ``STATUS``
      - read, write 1 to clear
-     - 0
+     - 0x8
      - [0] BUSY (read only); [1] ORDER_ERR; [2] FRAME_ERR; [3] DISCARDING
        (read only)
    * - 3
      - ``LAYERS``
      - read
      - 0
-     - layers whose last result beat has left, modulo 2^32
+     - layers that have ended, modulo 2^32
    * - 4
      - ``RESULT_BEATS``
      - read
@@ -509,7 +510,9 @@ Registers
      - free for software
 
 A layer runs (``STATUS.BUSY``) from its header beat to its last result beat,
-or to its last descriptor beat where no channel is live. Where a write to
+or to its last descriptor beat where no channel is live, and ends there.
+``STATUS`` reads 0x8 after a core reset, because the engine discards beats
+until the first header. Where a write to
 ``STATUS`` clears a bit in the same cycle as the engine sets it, the bit
 stays set. A counter read in the cycle that it counts gives either value.
 
