@@ -28,8 +28,9 @@ First round
        overwrites on write, returns X with ``ce_in`` low and corrupts on an
        unknown address. It is used in RTL and netlist simulation and named
        as the macro model for sign-off.
-     - Bench run ``sram`` (each macro type written twice and read back
-       through the design) and the two-layer workload.
+     - Bench run ``memories`` (line buffers rewritten in a 12-row tile,
+       descriptor SRAMs through two layers back to back) and ``backpressure``
+       (staging SRAMs rewritten through a 700-cycle stall) and the two-layer workload.
    * - At W = 14 a slot lasts 2 cycles but needs 4 descriptor reads from
        one single-port SRAM, so issue falls to 40% of full rate, and all 64
        descriptors were fetched again on every row.
@@ -121,9 +122,10 @@ Second round
      - Either reset clears both toggles. Each side holds its toggle at 0
        while its own reset or its synchronized copy of the other reset is
        asserted, and the core side always leaves reset first.
-     - The handshake's Murphi model (``make model``); bench run ``resets``
-       (each reset alone in every cycle of a transfer, after odd and even
-       numbers of accesses, from a random start).
+     - The handshake's Murphi model (``make model``); bench runs
+       ``reset_sweep`` (each reset started at each of 16 ring cycles of a
+       write) and ``resets`` (odd and even numbers of accesses, one run from
+       a random start).
    * - The next layer's header and descriptors arrived while the current
        layer's walk still had ranks to read (64 channels, W = 8, H = 2), so
        later slots took the next layer's weights or a broken list.
@@ -131,14 +133,14 @@ Second round
      - ``act_tready`` stays low at a header until the scheduler has read the
        previous layer's last descriptor, and rows keep their own layer's W
        and H.
-     - Bench run ``back_to_back``.
+     - Bench run ``overlap``.
    * - The slot issue rule counted only results in flight, not the new
        slot's, so a long output stall at W = 128 put 144 beats into the
        128-beat buffer.
      - high
      - Work is issued a word at a time, and only when the staging buffer has
        a free place for that word and for every word in flight.
-     - Bench run ``backpressure`` with a stall longer than the buffer.
+     - Bench run ``backpressure`` with a 700-cycle stall at W = 128.
    * - The reset synchronizer asserted asynchronously while its output was
        used as a synchronous reset, so a reset edge inside the setup window
        could split the stream handshake flops.
