@@ -146,7 +146,9 @@ module dwc_slice
   logic [3:0][7:0]    lane_weights;
   logic signed [31:0] lane_bias;
   logic [15:0]        requant_scale;
-  logic [4:0]         round_shift;
+  logic [31:0]        offset_low;
+  logic [2:0][15:0]   offset_high;
+  logic [1:0]         coarse_shift;
   logic [2:0]         final_shift;
   logic [8:3]         stage_live;
 
@@ -163,7 +165,9 @@ module dwc_slice
     .lane_weights(lane_weights),
     .lane_bias(lane_bias),
     .requant_scale(requant_scale),
-    .round_shift(round_shift),
+    .offset_low(offset_low),
+    .offset_high(offset_high),
+    .coarse_shift(coarse_shift),
     .final_shift(final_shift),
     .stage_live(stage_live)
   );
@@ -196,8 +200,13 @@ module dwc_slice
   );
 
   // LANES
+  // Each lane gives one pixel of the centre word. Fewer lanes than pixels
+  // would need a look-ahead word and output packing, which are not built.
+  lanes_per_word: assert property (@(posedge clk) LANES == WORD_BITS / 8);
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic signed [31:0] accumulator;
+    logic signed [17:0] tap_sum;
+    logic [1:0]         bias_wrap;
 
     dwc_slice_lane u_lane (
       .product_clk(lane_clk[4]),
@@ -205,16 +214,20 @@ module dwc_slice
       .operands(operands[lane]),
       .weights(lane_weights),
       .bias(lane_bias),
-      .accumulator(accumulator)
+      .tap_sum(tap_sum),
+      .bias_wrap(bias_wrap)
     );
 
     dwc_slice_requantize u_requantize (
       .product_clk(lane_clk[6]),
       .round_clk(lane_clk[7]),
       .pixel_clk(lane_clk[8]),
-      .accumulator(accumulator),
+      .tap_sum(tap_sum),
+      .bias_wrap(bias_wrap),
       .scale(requant_scale),
-      .round_shift(round_shift),
+      .offset_low(offset_low),
+      .offset_high(offset_high),
+      .coarse_shift(coarse_shift),
       .final_shift(final_shift),
       .live(stage_live[8]),
       .pixel(pix_data[8*lane +: 8])

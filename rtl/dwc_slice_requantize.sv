@@ -3,44 +3,49 @@ module dwc_slice_requantize (
   input  logic                    product_clk,    // gated, stage 6
   input  logic                    round_clk,      // gated, stage 7
   input  logic                    pixel_clk,      // gated, stage 8
-  input  logic signed [31:0]      accumulator,
+  input  logic signed [17:0]      tap_sum,
+  input  logic [1:0]              bias_wrap,
   input  logic [15:0]             scale,          // stage 6
-  input  logic [4:0]              round_shift,    // stage 7
+  input  logic [31:0]             offset_low,     // stage 7, scaled bias and rounding term
+  input  logic [2:0][15:0]        offset_high,    // stage 7, by {below, above, no} wrap
+  input  logic [1:0]              coarse_shift,   // stage 7, whole bytes
   input  logic [2:0]              final_shift,    // stage 8, within the byte
   input  logic                    live,           // stage 8
   output logic [7:0]              pixel
 );
 
   // SCALE
-  // The 32 x 16 product is split at scale bit 8 and joined in the next
-  // stage, because the whole product does not fit a cycle with margin.
-  logic signed [39:0] product_high;
-  logic signed [39:0] product_low;
+  // The product is split at scale bit 8 and joined in the next stage, so
+  // that each half fits the cycle with margin.
+  logic signed [25:0] product_high;
+  logic signed [25:0] product_low;
+  logic [1:0]         wrap;
 
   always_ff @(posedge product_clk) begin
-    product_high <= accumulator * $signed({1'b0, scale[15:8]});
-    product_low <= accumulator * $signed({1'b0, scale[7:0]});
+    product_high <= tap_sum * $signed({1'b0, scale[15:8]});
+    product_low <= tap_sum * $signed({1'b0, scale[7:0]});
+    wrap <= bias_wrap;
   end
 
   // ROUND AND COARSE SHIFT
-  // The shift by whole bytes happens here, so that only 16 bits of the
-  // product and two flags go on to the last stage.
-  logic [47:0] round_bit;
+  // A wrap of the accumulator moves the scaled bias by the scale times 2^32,
+  // which only its upper 16 bits see. The shift by whole bytes happens here,
+  // so that only 16 bits and two flags go on to the last stage.
+  logic [15:0] offset_top;
   logic [47:0] rounded;
-  logic [1:0]  coarse;
   logic [3:0]  upper_same;
   logic [15:0] coarse_window;
 
   always_comb begin
-    round_bit = '0;
-    if (round_shift != '0) begin
-      round_bit[6'(round_shift) - 6'd1] = 1'b1;
-    end
+    case (wrap)
+      2'b01: offset_top = offset_high[1];
+      2'b10: offset_top = offset_high[2];
+      default: offset_top = offset_high[0];
+    endcase
   end
 
-  assign rounded = {product_high, 8'd0} + 48'(product_low) + round_bit;
-  assign coarse = round_shift[4:3];
-  assign coarse_window = rounded[{1'b0, coarse, 3'd0} +: 16];
+  assign rounded = {offset_top, offset_low} + (48'(product_high) << 8) + 48'(product_low);
+  assign coarse_window = rounded[{1'b0, coarse_shift, 3'd0} +: 16];
 
   for (genvar bytes = 0; bytes < 4; bytes++) begin : g_upper
     assign upper_same[bytes] = rounded[47:15 + 8*bytes] == '0 || rounded[47:15 + 8*bytes] == '1;
@@ -52,7 +57,7 @@ module dwc_slice_requantize (
 
   always_ff @(posedge round_clk) begin
     window_bits <= coarse_window;
-    window_fits <= upper_same[coarse];
+    window_fits <= upper_same[coarse_shift];
     negative <= rounded[47];
   end
 

@@ -11,7 +11,7 @@ module dwc_slice_weight_store
   input  entry_t              write_entry,
 
   // SLOT START
-  input  logic                copy,             // emit of word 0, window stage
+  input  logic                copy,             // emit of word 0 in stage 2
   input  logic [3:0]          copy_slot,
   input  logic [7:3]          stage_first,      // word 0 of a slot in stage 3 to 7
 
@@ -20,7 +20,9 @@ module dwc_slice_weight_store
   output logic [3:0][7:0]     lane_weights,     // stage 4
   output logic signed [31:0]  lane_bias,        // stage 5
   output logic [15:0]         requant_scale,    // stage 6
-  output logic [4:0]          round_shift,      // stage 7
+  output logic [31:0]         offset_low,       // stage 7, bias times scale plus rounding term
+  output logic [2:0][15:0]    offset_high,      // stage 7, the same by {below, above, no} wrap
+  output logic [1:0]          coarse_shift,     // stage 7
   output logic [2:0]          final_shift,      // stage 8
   output logic [8:3]          stage_live
 );
@@ -99,26 +101,57 @@ module dwc_slice_weight_store
   end
 
   // STAGE 6
-  logic [4:0] shift_6;
-  logic       live_6;
+  // The bias is scaled here once a slot, in two halves like the lanes.
+  logic signed [39:0] bias_scaled_high;
+  logic signed [39:0] bias_scaled_low;
+  logic [4:0]         shift_6;
+  logic               live_6;
 
   always_ff @(posedge stage_clk[6]) begin
     requant_scale <= scale_5;
+    bias_scaled_high <= lane_bias * $signed({1'b0, scale_5[15:8]});
+    bias_scaled_low <= lane_bias * $signed({1'b0, scale_5[7:0]});
     shift_6 <= shift_5;
     live_6 <= live_5;
   end
 
-  // STAGES 7 AND 8
-  logic live_7;
-  logic live_8;
+  // STAGE 7
+  // The offset holds the scaled bias and the rounding term. A lane whose
+  // accumulator wrapped takes the upper half that is moved by the scale.
+  logic [47:0] round_bit;
+  logic [47:0] offset;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0] offset_above;    // only the upper 16 bits are read
+  logic [47:0] offset_below;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [4:0]  shift_7;
+  logic        live_7;
+
+  always_comb begin
+    round_bit = '0;
+    if (shift_6 != '0) begin
+      round_bit[6'(shift_6) - 6'd1] = 1'b1;
+    end
+  end
+
+  assign offset = (48'(bias_scaled_high) << 8) + 48'(bias_scaled_low) + round_bit;
+  assign offset_above = (48'(bias_scaled_high) << 8) + 48'(bias_scaled_low) + round_bit - {requant_scale, 32'd0};
+  assign offset_below = (48'(bias_scaled_high) << 8) + 48'(bias_scaled_low) + round_bit + {requant_scale, 32'd0};
 
   always_ff @(posedge stage_clk[7]) begin
-    round_shift <= shift_6;
+    offset_low <= offset[31:0];
+    offset_high <= {offset_below[47:32], offset_above[47:32], offset[47:32]};
+    shift_7 <= shift_6;
     live_7 <= live_6;
   end
 
+  assign coarse_shift = shift_7[4:3];
+
+  // STAGE 8
+  logic live_8;
+
   always_ff @(posedge stage_clk[8]) begin
-    final_shift <= round_shift[2:0];
+    final_shift <= shift_7[2:0];
     live_8 <= live_7;
   end
 
