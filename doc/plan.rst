@@ -47,8 +47,11 @@ The plan's estimate is 27,000 slice cells of about 0.17 um2 with
 ``LANES`` = 8, plus about 2,000 cells for the lane weight store, and
 14,000 top cells including the 1,028 fabric flops. ``LANES`` may be set
 from 6 to 8 after the trial synthesis, to come nearest 27,000 slice cells.
-The trial synthesis sets the real figures, which are recorded in the run
-table under ``runs/``.
+The trial synthesis gave 22,612 slice cells (3,998 registers) at
+``LANES`` = 8 and 12,670 top cells. The slice lies below the estimate at 8
+lanes and fewer lanes would move it further away, so ``LANES`` is 8. With four
+slices, taps, scan and the tree the engine comes to about 122,000 placed
+cells.
 
 Floorplan
 ---------
@@ -59,9 +62,12 @@ Slice
 The slice is a 3:2 rectangle with its long side horizontal, at 54%
 utilization (standard cells, taps and SRAMs over the core area).
 
-- Cells: 29,000 x 0.17 um2 = 4,930 um2.
+- Cells: 29,000 x 0.17 um2 = 4,930 um2 by the estimate, and 3,456 um2 of
+  synthesized cells, which grow by about 25% through scan, repair and the
+  tree to the final database.
 - SRAMs: 4 x 16.72 x 42 um = 2,809 um2.
-- Core: (4,930 + 2,809) / 0.54 = 14,330 um2, so about 147 x 98 um at 3:2.
+- Core: (3,456 x 1.25 + 2,809) / 0.54 = 13,200 um2, so the die is
+  143.8 x 95.85 um (core 141.6 x 93.7 um) at 3:2.
 
 The pin edge is the side that faces the top's spine. The four line-buffer
 SRAMs sit at the opposite end, two high in two columns (84 um of height),
@@ -89,11 +95,12 @@ with the estimate.
    +------+------------+-------+--------------+----------+
         south strip: fabric stage 1, credit stage 2; clk, ring, test pins mid-south
 
-- Width: a 20 um west column, two slices of 147 um, a 70 um spine and a
-  45 um east column with the staging SRAMs (33.25 um wide) give about
-  430 um, which we round to 448 um for the channel mouths and the pins.
-- Height: two slices of 98 um, the 12 um channel and two 10 um fabric
-  strips give 228 um, near the 224 um of the 2:1 outline.
+- Width: a 22 um west column, two slices of 143.8 um, a 70.2 um spine and
+  a 70 um east column with the staging SRAMs (33.25 um wide) and the result
+  logic give the 452 um die.
+- Height: two slices of 95.85 um, the 11.88 um channel (12 um snapped down
+  to the row grid) and two fabric strips of about 10 um give the 226 um die,
+  2:1 with the width.
 - The orientations put every slice's pin edge against the spine and its
   clock pin at the corner nearest the die centre.
 - The plain channel between the slice rows is 12 um, at most the 12 um
@@ -155,7 +162,18 @@ Timing budgets
 --------------
 
 Port budgets count from the mean clock arrival at our registers, at every
-corner. Minimum delays are 0, and every port has a BUFx4 (LVT) driver and a
+corner.
+
+The slice's ports have one budget for all four placements, 500 ps in and
+500 ps out with minimum 0. On the top's side an input path is the
+distributor register's clock to output and the route to the slice pin, which
+reached the pin 206 ps after the clock at placement, plus 50 ps of clock
+skew between the levels, so the top keeps about 244 ps. Inside the slice
+888 - 25 - 500 = 363 ps remain, of which the path from pin to input register
+takes 61 to 96 ps. On the output side the slice's clock to output is 133 ps
+against 363 ps, and the longest top route, from ``pix_data`` to the gather's
+capture register in the east column (about 300 um, 281 ps), with 37 ps of
+setup and 50 ps of skew, leaves the top about 132 ps. Minimum delays are 0, and every port has a BUFx4 (LVT) driver and a
 5 fF load.
 
 .. list-table::
