@@ -1,0 +1,20 @@
+# SCAN SHIFT SIMULATION
+# The top is simulated with the slice's placed netlist in each slice instance,
+# so that the slice chains are also shifted end to end through the top.
+SCAN_SIM ?= tools/scan_sim.sh
+SCAN_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv $(sort $(wildcard rtl/models/*.sv))
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator $(SCAN_SIM) --platform $(PLATFORM_DIR) \
+  --cells $(BUILD)/scan/cells $(addprefix --model ,$(SCAN_MODELS))
+
+scan-check-dwc_slice: $(BUILD)/dwc_slice/5_place.odb
+	$(SCAN_SHIFT) $(BUILD)/dwc_slice/5_place.v --top dwc_slice --work $(BUILD)/scan/dwc_slice
+
+scan-check-dwc_top: $(BUILD)/dwc_top/5_place.odb $(BUILD)/dwc_slice/5_place.odb
+	$(SCAN_SHIFT) $(BUILD)/dwc_top/5_place.v --top dwc_top --work $(BUILD)/scan/dwc_top \
+	  --box dwc_slice=$(BUILD)/dwc_slice/5_place.v
+
+scan-check-test:
+	$(PYTHON) -m pytest -q tests/test_scan_shift.py
+
+scan-check: scan-check-dwc_slice scan-check-dwc_top
+.PHONY: scan-check scan-check-dwc_slice scan-check-dwc_top scan-check-test
