@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include model/murphi/model.mk
+-include scripts/scan.mk
 
 PYTHON ?= python3
 BUILD ?= build
@@ -7,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME PLATFORM_DIR
 
-.PHONY: all synth floorplan place ci check clean FORCE
+.PHONY: all synth floorplan place ci check clean model-test FORCE
 all: place
 
 # SOURCES
@@ -126,7 +127,7 @@ early-dwc_top: $(BUILD)/dwc_top/1_synth.v
 	signoff run signoff/dwc_top.toml --early $(BUILD)/dwc_top/1_synth.v
 
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench-$*
 
 # CHECKS
 check-floorplan-dwc_slice: $(BUILD)/dwc_slice/5_place.odb
@@ -138,6 +139,9 @@ check-floorplan-dwc_top: $(BUILD)/dwc_top/5_place.odb
 check-floorplan-test:
 	$(PYTHON) scripts/test_check_floorplan.py
 
+model-test:
+	$(PYTHON) -m pytest -q model/tests
+
 check: check-floorplan-test check-floorplan-dwc_slice
 
 # CI
@@ -145,7 +149,7 @@ check: check-floorplan-test check-floorplan-dwc_slice
 # goes one stage past global placement, because its legalized placement is
 # what the keep-outs and the equivalence are judged on.
 CI_STEPS := bench-dwc_top bench-dwc_slice place-dwc_slice equiv-dwc_slice early-dwc_slice \
-  early-dwc_top check-floorplan-test check-floorplan-dwc_slice
+  early-dwc_top check-floorplan-test check-floorplan-dwc_slice scan-check-test scan-check-dwc_slice model-test
 ci:
 	@failed=0; passed=0; \
 	for step in $(CI_STEPS); do \
