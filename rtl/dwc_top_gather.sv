@@ -81,17 +81,28 @@ module dwc_top_gather
   logic [6:0]           arrive_rank;
   logic                 arrive_last;
   logic [BEAT_BITS-1:0] arrive_data;
-  logic [1:0]           waiting;
-  logic                 pop;
+  logic [2:0]           queued;           // beats in the output register, the queue and on their way
+  logic                 room;
+  logic                 out_free;
   logic                 out_load;
-  logic                 skid_load;
   logic                 out_clk;
-  logic                 skid_clk;
-  logic                 skid_valid;
-  logic [BEAT_BITS-1:0] skid_data;
-  logic [KEEP_BITS-1:0] skid_keep;
-  logic [6:0]           skid_rank;
-  logic                 skid_last;
+  logic                 pop;
+  logic [1:0]           queue_count;
+  logic [1:0]           count_if_free;
+  logic [1:0]           count_if_held;
+  logic                 queue_empty;
+  logic                 queue_head;
+  logic                 queue_tail;
+  logic                 queue_push;
+  logic                 queue_pop;
+  logic [BEAT_BITS-1:0] queue_data [2];
+  logic [KEEP_BITS-1:0] queue_keep [2];
+  logic [6:0]           queue_rank [2];
+  logic                 queue_last [2];
+  logic [BEAT_BITS-1:0] next_data;
+  logic [KEEP_BITS-1:0] next_keep;
+  logic [6:0]           next_rank;
+  logic                 next_last;
   logic [6:0]           out_rank;
 
   dwc_top_layer_fifo #(
@@ -140,11 +151,13 @@ module dwc_top_gather
   assign read_limit = hold_valid ? hold_index : write_index;
   assign read_possible = (read_index != read_limit) && !(hold_valid && hold_index[0] == read_index[0]);
 
-  // The output queue takes two beats. A read is started only where its beat
-  // will find a place, counting the beat that res_tready takes this cycle.
-  assign pop = res_tvalid && res_tready;
-  assign waiting = {1'b0, res_tvalid} + {1'b0, skid_valid} + {1'b0, arrive};
-  assign read = read_possible && ((waiting < 2'd2) || (waiting == 2'd2 && res_tready));
+  // A read is started only where its beat will find a place in the output
+  // register or the queue behind it. The count is taken from registers alone
+  // and does not look at res_tready, which arrives late in the cycle, so the
+  // queue holds two beats to keep one beat a cycle.
+  assign queued = {2'b0, res_tvalid} + {1'b0, queue_count} + {2'b0, arrive};
+  assign room = (queued < 3'd3);
+  assign read = read_possible && room;
 
   assign direct_write = capture_valid
                         && !(hold_valid && hold_index[0] == write_index[0])
@@ -199,7 +212,11 @@ module dwc_top_gather
       if (read) begin
         read_index <= read_index + 8'd1;
       end
-      space <= space - (emit ? 9'd1 : 9'd0) + (read ? 9'd1 : 9'd0);
+      if (emit && !read) begin
+        space <= space - 9'd1;
+      end else if (read && !emit) begin
+        space <= space + 9'd1;
+      end
     end
   end
 
@@ -256,8 +273,50 @@ module dwc_top_gather
   end
 
   // OUTPUT QUEUE
-  assign out_load = (!res_tvalid || pop) && (skid_valid || arrive);
-  assign skid_load = arrive && (skid_valid ? pop : (res_tvalid && !pop));
+  // Every arriving beat is written into the queue at its tail, which is always
+  // free when a beat arrives, and counts as queued only where the output
+  // register cannot take it at once. res_tready thus reaches only the output
+  // register enable and the queue pointers.
+  assign queue_empty = (queue_count == 2'd0);
+  assign pop = res_tvalid && res_tready;
+  assign out_free = !res_tvalid || res_tready;
+  assign out_load = out_free && (!queue_empty || arrive);
+  assign queue_pop = out_free && !queue_empty;
+  assign queue_push = arrive && !(queue_empty && out_free);
+  assign count_if_free = queue_empty ? 2'd0 : queue_count - 2'd1 + {1'b0, arrive};
+  assign count_if_held = queue_count + {1'b0, arrive};
+
+  for (genvar e = 0; e < 2; e++) begin : g_queue
+    logic                 entry_clk;
+    logic [BEAT_BITS-1:0] data;
+    logic [KEEP_BITS-1:0] bytes;
+    logic [6:0]           rank;
+    logic                 last;
+
+    dwc_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(arrive && queue_tail == 1'(e)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= arrive_data;
+      bytes <= arrive_keep;
+      rank <= arrive_rank;
+      last <= arrive_last;
+    end
+
+    assign queue_data[e] = data;
+    assign queue_keep[e] = bytes;
+    assign queue_rank[e] = rank;
+    assign queue_last[e] = last;
+  end
+
+  assign next_data = queue_empty ? arrive_data : queue_data[queue_head];
+  assign next_keep = queue_empty ? arrive_keep : queue_keep[queue_head];
+  assign next_rank = queue_empty ? arrive_rank : queue_rank[queue_head];
+  assign next_last = queue_empty ? arrive_last : queue_last[queue_head];
 
   dwc_clock_gate u_out_gate (
     .clk(clk),
@@ -266,15 +325,8 @@ module dwc_top_gather
     .gated_clk(out_clk)
   );
 
-  dwc_clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(skid_load),
-    .test_enable(scan_en),
-    .gated_clk(skid_clk)
-  );
-
   always_ff @(posedge out_clk) begin
-    res_tdata <= skid_valid ? skid_data : arrive_data;
+    res_tdata <= next_data;
   end
 
   // The sideband has a reset, so no stream output is unknown after reset.
@@ -284,28 +336,25 @@ module dwc_top_gather
       out_rank <= '0;
       res_tlast <= 1'b0;
     end else if (out_load) begin
-      res_tkeep <= skid_valid ? skid_keep : arrive_keep;
-      out_rank <= skid_valid ? skid_rank : arrive_rank;
-      res_tlast <= skid_valid ? skid_last : arrive_last;
+      res_tkeep <= next_keep;
+      out_rank <= next_rank;
+      res_tlast <= next_last;
     end
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= arrive_data;
-    skid_keep <= arrive_keep;
-    skid_rank <= arrive_rank;
-    skid_last <= arrive_last;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_tvalid <= 1'b0;
-      skid_valid <= 1'b0;
+      queue_count <= '0;
+      queue_head <= 1'b0;
+      queue_tail <= 1'b0;
       result_beat <= 1'b0;
       layer_done <= 1'b0;
     end else begin
-      res_tvalid <= (res_tvalid && !pop) || skid_valid || arrive;
-      skid_valid <= skid_valid ? (!pop || arrive) : (res_tvalid && !pop && arrive);
+      res_tvalid <= !out_free || !queue_empty || arrive;
+      queue_count <= out_free ? count_if_free : count_if_held;
+      queue_head <= queue_head ^ queue_pop;
+      queue_tail <= queue_tail ^ queue_push;
       result_beat <= pop;
       layer_done <= pop && res_tlast;
     end
@@ -321,6 +370,8 @@ module dwc_top_gather
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1)
                    !(read && layer_empty));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1)
-                   !(skid_valid && arrive && !pop));
+                   queue_count <= 2'd2);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1)
+                   !(arrive && queue_count == 2'd2));
 
 endmodule

@@ -56,6 +56,7 @@ module dwc_top_parser
   logic        accept;
   logic [1:0]  beat_type;
   logic [8:0]  beat_rank;
+  logic        beat_is_header;
 
   logic [6:0]  width_m1;
   logic [7:0]  height_m1;
@@ -82,18 +83,30 @@ module dwc_top_parser
   logic        layer_end;
   logic [3:0]  cursor_lanes;
   logic [7:0]  cursor_bytes;
-  logic        row_done;
-  logic [3:0]  fill_row_next;
+  logic        row_end;
   logic [3:0]  rows_ahead;
+  logic [3:0]  rows_ahead_after;
+  logic        header_room;
+  logic        ready_held;
+  logic        ready_taken;
 
-  logic        frame_error_next;
-  logic        order_error_next;
+  logic        check_header;
+  logic        check_desc;
+  logic        check_pixel;
+  logic [1:0]  check_type;
+  logic        check_last;
+  logic        check_last_allowed;
+  logic        check_ranks;
+  logic [8:0]  check_rank;
+  logic [8:0]  check_expected;
   logic [3:0]  open_layers;
+  logic [3:0]  open_settled;
   logic        layer_start;
 
   assign accept = act_tvalid && act_tready;
   assign beat_type = act_tuser[1:0];
   assign beat_rank = act_tuser[10:2];
+  assign beat_is_header = (beat_type == BEAT_HEADER);
 
   // DESCRIPTOR BEATS
   assign last_desc = (desc_count == channels_m1[8:1]);
@@ -129,9 +142,7 @@ module dwc_top_parser
     .byte_mask(cursor_bytes)
   );
 
-  assign row_done = accept && state == PIXEL && last_word && last_slot;
-  assign fill_row_next = fill_row + (row_done ? 4'd1 : 4'd0);
-  assign rows_ahead = fill_row_next - read_row_next;
+  assign row_end = last_word && last_slot;
 
   // STATE
   always_comb begin
@@ -140,7 +151,7 @@ module dwc_top_parser
     if (accept) begin
       case (state)
         DISCARD: begin
-          if (beat_type == BEAT_HEADER) begin
+          if (beat_is_header) begin
             state_next = DESC;
             layer_start = 1'b1;
           end
@@ -163,18 +174,37 @@ module dwc_top_parser
     end
   end
 
+  // FLOW CONTROL
   // Pixel beats wait for their bank, which is free once the reads of output
   // row m-3 have been issued, and a header waits for the descriptor SRAMs.
+  // Both outcomes of the handshake are prepared from registered state, and
+  // the stream inputs, which arrive late in the cycle, only choose between
+  // them.
+  assign header_room = enable && sram_free;
+  assign rows_ahead = fill_row - read_row_next;
+  assign rows_ahead_after = rows_ahead + (row_end ? 4'd1 : 4'd0);
+
+  always_comb begin
+    case (state)
+      DISCARD: ready_held = enable;
+      HEADER: ready_held = header_room;
+      DESC: ready_held = 1'b1;
+      default: ready_held = (rows_ahead <= 4'd2);
+    endcase
+
+    case (state)
+      DISCARD: ready_taken = beat_is_header || enable;
+      HEADER: ready_taken = 1'b1;
+      DESC: ready_taken = !last_desc || (any_live_next ? (rows_ahead <= 4'd2) : header_room);
+      default: ready_taken = layer_end ? header_room : (rows_ahead_after <= 4'd2);
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       act_tready <= 1'b0;
     end else begin
-      case (state_next)
-        DISCARD: act_tready <= enable;
-        HEADER: act_tready <= enable && sram_free;
-        DESC: act_tready <= 1'b1;
-        default: act_tready <= (rows_ahead <= 4'd2);
-      endcase
+      act_tready <= accept ? ready_taken : ready_held;
     end
   end
 
@@ -191,7 +221,9 @@ module dwc_top_parser
       sizes_pending <= 1'b0;
     end else begin
       state <= state_next;
-      fill_row <= fill_row_next;
+      if (accept && state == PIXEL && row_end) begin
+        fill_row <= fill_row + 4'd1;
+      end
       if (state != DESC) begin
         desc_count <= '0;
         any_live <= 1'b0;
@@ -229,29 +261,34 @@ module dwc_top_parser
   assign byte_mask = cursor_bytes;
 
   // CHECKS
-  always_comb begin
-    frame_error_next = 1'b0;
-    order_error_next = 1'b0;
+  // A beat is checked in the cycle after it moves, from registered copies, to
+  // keep the comparisons off the stream inputs.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_header <= 1'b0;
+      check_desc <= 1'b0;
+      check_pixel <= 1'b0;
+    end else begin
+      check_header <= accept && state == HEADER;
+      check_desc <= accept && state == DESC;
+      check_pixel <= accept && state == PIXEL;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (accept) begin
-      case (state)
-        HEADER: begin
-          frame_error_next = (beat_type != BEAT_HEADER) || act_tlast;
-        end
-        DESC: begin
-          frame_error_next = (beat_type != BEAT_DESCRIPTOR) ||
-                             (act_tlast && !(last_desc && !any_live_next));
-          order_error_next = check_order && (beat_rank != {desc_count, 1'b0});
-        end
-        PIXEL: begin
-          frame_error_next = (beat_type != BEAT_PIXEL) || (act_tlast && !layer_end);
-          order_error_next = check_order && (beat_rank != {group, slot, 2'b00});
-        end
-        default: ;
-      endcase
+      check_type <= beat_type;
+      check_last <= act_tlast;
+      check_rank <= beat_rank;
+      check_last_allowed <= (state == DESC) ? (last_desc && !any_live_next) : layer_end;
+      check_expected <= (state == DESC) ? {desc_count, 1'b0} : {group, slot, 2'b00};
+      check_ranks <= check_order;
     end
   end
 
   // STATUS
+  assign open_settled = open_layers - (empty_layer_done ? 4'd1 : 4'd0) - (result_layer_done ? 4'd1 : 4'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_error <= 1'b0;
@@ -259,12 +296,12 @@ module dwc_top_parser
       empty_layer_done <= 1'b0;
       open_layers <= '0;
     end else begin
-      frame_error <= frame_error_next;
-      order_error <= order_error_next;
+      frame_error <= (check_header && (check_type != BEAT_HEADER || check_last)) ||
+                     (check_desc && (check_type != BEAT_DESCRIPTOR || (check_last && !check_last_allowed))) ||
+                     (check_pixel && (check_type != BEAT_PIXEL || (check_last && !check_last_allowed)));
+      order_error <= (check_desc || check_pixel) && check_ranks && (check_rank != check_expected);
       empty_layer_done <= accept && state == DESC && last_desc && !any_live_next;
-      open_layers <= open_layers + (layer_start ? 4'd1 : 4'd0)
-                     - (empty_layer_done ? 4'd1 : 4'd0)
-                     - (result_layer_done ? 4'd1 : 4'd0);
+      open_layers <= layer_start ? open_settled + 4'd1 : open_settled;
     end
   end
 
