@@ -1,4 +1,4 @@
-// Lane arithmetic: four tap products, their sum and the bias.
+// Lane arithmetic: four tap products, their sum and the wrap that the bias gives it.
 module dwc_slice_lane (
   input  logic                    product_clk,    // gated, stage 4
   input  logic                    sum_clk,        // gated, stage 5
