@@ -100,6 +100,28 @@ therefore never reach an output, and no test at the ports can catch it.
 The sign-off's proof did not decide it within its time, so it stands as a
 survivor.
 
+The slice's own sign-off configuration draws its mutants from the slice's
+modules and runs the same bench, with the slice tested where it stands. It
+met both bars (27 of 30, and 14 of 20 in control logic). Its survivors fall
+into three kinds, none of which changes what the top's ports show:
+
+- A lost synchronous reset of the slice's emit pipeline (``first_stage``,
+  ``emit_stage``). Results still in flight at a core reset then leave the
+  slice after it, but the top's gather takes a result word only where its
+  own bookkeeping expects one, and clears that bookkeeping in the same reset.
+- An inverted or stuck descriptor write (``desc_valid_q``,
+  ``cmd_desc_valid``, the entry gate enables of entries 4 and 8). The top
+  holds ``cmd_desc_slot`` and ``cmd_desc_data`` between descriptors, so a
+  write that is repeated or one cycle late stores the same entry again.
+- Bits of the weight store's bias offset (``offset_high[27]``,
+  ``offset_below`` bit 39, ``entry[88]`` of entry 9) that only biases near
+  the ends of the INT32 range, or a live flag of an entry that the workload
+  never leaves empty, would reach.
+
+The third kind can be caught by better cases (biases near -2^31 and 2^31 - 1
+together with large scales, and an empty lane in slot 9 of a later group);
+these are not yet in the bench.
+
 Not covered
 -----------
 
@@ -110,4 +132,7 @@ Not covered
 - The cycle at which a ``STATUS`` set and a write-1-to-clear of the same
   bit meet cannot be aimed at from the ports. The bench sweeps the clear
   across the event and checks both ends against the read-back.
-- ``LANES`` below 8 is not built.
+- ``LANES`` below 8 is not built. The slice has an assertion that fails any
+  other value, and the interface gives no rate rule for the command stream
+  with fewer lanes, so the regression at 6 and 7 lanes that the design
+  review asks for is open.
