@@ -81,7 +81,8 @@ module dwc_top
   logic [SLOTS-1:0] entry_parity;
   logic             release_entry;
   logic [3:0]       release_slot;
-  logic [3:0]       read_row_next;
+  logic [3:0]       read_row;
+  logic             read_row_done;
   logic             gather_push;
   logic [23:0]      gather_sizes;
   logic             gather_full;
@@ -128,6 +129,7 @@ module dwc_top
   dwc_top_parser u_parser (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .act_tdata(act_tdata),
     .act_tuser(act_tuser),
     .act_tlast(act_tlast),
@@ -136,7 +138,8 @@ module dwc_top
     .enable(enable),
     .check_order(check_order),
     .sram_free(sram_free),
-    .read_row_next(read_row_next),
+    .read_row(read_row),
+    .read_row_done(read_row_done),
     .result_layer_done(result_layer_done),
     .take_header(take_header),
     .take_desc(take_desc),
@@ -218,7 +221,8 @@ module dwc_top
     .gather_push(gather_push),
     .gather_sizes(gather_sizes),
     .fill_row(fill_row),
-    .read_row_next(read_row_next),
+    .read_row(read_row),
+    .read_row_done(read_row_done),
     .entry_ready(entry_ready),
     .entry_parity(entry_parity),
     .release_entry(release_entry),

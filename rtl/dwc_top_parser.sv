@@ -4,6 +4,7 @@ module dwc_top_parser
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // ACTIVATION STREAM
   input  logic [BEAT_BITS-1:0] act_tdata,
@@ -16,7 +17,8 @@ module dwc_top_parser
   input  logic                 enable,
   input  logic                 check_order,
   input  logic                 sram_free,         // previous layer's descriptors all read
-  input  logic [3:0]           read_row_next,     // row of the sequencer's reads, next cycle
+  input  logic [3:0]           read_row,          // rows whose reads are all issued, modulo 16
+  input  logic                 read_row_done,     // the last read of a row is issued in this cycle
   input  logic                 result_layer_done, // last result beat of a layer sent
 
   // BEAT DECODE, TO THE DISTRIBUTOR
@@ -52,12 +54,12 @@ module dwc_top_parser
   } state_t;
 
   state_t      state;
-  state_t      state_next;
   logic        accept;
   logic [1:0]  beat_type;
   logic [8:0]  beat_rank;
   logic        beat_is_header;
 
+  logic        sizes_clk;
   logic [6:0]  width_m1;
   logic [7:0]  height_m1;
   logic [8:0]  channels_m1;
@@ -66,13 +68,17 @@ module dwc_top_parser
   logic        upper_valid;
   logic        live_low;
   logic        live_high;
+  logic [1:0]  live_beat;         // live descriptors of the latest beat
   logic        any_live;
   logic        any_live_next;
 
   logic [9:0]  live_count;
-  logic [1:0]  live_add;
-  logic [9:0]  live_total;
   logic [8:0]  live_m1;
+  logic [9:0]  count_base;
+  logic [8:0]  m1_base;
+  logic [8:0]  m1_plus_one;
+  logic [8:0]  m1_plus_two;
+  state_t      state_after;
   logic        sizes_pending;
 
   logic [3:0]  word;
@@ -85,10 +91,15 @@ module dwc_top_parser
   logic [7:0]  cursor_bytes;
   logic        row_end;
   logic [3:0]  rows_ahead;
-  logic [3:0]  rows_ahead_after;
+  logic        room_less;
+  logic        room_same;
+  logic        room_more;
+  logic        pixel_room;
+  logic        pixel_room_after;
   logic        header_room;
   logic        ready_held;
   logic        ready_taken;
+  logic        ready_offered;
 
   logic        check_header;
   logic        check_desc;
@@ -100,8 +111,8 @@ module dwc_top_parser
   logic [8:0]  check_rank;
   logic [8:0]  check_expected;
   logic [3:0]  open_layers;
-  logic [3:0]  open_settled;
   logic        layer_start;
+  logic        layer_started;
 
   assign accept = act_tvalid && act_tready;
   assign beat_type = act_tuser[1:0];
@@ -115,11 +126,45 @@ module dwc_top_parser
   assign live_high = upper_valid && (|act_tdata[159:128]);
   assign any_live_next = any_live || live_low || live_high;
 
-  // The live count lags the descriptor beats by a cycle. live_total is exact
-  // in every cycle, so the first pixel beat already sees the final count.
-  assign live_total = live_count + {8'd0, live_add};
-  assign live_m1 = live_total[8:0] - 9'd1;
-  assign live_channels = live_total;
+  // LIVE COUNT
+  // The live descriptors of a beat are counted in the cycle after it, where
+  // the count less one is chosen among values prepared in registers, so that
+  // neither the beat nor an adder lies ahead of the pixel cursor. Both counts
+  // are final in the cycle after the last descriptor beat, in time for the
+  // first pixel beat.
+  always_comb begin
+    case (live_beat)
+      2'd1: live_m1 = m1_plus_one;
+      2'd2: live_m1 = m1_plus_two;
+      default: live_m1 = m1_base;
+    endcase
+  end
+
+  assign live_count = count_base + {8'd0, live_beat};
+  assign live_channels = live_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live_beat <= '0;
+      count_base <= '0;
+      m1_base <= '1;
+      m1_plus_one <= '0;
+      m1_plus_two <= 9'd1;
+    end else begin
+      live_beat <= (accept && state == DESC) ? {live_low && live_high, live_low != live_high} : 2'd0;
+      if (layer_start) begin
+        count_base <= '0;
+        m1_base <= '1;
+        m1_plus_one <= '0;
+        m1_plus_two <= 9'd1;
+      end else begin
+        count_base <= live_count;
+        m1_base <= live_m1;
+        m1_plus_one <= live_m1 + 9'd1;
+        m1_plus_two <= live_m1 + 9'd2;
+      end
+    end
+  end
 
   // PIXEL POSITION
   dwc_top_cursor u_cursor (
@@ -146,33 +191,30 @@ module dwc_top_parser
 
   // STATE
   always_comb begin
-    state_next = state;
-    layer_start = 1'b0;
-    if (accept) begin
-      case (state)
-        DISCARD: begin
-          if (beat_is_header) begin
-            state_next = DESC;
-            layer_start = 1'b1;
-          end
+    state_after = state;
+    case (state)
+      DISCARD: begin
+        if (beat_is_header) begin
+          state_after = DESC;
         end
-        HEADER: begin
-          state_next = DESC;
-          layer_start = 1'b1;
+      end
+      HEADER: begin
+        state_after = DESC;
+      end
+      DESC: begin
+        if (last_desc) begin
+          state_after = any_live_next ? PIXEL : HEADER;
         end
-        DESC: begin
-          if (last_desc) begin
-            state_next = any_live_next ? PIXEL : HEADER;
-          end
+      end
+      default: begin
+        if (layer_end) begin
+          state_after = HEADER;
         end
-        default: begin
-          if (layer_end) begin
-            state_next = HEADER;
-          end
-        end
-      endcase
-    end
+      end
+    endcase
   end
+
+  assign layer_start = accept && (state == HEADER || (state == DISCARD && beat_is_header));
 
   // FLOW CONTROL
   // Pixel beats wait for their bank, which is free once the reads of output
@@ -181,30 +223,38 @@ module dwc_top_parser
   // the stream inputs, which arrive late in the cycle, only choose between
   // them.
   assign header_room = enable && sram_free;
-  assign rows_ahead = fill_row - read_row_next;
-  assign rows_ahead_after = rows_ahead + (row_end ? 4'd1 : 4'd0);
+  assign rows_ahead = fill_row - read_row;
+  assign room_less = (rows_ahead - 4'd1 <= 4'd2);
+  assign room_same = (rows_ahead <= 4'd2);
+  assign room_more = (rows_ahead + 4'd1 <= 4'd2);
+  assign pixel_room = read_row_done ? room_less : room_same;
+  assign pixel_room_after = row_end ? (read_row_done ? room_same : room_more) : pixel_room;
 
   always_comb begin
     case (state)
       DISCARD: ready_held = enable;
       HEADER: ready_held = header_room;
       DESC: ready_held = 1'b1;
-      default: ready_held = (rows_ahead <= 4'd2);
+      default: ready_held = pixel_room;
     endcase
 
     case (state)
       DISCARD: ready_taken = beat_is_header || enable;
       HEADER: ready_taken = 1'b1;
-      DESC: ready_taken = !last_desc || (any_live_next ? (rows_ahead <= 4'd2) : header_room);
-      default: ready_taken = layer_end ? header_room : (rows_ahead_after <= 4'd2);
+      DESC: ready_taken = !last_desc || (any_live_next ? pixel_room : header_room);
+      default: ready_taken = layer_end ? header_room : pixel_room_after;
     endcase
   end
+
+  // act_tvalid picks the outcome on its own, apart from the wide fan-out of
+  // accept.
+  assign ready_offered = act_tready ? ready_taken : ready_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       act_tready <= 1'b0;
     end else begin
-      act_tready <= accept ? ready_taken : ready_held;
+      act_tready <= act_tvalid ? ready_offered : ready_held;
     end
   end
 
@@ -216,11 +266,11 @@ module dwc_top_parser
       fill_row <= '0;
       desc_count <= '0;
       any_live <= 1'b0;
-      live_count <= '0;
-      live_add <= '0;
       sizes_pending <= 1'b0;
     end else begin
-      state <= state_next;
+      if (accept) begin
+        state <= state_after;
+      end
       if (accept && state == PIXEL && row_end) begin
         fill_row <= fill_row + 4'd1;
       end
@@ -231,19 +281,22 @@ module dwc_top_parser
         desc_count <= desc_count + 8'd1;
         any_live <= any_live_next;
       end
-      live_count <= layer_start ? 10'd0 : live_total;
-      live_add <= (accept && state == DESC) ? {1'b0, live_low} + {1'b0, live_high} : 2'd0;
       sizes_pending <= accept && state == DESC && last_desc && any_live_next;
     end
   end
 
   // LAYER SIZES
-  always_ff @(posedge clk) begin
-    if (layer_start) begin
-      width_m1 <= act_tdata[6:0];
-      height_m1 <= act_tdata[15:8];
-      channels_m1 <= act_tdata[24:16];
-    end
+  dwc_clock_gate u_sizes_gate (
+    .clk(clk),
+    .enable(layer_start),
+    .test_enable(scan_en),
+    .gated_clk(sizes_clk)
+  );
+
+  always_ff @(posedge sizes_clk) begin
+    width_m1 <= act_tdata[6:0];
+    height_m1 <= act_tdata[15:8];
+    channels_m1 <= act_tdata[24:16];
   end
 
   assign layer_push = sizes_pending;
@@ -261,8 +314,8 @@ module dwc_top_parser
   assign byte_mask = cursor_bytes;
 
   // CHECKS
-  // A beat is checked in the cycle after it moves, from registered copies, to
-  // keep the comparisons off the stream inputs.
+  // A beat is checked in the cycle after it moves, from copies taken in every
+  // cycle, to keep the comparisons off the stream inputs.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_header <= 1'b0;
@@ -276,24 +329,23 @@ module dwc_top_parser
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      check_type <= beat_type;
-      check_last <= act_tlast;
-      check_rank <= beat_rank;
-      check_last_allowed <= (state == DESC) ? (last_desc && !any_live_next) : layer_end;
-      check_expected <= (state == DESC) ? {desc_count, 1'b0} : {group, slot, 2'b00};
-      check_ranks <= check_order;
-    end
+    check_type <= beat_type;
+    check_last <= act_tlast;
+    check_rank <= beat_rank;
+    check_last_allowed <= (state == DESC) ? (last_desc && !any_live_next) : layer_end;
+    check_expected <= (state == DESC) ? {desc_count, 1'b0} : {group, slot, 2'b00};
+    check_ranks <= check_order;
   end
 
   // STATUS
-  assign open_settled = open_layers - (empty_layer_done ? 4'd1 : 4'd0) - (result_layer_done ? 4'd1 : 4'd0);
-
+  // A header enters the layer count a cycle after it moves, and the busy flag
+  // adds it back in that cycle, so that BUSY still rises with the header.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_error <= 1'b0;
       order_error <= 1'b0;
       empty_layer_done <= 1'b0;
+      layer_started <= 1'b0;
       open_layers <= '0;
     end else begin
       frame_error <= (check_header && (check_type != BEAT_HEADER || check_last)) ||
@@ -301,11 +353,14 @@ module dwc_top_parser
                      (check_pixel && (check_type != BEAT_PIXEL || (check_last && !check_last_allowed)));
       order_error <= (check_desc || check_pixel) && check_ranks && (check_rank != check_expected);
       empty_layer_done <= accept && state == DESC && last_desc && !any_live_next;
-      open_layers <= layer_start ? open_settled + 4'd1 : open_settled;
+      layer_started <= layer_start;
+      open_layers <= open_layers + (layer_started ? 4'd1 : 4'd0)
+                     - (empty_layer_done ? 4'd1 : 4'd0)
+                     - (result_layer_done ? 4'd1 : 4'd0);
     end
   end
 
-  assign busy = (open_layers != '0);
+  assign busy = (open_layers != '0) || layer_started;
   assign discarding = (state == DISCARD);
 
 endmodule

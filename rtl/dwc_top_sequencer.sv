@@ -15,7 +15,8 @@ module dwc_top_sequencer
 
   // ROWS
   input  logic [3:0]        fill_row,          // input rows written, modulo 16
-  output logic [3:0]        read_row_next,     // rows whose reads are all issued, next cycle
+  output logic [3:0]        read_row,          // rows whose reads are all issued, modulo 16
+  output logic              read_row_done,     // the last read of a row is issued in this cycle
 
   // LANE WEIGHT STORE
   input  logic [SLOTS-1:0]  entry_ready,
@@ -52,7 +53,6 @@ module dwc_top_sequencer
   logic        last_slot;
   logic        last_row;
   logic        layer_end;
-  logic [3:0]  read_row;
   logic        read_parity;
   logic [3:0]  rows_written;
   logic        row_start;
@@ -149,7 +149,7 @@ module dwc_top_sequencer
   assign read = pend_valid ? (emit_ok && (!pend_last_word || read_ok)) : read_ok;
   assign release_entry = emit_ok && pend_word0 && pend_last_row;
   assign release_slot = pend_slot;
-  assign read_row_next = read_row + ((read && last_word && last_slot) ? 4'd1 : 4'd0);
+  assign read_row_done = read && last_word && last_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,7 +160,9 @@ module dwc_top_sequencer
       entry_ok <= 1'b0;
     end else begin
       entry_ok <= read ? entry_ok_read : entry_ok_hold;
-      read_row <= read_row_next;
+      if (read_row_done) begin
+        read_row <= read_row + 4'd1;
+      end
       if (load) begin
         layer_valid <= 1'b1;
       end else if (read && layer_end) begin
