@@ -36,8 +36,10 @@ The worst endpoints before the change::
 Fix
 ---
 
-A late stream input now drives only register enables, clock gate enables and
-selects between values prepared from registers.
+A late stream input now drives register enables, clock gate enables and
+selects between values prepared from registers. The one exception is the OR
+of the weight bytes, which still decides the state after the last
+descriptor beat (see the open points).
 
 - Result stream. A read of the staging SRAMs is started on the registered
   occupancy of the output register, a two-entry queue behind it and the beat
