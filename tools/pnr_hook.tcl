@@ -11,3 +11,13 @@ set_opt_config -keep_reset_gates 1
 if {[info exists ::place(leakage_limit)]} {
   set_opt_config -limit_sizing_leakage $::place(leakage_limit)
 }
+
+# laypnr's tree builder takes a skew limit and skew on purpose, which the
+# clock tree stage reads from the block's clock settings.
+proc pnr_clock_tree_options {} {
+  set options [list -max_skew $::clock(max_skew)]
+  if {[info exists ::clock(useful_skew)]} {
+    lappend options -useful_skew $::clock(useful_skew)
+  }
+  return $options
+}
