@@ -34,7 +34,11 @@ dwc_slice_BLACKBOXES :=
 dwc_slice_LAYOUT_VIEWS :=
 dwc_top_MACROS := fakeram_256x128 fakeram7_64x256
 dwc_top_BLACKBOXES := dwc_slice
-dwc_top_LAYOUT_VIEWS := $(BUILD)/dwc_slice/dwc_slice.lef $(BUILD)/dwc_slice/dwc_slice.lib
+dwc_top_LAYOUT_VIEWS := $(BUILD)/dwc_slice/dwc_slice.lef $(foreach corner,ss tt ff,$(BUILD)/dwc_slice/dwc_slice_$(corner).lib)
+dwc_slice_GDS :=
+dwc_slice_VIEWS := $(dwc_top_LAYOUT_VIEWS)
+dwc_top_GDS := $(BUILD)/dwc_slice/dwc_slice.gds
+dwc_top_VIEWS :=
 
 # STAGES
 # Each stage reruns when the hash of its inputs changes, not their dates: the
@@ -68,33 +72,81 @@ $(BUILD)/$(1)/4_global_place.stamp: $(BUILD)/$(1)/3_scan.odb FORCE
 $(BUILD)/$(1)/5_place.stamp: $(BUILD)/$(1)/4_global_place.odb FORCE
 	$$(stamp) $(BUILD)/$(1)/4_global_place.odb flow/stages/5_place.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT)
 
+# Stages from the clock tree on also read the clock and repair settings.
+$(BUILD)/$(1)/6_cts.stamp: $(BUILD)/$(1)/5_place.odb FORCE
+	$$(stamp) $(BUILD)/$(1)/5_place.odb flow/stages/6_cts.tcl $(call late_inputs,$(1))
+
+$(BUILD)/$(1)/7_route.stamp: $(BUILD)/$(1)/6_cts.odb FORCE
+	$$(stamp) $(BUILD)/$(1)/6_cts.odb flow/stages/7_route.tcl $(call late_inputs,$(1))
+
+$(BUILD)/$(1)/8_eco.stamp: $(BUILD)/$(1)/7_route.odb FORCE
+	$$(stamp) $(BUILD)/$(1)/7_route.odb flow/stages/8_eco.tcl $(call late_inputs,$(1))
+
+$(BUILD)/$(1)/9_final.stamp: $(BUILD)/$(1)/8_eco.odb FORCE
+	$$(stamp) $(BUILD)/$(1)/8_eco.odb flow/stages/9_final.tcl $(call late_inputs,$(1))
+
 $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.stamp
 	@mkdir -p $(BUILD)/$(1)/logs
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v \
 	  $(PNR_CMD) flow/stages/$$*.tcl > $(BUILD)/$(1)/logs/$$*.log 2>&1 \
 	  || (grep -B2 -A8 -i "error" $(BUILD)/$(1)/logs/$$*.log | tail -30; false)
-	@grep -h "^TIMING\|^UTILIZATION" $(BUILD)/$(1)/logs/$$*.log || true
+	@grep -h "^TIMING\|^UTILIZATION\|^CLOCK\|^HOLD\|^ROUTE" $(BUILD)/$(1)/logs/$$*.log || true
 
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 scan-$(1): $(BUILD)/$(1)/3_scan.odb
 global_place-$(1): $(BUILD)/$(1)/4_global_place.odb
 place-$(1): $(BUILD)/$(1)/5_place.odb
-.PHONY: synth-$(1) floorplan-$(1) scan-$(1) global_place-$(1) place-$(1)
+cts-$(1): $(BUILD)/$(1)/6_cts.odb
+route-$(1): $(BUILD)/$(1)/7_route.odb
+eco-$(1): $(BUILD)/$(1)/8_eco.odb
+final-$(1): $(BUILD)/$(1)/9_final.odb
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) global_place-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1)
+
+# GDS
+# The final DEF streamed with the kit's cell layouts and those of the hardened
+# blocks. The kit has no layout of its SRAMs, which stay empty.
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/9_final.odb flow/stages/gds.py $($(1)_GDS)
+	$(KLAYOUT) -zz -rd source=$(BUILD)/$(1)/9_final.def -rd top=$(1) -rd out=$$@ \
+	  -rd lefs="$(SYNTH_LEFS) $(foreach m,$($(1)_MACROS),$(LEF_DIR)/$(m).lef) $(filter %.lef,$($(1)_LAYOUT_VIEWS))" \
+	  -rd layouts="$(CELL_GDS) $($(1)_GDS)" -rd empty="$(subst $(space),|,$($(1)_MACROS))" \
+	  -r flow/stages/gds.py > $(BUILD)/$(1)/logs/10_gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/10_gds.log; false)
+
+gds-$(1): $(BUILD)/$(1)/$(1).gds
+.PHONY: gds-$(1)
+
+# HAND-OFF VIEWS
+# GDS, netlist, extracted SPEF and the constraints as the final stage read
+# them, and for the slice its abstract and timing models.
+views-$(1): $(BUILD)/$(1)/$(1).gds $($(1)_VIEWS)
+	@mkdir -p $(BUILD)/$(1)/views
+	cp $(BUILD)/$(1)/$(1).gds $($(1)_VIEWS) $(BUILD)/$(1)/views/
+	cp $(BUILD)/$(1)/9_final.v $(BUILD)/$(1)/views/$(1).v
+	cp $(BUILD)/$(1)/9_final.spef $(BUILD)/$(1)/views/$(1).spef
+	cp $(BUILD)/$(1)/9_final.sdc $(BUILD)/$(1)/views/$(1).sdc
+.PHONY: views-$(1)
 endef
+
+late_inputs = $($(1)_LAYOUT_VIEWS) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl \
+  constraints/$(1).func.sdc $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT)
+space := $(subst ,, )
+KLAYOUT ?= klayout
+CELL_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(foreach block,dwc_slice dwc_top,$(eval $(call block_rules,$(block))))
 
 # SLICE VIEWS FOR THE TOP
-$(BUILD)/dwc_slice/6_abstract.stamp: $(BUILD)/dwc_slice/5_place.odb FORCE
-	$(stamp) $(BUILD)/dwc_slice/5_place.odb flow/stages/6_abstract.tcl $(FLOW_LIB) flow/dwc_slice/setup.tcl \
-	  constraints/dwc_slice.func.sdc $(PNR_HOOK)
+# The abstract and a timing model for each corner, each model written in a
+# session with that corner alone.
+$(BUILD)/dwc_slice/dwc_slice.lef: $(BUILD)/dwc_slice/9_final.odb flow/stages/abstract.tcl
+	BLOCK=dwc_slice BUILD_DIR=$(BUILD)/dwc_slice VIEW=lef $(PNR_CMD) flow/stages/abstract.tcl \
+	  > $(BUILD)/dwc_slice/logs/abstract_lef.log 2>&1 || (tail -20 $(BUILD)/dwc_slice/logs/abstract_lef.log; false)
 
-$(BUILD)/dwc_slice/dwc_slice.lef $(BUILD)/dwc_slice/dwc_slice.lib &: $(BUILD)/dwc_slice/6_abstract.stamp
-	BLOCK=dwc_slice BUILD_DIR=$(BUILD)/dwc_slice $(PNR_CMD) flow/stages/6_abstract.tcl \
-	  > $(BUILD)/dwc_slice/logs/6_abstract.log 2>&1 || (tail -20 $(BUILD)/dwc_slice/logs/6_abstract.log; false)
+$(BUILD)/dwc_slice/dwc_slice_%.lib: $(BUILD)/dwc_slice/9_final.odb flow/stages/abstract.tcl
+	BLOCK=dwc_slice BUILD_DIR=$(BUILD)/dwc_slice VIEW=$* $(PNR_CMD) flow/stages/abstract.tcl \
+	  > $(BUILD)/dwc_slice/logs/abstract_$*.log 2>&1 || (tail -20 $(BUILD)/dwc_slice/logs/abstract_$*.log; false)
 
-abstract-dwc_slice: $(BUILD)/dwc_slice/dwc_slice.lef
+abstract-dwc_slice: $(dwc_top_LAYOUT_VIEWS)
 .PHONY: abstract-dwc_slice
 
 # PICTURES
@@ -103,6 +155,9 @@ $(BUILD)/%.png: $(BUILD)/%.def
 	  openroad -exit flow/stages/picture.tcl > $(basename $@).picture.log 2>&1
 
 picture-%: $(BUILD)/%/5_place.png
+	@echo $<
+
+final-picture-%: $(BUILD)/%/9_final.png
 	@echo $<
 
 synth: synth-dwc_slice synth-dwc_top

@@ -11,3 +11,8 @@ set ::eco(flat_hold_margin) 6         ;# ps kept for flat timing across the leve
 
 # SETUP
 set ::eco(setup_margin) 0
+
+# ECO ON THE ROUTED BLOCK
+# Hold is aimed at zero there, because the margin is already in the routed
+# slack and every new buffer costs a route.
+set ::eco(eco_hold_margin) 2          ;# ps

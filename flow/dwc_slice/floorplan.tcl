@@ -7,7 +7,7 @@ lassign [fp_master_size fakeram_256x64] sram_width sram_height
 
 set core_target [expr {($cell_area * $::floorplan(growth) + $sram_area) / $::floorplan(utilization)}]
 set core_height [fp_snap [expr {sqrt($core_target / $::floorplan(aspect))}] $row]
-set stack_height [expr {2 * $sram_height + $::floorplan(sram_halo_y)}]
+set stack_height [expr {2 * $sram_height + $::floorplan(sram_gap_y) + $::floorplan(sram_halo_y)}]
 if {$core_height < $stack_height} {
   puts "floorplan: core height raised from $core_height um to hold two SRAMs"
   set core_height [fp_snap_up $stack_height $row]
@@ -25,7 +25,9 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2
 
 # LINE-BUFFER SRAMS
 # Two columns of two at the west end, mirrored so that their pins face east
-# toward the window register, each with a routing gap in front of it.
+# toward the window register, each with a routing gap in front of it. The two
+# SRAMs of a column stand apart, because a wire to the top pin of the lower one
+# would break the spacing to the obstruction of the upper one.
 set srams [fp_instances_of fakeram_256x64]
 set gap $::floorplan(sram_gap)
 set column 0
@@ -34,9 +36,9 @@ foreach pair [list [lrange $srams 0 1] [lrange $srams 2 3]] {
   set y $margin
   foreach sram $pair {
     fp_place_macro $sram $x $y MY
-    set y [expr {$y + $sram_height}]
+    set y [expr {$y + $sram_height + $::floorplan(sram_gap_y)}]
   }
-  fp_keepout [list [expr {$x + $sram_width}] $margin [expr {$x + $sram_width + $gap}] [expr {$margin + 2 * $sram_height}]]
+  fp_keepout [list [expr {$x + $sram_width}] $margin [expr {$x + $sram_width + $gap}] [expr {$margin + 2 * $sram_height + $::floorplan(sram_gap_y)}]]
   incr column
 }
 
@@ -53,6 +55,8 @@ set pin_order [fp_port_names {clk rst_n scan_en test_mode cmd_* fill_* pix_* sca
 set pins_top [expr {$die_height - $margin - 0.5}]
 set pins_bottom [expr {$margin + 0.5}]
 fp_place_pins_along east $::pins(layer) [lreverse $pin_order] $pins_bottom $pins_top $die_width $die_height
+source flow/lib/pins.tcl
+pins_narrow_to_layer_width
 
 # POWER GRID
 source flow/dwc_slice/power.tcl

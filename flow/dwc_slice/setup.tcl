@@ -10,6 +10,7 @@ set ::floorplan(aspect) 1.5           ;# width over height
 set ::floorplan(core_margin) 1.08     ;# die edge to core, both axes
 set ::floorplan(sram_gap) 8.0         ;# routing gap in front of each SRAM column
 set ::floorplan(sram_halo_y) 1.08
+set ::floorplan(sram_gap_y) 0.54       ;# between the two SRAMs of a column
 
 # PINS
 set ::pins(layer) M4
@@ -32,3 +33,4 @@ set ::scan(band) 5.4                 ;# serpentine band height, um
 # PLACEMENT
 set ::place(density) 0.62
 set ::place(leakage_limit) 3        ;# keeps repair mostly in LVT, SLVT near 15% of cells
+set ::routing(end_iteration) 64

@@ -3,8 +3,11 @@ set ::block_sdc constraints/dwc_top.func.sdc
 set slice_views [file join [file dirname $::build_dir] dwc_slice]
 set ::block_macro_lefs [list [kit_macro_lef fakeram_256x128] [kit_macro_lef fakeram7_64x256] \
   [flow_env SLICE_LEF $slice_views/dwc_slice.lef]]
-set ::block_macro_libs [list [kit_macro_lib fakeram_256x128] [kit_macro_lib fakeram7_64x256] \
-  [flow_env SLICE_LIB $slice_views/dwc_slice.lib]]
+set slice_lib [flow_env SLICE_LIB $slice_views/dwc_slice_ss.lib]
+set ::block_macro_libs [list [kit_macro_lib fakeram_256x128] [kit_macro_lib fakeram7_64x256] $slice_lib]
+foreach corner {ss tt ff} {
+  set ::block_macro_corner_libs($slice_lib,$corner) [file join [file dirname $slice_lib] dwc_slice_$corner.lib]
+}
 
 # FLOORPLAN
 set ::floorplan(aspect) 2.0           ;# width over height

@@ -34,3 +34,5 @@ set ::kit(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DFFL* DHL* DLL*
 
 proc kit_macro_lef {name} { return $::kit_lef_dir/$name.lef }
 proc kit_macro_lib {name} { return $::kit_lib_dir/$name.lib }
+
+set ::kit(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

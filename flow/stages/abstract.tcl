@@ -1,0 +1,32 @@
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+flow_start
+set view [flow_env VIEW]
+
+# ABSTRACT
+if {$view eq "lef"} {
+  flow_read_kit
+  read_db $::build_dir/9_final.odb
+  write_abstract_lef -bloat_occupied_layers $::build_dir/$::block.lef
+  exit
+}
+
+# TIMING MODEL
+# One corner a session, because with several loaded every model takes the
+# slow clock to output. The model is written from the functional constraints
+# without their driving cells, which it would count into every arc.
+corners_read_kit [list $view]
+read_db $::build_dir/9_final.odb
+set channel [open $::block_sdc]
+set lines [split [read $channel] "\n"]
+close $channel
+set model_sdc $::build_dir/abstract.sdc
+set channel [open $model_sdc w]
+puts $channel [join [lsearch -all -inline -not -glob $lines "set_driving_cell *"] "\n"]
+close $channel
+set ::clock_tree_built 1
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
+source $::platform_dir/setRC.tcl
+read_spef $::build_dir/9_final.spef
+write_timing_model -library_name ${::block}_$view $::build_dir/${::block}_$view.lib
