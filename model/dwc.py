@@ -252,8 +252,8 @@ class Layer:
                         image[rank][y][x] = signed(beat.data >> (8 * lane), 8)
         return image
 
-    def outputs(self, image):
-        """Output image of each rank."""
+    def accumulators(self, image):
+        """Bias plus tap sum of every output of each rank, before the 32-bit wrap."""
         result = []
         for rank, channel in enumerate(self.ranks):
             d = self.descriptors[channel]
@@ -269,9 +269,17 @@ class Layer:
                         xx = x + t % 3 - 1
                         if 0 <= yy < self.height and 0 <= xx < self.width:
                             acc += d.weights[k] * source[yy][xx]
-                    row.append(requantize(acc & MASK32, d.scale, d.shift))
+                    row.append(acc)
                 plane.append(row)
             result.append(plane)
+        return result
+
+    def outputs(self, image):
+        """Output image of each rank."""
+        result = []
+        for rank, plane in enumerate(self.accumulators(image)):
+            d = self.descriptors[self.ranks[rank]]
+            result.append([[requantize(acc & MASK32, d.scale, d.shift) for acc in row] for row in plane])
         return result
 
     def result_beats(self, outputs):

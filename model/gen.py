@@ -88,6 +88,46 @@ def corner_descriptors(rng):
     ]
 
 
+# Scales of the bias end layers. Near an end of INT32 the scaled bias moves
+# across the upper bits of the product as the scale crosses 256 and 4096.
+END_SCALES = ("zero", "256 to 511", "4097 to 8191", "small", "large")
+
+
+def end_scale(rng, kind, shift):
+    if kind == "zero":
+        return 0
+    if kind == "256 to 511":
+        return rng.randint(256, 511)
+    if kind == "4097 to 8191":
+        return rng.randint(4097, 8191)
+    if kind == "small":
+        # Small enough above shift 24 for a wrapped accumulator to give an output inside INT8
+        return rng.randint(1, (1 << (shift - 24)) - 1) if shift > 24 else rng.randint(1, 255)
+    return rng.choice((0xFFFF, 0x8000, rng.randint(0x100, 0xFFFF)))
+
+
+def bias_end_descriptors(rng, shifts):
+    """Biases at and within 3000 of both ends of INT32, with strong weights, so that
+    bias plus tap sum wraps the accumulator both ways at each shift and scale."""
+    descriptors = []
+    for shift in shifts:
+        for top in (True, False):
+            end = (1 << 31) - 1 if top else -(1 << 31)
+            near = end - rng.randint(1, 3000) if top else end + rng.randint(1, 3000)
+            for bias in (end, near):
+                for kind in END_SCALES:
+                    weights = tuple(rng.choice((127, -128, rng.randint(64, 127), -rng.randint(64, 128))) for _ in range(4))
+                    descriptors.append(Descriptor(weights, rng.randint(0, 7), bias, end_scale(rng, kind, shift), shift))
+    rng.shuffle(descriptors)
+    return descriptors
+
+
+def keep_everywhere(beats):
+    """Sets tkeep on the bytes of empty slots and of columns at or beyond W."""
+    for beat in beats:
+        beat.keep = 0xFFFFFFFF
+
+
 class CaseFile:
     def __init__(self, name, seed):
         self.name = name
@@ -95,6 +135,7 @@ class CaseFile:
         self.act = []
         self.expect = []
         self.layers = 0
+        self.sent = []                 # (layer, input image) of every layer, for the model's own tests
 
     def add_layer(self, layer, source="explicit", garbage=True, mutate=None, flags=0, holes=0, mutate_descriptors=None):
         """Adds a layer. source is "explicit" (random bytes in every kept byte) or
@@ -122,7 +163,9 @@ class CaseFile:
         for _ in range(holes):
             beat = rng.choice(pixel_beats)
             beat.keep &= ~(1 << rng.randrange(32))
-        results = layer.result_beats(layer.outputs(layer.inputs(pixel_beats)))
+        image = layer.inputs(pixel_beats)
+        results = layer.result_beats(layer.outputs(image))
+        self.sent.append((layer, image))
         if mutate is not None:
             mutate(pixel_beats)
 
@@ -199,6 +242,16 @@ def widths():
     case.add_layer(Layer(1, 5, corners[:3]))
     case.add_layer(layer_of(rng, 100, 3, 16), holes=40)
     case.add_layer(layer_of(rng, 9, 4, 13, pruned=1), holes=10)
+
+    # Bias ends at every shift, wrapping both ways
+    case.add_layer(Layer(8, 2, bias_end_descriptors(rng, range(16))))
+    case.add_layer(Layer(8, 2, bias_end_descriptors(rng, range(16, 32))))
+
+    # Slot 9 as the last slot, empty in slices 1 to 3, then 2 and 3, then 3
+    case.add_layer(layer_of(rng, 12, 2, 37), mutate=keep_everywhere)
+    case.add_layer(layer_of(rng, 12, 2, 38))
+    case.add_layer(layer_of(rng, 12, 2, 64 + 39), mutate=keep_everywhere)
+    case.add_layer(layer_of(rng, 8, 1, 64 + 37))
     return case
 
 
@@ -225,6 +278,12 @@ def overlap():
     case.add_layer(layer_of(rng, 8, 1, 7))
     case.add_layer(layer_of(rng, 16, 4, 128))
     case.add_layer(layer_of(rng, 8, 4, 128))
+
+    # One-row groups, so that the next group's descriptors arrive while its slots
+    # are about to start. Below 128 live, to stay out of the rate figures.
+    case.add_layer(layer_of(rng, 8, 1, 127))
+    case.add_layer(layer_of(rng, 8, 1, 100))
+    case.add_layer(layer_of(rng, 8, 1, 40))
     return case
 
 

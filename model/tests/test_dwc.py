@@ -156,3 +156,48 @@ def test_stream_order_and_ranks():
 def test_generator_sequence():
     assert lcg_next(0) == 1013904223
     assert lcg_next(1013904223) == 1196435762
+
+
+def test_requantize_after_a_wrap():
+    # 2^31 - 1 plus 1 wraps to -2^31, and -2^31 minus 1 to 2^31 - 1.
+    assert requantize(0x80000000, 0, 7) == 0
+    assert requantize(0x80000000, 1, 31) == -1
+    assert requantize(0x80000000, 4097, 31) == -128
+    assert requantize(0x7FFFFFFF, 256, 31) == 127
+    assert requantize(0x7FFFFFFF, 1, 31) == 1
+    assert requantize(0x7FFFFFFF, 63, 31) == 63
+    assert requantize(0x7FFFFFFF, 63, 30) == 126
+
+
+# CASES
+def test_bias_end_cases_wrap_both_ways_at_every_shift():
+    from model.gen import END_SCALES, widths
+
+    low = -(1 << 31)
+    high = (1 << 31) - 1
+    seen = set()
+    inside = set()
+    for layer, image in widths().sent:
+        for rank, plane in enumerate(layer.accumulators(image)):
+            d = layer.descriptors[layer.ranks[rank]]
+            if d.scale == 0:
+                kind = "zero"
+            elif 256 <= d.scale <= 511:
+                kind = "256 to 511"
+            elif 4097 <= d.scale <= 8191:
+                kind = "4097 to 8191"
+            else:
+                kind = "other"
+            for row in plane:
+                for acc in row:
+                    if acc > high or acc < low:
+                        direction = "above" if acc > high else "below"
+                        seen.add((d.shift, direction, kind))
+                        if -128 < requantize(acc & 0xFFFFFFFF, d.scale, d.shift) < 127 and d.scale:
+                            inside.add((d.shift, direction))
+    for shift in range(32):
+        for direction in ("above", "below"):
+            for kind in END_SCALES[:3]:
+                assert (shift, direction, kind) in seen, (shift, direction, kind)
+            if shift >= 25:
+                assert (shift, direction) in inside, (shift, direction)
