@@ -24,6 +24,12 @@ PNR_CMD = $(PNR) -exit -threads $(FLOW_THREADS)
 PNR_EFFORT ?= normal
 export PNR_EFFORT
 
+# FLAT TIMING
+# laypnr links both levels from Liberty alone for the flat timing and the
+# clock report, in seconds where sta takes minutes.
+TIMER_CMD = $(PNR) -exit -threads $(FLOW_THREADS)
+export TIMER_CMD
+
 # EQUIVALENCE
 EQUIV_RUN := tools/equiv.sh
 EQUIV_WALL_S ?= 1200
