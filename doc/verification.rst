@@ -70,8 +70,9 @@ before reset.
 Results
 -------
 
-The figures below are from the RTL at the first complete bench, with all
-12 runs passing.
+The rates and coverage below are from the RTL at the first complete bench,
+with all 12 runs passing. The mutant figures are from the bench with the rate
+check and the bias end cases described below.
 
 .. list-table::
    :header-rows: 1
@@ -87,40 +88,55 @@ The figures below are from the RTL at the first complete bench, with all
    * - branch coverage
      - 331 of 332
    * - mutants
-     - 29 of 30, and 20 of 20 in control logic
+     - 30 of 30, and 20 of 20 in control logic (slice: 29 of 30, and 14
+       of 20)
 
 The branch not reached is the ``test_mode`` bypass of the reset
 synchronizer, which the scan shift simulation exercises instead.
 
-The surviving mutant inverts one bit of the reset value of
-``entry_parity`` in the scheduler. That register is read only together with
-``entry_ready``, which is clear after reset and is set only after the walk
-has written ``entry_parity`` for the same entry. The reset value can
-therefore never reach an output, and no test at the ports can catch it.
-The sign-off's proof did not decide it within its time, so it stands as a
-survivor.
+The workload run checks that each of its layers gives one result beat a
+cycle from its first result to its last, which the interface requires at
+W = 128 with both streams always moving. This check catches two mutants that
+change only the rate. One inverts bit 1 of the gather's queue count in its
+room test, which leaves one result beat in flight and cuts the rate to a
+third. The other inverts the next value of one bit of ``entry_parity`` in the
+scheduler, so that the bit toggles every cycle and the sequencer waits one
+cycle for slot 7. With the check the top's mutant check catches 30 of 30, and
+20 of 20 in control logic (28 of 30 before).
 
 The slice's own sign-off configuration draws its mutants from the slice's
 modules and runs the same bench, with the slice tested where it stands. It
-met both bars (27 of 30, and 14 of 20 in control logic). Its survivors fall
-into three kinds, none of which changes what the top's ports show:
+catches 29 of 30, and 14 of 20 in control logic (27 of 30 before). The two
+mutants of the weight store's bias offset (``offset_high[27]`` and
+``offset_below`` bit 39) are caught by two layers in ``widths`` whose biases
+lie at and within 3000 of both ends of INT32, at every shift from 0 to 31,
+with scales of 0, 256 to 511, 4097 to 8191 and smaller ones that keep a
+wrapped result inside INT8. Bias plus tap sum wraps the accumulator both ways
+in them, and the model's self-test checks that every shift, direction and
+scale range is reached.
+
+The remaining survivors cannot reach the top's ports:
 
 - A lost synchronous reset of the slice's emit pipeline (``first_stage``,
-  ``emit_stage``). Results still in flight at a core reset then leave the
-  slice after it, but the top's gather takes a result word only where its
-  own bookkeeping expects one, and clears that bookkeeping in the same reset.
+  ``emit_stage``). The core reset lasts at least 23 cycles and the slice's
+  emit input register is held clear throughout, so the 8-stage pipeline is
+  empty before the reset ends. The ``resets`` run now resets the core with
+  results in flight, with the result stream running and stalled, and checks
+  the layer sent right after the release.
 - An inverted or stuck descriptor write (``desc_valid_q``,
-  ``cmd_desc_valid``, the entry gate enables of entries 4 and 8). The top
-  holds ``cmd_desc_slot`` and ``cmd_desc_data`` between descriptors, so a
-  write that is repeated or one cycle late stores the same entry again.
-- Bits of the weight store's bias offset (``offset_high[27]``,
-  ``offset_below`` bit 39, ``entry[88]`` of entry 9) that only biases near
-  the ends of the INT32 range, or a live flag of an entry that the workload
-  never leaves empty, would reach.
-
-The third kind can be caught by better cases (biases near -2^31 and 2^31 - 1
-together with large scales, and an empty lane in slot 9 of a later group);
-these are not yet in the bench.
+  ``cmd_desc_valid``, the entry gate enables of entries 4 and 8). Each one
+  writes the descriptor one cycle late or writes the held one again. The top
+  holds ``cmd_desc_slot`` and ``cmd_desc_data`` between descriptors, and in
+  every run a descriptor reaches the slice pins at least 4 cycles before the
+  emit that starts its slot, where the same cycle would do. A late write
+  therefore still lands in time and a repeated one stores the same entry.
+  ``overlap`` also has one-row groups at W = 8, in which the next group's
+  descriptors load while the only row of the group before runs.
+- The live flag of entry 9 stuck at 1. The top writes the entry of an empty
+  lane as all zeros, and weights, bias and scale of zero give a zero pixel
+  with the flag set too. ``widths`` has layers whose last slot is slot 9 and
+  is empty in slices 1 to 3, with garbage pixels and with ``tkeep`` set on
+  every byte, which must still give zero bytes with ``tkeep`` clear.
 
 Not covered
 -----------
