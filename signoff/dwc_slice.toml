@@ -1,6 +1,17 @@
 include = "signoff/dwc_slice.limits.toml"
 design = "designs/dwc_slice.json"
 
+# The layout flow's build folder, set by make
+[vars]
+build = "build"
+
+# Layout from the flow: the synthesized netlist before scan, the final DEF
+# with fill, and the GDS streamed from it
+[files]
+synth = "$build/dwc_slice/1_synth.v"
+def = "$build/dwc_slice/9_final.def"
+gds = "$build/dwc_slice/dwc_slice.gds"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv", "rtl/models/dwc_sram_model.sv"]
@@ -48,3 +59,10 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# The slice has no reset synchronizer for test mode to bypass: its test_mode
+# port keeps the slice's test controls equal to the top's, and is not read
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer, so test_mode has nothing to bypass; the port stays so that the slice's test controls match the top's"

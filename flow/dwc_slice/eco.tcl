@@ -16,3 +16,6 @@ set ::eco(setup_margin) 0
 # Hold is aimed at zero there, because the margin is already in the routed
 # slack and every new buffer costs a route.
 set ::eco(eco_hold_margin) 2          ;# ps
+set ::eco(eco_setup_margin) 8         ;# ps, for the 4 to 7 ps by which the flow reads setup worse than sign-off's extraction
+set ::eco(port_buffer) BUFx4_ASAP7_75t_L
+set ::eco(slvt_paths) 40              ;# worst setup paths whose LVT cells go to SLVT

@@ -9,3 +9,9 @@ set ::eco(max_buffer_share) 0.10
 
 # SETUP
 set ::eco(setup_margin) 0
+
+# ECO ON THE ROUTED BLOCK
+set ::eco(eco_hold_margin) 2          ;# ps
+set ::eco(eco_setup_margin) 8         ;# ps
+set ::eco(port_buffer) BUFx4_ASAP7_75t_L
+set ::eco(slvt_paths) 40

@@ -28,6 +28,7 @@ set ::pins(middle_window) 64.0       ;# clock, ring and test pins at the middle 
 # ROUTING
 set ::routing(min_layer) M2
 set ::routing(max_layer) M7
+set ::routing(end_iteration) 64
 
 # SCAN
 set ::scan(chains) {clk 48 10 ring_clk 58 1}

@@ -32,10 +32,11 @@ proc clock_arrival {pin corner} {
   error "clock: no rising arrival at [get_full_name $pin]"
 }
 
-# Arrivals at the clock pins of the registers, macros and clock gates left out.
+# Arrivals at the clock pins of the core clock's registers, macros and clock
+# gates left out.
 proc clock_register_arrivals {corner} {
   set arrivals {}
-  foreach pin [all_registers -clock_pins -edge_triggered] {
+  foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
     set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
     if {[[$inst getMaster] isBlock]} continue
     dict set arrivals [get_full_name $pin] [clock_arrival $pin $corner]
@@ -62,7 +63,7 @@ proc clock_attach_early {detached early_by buffer reach corner} {
   puts [format "clock: registers %.1f ps mean at %s, early clocks due %.1f to %.1f ps" $flops $corner \
     [expr {$flops - $most}] [expr {$flops - $least}]]
 
-  set root [clock_root_buffer]
+  set root [clock_register_root]
   set trunk [[$root findITerm A] getNet]
   lassign [[$root findITerm A] getAvgXY] ok root_x root_y
 
@@ -113,7 +114,7 @@ proc clock_attach_early {detached early_by buffer reach corner} {
     }
     estimate_parasitics -placement
     set arrivals [lmap label $labels { clock_arrival [get_pins $label] $corner }]
-    if {[clock_mean $arrivals] >= $flops - $most || [llength $chain] >= 8} break
+    if {[clock_mean $arrivals] >= $flops - $most || [llength $chain] >= 16} break
     [$cell findITerm A] disconnect
   }
 
@@ -153,19 +154,94 @@ proc clock_new_buffer {master name x y} {
   return $cell
 }
 
-# Buffers in series ahead of the root buffer, beside it, so that the
-# registers see the block's insertion delay. The early macro clocks branch
-# off ahead of them.
-proc clock_add_root_delay {count buffer} {
+# A trunk of buffers from the clock port to the root buffer, spread evenly
+# along the way, added one at a time until the registers' mean reaches the
+# target. Every sink of the level shares it.
+proc clock_add_trunk {target buffer corner} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  for {set index 0} {$index < $count} {incr index} {
+  lassign [[[ord::get_db_block] findBTerm clk] getFirstPinLocation] ok port_x port_y
+  set trunk {}
+  while {[llength $trunk] < 24} {
+    set mean [clock_mean [dict values [clock_register_arrivals $corner]]]
+    if {$mean >= $target} break
     set root [clock_root_buffer]
-    set input [$root findITerm A]
-    lassign [$input getAvgXY] ok x y
     insert_buffer -buffer_cell $buffer -load_pins [list [$root getName]/A] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clock_delay_$index -net_name clock_delay_${index}_net
+      -buffer_name clock_trunk_[llength $trunk] -net_name clock_trunk_[llength $trunk]_net
+    set trunk [linsert $trunk 0 [clock_root_buffer]]
+    lassign [[[clock_register_root] findITerm A] getAvgXY] ok root_x root_y
+    set step 1
+    foreach cell $trunk {
+      set share [expr {double($step) / ([llength $trunk] + 1)}]
+      $cell setLocation [expr {int($port_x + ($root_x - $port_x) * $share)}] [expr {int($port_y + ($root_y - $port_y) * $share)}]
+      $cell setPlacementStatus PLACED
+      incr step
+    }
+    estimate_parasitics -placement
   }
+  puts [format "clock: %d trunk buffers, registers %.1f ps mean at %s" [llength $trunk] \
+    [clock_mean [dict values [clock_register_arrivals $corner]]] $corner]
+}
+
+# The root buffer of the register tree, behind any trunk.
+proc clock_register_root {} {
+  set inst [clock_root_buffer]
+  while {[string match clock_trunk_* [$inst getName]]} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} { lappend loads $iterm }
+    }
+    set inst [[lindex $loads 0] getInst]
+  }
+  return $inst
+}
+
+# Hangs the clock pins of hardened blocks on the end of the trunk through a
+# buffer amid them, with buffers in series until the pins arrive within the
+# window.
+proc clock_attach_blocks {detached window buffer corner} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  lassign $window least most
+  set root [clock_register_root]
+  set trunk [[$root findITerm A] getNet]
+  set labels {}
+  set sum_x 0
+  set sum_y 0
+  set net [odb::dbNet_create $block clock_blocks_net]
+  $net setSigType CLOCK
+  foreach item $detached {
+    lassign $item inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] ok x y
+    $iterm connect $net
+    lappend labels "$inst_name/$pin_name"
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $labels]}]
+  set centre_y [expr {$sum_y / [llength $labels]}]
+  set feed $net
+  set chain {}
+  while {[llength $chain] < 24} {
+    set cell [clock_new_buffer $master clock_blocks_[llength $chain] $centre_x $centre_y]
+    [$cell findITerm Y] connect $feed
+    [$cell findITerm A] connect $trunk
+    lappend chain $cell
+    estimate_parasitics -placement
+    set arrivals [lmap label $labels { clock_arrival [get_pins $label] $corner }]
+    if {[clock_mean $arrivals] >= $least} break
+    set feed [odb::dbNet_create $block clock_blocks_[llength $chain]_net]
+    $feed setSigType CLOCK
+    [$cell findITerm A] disconnect
+    [$cell findITerm A] connect $feed
+  }
+  foreach label $labels arrival $arrivals {
+    puts [format "clock: %s at %.1f ps" $label $arrival]
+    if {$arrival < $least || $arrival > $most} {
+      puts "clock: $label lies outside the window of $least to $most ps"
+    }
+  }
+  puts "clock: [llength $chain] buffers from the trunk to the block clock pins"
 }
 
 # Insertion and spread at one corner, for the registers, each macro clock pin

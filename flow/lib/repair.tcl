@@ -84,3 +84,67 @@ proc repair_worst_slacks {} {
   }
   return [list $setup $hold]
 }
+
+# A buffer of its own at every signal port whose net meets logic directly,
+# placed at the pin, because each port that switches must see a buffer.
+proc repair_port_buffers {buffer} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    set name port_buffer_$added
+    set cell [odb::dbInst_create $block $master $name]
+    lassign [$bterm getFirstPinLocation] ok x y
+    $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $cell setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block ${name}_net]
+    $bterm disconnect
+    $bterm connect $inner
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$cell findITerm A] connect $inner
+      [$cell findITerm Y] connect $net
+    } else {
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $inner
+    }
+    incr added
+  }
+  puts "eco: $added port buffers added"
+  return $added
+}
+
+# Swaps the LVT cells of the worst setup paths at the slow corner for their
+# SLVT twins, which have the same footprint and pins, so that the routing
+# stays. Clock cells are left alone.
+proc repair_swap_to_slvt {paths} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  with_output_to_variable text {
+    report_checks -corner ss -path_delay max -group_path_count $paths -endpoint_path_count 1 -format full
+  }
+  set swapped 0
+  set in_data 0
+  foreach line [split $text "\n"] {
+    if {[string match "*data arrival time*" $line]} { set in_data 0 }
+    if {![regexp {^\s*[-0-9.]+\s+[-0-9.]+\s+[\^v]\s+(\S+)/\S+\s+\((\S+)_ASAP7_75t_L\)} $line -> name base]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [sta::is_clock [lindex [get_pins $name/*] 0]]} continue
+    if {[string match SDF* $base] || [string match DFF* $base]} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$twin eq "NULL" || [[$inst getMaster] getName] eq [$twin getName]} continue
+    $inst swapMaster $twin
+    incr swapped
+  }
+  puts "eco: $swapped cells of the worst paths swapped to SLVT"
+  return $swapped
+}

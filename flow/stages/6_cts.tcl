@@ -13,12 +13,21 @@ set_routing_layers -signal $::routing(min_layer)-$::routing(max_layer)
 # The SRAM clock pins stay off the tree while it is built, because the
 # builder would balance them on a macro tree of their own.
 set detached [clock_detach_macros $::clock(early_sinks)]
+set blocks {}
+if {[info exists ::clock(block_sinks)]} {
+  set blocks [clock_detach_macros $::clock(block_sinks)]
+}
 set_wire_rc -clock -layer $::clock(wire_layer)
 clock_tree_synthesis -root_buf $::clock(root_buffer) -buf_list $::clock(buffers) {*}[clock_tool_options]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-if {[info exists ::clock(root_delay)]} {
-  clock_add_root_delay {*}$::clock(root_delay)
+
+# TRUNK AND HARDENED BLOCKS
+if {[info exists ::clock(trunk_target)]} {
+  clock_add_trunk $::clock(trunk_target) $::clock(trunk_buffer) ss
+}
+if {[llength $blocks]} {
+  clock_attach_blocks $blocks $::clock(block_port) $::clock(trunk_buffer) ss
 }
 
 # EARLY SRAM CLOCKS

@@ -18,11 +18,13 @@ lassign [repair_worst_slacks] setup hold
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 set limits_broken [regexp {VIOLATED} $limits]
 puts [format "eco: setup %.1f ps, hold %.1f ps, limits %s" $setup $hold [expr {$limits_broken ? "broken" : "met"}]]
-if {$setup < $::eco(setup_margin) || $hold < 0 || $limits_broken} {
-  set state [repair_placement_state]
-  global_route -start_incremental
+set state [repair_placement_state]
+global_route -start_incremental
+set ports [repair_port_buffers $::eco(port_buffer)]
+if {$setup < $::eco(eco_setup_margin) || $hold < 0 || $limits_broken || $ports > 0} {
   repair_design
-  repair_timing -setup -skip_pin_swap -setup_margin $::eco(setup_margin)
+  repair_timing -setup -setup_margin $::eco(eco_setup_margin)
+  repair_swap_to_slvt $::eco(slvt_paths)
   set before [repair_instance_names]
   repair_timing -hold -hold_margin $::eco(eco_hold_margin)
   repair_report_hold 8_eco $before $::eco(max_buffer_share)
@@ -42,6 +44,7 @@ if {$setup < $::eco(setup_margin) || $hold < 0 || $limits_broken} {
   global_route -end_incremental
   detailed_route -output_drc $::build_dir/reports/8_eco.drc.rpt -droute_end_iter $::routing(end_iteration) -verbose 1
 } else {
+  global_route -end_incremental
   repair_report_hold 8_eco [repair_instance_names] $::eco(max_buffer_share)
 }
 route_report_violations 8_eco
