@@ -1,0 +1,238 @@
+#!/usr/bin/env python3
+"""Hold the flat clock arrivals of both levels to the clock targets."""
+import argparse
+import collections
+import math
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import flat_design  # noqa: E402
+
+# TARGETS AT SS, IN PS
+MAX_SKEW = 100.0
+MAX_INSERTION = 595.0
+FABRIC = (430.0, 510.0)
+SLICE_PORT = (265.0, 275.0)
+SLICE_INSIDE = (180.0, 220.0)
+SRAM_AHEAD = (60.0, 120.0)
+
+FABRIC_FLOP = re.compile(r"u_fabric\.(stage1_|stage2_|credit_stage)")
+SLICE_SINK = re.compile(r"(u_slice\d)/")
+
+
+class Report:
+    def __init__(self):
+        self.rows = []
+        self.faults = []
+
+    def figure(self, name, corner, derate, value, target, judged=True, passed=True):
+        verdict = ("pass" if passed else "FAIL") if judged else "-"
+        self.rows.append((name, corner, derate, value, target, verdict))
+        if judged and not passed:
+            self.faults.append(f"{name} at {corner} {derate}: {value}, target {target}")
+
+    def fail(self, text):
+        self.faults.append(text)
+
+
+# READING
+def read_arrivals(path):
+    if not os.path.isfile(path):
+        raise flat_design.InputError(f"{path} is missing")
+    sinks = collections.defaultdict(list)
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["corner", "derate", "kind", "sink", "early", "late"]:
+            raise flat_design.InputError(f"{path}: unexpected header {header}")
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                corner, derate, kind, sink, early, late = fields
+                window = (float(early), float(late))
+                if not all(math.isfinite(value) for value in window):
+                    raise ValueError
+                sinks[(corner, derate)].append((kind, sink, *window))
+            except ValueError:
+                raise flat_design.InputError(f"{path} line {number} cannot be read: {line.strip()}")
+    return sinks
+
+
+def level_of(sink):
+    match = SLICE_SINK.match(sink)
+    return match.group(1) if match else "dwc_top"
+
+
+def spread(values):
+    return max(values) - min(values)
+
+
+# JUDGING
+def judge(report, sinks, corner, derate, judged, windows):
+    rows = sinks.get((corner, derate), [])
+    flops = [row for row in rows if row[0] == "flop"]
+    srams = [row for row in rows if row[0] == "sram"]
+    ports = [row for row in rows if row[0] == "port"]
+    if not flops or not srams or len(ports) < len(flat_design.SLICES):
+        report.fail(f"{corner} {derate}: {len(flops)} flops, {len(srams)} SRAM pins and {len(ports)} port pins in the table")
+        return
+    nominal = derate == "nominal"
+
+    def at(row):
+        return (row[2] + row[3]) / 2 if nominal else None
+
+    early = [row[2] for row in flops]
+    late = [row[3] for row in flops]
+
+    # SKEW AND INSERTION
+    if nominal:
+        skew = spread([at(row) for row in flops])
+        report.figure("core flop skew, both levels", corner, derate, f"{skew:.1f}", f"<= {MAX_SKEW:.0f}",
+                      judged, skew <= MAX_SKEW)
+    else:
+        skew = max(late) - min(early)
+        report.figure("core flop skew, latest late to earliest early", corner, derate, f"{skew:.1f}",
+                      "no common-path credit", judged=False)
+    # Without derates the timer still reads early and late a few percent
+    # apart, from its minimum and maximum slews, so nominal figures take the
+    # midpoint.
+    reach = (lambda row: at(row)) if nominal else (lambda row: row[3])
+    insertion = max(reach(row) for row in flops + srams)
+    worst = max(flops + srams, key=reach)[1]
+    report.figure(f"largest insertion, flops and SRAM pins ({worst})", corner, derate, f"{insertion:.1f}",
+                  f"<= {MAX_INSERTION:.0f}", judged, insertion <= MAX_INSERTION)
+
+    # FABRIC
+    fabric = [row for row in flops if level_of(row[1]) == "dwc_top" and FABRIC_FLOP.match(row[1])]
+    if not fabric:
+        report.fail(f"{corner} {derate}: no fabric flops found")
+    else:
+        low = min(at(row) if nominal else row[2] for row in fabric)
+        high = max(at(row) if nominal else row[3] for row in fabric)
+        report.figure(f"fabric flops ({len(fabric)})", corner, derate, f"{low:.1f} to {high:.1f}",
+                      f"{FABRIC[0]:.0f} to {FABRIC[1]:.0f}", windows, FABRIC[0] <= low and high <= FABRIC[1])
+
+    # SLICES
+    port_at = {}
+    for instance in flat_design.SLICES:
+        pins = [row for row in ports if row[1].startswith(instance + ":")]
+        if not pins:
+            report.fail(f"{corner} {derate}: no arrival at the clock port of {instance}")
+            continue
+        port_at[instance] = min((row[2] + row[3]) / 2 for row in pins)
+        inside = [(row[2] + row[3]) / 2 - port_at[instance] for row in flops if level_of(row[1]) == instance]
+        if not inside:
+            report.fail(f"{corner} {derate}: no flops in {instance}")
+            continue
+        if nominal:
+            report.figure(f"{instance} clock port latency", corner, derate, f"{port_at[instance]:.1f}",
+                          f"{SLICE_PORT[0]:.0f} to {SLICE_PORT[1]:.0f}", windows,
+                          SLICE_PORT[0] <= port_at[instance] <= SLICE_PORT[1])
+            report.figure(f"{instance} port to flops", corner, derate, f"{min(inside):.1f} to {max(inside):.1f}",
+                          f"{SLICE_INSIDE[0]:.0f} to {SLICE_INSIDE[1]:.0f}", windows,
+                          SLICE_INSIDE[0] <= min(inside) and max(inside) <= SLICE_INSIDE[1])
+    if nominal and len(port_at) == len(flat_design.SLICES):
+        difference = spread(list(port_at.values()))
+        report.figure("slice clock ports, largest difference", corner, derate, f"{difference:.1f}",
+                      f"<= {SLICE_PORT[1] - SLICE_PORT[0]:.0f}", windows, difference <= SLICE_PORT[1] - SLICE_PORT[0])
+
+    # SRAM CLOCKS
+    if nominal:
+        mean = {}
+        for row in flops:
+            mean.setdefault(level_of(row[1]), []).append(at(row))
+        ahead = {}
+        for row in srams:
+            level = level_of(row[1])
+            ahead.setdefault(level, []).append(sum(mean[level]) / len(mean[level]) - at(row))
+        for level, values in ahead.items():
+            report.figure(f"{level} SRAM clocks ({len(values)}) ahead of its flops", corner, derate,
+                          f"{min(values):.1f} to {max(values):.1f}", f"{SRAM_AHEAD[0]:.0f} to {SRAM_AHEAD[1]:.0f}",
+                          windows, SRAM_AHEAD[0] <= min(values) and max(values) <= SRAM_AHEAD[1])
+
+
+def print_report(report):
+    width = max(len(row[0]) for row in report.rows) if report.rows else 10
+    print(f"{'figure':<{width}}  {'corner':<6} {'derate':<8} {'ps':>16}  {'target':<22} result")
+    for name, corner, derate, value, target, verdict in report.rows:
+        print(f"{name:<{width}}  {corner:<6} {derate:<8} {value:>16}  {target:<22} {verdict}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--work", default="build/checks/clock_report")
+    parser.add_argument("--timer", default=os.environ.get("TIMER_CMD", ""))
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--signoff-out", action="append", default=[], metavar="LEVEL=DIR")
+    parser.add_argument("--stage", action="append", default=[], metavar="LEVEL=STAGE",
+                        help="an earlier stage of a level, with estimated parasitics")
+    parser.add_argument("--arrivals", help="judge an arrival table that exists, without running the timer")
+    parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--timeout", type=int, default=1800)
+    arguments = parser.parse_args()
+    outs = dict(item.split("=", 1) for item in arguments.signoff_out)
+    stages = dict(item.split("=", 1) for item in arguments.stage)
+
+    report = Report()
+    try:
+        if arguments.arrivals:
+            table = arguments.arrivals
+            print(f"arrivals: {table}")
+        else:
+            if not arguments.timer:
+                raise flat_design.InputError("no timer command (TIMER_CMD)")
+            os.makedirs(arguments.work, exist_ok=True)
+            views = {level: flat_design.level_views(level, arguments.build, outs.get(level), stages.get(level),
+                                                    arguments.work, arguments.timer, arguments.platform)
+                     for level in flat_design.LEVELS}
+            for view in views.values():
+                print(f"parasitics: {view['source']}")
+            top_stage = stages.get("dwc_top", "9_final")
+            tree_built = 0 if "dwc_top" not in outs and top_stage[:1] in "12345" else 1
+            inputs = os.path.join(arguments.work, "inputs.tcl")
+            sdc = os.path.join(arguments.constraints, "dwc_top.func.sdc")
+            if not os.path.isfile(sdc):
+                raise flat_design.InputError(f"{sdc} is missing")
+            flat_design.write_inputs(inputs, views, sdc, flat_design.CORNERS,
+                                     arguments.platform, arguments.work, tree_built)
+            text, seconds = flat_design.run_timer(arguments.timer, "scripts/clock_report.tcl", arguments.work,
+                                                  "clock_report", {"FLAT_INPUTS": inputs}, arguments.timeout)
+            summary = re.search(r"^CLOCK sinks flops (\d+) srams (\d+) port pins (\d+) without arrival (\d+)$", text, re.M)
+            if not summary:
+                raise flat_design.InputError("the timer printed no sink summary")
+            print(f"timer: {seconds:.0f} s, {summary.group(1)} flops, {summary.group(2)} SRAM clock pins, "
+                  f"{summary.group(3)} slice port pins, {summary.group(4)} sinks without an arrival")
+            if int(summary.group(4)):
+                report.fail(f"{summary.group(4)} sinks have no clock arrival")
+            annotation = re.search(r"^PARASITICS unannotated drivers with loads (\d+)$", text, re.M)
+            if not annotation:
+                raise flat_design.InputError("the timer printed no annotation line")
+            if int(annotation.group(1)):
+                missing = re.findall(r"^PARASITICS missing (\S+)$", text, re.M)
+                report.fail(f"parasitics: {annotation.group(1)} loaded drivers without parasitics, such as {', '.join(missing[:3])}")
+            if any(view["estimated"] for view in views.values()):
+                print("note: estimated parasitics, so these figures are for development, not sign-off")
+            print("note: the SRAMs' Liberty views are typical only, so their figures are estimates")
+            table = os.path.join(arguments.work, "clock_arrivals.tsv")
+        sinks = read_arrivals(table)
+    except flat_design.InputError as error:
+        print(f"FAIL input: {error}")
+        return 1
+
+    # The windows are set at SS. FF is reported beside it, held only to the
+    # skew and insertion limits, which no corner may break.
+    for corner in flat_design.CORNERS:
+        for derate in ("nominal", "derated"):
+            judge(report, sinks, corner, derate, judged=(corner == "ss" or derate == "nominal"), windows=(corner == "ss"))
+    print_report(report)
+    for fault in report.faults:
+        print(f"FAIL {fault}")
+    judged = sum(1 for row in report.rows if row[5] != "-")
+    print(f"{judged - sum(1 for row in report.rows if row[5] == 'FAIL')} passed, {len(report.faults)} failed")
+    return 1 if report.faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

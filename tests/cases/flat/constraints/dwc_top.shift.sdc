@@ -1,0 +1,5 @@
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+set_input_delay 60 -clock clk [get_ports din]
+set_output_delay 0 -clock clk [get_ports {dout[*]}]

@@ -1,0 +1,136 @@
+import os
+import shutil
+import subprocess
+import sys
+
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+BUILD = os.path.join(ROOT, os.environ.get("BUILD", "build"))
+
+
+def run(script, *arguments, timeout=300):
+    command = [sys.executable, os.path.join("scripts", script), *arguments]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+    print(result.stdout, result.stderr)
+    return result
+
+
+# CELL SHARES
+def test_shares_pass_on_a_good_slice():
+    result = run("cell_shares.py", "dwc_slice", os.path.join(CASES, "shares", "slice_good.def"))
+    assert result.returncode == 0
+    assert "utilization 54.4%" in result.stdout
+    assert "excluded: 72 taps, fill and decap cells, 0 macros" in result.stdout
+    assert "0 failed" in result.stdout
+
+
+def test_shares_fail_on_a_bad_slice():
+    result = run("cell_shares.py", "dwc_slice", os.path.join(CASES, "shares", "slice_bad.def"))
+    assert result.returncode == 1
+    for message in [
+        "FAIL outline: die 7.18 x 4.32 um has aspect 1.663, target 1.5",
+        "FAIL utilization: 13.8% of the core, window 53 to 55%",
+        "FAIL slvt: dwc_slice: 57.1% of cells are SLVT, at most 32%",
+        "FAIL hold: dwc_slice: hold buffers are 21.7% of cell area, under 10%",
+    ]:
+        assert message in result.stdout
+
+
+def test_shares_fail_on_wide_plain_channels():
+    result = run("cell_shares.py", "dwc_top", os.path.join(CASES, "shares", "top_bad.def"),
+                 "--lef", os.path.join(CASES, "shares", "slice.lef"))
+    assert result.returncode == 1
+    assert "FAIL channel: 20.00 um plain column channel between u_slice0 and u_slice2, at most 12.0" in result.stdout
+    assert "FAIL channel: 13.00 um plain row channel between u_slice2 and u_slice3, at most 12.0" in result.stdout
+    assert "between u_slice0 and u_slice1" not in result.stdout
+
+
+def test_shares_fail_on_a_truncated_def():
+    result = run("cell_shares.py", "dwc_slice", os.path.join(CASES, "shares", "slice_truncated.def"))
+    assert result.returncode == 1
+    assert "has no END DESIGN" in result.stdout
+
+
+# CLOCK REPORT
+def test_clock_report_passes_on_good_arrivals():
+    result = run("clock_report.py", "--arrivals", os.path.join(CASES, "clock", "good.tsv"))
+    assert result.returncode == 0
+    assert "21 passed, 0 failed" in result.stdout
+
+
+def test_clock_report_fails_on_bad_arrivals():
+    result = run("clock_report.py", "--arrivals", os.path.join(CASES, "clock", "bad.tsv"))
+    assert result.returncode == 1
+    for message in [
+        "FAIL core flop skew, both levels at ss nominal: 180.0, target <= 100",
+        "FAIL largest insertion, flops and SRAM pins (u_slice1/u_lane.acc[3]$_DFF_P_/CLK) at ss nominal: 600.0, target <= 595",
+        "FAIL fabric flops (3) at ss nominal: 420.0 to 475.0, target 430 to 510",
+        "FAIL u_slice1 port to flops at ss nominal: 195.0 to 330.0, target 180 to 220",
+        "FAIL u_slice3 clock port latency at ss nominal: 290.0, target 265 to 275",
+        "FAIL slice clock ports, largest difference at ss nominal: 20.0, target <= 10",
+        "FAIL dwc_top SRAM clocks (2) ahead of its flops at ss nominal: 13.0 to 73.0, target 60 to 120",
+        "FAIL fabric flops (3) at ss derated: 399.0 to 498.8, target 430 to 510",
+    ]:
+        assert message in result.stdout
+
+
+def test_clock_report_fails_on_an_unreadable_table():
+    result = run("clock_report.py", "--arrivals", os.path.join(CASES, "clock", "unreadable.tsv"))
+    assert result.returncode == 1
+    assert "line 6 cannot be read" in result.stdout
+
+
+def test_clock_report_fails_without_sram_sinks():
+    timer = os.environ.get("TIMER_CMD")
+    assert timer, "TIMER_CMD names no timer"
+    result = run("clock_report.py", "--build", os.path.join(CASES, "flat", "levels"),
+                 "--constraints", os.path.join(CASES, "flat", "constraints"),
+                 "--work", os.path.join(BUILD, "checks", "tests", "clock"), "--timer", timer, timeout=600)
+    assert result.returncode == 1
+    assert "9 flops, 0 SRAM clock pins, 4 slice port pins, 0 sinks without an arrival" in result.stdout
+    assert "FAIL ss nominal: 9 flops, 0 SRAM pins and 4 port pins in the table" in result.stdout
+
+
+# FLAT TIMING
+# The small flat design has a clock far too fast for the path through the
+# slices and a hold uncertainty above every path in the functional mode, and
+# meets both in shift.
+def flat_timing(build, work):
+    timer = os.environ.get("TIMER_CMD")
+    assert timer, "TIMER_CMD names no timer"
+    return run("flat_timing.py", "--build", build, "--constraints", os.path.join(CASES, "flat", "constraints"),
+               "--work", work, "--timer", timer, timeout=600)
+
+
+def test_flat_timing_fails_on_negative_slack():
+    result = flat_timing(os.path.join(CASES, "flat", "levels"), os.path.join(BUILD, "checks", "tests", "flat"))
+    assert result.returncode == 1
+    assert "FAIL setup: func ss: WNS -" in result.stdout
+    assert "FAIL hold: func ff: WNS -" in result.stdout
+    assert "FAIL setup: shift" not in result.stdout
+    assert "FAIL hold: shift" not in result.stdout
+    assert "FAIL parasitics" not in result.stdout
+    assert "FLAT TIMING FAIL" in result.stdout
+
+
+def test_flat_timing_fails_on_a_missing_spef(tmp_path):
+    build = tmp_path / "build"
+    shutil.copytree(os.path.join(CASES, "flat", "levels"), build)
+    os.remove(build / "dwc_slice" / "9_final.spef")
+    result = flat_timing(str(build), str(tmp_path / "work"))
+    assert result.returncode == 1
+    assert "FAIL input: dwc_slice:" in result.stdout
+    assert "9_final.spef is missing or empty" in result.stdout
+
+
+def test_flat_timing_fails_on_unannotated_nets(tmp_path):
+    build = tmp_path / "build"
+    shutil.copytree(os.path.join(CASES, "flat", "levels"), build)
+    spef = build / "dwc_top" / "9_final.spef"
+    text = spef.read_text()
+    start = text.index("*D_NET a ")
+    spef.write_text(text[:start] + text[text.index("*END", start) + len("*END\n"):])
+    result = flat_timing(str(build), str(tmp_path / "work"))
+    assert result.returncode == 1
+    assert "FAIL parasitics: func ss: 1 loaded drivers without parasitics, such as ff_a/QN" in result.stdout
