@@ -107,15 +107,20 @@ proc repair_port_buffers {buffer} {
     lassign [$bterm getFirstPinLocation] ok x y
     $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $cell setPlacementStatus PLACED
+
+    # The port keeps its net, which carries its name into the netlist, and
+    # the cells move to a new net behind the buffer.
     set inner [odb::dbNet_create $block ${name}_net]
-    $bterm disconnect
-    $bterm connect $inner
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-      [$cell findITerm A] connect $inner
-      [$cell findITerm Y] connect $net
-    } else {
       [$cell findITerm A] connect $net
       [$cell findITerm Y] connect $inner
+    } else {
+      [$cell findITerm A] connect $inner
+      [$cell findITerm Y] connect $net
     }
     incr added
   }
