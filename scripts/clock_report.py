@@ -20,6 +20,7 @@ SRAM_AHEAD = (60.0, 120.0)
 
 FABRIC_FLOP = re.compile(r"u_fabric\.(stage1_|stage2_|credit_stage)")
 SLICE_SINK = re.compile(r"(u_slice\d)/")
+KINDS = ("flop", "sram", "port", "node")
 
 
 class Report:
@@ -27,11 +28,11 @@ class Report:
         self.rows = []
         self.faults = []
 
-    def figure(self, name, corner, derate, value, target, judged=True, passed=True):
+    def figure(self, name, corner, derate, value, target, judged=True, passed=True, where=""):
         verdict = ("pass" if passed else "FAIL") if judged else "-"
-        self.rows.append((name, corner, derate, value, target, verdict))
+        self.rows.append((name, corner, derate, value, target, verdict, where))
         if judged and not passed:
-            self.faults.append(f"{name} at {corner} {derate}: {value}, target {target}")
+            self.faults.append(f"{name} at {corner} {derate}: {value}, target {target}" + (f" ({where})" if where else ""))
 
     def fail(self, text):
         self.faults.append(text)
@@ -44,19 +45,60 @@ def read_arrivals(path):
     sinks = collections.defaultdict(list)
     with open(path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
-        if header != ["corner", "derate", "kind", "sink", "early", "late"]:
+        if header != ["corner", "derate", "kind", "sink", "early", "late", "parent"]:
             raise flat_design.InputError(f"{path}: unexpected header {header}")
         for number, line in enumerate(handle, start=2):
             fields = line.rstrip("\n").split("\t")
             try:
-                corner, derate, kind, sink, early, late = fields
+                corner, derate, kind, sink, early, late, parent = fields
                 window = (float(early), float(late))
-                if not all(math.isfinite(value) for value in window):
+                if not all(math.isfinite(value) for value in window) or kind not in KINDS:
                     raise ValueError
-                sinks[(corner, derate)].append((kind, sink, *window))
+                sinks[(corner, derate)].append((kind, sink, *window, parent))
             except ValueError:
                 raise flat_design.InputError(f"{path} line {number} cannot be read: {line.strip()}")
     return sinks
+
+
+def credited_skew(flops, nodes):
+    """The largest derated skew between two flops, less the derate's spread
+    over the clock path that they share, and the number of sinks whose
+    driving cell is missing from the tree. Flops on the clock port's own net
+    share nothing with the others."""
+    tree = {row[1]: row for row in nodes}
+    children = collections.defaultdict(list)
+    untraced = 0
+    for row in flops + nodes:
+        parent = row[4] if row[4] in tree else ""
+        untraced += row[4] != parent
+        children[parent].append(row)
+
+    worst = [float("-inf"), None, None]
+
+    def walk(name):
+        spans = []
+        for child in children.get(name, []):
+            if child[0] == "node":
+                latest, earliest = walk(child[1])
+            else:
+                latest, earliest = (child[3], child[1]), (child[2], child[1])
+            if latest is not None:
+                spans.append((latest, earliest))
+        if not spans:
+            return None, None
+        credit = tree[name][3] - tree[name][2] if name in tree else 0.0
+        by_late = sorted(range(len(spans)), key=lambda index: -spans[index][0][0])[:2]
+        by_early = sorted(range(len(spans)), key=lambda index: spans[index][1][0])[:2]
+        for first in by_late:
+            for second in by_early:
+                if first != second:
+                    skew = spans[first][0][0] - spans[second][1][0] - credit
+                    if skew > worst[0]:
+                        worst[:] = [skew, spans[first][0][1], spans[second][1][1]]
+        return max(span[0] for span in spans), min(span[1] for span in spans)
+
+    walk("")
+    return worst, untraced
 
 
 def level_of(sink):
@@ -82,26 +124,29 @@ def judge(report, sinks, corner, derate, judged, windows):
     def at(row):
         return (row[2] + row[3]) / 2 if nominal else None
 
-    early = [row[2] for row in flops]
-    late = [row[3] for row in flops]
-
     # SKEW AND INSERTION
     if nominal:
         skew = spread([at(row) for row in flops])
+        insertions = [at(row) for row in flops]
+        report.figure("core flop insertion, least mean most", corner, derate,
+                      f"{min(insertions):.0f} {sum(insertions) / len(insertions):.0f} {max(insertions):.0f}",
+                      "", judged=False)
         report.figure("core flop skew, both levels", corner, derate, f"{skew:.1f}", f"<= {MAX_SKEW:.0f}",
                       judged, skew <= MAX_SKEW)
     else:
-        skew = max(late) - min(early)
-        report.figure("core flop skew, latest late to earliest early", corner, derate, f"{skew:.1f}",
-                      "no common-path credit", judged=False)
+        (skew, latest, earliest), untraced = credited_skew(flops, [row for row in rows if row[0] == "node"])
+        report.figure("core flop skew, common path credited", corner, derate, f"{skew:.1f}",
+                      f"<= {MAX_SKEW:.0f}", judged, skew <= MAX_SKEW, f"{latest} to {earliest}")
+        if untraced:
+            report.fail(f"{corner} {derate}: {untraced} sinks name a driving cell that is not in the tree")
     # Without derates the timer still reads early and late a few percent
     # apart, from its minimum and maximum slews, so nominal figures take the
     # midpoint.
     reach = (lambda row: at(row)) if nominal else (lambda row: row[3])
     insertion = max(reach(row) for row in flops + srams)
     worst = max(flops + srams, key=reach)[1]
-    report.figure(f"largest insertion, flops and SRAM pins ({worst})", corner, derate, f"{insertion:.1f}",
-                  f"<= {MAX_INSERTION:.0f}", judged, insertion <= MAX_INSERTION)
+    report.figure("largest insertion, flops and SRAM pins", corner, derate, f"{insertion:.1f}",
+                  f"<= {MAX_INSERTION:.0f}", judged, insertion <= MAX_INSERTION, worst)
 
     # FABRIC
     fabric = [row for row in flops if level_of(row[1]) == "dwc_top" and FABRIC_FLOP.match(row[1])]
@@ -154,9 +199,9 @@ def judge(report, sinks, corner, derate, judged, windows):
 
 def print_report(report):
     width = max(len(row[0]) for row in report.rows) if report.rows else 10
-    print(f"{'figure':<{width}}  {'corner':<6} {'derate':<8} {'ps':>16}  {'target':<22} result")
-    for name, corner, derate, value, target, verdict in report.rows:
-        print(f"{name:<{width}}  {corner:<6} {derate:<8} {value:>16}  {target:<22} {verdict}")
+    print(f"{'figure':<{width}}  {'corner':<6} {'derate':<8} {'ps':>16}  {'target':<12} result")
+    for name, corner, derate, value, target, verdict, where in report.rows:
+        print(f"{name:<{width}}  {corner:<6} {derate:<8} {value:>16}  {target:<12} {verdict:<6} {where}".rstrip())
 
 
 def main():
@@ -199,13 +244,15 @@ def main():
                                      arguments.platform, arguments.work, tree_built)
             text, seconds = flat_design.run_timer(arguments.timer, "scripts/clock_report.tcl", arguments.work,
                                                   "clock_report", {"FLAT_INPUTS": inputs}, arguments.timeout)
-            summary = re.search(r"^CLOCK sinks flops (\d+) srams (\d+) port pins (\d+) without arrival (\d+)$", text, re.M)
+            summary = re.search(r"^CLOCK sinks flops (\d+) srams (\d+) tree cells (\d+) port pins (\d+) without arrival (\d+)$",
+                                text, re.M)
             if not summary:
                 raise flat_design.InputError("the timer printed no sink summary")
-            print(f"timer: {seconds:.0f} s, {summary.group(1)} flops, {summary.group(2)} SRAM clock pins, "
-                  f"{summary.group(3)} slice port pins, {summary.group(4)} sinks without an arrival")
-            if int(summary.group(4)):
-                report.fail(f"{summary.group(4)} sinks have no clock arrival")
+            flops, srams, cells, ports, missing = summary.groups()
+            print(f"timer: {seconds:.0f} s, {flops} flops, {srams} SRAM clock pins, {cells} tree cells, "
+                  f"{ports} slice port pins, {missing} sinks without an arrival")
+            if int(missing):
+                report.fail(f"{missing} sinks have no clock arrival")
             annotation = re.search(r"^PARASITICS unannotated drivers with loads (\d+)$", text, re.M)
             if not annotation:
                 raise flat_design.InputError("the timer printed no annotation line")

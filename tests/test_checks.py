@@ -56,7 +56,7 @@ def test_shares_fail_on_a_truncated_def():
 def test_clock_report_passes_on_good_arrivals():
     result = run("clock_report.py", "--arrivals", os.path.join(CASES, "clock", "good.tsv"))
     assert result.returncode == 0
-    assert "21 passed, 0 failed" in result.stdout
+    assert "22 passed, 0 failed" in result.stdout
 
 
 def test_clock_report_fails_on_bad_arrivals():
@@ -64,13 +64,15 @@ def test_clock_report_fails_on_bad_arrivals():
     assert result.returncode == 1
     for message in [
         "FAIL core flop skew, both levels at ss nominal: 180.0, target <= 100",
-        "FAIL largest insertion, flops and SRAM pins (u_slice1/u_lane.acc[3]$_DFF_P_/CLK) at ss nominal: 600.0, target <= 595",
+        "FAIL largest insertion, flops and SRAM pins at ss nominal: 600.0, target <= 595 (u_slice1/u_lane.acc[3]$_DFF_P_/CLK)",
         "FAIL fabric flops (3) at ss nominal: 420.0 to 475.0, target 430 to 510",
         "FAIL u_slice1 port to flops at ss nominal: 195.0 to 330.0, target 180 to 220",
         "FAIL u_slice3 clock port latency at ss nominal: 290.0, target 265 to 275",
         "FAIL slice clock ports, largest difference at ss nominal: 20.0, target <= 10",
         "FAIL dwc_top SRAM clocks (2) ahead of its flops at ss nominal: 13.0 to 73.0, target 60 to 120",
         "FAIL fabric flops (3) at ss derated: 399.0 to 498.8, target 430 to 510",
+        "FAIL core flop skew, common path credited at ss derated: 206.0, target <= 100 "
+        "(u_slice1/u_lane.acc[3]$_DFF_P_/CLK to u_fabric.stage1_data[0]$_DFF_P_/CLK)",
     ]:
         assert message in result.stdout
 
@@ -88,7 +90,7 @@ def test_clock_report_fails_without_sram_sinks():
                  "--constraints", os.path.join(CASES, "flat", "constraints"),
                  "--work", os.path.join(BUILD, "checks", "tests", "clock"), "--timer", timer, timeout=600)
     assert result.returncode == 1
-    assert "9 flops, 0 SRAM clock pins, 4 slice port pins, 0 sinks without an arrival" in result.stdout
+    assert "9 flops, 0 SRAM clock pins, 4 tree cells, 4 slice port pins, 0 sinks without an arrival" in result.stdout
     assert "FAIL ss nominal: 9 flops, 0 SRAM pins and 4 port pins in the table" in result.stdout
 
 
