@@ -194,7 +194,7 @@ def judge(report, sinks, corner, derate, judged, windows):
         for level, values in ahead.items():
             report.figure(f"{level} SRAM clocks ({len(values)}) ahead of its flops", corner, derate,
                           f"{min(values):.1f} to {max(values):.1f}", f"{SRAM_AHEAD[0]:.0f} to {SRAM_AHEAD[1]:.0f}",
-                          windows, SRAM_AHEAD[0] <= min(values) and max(values) <= SRAM_AHEAD[1])
+                          windows, SRAM_AHEAD[0] <= min(values) and max(values) <= SRAM_AHEAD[1], "estimate")
 
 
 def print_report(report):

@@ -10,6 +10,7 @@ import flat_design  # noqa: E402
 
 MODES = ("func", "shift")
 WORST_PATHS = 5
+SRAM_PIN = re.compile(r"u_ram/")
 
 
 def violations(path):
@@ -110,7 +111,8 @@ def main():
     for (mode, corner), result in results.items():
         print(f"worst endpoints, {mode} {corner}:")
         for slack, group, endpoint in result["worst"]:
-            print(f"  {slack:>9.1f}  {group:<18} {endpoint}")
+            mark = "  (SRAM view, estimate)" if SRAM_PIN.search(endpoint) else ""
+            print(f"  {slack:>9.1f}  {group:<18} {endpoint}{mark}")
         if result["unannotated"]:
             faults.append(f"parasitics: {mode} {corner}: {result['unannotated']} loaded drivers without parasitics, "
                           f"such as {', '.join(result['missing'][:3])}")
