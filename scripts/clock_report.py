@@ -126,8 +126,8 @@ def judge(report, sinks, corner, derate, judged, windows):
 
     # SKEW AND INSERTION
     if nominal:
-        skew = spread([at(row) for row in flops])
         insertions = [at(row) for row in flops]
+        skew = spread(insertions)
         report.figure("core flop insertion, least mean most", corner, derate,
                       f"{min(insertions):.0f} {sum(insertions) / len(insertions):.0f} {max(insertions):.0f}",
                       "", judged=False)
