@@ -1,6 +1,7 @@
 include tools/tools.mk
 -include model/murphi/model.mk
 -include scripts/scan.mk
+-include scripts/checks.mk
 
 PYTHON ?= python3
 BUILD ?= build
