@@ -87,11 +87,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # RESETS
-# Both resets are asynchronous to both clocks and enter two-flop synchronizers in
-# each domain that uses them. Their delay counts from the pin and is bounded to
-# one core period, in place of a budget against a clock.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
-set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# Resets are synchronized before use, so they carry no hold check.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# The tester holds both resets inactive while it shifts. With test_mode high the
+# pins reach every reset input directly, so they are held by case analysis here
+# rather than bounded as asynchronous inputs as in function.
+set_case_analysis 1 [get_ports rst_n]
+# Same for the ring reset.
+set_case_analysis 1 [get_ports ring_rst_n]
