@@ -248,7 +248,29 @@ The reference model in ``model/`` generates the cases of the self-checking
 top-level testbench in ``tb/``, which is written from the interface
 specification. The slice is tested where it stands, as ``dut.u_slice0``.
 The sign-off command judges each level with the specification's limits.
-The project's own scripts cover flat timing over both levels at SS and FF,
-the clock targets above, slice utilization, the SLVT share, hold-buffer
-area, channel widths, pin sides, the scan shift simulation and the
-four-state reset check.
+The project's own scripts cover what it does not measure.
+
+- Floorplan and scan targets. ``scripts/check_floorplan.py`` holds a placed
+  level and the flow's settings to the outline, utilization, keep-outs, pin
+  sides, macro orientation, chains and routing layers.
+- Cell shares and final floorplan. ``make check-shares-dwc_slice`` and
+  ``check-shares-dwc_top`` read each level's final DEF. They count standard
+  cells without taps, fill and decap, and hold SLVT under 32% of cells and
+  the hold buffers under 10% of cell area, for each level and for the whole
+  engine. The slice must sit at 54 +/- 1% on the final database, the top at
+  2:1 and the slice at 3:2, and every plain channel between facing slices
+  must be at most 12 um wide.
+- Flat clock report. ``make clock-report`` links the top's final netlist
+  with the slice netlist in all four places, annotates both levels with
+  their SPEF and reads every arrival of ``clk`` at SS and FF, with and
+  without the 5% derate, against the clock targets above. SRAM figures are
+  estimates.
+- Flat timing. ``make flat-timing`` times the linked design with both
+  levels' extracted SPEF, in each mode with its own SDC, at SS and FF in
+  separate sessions, and fails on any negative slack or any missing or
+  estimated parasitics.
+- Scan shift. ``make scan-check`` traces every chain of a placed netlist and
+  shifts a walking one and random bits through all of them in the
+  simulator, the top with the slice netlists inside.
+- Four-state reset check. ``tools/poppy_reset_check.sh`` runs the bench's
+  ``known_outputs`` test in four states.
