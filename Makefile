@@ -182,6 +182,22 @@ early-dwc_slice: $(BUILD)/dwc_slice/5_place.odb
 early-dwc_top: $(BUILD)/dwc_top/1_synth.v
 	signoff run signoff/dwc_top.toml --early $(BUILD)/dwc_top/1_synth.v
 
+# Every level is rebuilt to its GDS and judged whole, the slice first, because
+# the top's levels check reads the slice's run in the folder beside its own.
+signoff-dwc_slice: gds-dwc_slice
+	signoff run signoff/dwc_slice.toml -D build=$(BUILD) --out $(BUILD)/signoff/dwc_slice
+
+signoff-dwc_top: gds-dwc_top
+	signoff run signoff/dwc_top.toml -D build=$(BUILD) --out $(BUILD)/signoff/dwc_top
+
+signoff:
+	@failed=0; \
+	for level in dwc_slice dwc_top; do \
+	  $(MAKE) --no-print-directory signoff-$$level || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+.PHONY: signoff signoff-dwc_slice signoff-dwc_top
+
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench-$*
 
