@@ -85,7 +85,7 @@ overflow in either run (M4 at 18% of its tracks, the tightest gcell at 94%).
      - +15.8 / +9.2 ps
      - 0, 0
    * - ECO
-     - +5.4 / 0 ps
+     - +4.3 / 0 ps
      - +20.6 / +9.3 ps
      - 0, 0
 
@@ -100,7 +100,7 @@ of full adders into ``bias_wrap`` that the leakage cap keeps in LVT. The ECO
 stage swaps the LVT cells of the 40 worst setup paths to their SLVT twins
 (309 cells), adds a buffer at each of the 74 ports whose net met logic
 directly, and routes the touched nets again. Setup went from -14.8 ps to
-+5.4 ps at SS with no new router markers.
++4.3 ps at SS with no new router markers.
 
 Sign-off
 --------
