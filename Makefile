@@ -1,7 +1,6 @@
 include tools/tools.mk
 -include model/murphi/model.mk
--include scripts/scan.mk
--include scripts/checks.mk
+.DEFAULT_GOAL := all
 
 PYTHON ?= python3
 BUILD ?= build
@@ -235,3 +234,7 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/dwc_slice $(BUILD)/dwc_top
+
+# PROJECT CHECKS
+-include scripts/scan.mk
+-include scripts/checks.mk
