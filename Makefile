@@ -198,7 +198,7 @@ signoff:
 .PHONY: signoff signoff-dwc_slice signoff-dwc_top
 
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench-$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench-$*
 
 # CHECKS
 check-floorplan-dwc_slice: $(BUILD)/dwc_slice/5_place.odb
