@@ -74,10 +74,10 @@ $(BUILD)/$(1)/5_place.stamp: $(BUILD)/$(1)/4_global_place.odb FORCE
 
 # Stages from the clock tree on also read the clock and repair settings.
 $(BUILD)/$(1)/6_cts.stamp: $(BUILD)/$(1)/5_place.odb FORCE
-	$$(stamp) $(BUILD)/$(1)/5_place.odb flow/stages/6_cts.tcl $(call late_inputs,$(1))
+	$$(stamp) $(BUILD)/$(1)/5_place.odb $(call stage_script,$(1),6_cts) $(wildcard flow/$(1)/tree.tcl) $(call late_inputs,$(1))
 
 $(BUILD)/$(1)/7_route.stamp: $(BUILD)/$(1)/6_cts.odb FORCE
-	$$(stamp) $(BUILD)/$(1)/6_cts.odb flow/stages/7_route.tcl $(call late_inputs,$(1))
+	$$(stamp) $(BUILD)/$(1)/6_cts.odb $(call stage_script,$(1),7_route) $(call late_inputs,$(1))
 
 $(BUILD)/$(1)/8_eco.stamp: $(BUILD)/$(1)/7_route.odb FORCE
 	$$(stamp) $(BUILD)/$(1)/7_route.odb flow/stages/8_eco.tcl $(call late_inputs,$(1))
@@ -88,7 +88,7 @@ $(BUILD)/$(1)/9_final.stamp: $(BUILD)/$(1)/8_eco.odb FORCE
 $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.stamp
 	@mkdir -p $(BUILD)/$(1)/logs
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v \
-	  $(PNR_CMD) flow/stages/$$*.tcl > $(BUILD)/$(1)/logs/$$*.log 2>&1 \
+	  $(PNR_CMD) $$(call stage_script,$(1),$$*) > $(BUILD)/$(1)/logs/$$*.log 2>&1 \
 	  || (grep -B2 -A8 -i "error" $(BUILD)/$(1)/logs/$$*.log | tail -30; false)
 	@grep -h "^TIMING\|^UTILIZATION\|^CLOCK\|^HOLD\|^ROUTE" $(BUILD)/$(1)/logs/$$*.log || true
 
@@ -127,6 +127,8 @@ views-$(1): $(BUILD)/$(1)/$(1).gds $($(1)_VIEWS)
 .PHONY: views-$(1)
 endef
 
+# A block may replace a stage with a script of its own in its flow folder.
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/stages/$(2).tcl)
 late_inputs = $($(1)_LAYOUT_VIEWS) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl \
   constraints/$(1).func.sdc $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT)
 space := $(subst ,, )

@@ -1,37 +1,44 @@
 # Clock tree of the top, read by the clock tree stage.
 
-# TRUNK
-# clk enters at the middle of the south edge. The trunk runs up the spine to
-# the die centre, where a small H reaches the four slice clock pins, and the
-# delay that brings every flop to 470 ps sits in the trunk ahead of its first
-# branch, so that at least 250 ps is common to every sink.
+# TREE
+# clk enters at the middle of the south edge. A trunk runs up the spine to a
+# junction beside the die centre, and every branch starts there: one tap for
+# each grid cell of registers and for each clock gate, the four SRAM clock
+# pins, and a small H to the four slice clock pins. The tree builder grows a
+# tree below each tap, and the chain from the junction to each tap is padded
+# until all taps meet, so that the delay which brings the flops to 470 ps sits
+# in the trunk ahead of every branch.
 set ::clock(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set ::clock(root_buffer) BUFx12f_ASAP7_75t_L
+set ::clock(tap_buffer) BUFx12f_ASAP7_75t_L
 set ::clock(wire_layer) M5
-set ::clock(common_delay) 250         ;# ps shared by every sink
-set ::clock(trunk_buffer) BUFx12f_ASAP7_75t_L
-set ::clock(trunk_target) 470         ;# ps, mean of the top's registers on the placement estimate
+set ::clock(max_skew) 25
+set ::clock(junction) {215.0 110.0}       ;# um, in the spine, in the centre channel
+set ::clock(strip_edges) {12.0 209.0}     ;# um, the fabric strips lie below and above
+set ::clock(strip_lanes) {6.0 214.0}      ;# um, middle of each strip
+set ::clock(west_column) 23.0             ;# um, east edge of the west column
+set ::clock(region_width) 55.0            ;# um, grid cell of a register tap
+set ::clock(region_bands) {12.0 104.0 117.0 209.0}
+set ::clock(repeater_distance) 60.0       ;# um between chain buffers before padding
+set ::clock(step) 16.0                    ;# ps, about one chain buffer at SS
+set ::clock(rounds) 5
+set ::clock(sample) 30                    ;# registers a tap whose mean is taken
 
 # TARGETS AT SS
-set ::clock(flop_insertion) {445 495}     ;# every core flop, flat
-set ::clock(fabric_insertion) {455 485}   ;# fabric strips
-set ::clock(slice_port) {265 275}         ;# each slice clock pin
-set ::clock(max_skew) 25
+# A slice flop sits about 167 ps after its clock port in the flat design, so
+# its port is brought to 300 ps to meet the top's flops at 470 ps.
+set ::clock(flop_target) 470.0
+set ::clock(slice_port_target) 300.0
+set ::clock(sram_ahead) 90.0              ;# ps, middle of the 60 to 120 ps window
 
-# SLICES
-# The slice clock pins stay off the tree while it is built and hang on the
-# end of the trunk, so that the tree builder does not balance them against
-# its own registers on the slices' model latency.
+# MACRO CLOCK PINS
 set ::clock(block_sinks) {dwc_slice}
-set ::clock(block_port) $::clock(slice_port)
-
-# SRAM CLOCKS
 set ::clock(early_sinks) {fakeram_256x128 fakeram7_64x256}
-set ::clock(early_by) {60 120}
-set ::clock(early_buffer) BUFx12f_ASAP7_75t_L
-set ::clock(early_reach) 0.75
-
-# RING CLOCK
-# ring_clk runs at 200 MHz on the ring node and bank alone, with no target
-# against clk, because the two are asynchronous.
-set ::clock(ring_max_skew) 50
+set ::clock(gate_reach) 60.0            ;# um, a gate whose registers spread wider gets taps below it
+# These gates take their enables from the stream inputs. The result gate
+# stays beside its logic in the east column, and the beat gate moves only part
+# of the way from the west column, to the middle of the west channel.
+set ::clock(gate_places) {
+  u_gather.u_out_gate.u_icg {418.2 57.0}
+  u_distributor.u_beat_gate.u_icg {95.0 110.0}
+}

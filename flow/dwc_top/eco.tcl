@@ -1,10 +1,13 @@
 # Repair and ECO settings of the top, read by the stages after the clock tree.
 
 # HOLD
-# Every port bit needs its capture skew plus the hold uncertainty as delay,
-# one or two hold buffers, about 150 um2 over the 1,300 port bits.
-set ::eco(hold_margin) 10             ;# ps, beyond the 10 ps uncertainty
-set ::eco(hold_buffer) BUFx2_ASAP7_75t_L
+# An input port with minimum delay 0 needs about a tenth of the insertion
+# delay as path delay, because its delay counts from the mean register arrival
+# taken early while the capturing flop is taken late. The delay cells give
+# that for less area than chains of small buffers. The margin is small because
+# the flow reads hold within a few ps of the sign-off extraction.
+set ::eco(hold_margin) 4              ;# ps, beyond the 10 ps uncertainty
+set ::eco(hold_cells) {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 set ::eco(max_buffer_share) 0.10
 
 # SETUP

@@ -1,0 +1,262 @@
+# Clock tree procs of the top: one tap buffer for each region of registers
+# and for each clock gate, fed from a junction in the spine by a chain of
+# buffers, with the chains padded until every tap reaches the slowest one,
+# and a trunk from the clock port to the junction that carries the rest.
+
+proc tree_new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc tree_um {value} {
+  return [expr {int(round($value * [[ord::get_db_tech] getDbUnitsPerMicron]))}]
+}
+
+# A point at a share of the way along a path of {x y} corners.
+proc tree_along {path share} {
+  set total 0.0
+  set lengths {}
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    lappend lengths $length
+    set total [expr {$total + $length}]
+  }
+  set wanted [expr {$total * $share}]
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] length $lengths {
+    if {$wanted <= $length || $length == 0} {
+      set part [expr {$length > 0 ? $wanted / $length : 0.0}]
+      return [list [expr {int([lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $part)}] \
+        [expr {int([lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $part)}]]
+    }
+    set wanted [expr {$wanted - $length}]
+  }
+  return [lindex $path end]
+}
+
+proc tree_path_length {path} {
+  set total 0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    incr total [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $total
+}
+
+# The way from the junction to a tap keeps to rows: down the spine and along
+# a fabric strip for a tap in a strip or in the west column, else along the
+# centre channel first. The west end of the channel is full of the activation
+# bus, so the clock keeps out of it.
+proc tree_path {junction tap strips west lanes} {
+  lassign $junction jx jy
+  lassign $tap tx ty
+  lassign $strips south north
+  if {$ty < $south || $ty > $north} {
+    return [list $junction [list $jx $ty] $tap]
+  }
+  if {$tx < $west} {
+    set lane [lindex $lanes [expr {$ty < $jy ? 0 : 1}]]
+    return [list $junction [list $jx $lane] [list $tx $lane] $tap]
+  }
+  return [list $junction [list $tx $jy] $tap]
+}
+
+# SINK GROUPS
+# Every load of the clock net joins a group: a clock gate alone, a register by
+# the grid cell it sits in. Returns a dict of group name to its pins.
+proc tree_group_sinks {net cell_width bands} {
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      dict set groups gate_[dict size $groups] [list $iterm]
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      error "tree: [$inst getName]/[[$iterm getMTerm] getName] on the clock net is no register clock pin"
+    }
+    lassign [$iterm getAvgXY] ok x y
+    set column [expr {int($x / [tree_um $cell_width])}]
+    set band 0
+    foreach edge $bands {
+      if {$y < [tree_um $edge]} break
+      incr band
+    }
+    dict lappend groups region_${band}_$column $iterm
+  }
+  return $groups
+}
+
+# Register clock pins behind a group's pins, through clock gates, as STA
+# pins, at most count of them spread over the group.
+proc tree_sample {iterms count} {
+  set pins {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load getIoType] eq "INPUT"} {
+          lappend pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        }
+      }
+    } else {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set every [expr {max(1, [llength $pins] / $count)}]
+  set sample {}
+  for {set index 0} {$index < [llength $pins]} {incr index $every} {
+    lappend sample [lindex [get_pins [lindex $pins $index]] 0]
+  }
+  return $sample
+}
+
+proc tree_mean {pins corner} {
+  return [clock_mean [lmap pin $pins { clock_arrival $pin $corner }]]
+}
+
+# TAPS
+# Moves the group's pins onto a tap buffer at their centre and returns the
+# tap's input pin.
+proc tree_add_tap {name iterms master} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $iterms]
+  set cell [clock_new_buffer $master ${name}_tap [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set net [tree_new_net ${name}_tap_net]
+  [$cell findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $cell
+}
+
+# Rebuilds the chain of count buffers between the junction net and the tap,
+# spread evenly along the path.
+proc tree_set_chain {name junction_net tap path count master} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[set old [$block findInst ${name}_chain_$index]] ne "NULL"} {
+    set out [[$old findITerm Y] getNet]
+    odb::dbInst_destroy $old
+    odb::dbNet_destroy $out
+    incr index
+  }
+  set head [$tap findITerm A]
+  $head disconnect
+  set feed $junction_net
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [tree_along $path [expr {double($index) / $count}]] x y
+    set cell [clock_new_buffer $master ${name}_chain_$index $x $y]
+    [$cell findITerm A] connect $feed
+    set feed [tree_new_net ${name}_chain_${index}_net]
+    [$cell findITerm Y] connect $feed
+  }
+  $head connect $feed
+}
+
+# A tap for the pins, fed by a chain from the source net that starts at
+# start, with a repeater every distance before padding. Returns its entry.
+proc tree_add_group {name iterms source start strips distance offset sample_size master} {
+  lassign $strips strip_edges west lanes
+  set sample [tree_sample $iterms $sample_size]
+  set tap [tree_add_tap $name $iterms $master]
+  lassign [[$tap findITerm A] getAvgXY] ok x y
+  set path [tree_path $start [list $x $y] $strip_edges $west $lanes]
+  set count [expr {[tree_path_length $path] / [tree_um $distance]}]
+  tree_set_chain $name $source $tap $path $count $master
+  return [list $tap $path $count $offset $sample $source {}]
+}
+
+# Largest side of the box around the registers behind a clock gate, in um.
+proc tree_gate_reach {gate} {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+# BALANCE
+# Pads the chains of one team until each tap reaches the team's slowest tap
+# before padding, plus its own offset, in rounds, each from fresh estimates.
+# taps is a dict of name to {tap path count offset sample source team}.
+proc tree_balance {taps team master step rounds corner} {
+  for {set round 0} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set means {}
+    set slowest -1e9
+    dict for {name tap} $taps {
+      if {[lindex $tap 6] ne $team} continue
+      set mean [tree_mean [lindex $tap 4] $corner]
+      dict set means $name $mean
+      set slowest [expr {max($slowest, $mean - [lindex $tap 3])}]
+    }
+    if {$round == 0} {
+      set target $slowest
+    }
+    set changed 0
+    dict for {name tap} $taps {
+      lassign $tap cell path count offset sample source member
+      if {$member ne $team} continue
+      set error [expr {$target + $offset - [dict get $means $name]}]
+      set more [expr {int(round($error / $step))}]
+      if {$round == $rounds || $more == 0 || $count + $more < 0} continue
+      set count [expr {$count + $more}]
+      tree_set_chain $name $source $cell $path $count $master
+      dict set taps $name [lreplace $tap 2 2 $count]
+      incr changed
+    }
+    puts [format "tree: team '%s' round %d, target %.1f ps, slowest tap %.1f ps, %d chains changed" $team $round $target $slowest $changed]
+    if {$changed == 0} break
+  }
+  dict for {name tap} $taps {
+    if {[lindex $tap 6] ne $team} continue
+    puts [format "tree: %s %d chain buffers, %.1f ps, offset %.0f ps" $name [lindex $tap 2] [dict get $means $name] [lindex $tap 3]]
+  }
+  return $taps
+}
+
+# TRUNK
+# Buffers between the clock port and the junction buffer, spread evenly along
+# the way, until the sampled registers reach the target.
+proc tree_add_trunk {junction target sample master step corner} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm clk] getNet]
+  lassign [[$block findBTerm clk] getFirstPinLocation] ok port_x port_y
+  lassign [[$junction findITerm A] getAvgXY] ok end_x end_y
+  set count 0
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set mean [tree_mean $sample $corner]
+    set more [expr {int(round(($target - $mean) / $step))}]
+    puts [format "tree: trunk of %d buffers, registers %.1f ps" $count $mean]
+    if {$more <= 0} break
+    for {set index 0} {$index < $more} {incr index} {
+      insert_buffer -buffer_cell [$master getName] -load_pins [list [$junction getName]/A] \
+        -buffer_name clock_trunk_$count -net_name clock_trunk_${count}_net
+      incr count
+    }
+    # The first one inserted sits next to the port.
+    for {set index 0} {$index < $count} {incr index} {
+      set cell [$block findInst clock_trunk_$index]
+      set share [expr {double($index + 1) / ($count + 1)}]
+      $cell setLocation [expr {int($port_x + ($end_x - $port_x) * $share)}] [expr {int($port_y + ($end_y - $port_y) * $share)}]
+      $cell setPlacementStatus PLACED
+    }
+  }
+  return $count
+}
