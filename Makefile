@@ -38,6 +38,8 @@ dwc_top_LAYOUT_VIEWS := $(BUILD)/dwc_slice/dwc_slice.lef $(foreach corner,ss tt 
 dwc_slice_GDS :=
 dwc_slice_VIEWS := $(dwc_top_LAYOUT_VIEWS)
 dwc_top_GDS := $(BUILD)/dwc_slice/dwc_slice.gds
+# The slice's line-buffer SRAMs have no layout either.
+dwc_top_EMPTY := $(dwc_slice_MACROS)
 dwc_top_VIEWS :=
 
 # STAGES
@@ -80,7 +82,7 @@ $(BUILD)/$(1)/7_route.stamp: $(BUILD)/$(1)/6_cts.odb FORCE
 	$$(stamp) $(BUILD)/$(1)/6_cts.odb $(call stage_script,$(1),7_route) $(call late_inputs,$(1))
 
 $(BUILD)/$(1)/8_eco.stamp: $(BUILD)/$(1)/7_route.odb FORCE
-	$$(stamp) $(BUILD)/$(1)/7_route.odb flow/stages/8_eco.tcl $(call late_inputs,$(1))
+	$$(stamp) $(BUILD)/$(1)/7_route.odb $(call stage_script,$(1),8_eco) $(call late_inputs,$(1))
 
 $(BUILD)/$(1)/9_final.stamp: $(BUILD)/$(1)/8_eco.odb FORCE
 	$$(stamp) $(BUILD)/$(1)/8_eco.odb flow/stages/9_final.tcl $(call late_inputs,$(1))
@@ -109,7 +111,7 @@ final-$(1): $(BUILD)/$(1)/9_final.odb
 $(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/9_final.odb flow/stages/gds.py $($(1)_GDS)
 	$(KLAYOUT) -zz -rd source=$(BUILD)/$(1)/9_final.def -rd top=$(1) -rd out=$$@ \
 	  -rd lefs="$(SYNTH_LEFS) $(foreach m,$($(1)_MACROS),$(LEF_DIR)/$(m).lef) $(filter %.lef,$($(1)_LAYOUT_VIEWS))" \
-	  -rd layouts="$(CELL_GDS) $($(1)_GDS)" -rd empty="$(subst $(space),|,$($(1)_MACROS))" \
+	  -rd layouts="$(CELL_GDS) $($(1)_GDS)" -rd empty="$(subst $(space),|,$(strip $($(1)_MACROS) $($(1)_EMPTY)))" \
 	  -r flow/stages/gds.py > $(BUILD)/$(1)/logs/10_gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/10_gds.log; false)
 
 gds-$(1): $(BUILD)/$(1)/$(1).gds

@@ -52,51 +52,51 @@ reason = "the layout flow swaps every flop but the reset synchronizers for a sca
 # straps. Each bump feeds its strap at five points under a 16 um pad.
 [power]
 sources.VDD = [
-  ["M9", 15.98, 5.78], ["M9", 15.98, 6.3], ["M9", 15.98, 10.3], ["M9", 15.98, 14.3], ["M9", 15.98, 18.3],
-  ["M9", 65.98, 5.78], ["M9", 65.98, 6.3], ["M9", 65.98, 10.3], ["M9", 65.98, 14.3], ["M9", 65.98, 18.3],
-  ["M9", 115.98, 5.78], ["M9", 115.98, 6.3], ["M9", 115.98, 10.3], ["M9", 115.98, 14.3], ["M9", 115.98, 18.3],
-  ["M9", 165.98, 5.78], ["M9", 165.98, 6.3], ["M9", 165.98, 10.3], ["M9", 165.98, 14.3], ["M9", 165.98, 18.3],
-  ["M9", 215.98, 5.78], ["M9", 215.98, 6.3], ["M9", 215.98, 10.3], ["M9", 215.98, 14.3], ["M9", 215.98, 18.3],
-  ["M9", 265.98, 5.78], ["M9", 265.98, 6.3], ["M9", 265.98, 10.3], ["M9", 265.98, 14.3], ["M9", 265.98, 18.3],
-  ["M9", 315.98, 5.78], ["M9", 315.98, 6.3], ["M9", 315.98, 10.3], ["M9", 315.98, 14.3], ["M9", 315.98, 18.3],
-  ["M9", 365.98, 5.78], ["M9", 365.98, 6.3], ["M9", 365.98, 10.3], ["M9", 365.98, 14.3], ["M9", 365.98, 18.3],
-  ["M9", 415.98, 5.78], ["M9", 415.98, 6.3], ["M9", 415.98, 10.3], ["M9", 415.98, 14.3], ["M9", 415.98, 18.3],
-  ["M9", 15.98, 52.3], ["M9", 15.98, 56.3], ["M9", 15.98, 60.3], ["M9", 15.98, 64.3], ["M9", 15.98, 68.3],
-  ["M9", 65.98, 52.3], ["M9", 65.98, 56.3], ["M9", 65.98, 60.3], ["M9", 65.98, 64.3], ["M9", 65.98, 68.3],
-  ["M9", 115.98, 52.3], ["M9", 115.98, 56.3], ["M9", 115.98, 60.3], ["M9", 115.98, 64.3], ["M9", 115.98, 68.3],
-  ["M9", 165.98, 52.3], ["M9", 165.98, 56.3], ["M9", 165.98, 60.3], ["M9", 165.98, 64.3], ["M9", 165.98, 68.3],
-  ["M9", 215.98, 52.3], ["M9", 215.98, 56.3], ["M9", 215.98, 60.3], ["M9", 215.98, 64.3], ["M9", 215.98, 68.3],
-  ["M9", 265.98, 52.3], ["M9", 265.98, 56.3], ["M9", 265.98, 60.3], ["M9", 265.98, 64.3], ["M9", 265.98, 68.3],
-  ["M9", 315.98, 52.3], ["M9", 315.98, 56.3], ["M9", 315.98, 60.3], ["M9", 315.98, 64.3], ["M9", 315.98, 68.3],
-  ["M9", 365.98, 52.3], ["M9", 365.98, 56.3], ["M9", 365.98, 60.3], ["M9", 365.98, 64.3], ["M9", 365.98, 68.3],
-  ["M9", 415.98, 52.3], ["M9", 415.98, 56.3], ["M9", 415.98, 60.3], ["M9", 415.98, 64.3], ["M9", 415.98, 68.3],
-  ["M9", 15.98, 102.3], ["M9", 15.98, 106.3], ["M9", 15.98, 110.3], ["M9", 15.98, 114.3], ["M9", 15.98, 118.3],
-  ["M9", 65.98, 102.3], ["M9", 65.98, 106.3], ["M9", 65.98, 110.3], ["M9", 65.98, 114.3], ["M9", 65.98, 118.3],
-  ["M9", 115.98, 102.3], ["M9", 115.98, 106.3], ["M9", 115.98, 110.3], ["M9", 115.98, 114.3], ["M9", 115.98, 118.3],
-  ["M9", 165.98, 102.3], ["M9", 165.98, 106.3], ["M9", 165.98, 110.3], ["M9", 165.98, 114.3], ["M9", 165.98, 118.3],
-  ["M9", 215.98, 102.3], ["M9", 215.98, 106.3], ["M9", 215.98, 110.3], ["M9", 215.98, 114.3], ["M9", 215.98, 118.3],
-  ["M9", 265.98, 102.3], ["M9", 265.98, 106.3], ["M9", 265.98, 110.3], ["M9", 265.98, 114.3], ["M9", 265.98, 118.3],
-  ["M9", 315.98, 102.3], ["M9", 315.98, 106.3], ["M9", 315.98, 110.3], ["M9", 315.98, 114.3], ["M9", 315.98, 118.3],
-  ["M9", 365.98, 102.3], ["M9", 365.98, 106.3], ["M9", 365.98, 110.3], ["M9", 365.98, 114.3], ["M9", 365.98, 118.3],
-  ["M9", 415.98, 102.3], ["M9", 415.98, 106.3], ["M9", 415.98, 110.3], ["M9", 415.98, 114.3], ["M9", 415.98, 118.3],
-  ["M9", 15.98, 152.3], ["M9", 15.98, 156.3], ["M9", 15.98, 160.3], ["M9", 15.98, 164.3], ["M9", 15.98, 168.3],
-  ["M9", 65.98, 152.3], ["M9", 65.98, 156.3], ["M9", 65.98, 160.3], ["M9", 65.98, 164.3], ["M9", 65.98, 168.3],
-  ["M9", 115.98, 152.3], ["M9", 115.98, 156.3], ["M9", 115.98, 160.3], ["M9", 115.98, 164.3], ["M9", 115.98, 168.3],
-  ["M9", 165.98, 152.3], ["M9", 165.98, 156.3], ["M9", 165.98, 160.3], ["M9", 165.98, 164.3], ["M9", 165.98, 168.3],
-  ["M9", 215.98, 152.3], ["M9", 215.98, 156.3], ["M9", 215.98, 160.3], ["M9", 215.98, 164.3], ["M9", 215.98, 168.3],
-  ["M9", 265.98, 152.3], ["M9", 265.98, 156.3], ["M9", 265.98, 160.3], ["M9", 265.98, 164.3], ["M9", 265.98, 168.3],
-  ["M9", 315.98, 152.3], ["M9", 315.98, 156.3], ["M9", 315.98, 160.3], ["M9", 315.98, 164.3], ["M9", 315.98, 168.3],
-  ["M9", 365.98, 152.3], ["M9", 365.98, 156.3], ["M9", 365.98, 160.3], ["M9", 365.98, 164.3], ["M9", 365.98, 168.3],
-  ["M9", 415.98, 152.3], ["M9", 415.98, 156.3], ["M9", 415.98, 160.3], ["M9", 415.98, 164.3], ["M9", 415.98, 168.3],
-  ["M9", 15.98, 202.3], ["M9", 15.98, 206.3], ["M9", 15.98, 210.3], ["M9", 15.98, 214.3], ["M9", 15.98, 218.3],
-  ["M9", 65.98, 202.3], ["M9", 65.98, 206.3], ["M9", 65.98, 210.3], ["M9", 65.98, 214.3], ["M9", 65.98, 218.3],
-  ["M9", 115.98, 202.3], ["M9", 115.98, 206.3], ["M9", 115.98, 210.3], ["M9", 115.98, 214.3], ["M9", 115.98, 218.3],
-  ["M9", 165.98, 202.3], ["M9", 165.98, 206.3], ["M9", 165.98, 210.3], ["M9", 165.98, 214.3], ["M9", 165.98, 218.3],
-  ["M9", 215.98, 202.3], ["M9", 215.98, 206.3], ["M9", 215.98, 210.3], ["M9", 215.98, 214.3], ["M9", 215.98, 218.3],
-  ["M9", 265.98, 202.3], ["M9", 265.98, 206.3], ["M9", 265.98, 210.3], ["M9", 265.98, 214.3], ["M9", 265.98, 218.3],
-  ["M9", 315.98, 202.3], ["M9", 315.98, 206.3], ["M9", 315.98, 210.3], ["M9", 315.98, 214.3], ["M9", 315.98, 218.3],
-  ["M9", 365.98, 202.3], ["M9", 365.98, 206.3], ["M9", 365.98, 210.3], ["M9", 365.98, 214.3], ["M9", 365.98, 218.3],
-  ["M9", 415.98, 202.3], ["M9", 415.98, 206.3], ["M9", 415.98, 210.3], ["M9", 415.98, 214.3], ["M9", 415.98, 218.3],
+  ["M9", 16.18, 5.98], ["M9", 16.18, 6.3], ["M9", 16.18, 10.3], ["M9", 16.18, 14.3], ["M9", 16.18, 18.3],
+  ["M9", 66.18, 5.98], ["M9", 66.18, 6.3], ["M9", 66.18, 10.3], ["M9", 66.18, 14.3], ["M9", 66.18, 18.3],
+  ["M9", 116.18, 5.98], ["M9", 116.18, 6.3], ["M9", 116.18, 10.3], ["M9", 116.18, 14.3], ["M9", 116.18, 18.3],
+  ["M9", 166.18, 5.98], ["M9", 166.18, 6.3], ["M9", 166.18, 10.3], ["M9", 166.18, 14.3], ["M9", 166.18, 18.3],
+  ["M9", 216.18, 5.98], ["M9", 216.18, 6.3], ["M9", 216.18, 10.3], ["M9", 216.18, 14.3], ["M9", 216.18, 18.3],
+  ["M9", 266.18, 5.98], ["M9", 266.18, 6.3], ["M9", 266.18, 10.3], ["M9", 266.18, 14.3], ["M9", 266.18, 18.3],
+  ["M9", 316.18, 5.98], ["M9", 316.18, 6.3], ["M9", 316.18, 10.3], ["M9", 316.18, 14.3], ["M9", 316.18, 18.3],
+  ["M9", 366.18, 5.98], ["M9", 366.18, 6.3], ["M9", 366.18, 10.3], ["M9", 366.18, 14.3], ["M9", 366.18, 18.3],
+  ["M9", 416.18, 5.98], ["M9", 416.18, 6.3], ["M9", 416.18, 10.3], ["M9", 416.18, 14.3], ["M9", 416.18, 18.3],
+  ["M9", 16.18, 52.3], ["M9", 16.18, 56.3], ["M9", 16.18, 60.3], ["M9", 16.18, 64.3], ["M9", 16.18, 68.3],
+  ["M9", 66.18, 52.3], ["M9", 66.18, 56.3], ["M9", 66.18, 60.3], ["M9", 66.18, 64.3], ["M9", 66.18, 68.3],
+  ["M9", 116.18, 52.3], ["M9", 116.18, 56.3], ["M9", 116.18, 60.3], ["M9", 116.18, 64.3], ["M9", 116.18, 68.3],
+  ["M9", 166.18, 52.3], ["M9", 166.18, 56.3], ["M9", 166.18, 60.3], ["M9", 166.18, 64.3], ["M9", 166.18, 68.3],
+  ["M9", 216.18, 52.3], ["M9", 216.18, 56.3], ["M9", 216.18, 60.3], ["M9", 216.18, 64.3], ["M9", 216.18, 68.3],
+  ["M9", 266.18, 52.3], ["M9", 266.18, 56.3], ["M9", 266.18, 60.3], ["M9", 266.18, 64.3], ["M9", 266.18, 68.3],
+  ["M9", 316.18, 52.3], ["M9", 316.18, 56.3], ["M9", 316.18, 60.3], ["M9", 316.18, 64.3], ["M9", 316.18, 68.3],
+  ["M9", 366.18, 52.3], ["M9", 366.18, 56.3], ["M9", 366.18, 60.3], ["M9", 366.18, 64.3], ["M9", 366.18, 68.3],
+  ["M9", 416.18, 52.3], ["M9", 416.18, 56.3], ["M9", 416.18, 60.3], ["M9", 416.18, 64.3], ["M9", 416.18, 68.3],
+  ["M9", 16.18, 102.3], ["M9", 16.18, 106.3], ["M9", 16.18, 110.3], ["M9", 16.18, 114.3], ["M9", 16.18, 118.3],
+  ["M9", 66.18, 102.3], ["M9", 66.18, 106.3], ["M9", 66.18, 110.3], ["M9", 66.18, 114.3], ["M9", 66.18, 118.3],
+  ["M9", 116.18, 102.3], ["M9", 116.18, 106.3], ["M9", 116.18, 110.3], ["M9", 116.18, 114.3], ["M9", 116.18, 118.3],
+  ["M9", 166.18, 102.3], ["M9", 166.18, 106.3], ["M9", 166.18, 110.3], ["M9", 166.18, 114.3], ["M9", 166.18, 118.3],
+  ["M9", 216.18, 102.3], ["M9", 216.18, 106.3], ["M9", 216.18, 110.3], ["M9", 216.18, 114.3], ["M9", 216.18, 118.3],
+  ["M9", 266.18, 102.3], ["M9", 266.18, 106.3], ["M9", 266.18, 110.3], ["M9", 266.18, 114.3], ["M9", 266.18, 118.3],
+  ["M9", 316.18, 102.3], ["M9", 316.18, 106.3], ["M9", 316.18, 110.3], ["M9", 316.18, 114.3], ["M9", 316.18, 118.3],
+  ["M9", 366.18, 102.3], ["M9", 366.18, 106.3], ["M9", 366.18, 110.3], ["M9", 366.18, 114.3], ["M9", 366.18, 118.3],
+  ["M9", 416.18, 102.3], ["M9", 416.18, 106.3], ["M9", 416.18, 110.3], ["M9", 416.18, 114.3], ["M9", 416.18, 118.3],
+  ["M9", 16.18, 152.3], ["M9", 16.18, 156.3], ["M9", 16.18, 160.3], ["M9", 16.18, 164.3], ["M9", 16.18, 168.3],
+  ["M9", 66.18, 152.3], ["M9", 66.18, 156.3], ["M9", 66.18, 160.3], ["M9", 66.18, 164.3], ["M9", 66.18, 168.3],
+  ["M9", 116.18, 152.3], ["M9", 116.18, 156.3], ["M9", 116.18, 160.3], ["M9", 116.18, 164.3], ["M9", 116.18, 168.3],
+  ["M9", 166.18, 152.3], ["M9", 166.18, 156.3], ["M9", 166.18, 160.3], ["M9", 166.18, 164.3], ["M9", 166.18, 168.3],
+  ["M9", 216.18, 152.3], ["M9", 216.18, 156.3], ["M9", 216.18, 160.3], ["M9", 216.18, 164.3], ["M9", 216.18, 168.3],
+  ["M9", 266.18, 152.3], ["M9", 266.18, 156.3], ["M9", 266.18, 160.3], ["M9", 266.18, 164.3], ["M9", 266.18, 168.3],
+  ["M9", 316.18, 152.3], ["M9", 316.18, 156.3], ["M9", 316.18, 160.3], ["M9", 316.18, 164.3], ["M9", 316.18, 168.3],
+  ["M9", 366.18, 152.3], ["M9", 366.18, 156.3], ["M9", 366.18, 160.3], ["M9", 366.18, 164.3], ["M9", 366.18, 168.3],
+  ["M9", 416.18, 152.3], ["M9", 416.18, 156.3], ["M9", 416.18, 160.3], ["M9", 416.18, 164.3], ["M9", 416.18, 168.3],
+  ["M9", 16.18, 202.3], ["M9", 16.18, 206.3], ["M9", 16.18, 210.3], ["M9", 16.18, 214.3], ["M9", 16.18, 218.3],
+  ["M9", 66.18, 202.3], ["M9", 66.18, 206.3], ["M9", 66.18, 210.3], ["M9", 66.18, 214.3], ["M9", 66.18, 218.3],
+  ["M9", 116.18, 202.3], ["M9", 116.18, 206.3], ["M9", 116.18, 210.3], ["M9", 116.18, 214.3], ["M9", 116.18, 218.3],
+  ["M9", 166.18, 202.3], ["M9", 166.18, 206.3], ["M9", 166.18, 210.3], ["M9", 166.18, 214.3], ["M9", 166.18, 218.3],
+  ["M9", 216.18, 202.3], ["M9", 216.18, 206.3], ["M9", 216.18, 210.3], ["M9", 216.18, 214.3], ["M9", 216.18, 218.3],
+  ["M9", 266.18, 202.3], ["M9", 266.18, 206.3], ["M9", 266.18, 210.3], ["M9", 266.18, 214.3], ["M9", 266.18, 218.3],
+  ["M9", 316.18, 202.3], ["M9", 316.18, 206.3], ["M9", 316.18, 210.3], ["M9", 316.18, 214.3], ["M9", 316.18, 218.3],
+  ["M9", 366.18, 202.3], ["M9", 366.18, 206.3], ["M9", 366.18, 210.3], ["M9", 366.18, 214.3], ["M9", 366.18, 218.3],
+  ["M9", 416.18, 202.3], ["M9", 416.18, 206.3], ["M9", 416.18, 210.3], ["M9", 416.18, 214.3], ["M9", 416.18, 218.3],
 ]
 sources.VSS = [
   ["M9", 38.58, 27.3], ["M9", 38.58, 31.3], ["M9", 38.58, 35.3], ["M9", 38.58, 39.3], ["M9", 38.58, 43.3],

@@ -94,6 +94,9 @@ set stream_high [expr {$centre_y + 75.0}]
 fp_place_pins_along west $vertical [fp_port_names {act_tvalid act_tready act_tlast act_tuser* act_tkeep* act_tdata*}] $stream_low $stream_high $die_width $die_height
 fp_place_pins_along east $vertical [fp_port_names {res_tvalid res_tready res_tlast res_tuser* res_tkeep* res_tdata*}] $stream_low $stream_high $die_width $die_height
 
+source flow/lib/pins.tcl
+pins_narrow_to_layer_width
+
 # FABRIC STRIPS
 # Stage 1 of the bus and stage 2 of the credit sit in the south strip, the
 # others in the north strip, each flop right under its own pin and fixed there.
