@@ -4,3 +4,6 @@ slice-route-2,dwc_slice,9_final,-10.8,-39.1,23.3,9.2,0,0,3849,53.5,pins at layer
 slice-eco-1,dwc_slice,9_final,5.4,0.0,20.6,9.3,0,0,3854,53.5,ECO with port buffers and SLVT on the worst paths; M5 straps at 2.7 um; port buffers left the port name on the inner net
 slice-eco-2,dwc_slice,9_final,4.3,0.0,20.6,9.3,0,0,3854,53.5,port buffers keep the port net; failing groups pass with --only
 top-cts-1,dwc_top,6_cts,-88.8,-95.0,14.4,-1.5,,,3365,,trunk of 9 buffers; hold buffers 12.6% of cell area; not routed
+top-cts-2,dwc_top,6_cts,-51.1,-51.1,16.2,4.2,,,3636.8,64.5,taps for each register region and clock gate padded to the slowest; slice ports 336 ps; delay cells for hold; hold cells 11.4%
+top-route-1,dwc_top,7_route,-6.8,-6.8,23.1,2.6,0,1809,4173.7,,pins twice the layer width (1774 markers) and M8 and M9 straps 0.8 um apart (35); no electrical repair on global routes
+top-route-2,dwc_top,9_final,-4.3,-9.8,10.6,-0.8,0,0,4100.2,65.0,pins at layer width and straps 1 um apart; hold cells 18.4%; no ECO; whole sign-off run
