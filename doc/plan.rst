@@ -153,6 +153,19 @@ at most 40 ps (200 +/- 20 ps) from the port to its flops. The SRAM clock pins
 are hung on the register tree after it is built, 60 to 120 ps early, which
 gives the line-buffer read its margin and removes most SRAM hold buffers.
 
+As built, measured flat with both levels' extracted parasitics at SS, a
+slice flop sits about 167 ps after its slice's clock port (the slice read
+alone gives about 190 ps, because its own constraints put a BUFx4 driver on
+``clk``), so the slice ports are built to 300 ps rather than 270 ps and read
+296 to 297 ps, 0.9 ps apart. Core flops of both levels lie at 429 to 487 ps
+(nominal skew 57 ps), the fabric flops at 461 to 476 ps and the top's SRAM
+clocks 86 to 95 ps ahead of its flops. The top's tree is built from taps fed
+by padded chains from one junction in the spine, and the slowest tap already
+reaches the target, so no trunk padding was added. Only the junction, about
+133 ps, is common to every sink, and the derated skew reads 112 ps, over the
+100 ps limit. A faster tap network that leaves room for a trunk of about
+120 ps is the open fix (see ``runs/top_backend.rst``).
+
 ``ring_clk`` (200 MHz) is asynchronous to ``clk``. Its only crossings are the
 ring handshake toggles and the reset copies, each bounded by one core period
 (888 ps) of maximum delay. In scan shift both clocks run at 100 MHz and
