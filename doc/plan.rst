@@ -285,5 +285,5 @@ The project's own scripts cover what it does not measure.
 - Scan shift. ``make scan-check`` traces every chain of a placed netlist and
   shifts a walking one and random bits through all of them in the
   simulator, the top with the slice netlists inside.
-- Four-state reset check. ``tools/poppy_reset_check.sh`` runs the bench's
+- Four-state reset check. The script in ``tools/`` runs the bench's
   ``known_outputs`` test in four states.

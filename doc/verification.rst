@@ -62,7 +62,7 @@ transforms, and the fabric bus. A run that makes fewer than 50 checks
 fails. ``python3 tb/run.py`` builds the bench in Verilator and runs every
 entry of ``designs/dwc_top.json``.
 
-The four-state check (``tools/poppy_reset_check.sh``) runs the bench's
+The four-state check (a script in ``tools/``) runs the bench's
 ``known_outputs`` test in the four-state simulator and fails if a control
 output is unknown after reset. It was seen to fail on a copy that checked
 before reset.
