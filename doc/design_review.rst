@@ -161,4 +161,6 @@ Second round
      - medium
      - At the top each slice is loaded with its own level's power on the
        workload, which includes its four line buffers at 1.5 mW each.
-     - The top's IR check in a whole sign-off run.
+     - The top's IR check in a whole sign-off run. With the slices loaded it
+       reads 2.85% (VDD) and 2.80% (VSS) against 2%, so the case held and the
+       top's grid is open.
