@@ -374,6 +374,8 @@ Layer sequencing and flow control
   few cycles after the last descriptor read while the empty lanes of the last
   slot are loaded;
 - at a header, while four earlier layers still have results in the engine;
+- for one cycle after the last descriptor beat of a layer, while the engine
+  decides from that beat whether a pixel beat or the next header follows;
 - at a pixel beat whose line-buffer bank still holds a row that the engine
   needs. Input row m of the layer's row sequence (counted over all groups)
   fills bank m mod 4, and waits until output row m-3 has been issued.
@@ -389,7 +391,7 @@ With W a multiple of 8, beats offered every cycle and ``res_tready`` high, the
 engine gives one result beat a cycle, apart from the first row of each
 group for W below 33, whose slots take up to 4 cycles each because the walk
 loads 4 entries a slot (at W = 8 this costs about 30 cycles a group), and a gap
-of about C/2 + 2 cycles at each layer boundary while the next layer's
+of about C/2 + 3 cycles at each layer boundary while the next layer's
 descriptors arrive.
 
 The ring node

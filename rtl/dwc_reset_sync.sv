@@ -16,6 +16,14 @@ module dwc_reset_sync (
     sync <= meta;
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : sync;
+  // Both arms of the test bypass keep nets of their own, so that synthesis
+  // does not fold the select into one gate with the reset logic, where a held
+  // test_mode could no longer be seen to cut the pin off from the registers.
+  (* keep *) logic bypass;
+  (* keep *) logic synchronized;
+
+  assign bypass = test_mode && rst_in_n;
+  assign synchronized = !test_mode && sync;
+  assign rst_out_n = bypass || synchronized;
 
 endmodule

@@ -37,9 +37,22 @@ module dwc_slice_line_buffer
     end
   end
 
+  // CHECKS
+  // The rule holds only once the slice has been reset. Before that the
+  // synchronized reset can still be high for two cycles over a random state.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   fill_not_on_read_bank: assert property (
-    @(posedge clk) disable iff (!rst_n) (bank_write & bank_read) == '0
+    @(posedge clk) disable iff (!rst_n || !reset_seen) (bank_write & bank_read) == '0
   );
+`endif
 
   // BANKS
   logic [BANKS-1:0][WORD_BITS-1:0] bank_data;

@@ -165,6 +165,7 @@ module dwc_top
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .beat_open(act_tready),
     .act_tdata(act_tdata),
     .act_tkeep(act_tkeep),
     .take_header(take_header),

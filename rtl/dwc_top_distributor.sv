@@ -7,6 +7,7 @@ module dwc_top_distributor
   input  logic                 scan_en,
 
   // ACCEPTED BEAT
+  input  logic                 beat_open,       // act_tready
   input  logic [BEAT_BITS-1:0] act_tdata,
   input  logic [KEEP_BITS-1:0] act_tkeep,
   input  logic                 take_header,
@@ -42,9 +43,12 @@ module dwc_top_distributor
   logic [7:0]           beat_bytes;
 
   // INPUT REGISTER
+  // The register loads in every cycle in which a beat may be taken, and the
+  // registered beat type says whether one was. Its gate then sees no stream
+  // input, which arrives too late in the cycle for the gate's setup.
   dwc_clock_gate u_beat_gate (
     .clk(clk),
-    .enable(take_header || take_desc || take_pixel),
+    .enable(beat_open),
     .test_enable(scan_en),
     .gated_clk(beat_clk)
   );

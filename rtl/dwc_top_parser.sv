@@ -221,7 +221,9 @@ module dwc_top_parser
   // row m-3 have been issued, and a header waits for the descriptor SRAMs.
   // Both outcomes of the handshake are prepared from registered state, and
   // the stream inputs, which arrive late in the cycle, only choose between
-  // them.
+  // them. After the last descriptor beat the stream pauses for one cycle,
+  // because whether a pixel or a header comes next depends on that beat's
+  // data, which is too late to decide the next ready.
   assign header_room = enable && sram_free;
   assign rows_ahead = fill_row - read_row;
   assign room_less = (rows_ahead - 4'd1 <= 4'd2);
@@ -241,7 +243,7 @@ module dwc_top_parser
     case (state)
       DISCARD: ready_taken = beat_is_header || enable;
       HEADER: ready_taken = 1'b1;
-      DESC: ready_taken = !last_desc || (any_live_next ? pixel_room : header_room);
+      DESC: ready_taken = !last_desc;
       default: ready_taken = layer_end ? header_room : pixel_room_after;
     endcase
   end
