@@ -48,91 +48,119 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop but the reset synchronizers for a scan flop after the floorplan and stitches the chains after global placement"
 
-# Bumps 50 um apart on each rail, VSS between the VDD bumps, over the M9
+# Beat type and the low rank bits of the result stream
+[[allow]]
+what = "constant_output"
+names = ["res_tuser[0]", "res_tuser[1]", "res_tuser[2]", "res_tuser[3]"]
+reason = "a result beat is always a pixel beat (type 0), and its rank 64g+4s has its two low bits at 0"
+
+# Clock-domain crossings of the register ring. Both reset pins are
+# synchronized, assertion and release, in every domain that they reset, and
+# test_mode bypasses those synchronizers only in the test modes.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters a two-flop synchronizer in each clock domain that it resets, and only the synchronized copies reach other registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_node.req_toggle", "u_ring.u_bank.ack_toggle"]
+reason = "request and acknowledge toggles of the ring access handshake, one two-flop synchronizer each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.req_register", "u_ring.u_node.req_write", "u_ring.u_node.req_data"]
+reason = "the ring side holds the request while the handshake is open, and the core side takes it only when the synchronized request toggle differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_bank.rsp_status", "u_ring.u_bank.rsp_data", "u_ring.u_bank.rsp_cleared"]
+reason = "the core side changes the response only together with the acknowledge toggle, and the ring side takes it only once the synchronized acknowledge has closed the handshake"
+
+# Bumps 50 um apart on each rail, VSS rows between the VDD rows, over the M9
 # straps. Each bump feeds its strap at five points under a 16 um pad.
 [power]
+# BEGIN BUMPS (written by scripts/bump_sources.py)
 sources.VDD = [
-  ["M9", 16.18, 5.98], ["M9", 16.18, 6.3], ["M9", 16.18, 10.3], ["M9", 16.18, 14.3], ["M9", 16.18, 18.3],
-  ["M9", 66.18, 5.98], ["M9", 66.18, 6.3], ["M9", 66.18, 10.3], ["M9", 66.18, 14.3], ["M9", 66.18, 18.3],
-  ["M9", 116.18, 5.98], ["M9", 116.18, 6.3], ["M9", 116.18, 10.3], ["M9", 116.18, 14.3], ["M9", 116.18, 18.3],
-  ["M9", 166.18, 5.98], ["M9", 166.18, 6.3], ["M9", 166.18, 10.3], ["M9", 166.18, 14.3], ["M9", 166.18, 18.3],
-  ["M9", 216.18, 5.98], ["M9", 216.18, 6.3], ["M9", 216.18, 10.3], ["M9", 216.18, 14.3], ["M9", 216.18, 18.3],
-  ["M9", 266.18, 5.98], ["M9", 266.18, 6.3], ["M9", 266.18, 10.3], ["M9", 266.18, 14.3], ["M9", 266.18, 18.3],
-  ["M9", 316.18, 5.98], ["M9", 316.18, 6.3], ["M9", 316.18, 10.3], ["M9", 316.18, 14.3], ["M9", 316.18, 18.3],
-  ["M9", 366.18, 5.98], ["M9", 366.18, 6.3], ["M9", 366.18, 10.3], ["M9", 366.18, 14.3], ["M9", 366.18, 18.3],
-  ["M9", 416.18, 5.98], ["M9", 416.18, 6.3], ["M9", 416.18, 10.3], ["M9", 416.18, 14.3], ["M9", 416.18, 18.3],
-  ["M9", 16.18, 52.3], ["M9", 16.18, 56.3], ["M9", 16.18, 60.3], ["M9", 16.18, 64.3], ["M9", 16.18, 68.3],
-  ["M9", 66.18, 52.3], ["M9", 66.18, 56.3], ["M9", 66.18, 60.3], ["M9", 66.18, 64.3], ["M9", 66.18, 68.3],
-  ["M9", 116.18, 52.3], ["M9", 116.18, 56.3], ["M9", 116.18, 60.3], ["M9", 116.18, 64.3], ["M9", 116.18, 68.3],
-  ["M9", 166.18, 52.3], ["M9", 166.18, 56.3], ["M9", 166.18, 60.3], ["M9", 166.18, 64.3], ["M9", 166.18, 68.3],
-  ["M9", 216.18, 52.3], ["M9", 216.18, 56.3], ["M9", 216.18, 60.3], ["M9", 216.18, 64.3], ["M9", 216.18, 68.3],
-  ["M9", 266.18, 52.3], ["M9", 266.18, 56.3], ["M9", 266.18, 60.3], ["M9", 266.18, 64.3], ["M9", 266.18, 68.3],
-  ["M9", 316.18, 52.3], ["M9", 316.18, 56.3], ["M9", 316.18, 60.3], ["M9", 316.18, 64.3], ["M9", 316.18, 68.3],
-  ["M9", 366.18, 52.3], ["M9", 366.18, 56.3], ["M9", 366.18, 60.3], ["M9", 366.18, 64.3], ["M9", 366.18, 68.3],
-  ["M9", 416.18, 52.3], ["M9", 416.18, 56.3], ["M9", 416.18, 60.3], ["M9", 416.18, 64.3], ["M9", 416.18, 68.3],
-  ["M9", 16.18, 102.3], ["M9", 16.18, 106.3], ["M9", 16.18, 110.3], ["M9", 16.18, 114.3], ["M9", 16.18, 118.3],
-  ["M9", 66.18, 102.3], ["M9", 66.18, 106.3], ["M9", 66.18, 110.3], ["M9", 66.18, 114.3], ["M9", 66.18, 118.3],
-  ["M9", 116.18, 102.3], ["M9", 116.18, 106.3], ["M9", 116.18, 110.3], ["M9", 116.18, 114.3], ["M9", 116.18, 118.3],
-  ["M9", 166.18, 102.3], ["M9", 166.18, 106.3], ["M9", 166.18, 110.3], ["M9", 166.18, 114.3], ["M9", 166.18, 118.3],
-  ["M9", 216.18, 102.3], ["M9", 216.18, 106.3], ["M9", 216.18, 110.3], ["M9", 216.18, 114.3], ["M9", 216.18, 118.3],
-  ["M9", 266.18, 102.3], ["M9", 266.18, 106.3], ["M9", 266.18, 110.3], ["M9", 266.18, 114.3], ["M9", 266.18, 118.3],
-  ["M9", 316.18, 102.3], ["M9", 316.18, 106.3], ["M9", 316.18, 110.3], ["M9", 316.18, 114.3], ["M9", 316.18, 118.3],
-  ["M9", 366.18, 102.3], ["M9", 366.18, 106.3], ["M9", 366.18, 110.3], ["M9", 366.18, 114.3], ["M9", 366.18, 118.3],
-  ["M9", 416.18, 102.3], ["M9", 416.18, 106.3], ["M9", 416.18, 110.3], ["M9", 416.18, 114.3], ["M9", 416.18, 118.3],
-  ["M9", 16.18, 152.3], ["M9", 16.18, 156.3], ["M9", 16.18, 160.3], ["M9", 16.18, 164.3], ["M9", 16.18, 168.3],
-  ["M9", 66.18, 152.3], ["M9", 66.18, 156.3], ["M9", 66.18, 160.3], ["M9", 66.18, 164.3], ["M9", 66.18, 168.3],
-  ["M9", 116.18, 152.3], ["M9", 116.18, 156.3], ["M9", 116.18, 160.3], ["M9", 116.18, 164.3], ["M9", 116.18, 168.3],
-  ["M9", 166.18, 152.3], ["M9", 166.18, 156.3], ["M9", 166.18, 160.3], ["M9", 166.18, 164.3], ["M9", 166.18, 168.3],
-  ["M9", 216.18, 152.3], ["M9", 216.18, 156.3], ["M9", 216.18, 160.3], ["M9", 216.18, 164.3], ["M9", 216.18, 168.3],
-  ["M9", 266.18, 152.3], ["M9", 266.18, 156.3], ["M9", 266.18, 160.3], ["M9", 266.18, 164.3], ["M9", 266.18, 168.3],
-  ["M9", 316.18, 152.3], ["M9", 316.18, 156.3], ["M9", 316.18, 160.3], ["M9", 316.18, 164.3], ["M9", 316.18, 168.3],
-  ["M9", 366.18, 152.3], ["M9", 366.18, 156.3], ["M9", 366.18, 160.3], ["M9", 366.18, 164.3], ["M9", 366.18, 168.3],
-  ["M9", 416.18, 152.3], ["M9", 416.18, 156.3], ["M9", 416.18, 160.3], ["M9", 416.18, 164.3], ["M9", 416.18, 168.3],
-  ["M9", 16.18, 202.3], ["M9", 16.18, 206.3], ["M9", 16.18, 210.3], ["M9", 16.18, 214.3], ["M9", 16.18, 218.3],
-  ["M9", 66.18, 202.3], ["M9", 66.18, 206.3], ["M9", 66.18, 210.3], ["M9", 66.18, 214.3], ["M9", 66.18, 218.3],
-  ["M9", 116.18, 202.3], ["M9", 116.18, 206.3], ["M9", 116.18, 210.3], ["M9", 116.18, 214.3], ["M9", 116.18, 218.3],
-  ["M9", 166.18, 202.3], ["M9", 166.18, 206.3], ["M9", 166.18, 210.3], ["M9", 166.18, 214.3], ["M9", 166.18, 218.3],
-  ["M9", 216.18, 202.3], ["M9", 216.18, 206.3], ["M9", 216.18, 210.3], ["M9", 216.18, 214.3], ["M9", 216.18, 218.3],
-  ["M9", 266.18, 202.3], ["M9", 266.18, 206.3], ["M9", 266.18, 210.3], ["M9", 266.18, 214.3], ["M9", 266.18, 218.3],
-  ["M9", 316.18, 202.3], ["M9", 316.18, 206.3], ["M9", 316.18, 210.3], ["M9", 316.18, 214.3], ["M9", 316.18, 218.3],
-  ["M9", 366.18, 202.3], ["M9", 366.18, 206.3], ["M9", 366.18, 210.3], ["M9", 366.18, 214.3], ["M9", 366.18, 218.3],
-  ["M9", 416.18, 202.3], ["M9", 416.18, 206.3], ["M9", 416.18, 210.3], ["M9", 416.18, 214.3], ["M9", 416.18, 218.3],
+  ["M9", 16.28, 5.98], ["M9", 16.28, 6.30], ["M9", 16.28, 10.30], ["M9", 16.28, 14.30], ["M9", 16.28, 18.30],
+  ["M9", 66.28, 5.98], ["M9", 66.28, 6.30], ["M9", 66.28, 10.30], ["M9", 66.28, 14.30], ["M9", 66.28, 18.30],
+  ["M9", 116.28, 5.98], ["M9", 116.28, 6.30], ["M9", 116.28, 10.30], ["M9", 116.28, 14.30], ["M9", 116.28, 18.30],
+  ["M9", 166.28, 5.98], ["M9", 166.28, 6.30], ["M9", 166.28, 10.30], ["M9", 166.28, 14.30], ["M9", 166.28, 18.30],
+  ["M9", 216.28, 5.98], ["M9", 216.28, 6.30], ["M9", 216.28, 10.30], ["M9", 216.28, 14.30], ["M9", 216.28, 18.30],
+  ["M9", 266.28, 5.98], ["M9", 266.28, 6.30], ["M9", 266.28, 10.30], ["M9", 266.28, 14.30], ["M9", 266.28, 18.30],
+  ["M9", 316.28, 5.98], ["M9", 316.28, 6.30], ["M9", 316.28, 10.30], ["M9", 316.28, 14.30], ["M9", 316.28, 18.30],
+  ["M9", 366.28, 5.98], ["M9", 366.28, 6.30], ["M9", 366.28, 10.30], ["M9", 366.28, 14.30], ["M9", 366.28, 18.30],
+  ["M9", 416.28, 5.98], ["M9", 416.28, 6.30], ["M9", 416.28, 10.30], ["M9", 416.28, 14.30], ["M9", 416.28, 18.30],
+  ["M9", 16.28, 52.30], ["M9", 16.28, 56.30], ["M9", 16.28, 60.30], ["M9", 16.28, 64.30], ["M9", 16.28, 68.30],
+  ["M9", 66.28, 52.30], ["M9", 66.28, 56.30], ["M9", 66.28, 60.30], ["M9", 66.28, 64.30], ["M9", 66.28, 68.30],
+  ["M9", 116.28, 52.30], ["M9", 116.28, 56.30], ["M9", 116.28, 60.30], ["M9", 116.28, 64.30], ["M9", 116.28, 68.30],
+  ["M9", 166.28, 52.30], ["M9", 166.28, 56.30], ["M9", 166.28, 60.30], ["M9", 166.28, 64.30], ["M9", 166.28, 68.30],
+  ["M9", 216.28, 52.30], ["M9", 216.28, 56.30], ["M9", 216.28, 60.30], ["M9", 216.28, 64.30], ["M9", 216.28, 68.30],
+  ["M9", 266.28, 52.30], ["M9", 266.28, 56.30], ["M9", 266.28, 60.30], ["M9", 266.28, 64.30], ["M9", 266.28, 68.30],
+  ["M9", 316.28, 52.30], ["M9", 316.28, 56.30], ["M9", 316.28, 60.30], ["M9", 316.28, 64.30], ["M9", 316.28, 68.30],
+  ["M9", 366.28, 52.30], ["M9", 366.28, 56.30], ["M9", 366.28, 60.30], ["M9", 366.28, 64.30], ["M9", 366.28, 68.30],
+  ["M9", 416.28, 52.30], ["M9", 416.28, 56.30], ["M9", 416.28, 60.30], ["M9", 416.28, 64.30], ["M9", 416.28, 68.30],
+  ["M9", 16.28, 102.30], ["M9", 16.28, 106.30], ["M9", 16.28, 110.30], ["M9", 16.28, 114.30], ["M9", 16.28, 118.30],
+  ["M9", 66.28, 102.30], ["M9", 66.28, 106.30], ["M9", 66.28, 110.30], ["M9", 66.28, 114.30], ["M9", 66.28, 118.30],
+  ["M9", 116.28, 102.30], ["M9", 116.28, 106.30], ["M9", 116.28, 110.30], ["M9", 116.28, 114.30], ["M9", 116.28, 118.30],
+  ["M9", 166.28, 102.30], ["M9", 166.28, 106.30], ["M9", 166.28, 110.30], ["M9", 166.28, 114.30], ["M9", 166.28, 118.30],
+  ["M9", 216.28, 102.30], ["M9", 216.28, 106.30], ["M9", 216.28, 110.30], ["M9", 216.28, 114.30], ["M9", 216.28, 118.30],
+  ["M9", 266.28, 102.30], ["M9", 266.28, 106.30], ["M9", 266.28, 110.30], ["M9", 266.28, 114.30], ["M9", 266.28, 118.30],
+  ["M9", 316.28, 102.30], ["M9", 316.28, 106.30], ["M9", 316.28, 110.30], ["M9", 316.28, 114.30], ["M9", 316.28, 118.30],
+  ["M9", 366.28, 102.30], ["M9", 366.28, 106.30], ["M9", 366.28, 110.30], ["M9", 366.28, 114.30], ["M9", 366.28, 118.30],
+  ["M9", 416.28, 102.30], ["M9", 416.28, 106.30], ["M9", 416.28, 110.30], ["M9", 416.28, 114.30], ["M9", 416.28, 118.30],
+  ["M9", 16.28, 152.30], ["M9", 16.28, 156.30], ["M9", 16.28, 160.30], ["M9", 16.28, 164.30], ["M9", 16.28, 168.30],
+  ["M9", 66.28, 152.30], ["M9", 66.28, 156.30], ["M9", 66.28, 160.30], ["M9", 66.28, 164.30], ["M9", 66.28, 168.30],
+  ["M9", 116.28, 152.30], ["M9", 116.28, 156.30], ["M9", 116.28, 160.30], ["M9", 116.28, 164.30], ["M9", 116.28, 168.30],
+  ["M9", 166.28, 152.30], ["M9", 166.28, 156.30], ["M9", 166.28, 160.30], ["M9", 166.28, 164.30], ["M9", 166.28, 168.30],
+  ["M9", 216.28, 152.30], ["M9", 216.28, 156.30], ["M9", 216.28, 160.30], ["M9", 216.28, 164.30], ["M9", 216.28, 168.30],
+  ["M9", 266.28, 152.30], ["M9", 266.28, 156.30], ["M9", 266.28, 160.30], ["M9", 266.28, 164.30], ["M9", 266.28, 168.30],
+  ["M9", 316.28, 152.30], ["M9", 316.28, 156.30], ["M9", 316.28, 160.30], ["M9", 316.28, 164.30], ["M9", 316.28, 168.30],
+  ["M9", 366.28, 152.30], ["M9", 366.28, 156.30], ["M9", 366.28, 160.30], ["M9", 366.28, 164.30], ["M9", 366.28, 168.30],
+  ["M9", 416.28, 152.30], ["M9", 416.28, 156.30], ["M9", 416.28, 160.30], ["M9", 416.28, 164.30], ["M9", 416.28, 168.30],
+  ["M9", 16.28, 202.30], ["M9", 16.28, 206.30], ["M9", 16.28, 210.30], ["M9", 16.28, 214.30], ["M9", 16.28, 215.78],
+  ["M9", 66.28, 202.30], ["M9", 66.28, 206.30], ["M9", 66.28, 210.30], ["M9", 66.28, 214.30], ["M9", 66.28, 215.78],
+  ["M9", 116.28, 202.30], ["M9", 116.28, 206.30], ["M9", 116.28, 210.30], ["M9", 116.28, 214.30], ["M9", 116.28, 215.78],
+  ["M9", 166.28, 202.30], ["M9", 166.28, 206.30], ["M9", 166.28, 210.30], ["M9", 166.28, 214.30], ["M9", 166.28, 215.78],
+  ["M9", 216.28, 202.30], ["M9", 216.28, 206.30], ["M9", 216.28, 210.30], ["M9", 216.28, 214.30], ["M9", 216.28, 215.78],
+  ["M9", 266.28, 202.30], ["M9", 266.28, 206.30], ["M9", 266.28, 210.30], ["M9", 266.28, 214.30], ["M9", 266.28, 215.78],
+  ["M9", 316.28, 202.30], ["M9", 316.28, 206.30], ["M9", 316.28, 210.30], ["M9", 316.28, 214.30], ["M9", 316.28, 215.78],
+  ["M9", 366.28, 202.30], ["M9", 366.28, 206.30], ["M9", 366.28, 210.30], ["M9", 366.28, 214.30], ["M9", 366.28, 215.78],
+  ["M9", 416.28, 202.30], ["M9", 416.28, 206.30], ["M9", 416.28, 210.30], ["M9", 416.28, 214.30], ["M9", 416.28, 215.78],
 ]
 sources.VSS = [
-  ["M9", 38.58, 27.3], ["M9", 38.58, 31.3], ["M9", 38.58, 35.3], ["M9", 38.58, 39.3], ["M9", 38.58, 43.3],
-  ["M9", 88.58, 27.3], ["M9", 88.58, 31.3], ["M9", 88.58, 35.3], ["M9", 88.58, 39.3], ["M9", 88.58, 43.3],
-  ["M9", 138.58, 27.3], ["M9", 138.58, 31.3], ["M9", 138.58, 35.3], ["M9", 138.58, 39.3], ["M9", 138.58, 43.3],
-  ["M9", 188.58, 27.3], ["M9", 188.58, 31.3], ["M9", 188.58, 35.3], ["M9", 188.58, 39.3], ["M9", 188.58, 43.3],
-  ["M9", 238.58, 27.3], ["M9", 238.58, 31.3], ["M9", 238.58, 35.3], ["M9", 238.58, 39.3], ["M9", 238.58, 43.3],
-  ["M9", 288.58, 27.3], ["M9", 288.58, 31.3], ["M9", 288.58, 35.3], ["M9", 288.58, 39.3], ["M9", 288.58, 43.3],
-  ["M9", 338.58, 27.3], ["M9", 338.58, 31.3], ["M9", 338.58, 35.3], ["M9", 338.58, 39.3], ["M9", 338.58, 43.3],
-  ["M9", 388.58, 27.3], ["M9", 388.58, 31.3], ["M9", 388.58, 35.3], ["M9", 388.58, 39.3], ["M9", 388.58, 43.3],
-  ["M9", 438.58, 27.3], ["M9", 438.58, 31.3], ["M9", 438.58, 35.3], ["M9", 438.58, 39.3], ["M9", 438.58, 43.3],
-  ["M9", 38.58, 77.3], ["M9", 38.58, 81.3], ["M9", 38.58, 85.3], ["M9", 38.58, 89.3], ["M9", 38.58, 93.3],
-  ["M9", 88.58, 77.3], ["M9", 88.58, 81.3], ["M9", 88.58, 85.3], ["M9", 88.58, 89.3], ["M9", 88.58, 93.3],
-  ["M9", 138.58, 77.3], ["M9", 138.58, 81.3], ["M9", 138.58, 85.3], ["M9", 138.58, 89.3], ["M9", 138.58, 93.3],
-  ["M9", 188.58, 77.3], ["M9", 188.58, 81.3], ["M9", 188.58, 85.3], ["M9", 188.58, 89.3], ["M9", 188.58, 93.3],
-  ["M9", 238.58, 77.3], ["M9", 238.58, 81.3], ["M9", 238.58, 85.3], ["M9", 238.58, 89.3], ["M9", 238.58, 93.3],
-  ["M9", 288.58, 77.3], ["M9", 288.58, 81.3], ["M9", 288.58, 85.3], ["M9", 288.58, 89.3], ["M9", 288.58, 93.3],
-  ["M9", 338.58, 77.3], ["M9", 338.58, 81.3], ["M9", 338.58, 85.3], ["M9", 338.58, 89.3], ["M9", 338.58, 93.3],
-  ["M9", 388.58, 77.3], ["M9", 388.58, 81.3], ["M9", 388.58, 85.3], ["M9", 388.58, 89.3], ["M9", 388.58, 93.3],
-  ["M9", 438.58, 77.3], ["M9", 438.58, 81.3], ["M9", 438.58, 85.3], ["M9", 438.58, 89.3], ["M9", 438.58, 93.3],
-  ["M9", 38.58, 127.3], ["M9", 38.58, 131.3], ["M9", 38.58, 135.3], ["M9", 38.58, 139.3], ["M9", 38.58, 143.3],
-  ["M9", 88.58, 127.3], ["M9", 88.58, 131.3], ["M9", 88.58, 135.3], ["M9", 88.58, 139.3], ["M9", 88.58, 143.3],
-  ["M9", 138.58, 127.3], ["M9", 138.58, 131.3], ["M9", 138.58, 135.3], ["M9", 138.58, 139.3], ["M9", 138.58, 143.3],
-  ["M9", 188.58, 127.3], ["M9", 188.58, 131.3], ["M9", 188.58, 135.3], ["M9", 188.58, 139.3], ["M9", 188.58, 143.3],
-  ["M9", 238.58, 127.3], ["M9", 238.58, 131.3], ["M9", 238.58, 135.3], ["M9", 238.58, 139.3], ["M9", 238.58, 143.3],
-  ["M9", 288.58, 127.3], ["M9", 288.58, 131.3], ["M9", 288.58, 135.3], ["M9", 288.58, 139.3], ["M9", 288.58, 143.3],
-  ["M9", 338.58, 127.3], ["M9", 338.58, 131.3], ["M9", 338.58, 135.3], ["M9", 338.58, 139.3], ["M9", 338.58, 143.3],
-  ["M9", 388.58, 127.3], ["M9", 388.58, 131.3], ["M9", 388.58, 135.3], ["M9", 388.58, 139.3], ["M9", 388.58, 143.3],
-  ["M9", 438.58, 127.3], ["M9", 438.58, 131.3], ["M9", 438.58, 135.3], ["M9", 438.58, 139.3], ["M9", 438.58, 143.3],
-  ["M9", 38.58, 177.3], ["M9", 38.58, 181.3], ["M9", 38.58, 185.3], ["M9", 38.58, 189.3], ["M9", 38.58, 193.3],
-  ["M9", 88.58, 177.3], ["M9", 88.58, 181.3], ["M9", 88.58, 185.3], ["M9", 88.58, 189.3], ["M9", 88.58, 193.3],
-  ["M9", 138.58, 177.3], ["M9", 138.58, 181.3], ["M9", 138.58, 185.3], ["M9", 138.58, 189.3], ["M9", 138.58, 193.3],
-  ["M9", 188.58, 177.3], ["M9", 188.58, 181.3], ["M9", 188.58, 185.3], ["M9", 188.58, 189.3], ["M9", 188.58, 193.3],
-  ["M9", 238.58, 177.3], ["M9", 238.58, 181.3], ["M9", 238.58, 185.3], ["M9", 238.58, 189.3], ["M9", 238.58, 193.3],
-  ["M9", 288.58, 177.3], ["M9", 288.58, 181.3], ["M9", 288.58, 185.3], ["M9", 288.58, 189.3], ["M9", 288.58, 193.3],
-  ["M9", 338.58, 177.3], ["M9", 338.58, 181.3], ["M9", 338.58, 185.3], ["M9", 338.58, 189.3], ["M9", 338.58, 193.3],
-  ["M9", 388.58, 177.3], ["M9", 388.58, 181.3], ["M9", 388.58, 185.3], ["M9", 388.58, 189.3], ["M9", 388.58, 193.3],
-  ["M9", 438.58, 177.3], ["M9", 438.58, 181.3], ["M9", 438.58, 185.3], ["M9", 438.58, 189.3], ["M9", 438.58, 193.3],
+  ["M9", 43.48, 27.30], ["M9", 43.48, 31.30], ["M9", 43.48, 35.30], ["M9", 43.48, 39.30], ["M9", 43.48, 43.30],
+  ["M9", 93.48, 27.30], ["M9", 93.48, 31.30], ["M9", 93.48, 35.30], ["M9", 93.48, 39.30], ["M9", 93.48, 43.30],
+  ["M9", 143.48, 27.30], ["M9", 143.48, 31.30], ["M9", 143.48, 35.30], ["M9", 143.48, 39.30], ["M9", 143.48, 43.30],
+  ["M9", 193.48, 27.30], ["M9", 193.48, 31.30], ["M9", 193.48, 35.30], ["M9", 193.48, 39.30], ["M9", 193.48, 43.30],
+  ["M9", 243.48, 27.30], ["M9", 243.48, 31.30], ["M9", 243.48, 35.30], ["M9", 243.48, 39.30], ["M9", 243.48, 43.30],
+  ["M9", 293.48, 27.30], ["M9", 293.48, 31.30], ["M9", 293.48, 35.30], ["M9", 293.48, 39.30], ["M9", 293.48, 43.30],
+  ["M9", 343.48, 27.30], ["M9", 343.48, 31.30], ["M9", 343.48, 35.30], ["M9", 343.48, 39.30], ["M9", 343.48, 43.30],
+  ["M9", 393.48, 27.30], ["M9", 393.48, 31.30], ["M9", 393.48, 35.30], ["M9", 393.48, 39.30], ["M9", 393.48, 43.30],
+  ["M9", 43.48, 77.30], ["M9", 43.48, 81.30], ["M9", 43.48, 85.30], ["M9", 43.48, 89.30], ["M9", 43.48, 93.30],
+  ["M9", 93.48, 77.30], ["M9", 93.48, 81.30], ["M9", 93.48, 85.30], ["M9", 93.48, 89.30], ["M9", 93.48, 93.30],
+  ["M9", 143.48, 77.30], ["M9", 143.48, 81.30], ["M9", 143.48, 85.30], ["M9", 143.48, 89.30], ["M9", 143.48, 93.30],
+  ["M9", 193.48, 77.30], ["M9", 193.48, 81.30], ["M9", 193.48, 85.30], ["M9", 193.48, 89.30], ["M9", 193.48, 93.30],
+  ["M9", 243.48, 77.30], ["M9", 243.48, 81.30], ["M9", 243.48, 85.30], ["M9", 243.48, 89.30], ["M9", 243.48, 93.30],
+  ["M9", 293.48, 77.30], ["M9", 293.48, 81.30], ["M9", 293.48, 85.30], ["M9", 293.48, 89.30], ["M9", 293.48, 93.30],
+  ["M9", 343.48, 77.30], ["M9", 343.48, 81.30], ["M9", 343.48, 85.30], ["M9", 343.48, 89.30], ["M9", 343.48, 93.30],
+  ["M9", 393.48, 77.30], ["M9", 393.48, 81.30], ["M9", 393.48, 85.30], ["M9", 393.48, 89.30], ["M9", 393.48, 93.30],
+  ["M9", 43.48, 127.30], ["M9", 43.48, 131.30], ["M9", 43.48, 135.30], ["M9", 43.48, 139.30], ["M9", 43.48, 143.30],
+  ["M9", 93.48, 127.30], ["M9", 93.48, 131.30], ["M9", 93.48, 135.30], ["M9", 93.48, 139.30], ["M9", 93.48, 143.30],
+  ["M9", 143.48, 127.30], ["M9", 143.48, 131.30], ["M9", 143.48, 135.30], ["M9", 143.48, 139.30], ["M9", 143.48, 143.30],
+  ["M9", 193.48, 127.30], ["M9", 193.48, 131.30], ["M9", 193.48, 135.30], ["M9", 193.48, 139.30], ["M9", 193.48, 143.30],
+  ["M9", 243.48, 127.30], ["M9", 243.48, 131.30], ["M9", 243.48, 135.30], ["M9", 243.48, 139.30], ["M9", 243.48, 143.30],
+  ["M9", 293.48, 127.30], ["M9", 293.48, 131.30], ["M9", 293.48, 135.30], ["M9", 293.48, 139.30], ["M9", 293.48, 143.30],
+  ["M9", 343.48, 127.30], ["M9", 343.48, 131.30], ["M9", 343.48, 135.30], ["M9", 343.48, 139.30], ["M9", 343.48, 143.30],
+  ["M9", 393.48, 127.30], ["M9", 393.48, 131.30], ["M9", 393.48, 135.30], ["M9", 393.48, 139.30], ["M9", 393.48, 143.30],
+  ["M9", 43.48, 177.30], ["M9", 43.48, 181.30], ["M9", 43.48, 185.30], ["M9", 43.48, 189.30], ["M9", 43.48, 193.30],
+  ["M9", 93.48, 177.30], ["M9", 93.48, 181.30], ["M9", 93.48, 185.30], ["M9", 93.48, 189.30], ["M9", 93.48, 193.30],
+  ["M9", 143.48, 177.30], ["M9", 143.48, 181.30], ["M9", 143.48, 185.30], ["M9", 143.48, 189.30], ["M9", 143.48, 193.30],
+  ["M9", 193.48, 177.30], ["M9", 193.48, 181.30], ["M9", 193.48, 185.30], ["M9", 193.48, 189.30], ["M9", 193.48, 193.30],
+  ["M9", 243.48, 177.30], ["M9", 243.48, 181.30], ["M9", 243.48, 185.30], ["M9", 243.48, 189.30], ["M9", 243.48, 193.30],
+  ["M9", 293.48, 177.30], ["M9", 293.48, 181.30], ["M9", 293.48, 185.30], ["M9", 293.48, 189.30], ["M9", 293.48, 193.30],
+  ["M9", 343.48, 177.30], ["M9", 343.48, 181.30], ["M9", 343.48, 185.30], ["M9", 343.48, 189.30], ["M9", 343.48, 193.30],
+  ["M9", 393.48, 177.30], ["M9", 393.48, 181.30], ["M9", 393.48, 185.30], ["M9", 393.48, 189.30], ["M9", 393.48, 193.30],
 ]
+# END BUMPS
