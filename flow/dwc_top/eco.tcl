@@ -6,12 +6,12 @@
 # taken early while the capturing flop is taken late. The delay cells give
 # that for less area than chains of small buffers. The margin is small because
 # the flow reads hold within a few ps of the sign-off extraction.
-set ::eco(hold_margin) 4              ;# ps, beyond the 10 ps uncertainty
+set ::eco(hold_margin) 6              ;# ps, beyond the 10 ps uncertainty
 set ::eco(hold_cells) {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 set ::eco(max_buffer_share) 0.10
 
 # SETUP
-set ::eco(setup_margin) 0
+set ::eco(setup_margin) 10            ;# ps
 
 # ECO ON THE ROUTED BLOCK
 set ::eco(eco_hold_margin) 2          ;# ps

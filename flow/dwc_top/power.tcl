@@ -7,17 +7,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2 and straps on M5 and M6 serve the spine, the columns and
 # the strips. M7 straps cross everything and land on the slices' M6 pins, and
-# M8 and M9 form the mesh under the bumps, whose pitch of 50 um per rail the
-# M9 straps follow. Straps of 1.6 um on M8 and M9 need 1 um of spacing by the
-# layers' spacing tables.
+# M8 and M9 form the mesh under the bumps, 50 um apart on each rail, and
+# every fifth M9 strap of a rail lies under a bump column. The mesh is dense
+# because M9 and M8 carry the slices' current over 25 um to the nearest bump.
+# Straps of 1.8 um stay under the width at which the layers ask for two cuts,
+# and need 1 um of spacing by their spacing tables.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 12.5
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 8.0 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 10.0 -offset 2.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -39,3 +39,4 @@ set ::scan(band) 10.8
 
 # PLACEMENT
 set ::place(density) 0.55
+set ::place(port_buffer) BUFx4_ASAP7_75t_L

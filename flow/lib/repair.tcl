@@ -87,15 +87,20 @@ proc repair_worst_slacks {} {
 
 # A buffer of its own at every signal port whose net meets logic directly,
 # placed at the pin, because each port that switches must see a buffer.
-proc repair_port_buffers {buffer} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer]
+proc repair_clock_ports {} {
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
       lappend clock_ports [get_full_name $source]
     }
   }
+  return $clock_ports
+}
+
+proc repair_port_buffers {buffer} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set clock_ports [repair_clock_ports]
   set added 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -126,6 +131,21 @@ proc repair_port_buffers {buffer} {
   }
   puts "eco: $added port buffers added"
   return $added
+}
+
+# Marks every signal port's net do-not-touch, so that timing and hold repair
+# leave the port buffer as its only load.
+proc repair_keep_port_nets {} {
+  set clock_ports [repair_clock_ports]
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    $net setDoNotTouch 1
+    incr kept
+  }
+  puts "place: $kept port nets kept from repair"
+  return $kept
 }
 
 # Swaps the LVT cells of the worst setup paths at the slow corner for their

@@ -1,9 +1,19 @@
 source flow/lib/common.tcl
+source flow/lib/repair.tcl
 flow_start
 flow_load 4_global_place
 set_dont_use $::kit(dont_use)
 set_routing_layers -signal $::routing(min_layer)-$::routing(max_layer)
 estimate_parasitics -placement
+
+# PORT BUFFERS
+# A block that sets a port buffer gets one at each signal port before repair,
+# and its port nets are kept from later repairs, which would otherwise hang
+# other loads on the port again.
+if {[info exists ::place(port_buffer)]} {
+  repair_port_buffers $::place(port_buffer)
+  repair_keep_port_nets
+}
 
 # ELECTRICAL REPAIR
 # Buffers the scan enable and other wide nets, and mends slew and load.
