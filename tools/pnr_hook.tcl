@@ -21,3 +21,12 @@ proc pnr_clock_tree_options {} {
   }
   return $options
 }
+
+# Repair on a routed layout: laypnr's own command mends setup, hold and slew
+# on extracted parasitics, routes and extracts each round again, and takes
+# back a round that made things worse.
+proc pnr_repair_routed {setup_margin hold_margin extraction_rules route_args} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $extraction_rules] -route_args $route_args \
+    -repair_args {-skip_pin_swap}
+}
