@@ -87,6 +87,8 @@ module dwc_top_gather
   logic                 out_load;
   logic                 out_clk;
   logic                 pop;
+  logic                 popped;         // kept beside the result port
+  logic                 popped_last;
   logic [1:0]           queue_count;
   logic [1:0]           count_if_free;
   logic [1:0]           count_if_held;
@@ -348,6 +350,8 @@ module dwc_top_gather
       queue_count <= '0;
       queue_head <= 1'b0;
       queue_tail <= 1'b0;
+      popped <= 1'b0;
+      popped_last <= 1'b0;
       result_beat <= 1'b0;
       layer_done <= 1'b0;
     end else begin
@@ -355,8 +359,10 @@ module dwc_top_gather
       queue_count <= out_free ? count_if_free : count_if_held;
       queue_head <= queue_head ^ queue_pop;
       queue_tail <= queue_tail ^ queue_push;
-      result_beat <= pop;
-      layer_done <= pop && res_tlast;
+      popped <= pop;
+      popped_last <= pop && res_tlast;
+      result_beat <= popped;
+      layer_done <= popped_last;
     end
   end
 

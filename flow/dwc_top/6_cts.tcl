@@ -43,7 +43,11 @@ dict for {name iterms} $groups {
   set gate [[lindex $iterms 0] getInst]
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set gated [[$gate findITerm GCLK] getNet]
-  if {[tree_gate_reach $gate] <= $::clock(gate_reach)} {
+  set reach $::clock(gate_reach)
+  if {[dict exists $::clock(gate_reaches) [$gate getName]]} {
+    set reach [dict get $::clock(gate_reaches) [$gate getName]]
+  }
+  if {[tree_gate_reach $gate] <= $reach} {
     lappend tree_nets $gated
     continue
   }

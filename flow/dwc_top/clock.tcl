@@ -42,3 +42,11 @@ set ::clock(gate_places) {
   u_gather.u_out_gate.u_icg {418.2 57.0}
   u_distributor.u_beat_gate.u_icg {95.0 110.0}
 }
+
+# The header-size gate's 24 registers follow their activation pins along the
+# west column, up to 100 um apart. Taps of its own would each reach them
+# round the centre channel's west end, about 480 ps late, so the tree builder
+# grows one small tree below the gate instead.
+set ::clock(gate_reaches) {
+  u_parser.u_sizes_gate.u_icg 120.0
+}

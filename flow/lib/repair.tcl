@@ -133,8 +133,8 @@ proc repair_port_buffers {buffer} {
   return $added
 }
 
-# Marks every signal port's net do-not-touch, so that timing and hold repair
-# leave the port buffer as its only load.
+# Marks every signal port's net and its buffer do-not-touch, so that timing
+# and hold repair leave the buffer at the pin as the port's only load.
 proc repair_keep_port_nets {} {
   set clock_ports [repair_clock_ports]
   set kept 0
@@ -142,6 +142,9 @@ proc repair_keep_port_nets {} {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
     $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+    }
     incr kept
   }
   puts "place: $kept port nets kept from repair"
