@@ -79,6 +79,8 @@ module dwc_top_parser
   logic [8:0]  m1_plus_one;
   logic [8:0]  m1_plus_two;
   state_t      state_after;
+  state_t      state_now;
+  logic        desc_done;         // the last descriptor beat moved in the cycle before
   logic        sizes_pending;
 
   logic [3:0]  word;
@@ -203,7 +205,7 @@ module dwc_top_parser
       end
       DESC: begin
         if (last_desc) begin
-          state_after = any_live_next ? PIXEL : HEADER;
+          state_after = PIXEL;
         end
       end
       default: begin
@@ -214,6 +216,11 @@ module dwc_top_parser
     endcase
   end
 
+  // The last descriptor beat leads to the pixels, and in the pause cycle
+  // after it a layer without a live channel turns to the next header, once
+  // the beat's live flags are in a register.
+  assign state_now = (desc_done && !any_live) ? HEADER : state;
+
   assign layer_start = accept && (state == HEADER || (state == DISCARD && beat_is_header));
 
   // FLOW CONTROL
@@ -223,7 +230,7 @@ module dwc_top_parser
   // the stream inputs, which arrive late in the cycle, only choose between
   // them. After the last descriptor beat the stream pauses for one cycle,
   // because whether a pixel or a header comes next depends on that beat's
-  // data, which is too late to decide the next ready.
+  // data, which is too late to decide the next ready or state.
   assign header_room = enable && sram_free;
   assign rows_ahead = fill_row - read_row;
   assign room_less = (rows_ahead - 4'd1 <= 4'd2);
@@ -233,7 +240,7 @@ module dwc_top_parser
   assign pixel_room_after = row_end ? (read_row_done ? room_same : room_more) : pixel_room;
 
   always_comb begin
-    case (state)
+    case (state_now)
       DISCARD: ready_held = enable;
       HEADER: ready_held = header_room;
       DESC: ready_held = 1'b1;
@@ -268,10 +275,13 @@ module dwc_top_parser
       fill_row <= '0;
       desc_count <= '0;
       any_live <= 1'b0;
+      desc_done <= 1'b0;
       sizes_pending <= 1'b0;
     end else begin
       if (accept) begin
         state <= state_after;
+      end else if (desc_done) begin
+        state <= state_now;
       end
       if (accept && state == PIXEL && row_end) begin
         fill_row <= fill_row + 4'd1;
@@ -283,7 +293,8 @@ module dwc_top_parser
         desc_count <= desc_count + 8'd1;
         any_live <= any_live_next;
       end
-      sizes_pending <= accept && state == DESC && last_desc && any_live_next;
+      desc_done <= accept && state == DESC && last_desc;
+      sizes_pending <= desc_done && any_live;
     end
   end
 
@@ -354,7 +365,7 @@ module dwc_top_parser
                      (check_desc && (check_type != BEAT_DESCRIPTOR || (check_last && !check_last_allowed))) ||
                      (check_pixel && (check_type != BEAT_PIXEL || (check_last && !check_last_allowed)));
       order_error <= (check_desc || check_pixel) && check_ranks && (check_rank != check_expected);
-      empty_layer_done <= accept && state == DESC && last_desc && !any_live_next;
+      empty_layer_done <= desc_done && !any_live;
       layer_started <= layer_start;
       open_layers <= open_layers + (layer_started ? 4'd1 : 4'd0)
                      - (empty_layer_done ? 4'd1 : 4'd0)
