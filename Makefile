@@ -193,13 +193,28 @@ signoff-dwc_slice: gds-dwc_slice
 signoff-dwc_top: gds-dwc_top
 	signoff run signoff/dwc_top.toml -D build=$(BUILD) --out $(BUILD)/signoff/dwc_top
 
+# The project's own checks follow on the same build: the scan shift through
+# the final netlists, the flat clock report and timing, the cell shares, the
+# final floorplan and the four-state reset check.
+SIGNOFF_CHECKS := scan-check-dwc_slice scan-check-dwc_top clock-report flat-timing \
+  check-shares-dwc_slice check-shares-dwc_top check-floorplan-dwc_slice check-floorplan-dwc_top reset-check
+
 signoff:
 	@failed=0; \
 	for level in dwc_slice dwc_top; do \
 	  $(MAKE) --no-print-directory signoff-$$level || failed=$$((failed + 1)); \
 	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check SCAN_STAGE=9_final || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed failed"; \
 	test $$failed -eq 0
 .PHONY: signoff signoff-dwc_slice signoff-dwc_top
+
+reset-check:
+	$(RESET_CHECK) $(BUILD)/checks/reset
+.PHONY: reset-check
 
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench-$*
