@@ -34,3 +34,6 @@ export TIMER_CMD
 EQUIV_RUN := tools/equiv.sh
 EQUIV_WALL_S ?= 1200
 export EQUIV_WALL_S
+
+# FOUR-STATE RESET CHECK
+RESET_CHECK := tools/poppy_reset_check.sh
