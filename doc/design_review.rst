@@ -164,3 +164,48 @@ Second round
      - The top's IR check in a whole sign-off run. With the slices loaded it
        reads 2.85% (VDD) and 2.80% (VSS) against 2%, so the case held and the
        top's grid is open.
+
+Found while building
+--------------------
+
+These cases came out of the layout runs and changed the plan or the
+interface specification. Each was worked through the plan in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 35 35
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - The slice clock budget of 270 ps to the port and 200 ps inside was
+       read at the slice's level, where its constraints drive ``clk`` from
+       a BUFx4. Flat, with the top's stronger driver, the same tree reads
+       about 165 ps, so slice flops landed about 30 ps ahead of the top's.
+     - medium
+     - The budget is given flat: 300 ps +/- 5 ps at the slice clock port and
+       145 to 185 ps from the port to the slice flops.
+     - The flat clock report (``make clock-report``) on the routed top.
+   * - Three stream inputs reached registers through deep logic: the
+       accepted activation beat was the enable of the beat register's clock
+       gate, whose clock comes early; the ready after the last descriptor
+       beat depended on the OR of 64 bits of that beat; and the parser's
+       state took the same OR. With a buffer at every port, required by
+       sign-off, these paths missed setup by 36 to 79 ps after the tree.
+     - high
+     - The beat register's gate opens on ``act_tready``, a register. The
+       stream pauses for one cycle after the last descriptor beat, and in
+       that cycle the registered live flag chooses between pixels and the
+       next header. The specification lists the pause.
+     - Bench runs ``ranking`` (all pruned, one channel) and ``overlap``;
+       the top's sign-off slack check.
+   * - The result beat and layer-done flags were single registers fed from
+       ``res_tready`` in the east column and read in the west column and
+       the ring node, so the placer could put them anywhere on that line
+       (``layer_done`` landed 300 um from its input).
+     - medium
+     - Both are registered once beside the result port and once more
+       before they leave the gather.
+     - The top's sign-off slack check; bench run ``workload``, which reads
+       ``LAYERS`` and ``RESULT_BEATS`` after its two layers.

@@ -136,10 +136,10 @@ variation cancels between launch and capture.
      - 60 to 120 ps before the flops of their level
      - at most 595 ps
    * - slice clock port
-     - 270 ps +/- 5 ps from ``clk``, equal for all four
+     - 300 ps +/- 5 ps from ``clk``, equal for all four
      -
    * - inside a slice
-     - 200 ps +/- 20 ps to flops
+     - 165 ps +/- 20 ps to flops, flat (about 190 ps at the slice's own level)
      -
 
 All figures are at SS with extracted parasitics. The nominal targets sit
@@ -148,23 +148,28 @@ OCV is applied: a fabric flop at 485 ps reads 509 ps late-derated, and two
 flops at 445 and 495 ps that share 250 ps of tree read
 50 + 0.05 x (195 + 245) = 72 ps of derated skew.
 
-The slice clock budget is therefore 270 ps at its clock port and a spread of
-at most 40 ps (200 +/- 20 ps) from the port to its flops. The SRAM clock pins
+The slice clock budget is 300 ps at its clock port and 145 to 185 ps from the
+port to its flops, both read flat with the top's driver on the port. At the
+slice's own level, where its constraints put a BUFx4 driver on ``clk``, the
+same tree reads about 25 ps longer (183 to 198 ps). The first plan split the
+470 ps as 270 ps to the port and 200 ps inside, read at the slice's level,
+which put the slice flops about 30 ps ahead of the top's in the flat design
+(see the design review). The SRAM clock pins
 are hung on the register tree after it is built, 60 to 120 ps early, which
 gives the line-buffer read its margin and removes most SRAM hold buffers.
 
-As built, measured flat with both levels' extracted parasitics at SS, a
-slice flop sits about 167 ps after its slice's clock port (the slice read
-alone gives about 190 ps, because its own constraints put a BUFx4 driver on
-``clk``), so the slice ports are built to 300 ps rather than 270 ps and read
-296 to 297 ps, 0.9 ps apart. Core flops of both levels lie at 429 to 487 ps
-(nominal skew 57 ps), the fabric flops at 461 to 476 ps and the top's SRAM
-clocks 86 to 95 ps ahead of its flops. The top's tree is built from taps fed
-by padded chains from one junction in the spine, and the slowest tap already
-reaches the target, so no trunk padding was added. Only the junction, about
-133 ps, is common to every sink, and the derated skew reads 112 ps, over the
-100 ps limit. A faster tap network that leaves room for a trunk of about
-120 ps is the open fix (see ``runs/top_backend.rst``).
+As built (run ``top-route-4``), read flat with both levels' extracted
+parasitics at SS, the slice ports lie at 299.6 to 300.7 ps and the slice
+flops 158 to 173 ps after them. Core flops of both levels lie at 450 to
+494 ps (nominal skew 44 ps, derated skew 98.5 ps with the shared path
+credited), the fabric flops at 466 to 481 ps and the top's SRAM clocks 71 to
+101 ps ahead of its flops. The top's tree is built from taps fed by padded
+chains from one junction in the spine, and the slowest tap already reaches
+the target, so no trunk padding was added and only the junction, about
+137 ps, is common to every sink. The fabric flops miss the window once
+derated (428 to 522 ps): the timer's early and late slews and the 5% derate
+together move a 470 ps arrival by about 8% each way, which leaves the
+fabric flops about 4 ps of the 80 ps window.
 
 ``ring_clk`` (200 MHz) is asynchronous to ``clk``. Its only crossings are the
 ring handshake toggles and the reset copies, each bounded by one core period

@@ -14,8 +14,8 @@ import flat_design  # noqa: E402
 MAX_SKEW = 100.0
 MAX_INSERTION = 595.0
 FABRIC = (430.0, 510.0)
-SLICE_PORT = (265.0, 275.0)
-SLICE_INSIDE = (180.0, 220.0)
+SLICE_PORT = (295.0, 305.0)
+SLICE_INSIDE = (145.0, 185.0)
 SRAM_AHEAD = (60.0, 120.0)
 
 FABRIC_FLOP = re.compile(r"u_fabric\.(stage1_|stage2_|credit_stage)")
