@@ -187,11 +187,16 @@ early-dwc_top: $(BUILD)/dwc_top/1_synth.v
 
 # Every level is rebuilt to its GDS and judged whole, the slice first, because
 # the top's levels check reads the slice's run in the folder beside its own.
+# SIGNOFF_FLAGS=--record writes a level's figures into runs/signoff.csv,
+# after a change that moves them; the file is then committed.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff-dwc_slice: gds-dwc_slice
-	signoff run signoff/dwc_slice.toml -D build=$(BUILD) --out $(BUILD)/signoff/dwc_slice
+	signoff run signoff/dwc_slice.toml -D build=$(BUILD) --out $(BUILD)/signoff/dwc_slice -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-dwc_top: gds-dwc_top
-	signoff run signoff/dwc_top.toml -D build=$(BUILD) --out $(BUILD)/signoff/dwc_top
+	signoff run signoff/dwc_top.toml -D build=$(BUILD) --out $(BUILD)/signoff/dwc_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The project's own checks follow on the same build: the scan shift through
 # the final netlists, the flat clock report and timing, the cell shares, the
