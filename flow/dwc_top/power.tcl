@@ -11,13 +11,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # every fifth M9 strap of a rail lies under a bump column. The mesh is dense
 # because M9 and M8 carry the slices' current over 25 um to the nearest bump.
 # Straps of 1.8 um stay under the width at which the layers ask for two cuts,
-# and need 1 um of spacing by their spacing tables.
+# and need 1 um of spacing by their spacing tables. The M7 straps of each
+# rail stand 5.4 um apart, because a slice's current leaves its M6 pins
+# between two of them, and at 10.8 um the M6 between them dropped 11 mV.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 8.0 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 10.0 -offset 2.4
 add_pdn_connect -grid core -layers {M1 M2}
