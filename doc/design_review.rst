@@ -162,8 +162,9 @@ Second round
      - At the top each slice is loaded with its own level's power on the
        workload, which includes its four line buffers at 1.5 mW each.
      - The top's IR check in a whole sign-off run. With the slices loaded it
-       reads 2.85% (VDD) and 2.80% (VSS) against 2%, so the case held and the
-       top's grid is open.
+       read 2.85% (VDD) and 2.80% (VSS) against 2%, so the case held. The
+       top's M7, M8 and M9 straps were made denser, and it now reads 1.78%
+       and 1.37% (run ``top-route-5``).
 
 Found while building
 --------------------

@@ -242,7 +242,30 @@ Power
 Each slice has an M1 to M6 grid with its supply pins on M6. The top adds M7
 straps and M8 and M9 meshes, and joins the slices from M7. Power enters at
 bumps 50 um apart on each rail, which are the top's sources for the IR
-check.
+check. Each bump is a 16 um pad over the M9 strap of its rail, VDD rows and
+VSS rows alternating 25 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps of each rail
+     - reason
+   * - M7
+     - 0.544 um, 5.4 um apart, over the whole die
+     - lands on every M6 pin strap of the slices; at 10.8 um the slice
+       current crossed up to 6 um of M6 pin to the nearest strap
+   * - M8
+     - 1.8 um, 8 um apart
+     - carries the current across to the M9 straps
+   * - M9
+     - 1.8 um, 10 um apart, every fifth under a bump column
+     - M9 reads 0.4 ohm a square; at 25 um pitch the top read 2.85% of drop
+
+The straps stay at 1.8 um, under the width at which M8 and M9 ask for two
+cuts, and 1 um apart by the layers' spacing tables. With every slice loaded
+at its own run's 29.8 mW, the top reads 1.78% (VDD) and 1.37% (VSS) of drop
+against its 2% (run ``top-route-5``).
 
 The static IR limit of 3% per rail is shared as 1% inside a slice and 2% in
 the top, because the drops of the two levels add. The SRAMs count 1.5 mW
