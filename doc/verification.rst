@@ -94,6 +94,16 @@ check and the bias end cases described below.
 The branch not reached is the ``test_mode`` bypass of the reset
 synchronizer, which the scan shift simulation exercises instead.
 
+The last RTL changes (the beat register's gate on ``act_tready``, the pause
+after the last descriptor beat, the result flags registered twice, the kept
+arms of the reset bypass and the line buffer's assertion after a first
+reset) were run through every bench run again: the workload gives 31,869
+pixels per 1000 cycles, 31,148 at W = 16 and 21,671 at W = 8, and the top's
+mutants, coverage and gate-level simulation (24 runs on the synthesized and
+final netlists, from three random starts and from all ones) pass in the
+release run. Gate-level simulation had failed every run before, at time 0,
+on the line buffer's assertion.
+
 The workload run checks that each of its layers gives one result beat a
 cycle from its first result to its last, which the interface requires at
 W = 128 with both streams always moving. This check catches two mutants that

@@ -10,3 +10,6 @@ top-route-2,dwc_top,9_final,-4.3,-9.8,10.6,-0.8,0,0,4100.2,65.0,pins at layer wi
 top-route-3,dwc_top,9_final,-153.4,-676.4,29.2,6.0,0,0,4143.4,,port buffers at every port and a denser M8 and M9 mesh; input paths 25 to 35 ps slower and one hold net routed 200 um round the channel's west end
 top-cts-3,dwc_top,6_cts,-396.1,-1314.0,,,,,,,header-size gate spread over 100 um became a team; every tap padded to 777 ps
 top-route-4,dwc_top,9_final,8.8,0.0,30.0,8.0,0,0,4282.4,65.2,input paths off the stream inputs in the RTL; port buffers do-not-touch; routed repair; sign-off setup +8.3 ps and hold +8.0 ps; IR 2.25% VDD
+top-route-5,dwc_top,9_final,8.8,0.0,29.8,8.3,0,0,4293.6,65.2,M7 straps of each rail 5.4 um apart; IR 1.78% VDD and 1.37% VSS
+release-1,dwc_slice,signoff,11.5,0.0,,9.1,0,0,3853.9,53.5,make signoff from a clean checkout of de9c2cc; SIGNOFF PASS; DRC no rule beyond the stock ones
+release-1,dwc_top,signoff,14.3,0.0,,8.4,0,0,4293.6,65.2,make signoff from a clean checkout of de9c2cc; SIGNOFF PASS; IR 1.78%; own checks: clock report 3 misses and top hold share 16.7%

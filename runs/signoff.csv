@@ -1,5 +1,5 @@
 name,figure,value
-dwc_slice,bench_pixels_per_kcycle,31871
+dwc_slice,bench_pixels_per_kcycle,31869
 dwc_slice,bench_pixels_per_kcycle_w16,31148
 dwc_slice,bench_pixels_per_kcycle_w8,21671
 dwc_slice,cell_area_um2,3853.86
@@ -9,8 +9,24 @@ dwc_slice,excepted_endpoints,0
 dwc_slice,exceptions,4
 dwc_slice,hold_slack_ns,0.009134
 dwc_slice,period_ns,0.888
-dwc_slice,power_mw,29.7745
+dwc_slice,power_mw,29.7716
 dwc_slice,setup_slack_ns,0.011463
 dwc_slice,synth_cells,20084
 dwc_slice,timed_endpoints,16222
 dwc_slice,wire_length_um,153120
+dwc_top,bench_pixels_per_kcycle,31869
+dwc_top,bench_pixels_per_kcycle_w16,31148
+dwc_top,bench_pixels_per_kcycle_w8,21671
+dwc_top,cell_area_um2,4293.64
+dwc_top,core_area_um2,95895.1
+dwc_top,die_area_um2,97319.9
+dwc_top,excepted_endpoints,480
+dwc_top,exceptions,16
+dwc_top,hold_slack_ns,0.008416
+dwc_top,max_delays_ns,0.888
+dwc_top,period_ns,0.888
+dwc_top,power_mw,168.406
+dwc_top,setup_slack_ns,0.014336
+dwc_top,synth_cells,13228
+dwc_top,timed_endpoints,23648
+dwc_top,wire_length_um,576706

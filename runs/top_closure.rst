@@ -136,5 +136,77 @@ clock report reads a nominal skew of 44 ps and a derated skew of 98.5 ps
 (limit 100), and the fabric flops 466 to 481 ps nominal but 428 to 522 ps
 derated, which stays open.
 
-Not run here: DRC on this layout (run apart, see below), and the levels and
-record checks, which need the slice's whole run in the same build folder.
+DRC ran apart on this layout (``--only drc``, 207 of the die's 1,035
+windows, 69 minutes at 4 cores): no rule beyond those that stock blocks break
+(163,537 markers in 15 such rules, not judged). The same check on the first
+routed top (``top-route-2``) had found the same.
+
+IR drop
+-------
+
+With each slice loaded at its own run's 29.8 mW, the denser M8 and M9 took
+VDD from 2.85% to 2.25% and VSS from 2.80% to 1.92% (``top-route-4``). The
+rest sat in the slices' own M6 pins: each slice's current leaves its M6 pin
+straps near the slice's middle, between two M7 straps 10.8 um apart, and
+the IR check's currents showed it crossing 4.8 and 6.0 um of M6 there::
+
+  M6 (300.186, 207.279) to (306.216, 207.279)   1.40 mA   11.1 mV
+  M6 (300.186,  13.065) to (306.216,  13.065)   1.36 mA   10.9 mV
+
+With the M7 straps of each rail 5.4 um apart (``top-route-5``) the top reads
+1.78% (VDD) and 1.37% (VSS) against 2%. Routing stayed clean (no overflow,
+no router marker) and setup after detailed routing rose to +12.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - M7 pitch, M8 and M9 pitch
+     - VDD drop
+     - VSS drop
+   * - ``top-route-2``
+     - 10.8, 12.5 and 25 um (1.6 um straps)
+     - 2.85%
+     - 2.80%
+   * - ``top-route-4``
+     - 10.8, 8 and 10 um (1.8 um straps)
+     - 2.25%
+     - 1.92%
+   * - ``top-route-5``
+     - 5.4, 8 and 10 um
+     - 1.78%
+     - 1.37%
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
+``de9c2cc`` (run ``release-1``, build folder outside the checkout, 4 layout
+threads, 8 sign-off cores): both levels rebuilt from the RTL to GDS, the
+slice's whole run, then the top's, then the project's checks. The first
+whole run of the top recorded its figures into ``runs/signoff.csv``
+(``--record``), so its record check was not compared. Excerpt in
+``runs/excerpts/release_1_signoff.txt``::
+
+  SIGNOFF PASS dwc_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS dwc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock check printed N/A because the release checkout had no lock folder
+beside it; it passes in the working tree (``make bench-dwc_top``).
+
+The top reads setup +14.3 ps and hold +8.4 ps, IR 1.78%, DRC with no rule
+beyond the stock ones (251,336 stock markers, not judged), 0 router
+markers. The project's checks on the same build: scan shift through every
+chain of both final netlists, flat timing (setup +11.1 ps at SS, hold
++8.4 ps at FF, both modes), the floorplan checks of both levels, the slice's
+shares and the four-state reset check pass. Two fail:
+
+- the flat clock report, on three figures: the derated skew reads 100.5 ps
+  (45.0 ps nominal), the slice clock ports 291.0 to 293.3 ps against the
+  budget of 295 to 305 ps, and the fabric flops 423.1 to 515.1 ps derated
+  (460.9 to 474.7 ps nominal);
+- the top's hold cells, 16.7% of its cell area (7.7% of the engine's).
+
+On ``top-route-4``, with the M7 straps 10.8 um apart, the same report had
+read 98.5 ps and 299.6 to 300.7 ps: doubling the M7 straps moved the clock
+routes and took the slice ports 7 to 9 ps earlier than the tree's estimate.
