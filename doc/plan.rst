@@ -158,18 +158,22 @@ which put the slice flops about 30 ps ahead of the top's in the flat design
 are hung on the register tree after it is built, 60 to 120 ps early, which
 gives the line-buffer read its margin and removes most SRAM hold buffers.
 
-As built (run ``top-route-4``), read flat with both levels' extracted
-parasitics at SS, the slice ports lie at 299.6 to 300.7 ps and the slice
-flops 158 to 173 ps after them. Core flops of both levels lie at 450 to
-494 ps (nominal skew 44 ps, derated skew 98.5 ps with the shared path
-credited), the fabric flops at 466 to 481 ps and the top's SRAM clocks 71 to
-101 ps ahead of its flops. The top's tree is built from taps fed by padded
-chains from one junction in the spine, and the slowest tap already reaches
-the target, so no trunk padding was added and only the junction, about
-137 ps, is common to every sink. The fabric flops miss the window once
-derated (428 to 522 ps): the timer's early and late slews and the 5% derate
-together move a 470 ps arrival by about 8% each way, which leaves the
-fabric flops about 4 ps of the 80 ps window.
+As built (run ``release-1``), read flat with both levels' extracted
+parasitics at SS, the slice ports lie at 291.0 to 293.3 ps and the slice
+flops 158 to 174 ps after them. Core flops of both levels lie at 444 to
+489 ps (nominal skew 45 ps, derated skew 100.5 ps with the shared path
+credited), the fabric flops at 461 to 475 ps and the top's SRAM clocks 70 to
+99 ps ahead of its flops. The tree builds the slice ports to 300 ps on its
+placement estimate; with the M7 power straps 5.4 um apart the routed H arms
+read 7 to 9 ps faster, where they had matched with the straps 10.8 um apart
+(299.6 to 300.7 ps, derated skew 98.5 ps, run ``top-route-4``). The top's
+tree is built from taps fed by padded chains from one junction in the
+spine, and the slowest tap already reaches the target, so no trunk padding
+was added and only the junction, about 137 ps, is common to every sink. The
+derated skew, the slice ports and the fabric window once derated are open
+(``signoff/pending``). For the fabric flops, the timer's early and late
+slews and the 5% derate together move a 470 ps arrival by about 8% each
+way, which leaves them about 4 ps of the 80 ps window.
 
 ``ring_clk`` (200 MHz) is asynchronous to ``clk``. Its only crossings are the
 ring handshake toggles and the reset copies, each bounded by one core period
@@ -310,8 +314,24 @@ The project's own scripts cover what it does not measure.
   levels' extracted SPEF, in each mode with its own SDC, at SS and FF in
   separate sessions, and fails on any negative slack or any missing or
   estimated parasitics.
-- Scan shift. ``make scan-check`` traces every chain of a placed netlist and
+- Scan shift. ``make scan-check`` traces every chain of a netlist and
   shifts a walking one and random bits through all of them in the
-  simulator, the top with the slice netlists inside.
-- Four-state reset check. The script in ``tools/`` runs the bench's
+  simulator, the top with the slice netlists inside: the placed netlists in
+  CI, the final ones in ``make signoff``.
+- Four-state reset check. ``make reset-check`` runs the bench's
   ``known_outputs`` test in four states.
+
+``make signoff`` runs the sign-off command on each level and then all of
+these on the same build. The design counts as signed off when that gives
+SIGNOFF PASS at both levels and every one of these checks passes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e4e583d``. Its last changes were those that
+the top's layout runs asked for (``runs/top_closure.rst``): the beat
+register's clock gate on ``act_tready``, the pause after the last descriptor
+beat, the result flags registered beside the result port, the kept arms of
+the reset synchronizer's test bypass and the line buffer's assertion after a
+first reset. Later changes to the frozen design are ECO scripts on its
+routed database, with any RTL change as a patch in ``eco/``.
