@@ -67,9 +67,15 @@ Power
 -----
 
 The block has one supply pair. M8 and M9 carry the power mesh, and the
-bumps are expected 50 um apart on each rail. Static IR drop is held to 2%
-inside the top and 1% inside each slice, which leaves the SoC nothing of the
-3% per rail at the block's bumps.
+bumps are expected 50 um apart on each rail, VDD rows and VSS rows 25 um
+apart, each bump a 16 um pad over an M9 strap of its rail. The M9 straps
+are 1.8 um wide and 10 um apart on each rail, VDD at 6.28 um and VSS at
+3.48 um from the west edge plus multiples of 10 um, and the sign-off's bump
+positions are in ``signoff/dwc_top.toml`` (written by
+``scripts/bump_sources.py``). Static IR drop is held to 2% inside the top and
+1% inside each slice, which leaves the SoC nothing of the 3% per rail at the
+block's bumps. The release run reads 1.78% (VDD) and 1.37% (VSS) at the top
+and 0.47% in a slice, at 168 mW for the whole engine on the workload.
 
 Test
 ----
