@@ -28,5 +28,17 @@ proc pnr_clock_tree_options {} {
 proc pnr_repair_routed {setup_margin hold_margin extraction_rules route_args} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $extraction_rules] -route_args $route_args \
-    -repair_args {-skip_pin_swap}
+    -repair_args {-skip_pin_swap} -hold_args [pnr_hold_options]
+}
+
+# Hold repair: laypnr also pads ends that meet the hold margin narrowly. At
+# the top that took 4,812 delay cells on global routes where 66 ends missed
+# the margin (run release-1). A block that sets ::eco(hold_padding) to 0 gets
+# -hold_missed_only, which mends the ends that miss the margin and leaves the
+# others as they are.
+proc pnr_hold_options {} {
+  if {[info exists ::eco(hold_padding)] && !$::eco(hold_padding)} {
+    return {-hold_missed_only}
+  }
+  return {}
 }
