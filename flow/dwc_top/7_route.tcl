@@ -26,7 +26,7 @@ global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $::eco(setup_margin)
 set before [repair_instance_names]
 unset_dont_use [get_lib_cells $::eco(hold_cells)]
-repair_timing -hold -hold_margin $::eco(hold_margin)
+repair_hold $::eco(hold_margin)
 repair_report_hold 7_route $before $::eco(max_buffer_share)
 detailed_placement
 global_connect

@@ -21,7 +21,11 @@ corners_report_timing 8_eco_before
 lassign [repair_worst_slacks] setup hold
 puts [format "eco: setup %.1f ps, hold %.1f ps before repair" $setup $hold]
 set before [repair_instance_names]
-unset_dont_use [get_lib_cells $::eco(hold_cells)]
+# The delay cells stay barred here: the routed repair also buffers long nets
+# for slew, and a delay cell chosen there to drive the slices' test_mode pins
+# gave them 379 ps against their 320 ps limit at sign-off (run top-tree-c),
+# where the constant net shows no slew to the flow. Hold needs only a few
+# cells at this stage.
 file delete -force $::build_dir/reports/8_eco.drc.rpt
 if {[info commands pnr_repair_routed] ne ""} {
   pnr_repair_routed $::eco(eco_setup_margin) $::eco(eco_hold_margin) $::platform_dir/rcx_patterns.rules \

@@ -9,6 +9,8 @@
 set ::eco(hold_margin) 6              ;# ps, beyond the 10 ps uncertainty
 set ::eco(hold_cells) {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 set ::eco(max_buffer_share) 0.10
+# Hold repair mends the ends that miss the margin and pads no others.
+set ::eco(hold_padding) 0
 
 # SETUP
 set ::eco(setup_margin) 10            ;# ps

@@ -176,3 +176,13 @@ proc repair_swap_to_slvt {paths} {
   puts "eco: $swapped cells of the worst paths swapped to SLVT"
   return $swapped
 }
+
+# Hold repair to the margin, with the options that the place and route tool's
+# hook adds for the block.
+proc repair_hold {margin} {
+  set options {}
+  if {[info commands pnr_hold_options] ne ""} {
+    set options [pnr_hold_options]
+  }
+  repair_timing -hold -hold_margin $margin {*}$options
+}
