@@ -76,7 +76,8 @@ $(BUILD)/$(1)/5_place.stamp: $(BUILD)/$(1)/4_global_place.odb FORCE
 
 # Stages from the clock tree on also read the clock and repair settings.
 $(BUILD)/$(1)/6_cts.stamp: $(BUILD)/$(1)/5_place.odb FORCE
-	$$(stamp) $(BUILD)/$(1)/5_place.odb $(call stage_script,$(1),6_cts) $(wildcard flow/$(1)/tree.tcl) $(call late_inputs,$(1))
+	$$(stamp) $(BUILD)/$(1)/5_place.odb $(call stage_script,$(1),6_cts) $(wildcard flow/$(1)/tree.tcl flow/$(1)/tap_corrections.tcl) \
+	  $(call late_inputs,$(1))
 
 $(BUILD)/$(1)/7_route.stamp: $(BUILD)/$(1)/6_cts.odb FORCE
 	$$(stamp) $(BUILD)/$(1)/6_cts.odb $(call stage_script,$(1),7_route) $(call late_inputs,$(1))

@@ -7,6 +7,7 @@ flow_start
 corners_load 5_place
 source flow/$::block/clock.tcl
 source flow/$::block/eco.tcl
+set corrections_file flow/$::block/tap_corrections.tcl
 set_dont_use $::kit(dont_use)
 set_routing_layers -signal $::routing(min_layer)-$::routing(max_layer)
 set block [ord::get_db_block]
@@ -126,14 +127,47 @@ foreach item $srams {
   incr index
 }
 
-# BALANCE AND TRUNK
+# ROUTED CORRECTIONS
+# Each tap's aim moves by the correction measured on a routed run, if the
+# block has any. One that names no tap of this placement stops the stage.
+set ::tree_correction [dict create]
+if {[file exists $corrections_file]} {
+  source $corrections_file
+  dict for {name value} $::clock(tap_corrections) {
+    if {![dict exists $taps $name]} {
+      error "tree: a routed correction names $name, which is no tap of this placement"
+    }
+    set tap [dict get $taps $name]
+    dict set taps $name [lreplace $tap 3 3 [expr {[lindex $tap 3] + $value}]]
+    dict set ::tree_correction $name $value
+  }
+  puts "tree: [dict size $::tree_correction] routed corrections"
+}
+
+# BALANCE, SPLIT, TRIM AND TRUNK
+# Each gate's taps are balanced and trimmed among themselves first, then the
+# chains from the junction. Chains with padding to spare then move behind the
+# splitters, are balanced again to the same target and trimmed.
 foreach team $teams {
   set taps [tree_balance $taps $team $buffer $::clock(step) $::clock(rounds) ss]
+  set taps [tree_trim $taps $team $::tree_target($team) $::clock(trim_masters) $::clock(trim_tolerance) \
+    $::clock(trim_rounds) ss]
 }
 set taps [tree_balance $taps {} $buffer $::clock(step) $::clock(rounds) ss]
+set target $::tree_target()
+set taps [tree_split $taps $junction_net $junction_at $::clock(repeater_distance) $buffer \
+  $::clock(split_padding) $::clock(split_fanout) $::clock(split_buffers)]
+set taps [tree_balance $taps {} $buffer $::clock(step) $::clock(rounds) ss $target]
+set taps [tree_trim $taps {} $target $::clock(trim_masters) $::clock(trim_tolerance) $::clock(trim_rounds) ss]
+# The trunk samples the register taps, whose offsets are 0 before routed
+# corrections.
 set sample {}
 dict for {name tap} $taps {
-  if {[lindex $tap 3] == 0 && [lindex $tap 6] eq ""} {
+  set base [lindex $tap 3]
+  if {[dict exists $::tree_correction $name]} {
+    set base [expr {$base - [dict get $::tree_correction $name]}]
+  }
+  if {$base == 0 && [lindex $tap 6] eq ""} {
     lappend sample {*}[lindex $tap 4]
   }
 }
@@ -164,7 +198,7 @@ set before [repair_instance_names]
 # 60 ps at SS, because its minimum delay counts from the mean register arrival
 # with the early derate and the capturing flop takes the late one.
 unset_dont_use [get_lib_cells $::eco(hold_cells)]
-repair_timing -hold -hold_margin $::eco(hold_margin)
+repair_hold $::eco(hold_margin)
 repair_report_hold 6_cts $before $::eco(max_buffer_share)
 
 # DETAILED PLACEMENT

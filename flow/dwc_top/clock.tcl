@@ -22,13 +22,26 @@ set ::clock(region_bands) {12.0 104.0 117.0 209.0}
 set ::clock(repeater_distance) 60.0       ;# um between chain buffers before padding
 set ::clock(step) 16.0                    ;# ps, about one chain buffer at SS
 set ::clock(rounds) 5
+# Trim: the last chain buffers of a tap are weakened one size at a time until
+# the tap meets its aim within the tolerance.
+set ::clock(trim_masters) {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+set ::clock(trim_tolerance) 2.0         ;# ps
+set ::clock(trim_rounds) 12
+# Splitters: chains with padding to spare move off the junction, about ten
+# behind each splitter buffer.
+set ::clock(split_padding) 3            ;# chain buffers beyond the repeaters that a chain needs to move
+set ::clock(split_fanout) 10            ;# chains a splitter
+set ::clock(split_buffers) 2            ;# chain buffers that a splitter's delay replaces
 set ::clock(sample) 30                    ;# registers a tap whose mean is taken
 
 # TARGETS AT SS
 # A slice flop sits about 167 ps after its clock port in the flat design, so
-# its port is brought to 300 ps to meet the top's flops at 470 ps.
+# its port is brought to 300 ps to meet the top's flops at 470 ps. These are
+# aims on the placement estimate; the routed corrections in
+# tap_corrections.tcl (made by scripts/tap_offsets.py from a routed run) move
+# each tap and the slice ports to their aims once routed.
 set ::clock(flop_target) 470.0
-set ::clock(slice_port_target) 300.0
+set ::clock(slice_port_target) 304.0
 set ::clock(sram_ahead) 90.0              ;# ps, middle of the 60 to 120 ps window
 
 # MACRO CLOCK PINS

@@ -194,7 +194,8 @@ proc tree_gate_reach {gate} {
 # Pads the chains of one team until each tap reaches the team's slowest tap
 # before padding, plus its own offset, in rounds, each from fresh estimates.
 # taps is a dict of name to {tap path count offset sample source team}.
-proc tree_balance {taps team master step rounds corner} {
+# A target given in fixed holds the team to it in place of its slowest tap.
+proc tree_balance {taps team master step rounds corner {fixed ""}} {
   for {set round 0} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set means {}
@@ -203,10 +204,16 @@ proc tree_balance {taps team master step rounds corner} {
       if {[lindex $tap 6] ne $team} continue
       set mean [tree_mean [lindex $tap 4] $corner]
       dict set means $name $mean
-      set slowest [expr {max($slowest, $mean - [lindex $tap 3])}]
+      # The target comes from the offsets before routed corrections, so that
+      # a correction moves its own tap and not the whole tree.
+      set base [lindex $tap 3]
+      if {[info exists ::tree_correction] && [dict exists $::tree_correction $name]} {
+        set base [expr {$base - [dict get $::tree_correction $name]}]
+      }
+      set slowest [expr {max($slowest, $mean - $base)}]
     }
     if {$round == 0} {
-      set target $slowest
+      set target [expr {$fixed eq "" ? $slowest : $fixed}]
     }
     set changed 0
     dict for {name tap} $taps {
@@ -227,6 +234,139 @@ proc tree_balance {taps team master step rounds corner} {
     if {[lindex $tap 6] ne $team} continue
     puts [format "tree: %s %d chain buffers, %.1f ps, offset %.0f ps" $name [lindex $tap 2] [dict get $means $name] [lindex $tap 3]]
   }
+  set ::tree_target($team) $target
+  return $taps
+}
+
+# SPLITTERS
+# Every chain starts at the junction, so its output net carries some fifty
+# buffer inputs. The kit gives each input pin a capacitance range, and the
+# timer takes the low end for early arrivals and the high end for late ones:
+# on that one net the two differed by 27 fF, and early and late arrivals at
+# the fabric flops came 31 ps apart with no derate, 12 ps of it at the
+# junction alone. Chains with padding to spare move behind a few splitter
+# buffers beside the junction, about ten chains each, and give up the
+# buffers that the splitter's delay replaces. The slow chains, which set the
+# target, stay on the junction. Returns the taps with their new sources.
+proc tree_split {taps junction_net junction_at distance master min_padding per_splitter give_up} {
+  lassign $junction_at jx jy
+  set movable {}
+  dict for {name tap} $taps {
+    lassign $tap cell path count offset sample source team
+    if {$team ne "" || $source ne $junction_net} continue
+    set padding [expr {$count - [tree_path_length $path] / [tree_um $distance]}]
+    if {$padding < $min_padding} continue
+    lassign [[$cell findITerm A] getAvgXY] ok x y
+    lappend movable [list [expr {atan2($y - $jy, $x - $jx)}] $name]
+  }
+  set movable [lsort -real -index 0 $movable]
+  if {![llength $movable]} {
+    puts "tree: no chain has the padding to move behind a splitter"
+    return $taps
+  }
+  set splitters [expr {max(1, int(ceil([llength $movable] / double($per_splitter))))}]
+  set per [expr {int(ceil([llength $movable] / double($splitters)))}]
+  for {set index 0} {$index < [llength $movable]} {incr index} {
+    set group [expr {$index / $per}]
+    set split_net [[ord::get_db_block] findNet clock_split_${group}_net]
+    if {$split_net eq "NULL"} {
+      set split [clock_new_buffer $master clock_split_$group $jx $jy]
+      [$split findITerm A] connect $junction_net
+      set split_net [tree_new_net clock_split_${group}_net]
+      [$split findITerm Y] connect $split_net
+    }
+    set name [lindex $movable $index 1]
+    lassign [dict get $taps $name] cell path count offset sample source team
+    set count [expr {max(0, $count - $give_up)}]
+    tree_set_chain $name $split_net $cell $path $count $master
+    dict set taps $name [list $cell $path $count $offset $sample $split_net $team]
+  }
+  puts "tree: [llength $movable] chains behind $splitters splitters, the rest on the junction"
+  return $taps
+}
+
+# TRIM
+# One chain buffer moves the arrival by about 16 ps, so the balance leaves
+# each tap up to 8 ps off its target. The trim takes a tap that is late by
+# more than the tolerance back one chain buffer, and then weakens the chain's
+# last buffers one size at a time, from masters listed strongest first,
+# until the tap meets its target within the tolerance. A step that overshoots
+# is undone.
+proc tree_trim {taps team target masters tolerance rounds corner} {
+  set state {}
+  dict for {name tap} $taps {
+    if {[lindex $tap 6] ne $team} continue
+    dict set state $name {open {} 0.0}
+  }
+  set block [ord::get_db_block]
+  for {set round 0} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    dict for {name tap} $taps {
+      if {![dict exists $state $name]} continue
+      lassign [dict get $state $name] status undo before
+      if {$status ne "open"} continue
+      lassign $tap cell path count offset sample source member
+      set error [expr {$target + $offset - [tree_mean $sample $corner]}]
+      if {$error < -$tolerance} {
+        if {$undo ne ""} {
+          # Overshot: keep whichever of the last two is nearer.
+          if {-$error > $before} {
+            lassign $undo inst old
+            $inst swapMaster $old
+            incr changed
+          }
+          dict set state $name {done {} 0.0}
+        } elseif {$round == 0 && $count > 0} {
+          incr count -1
+          tree_set_chain $name $source $cell $path $count [[ord::get_db] findMaster [lindex $masters 0]]
+          dict set taps $name [lreplace $tap 2 2 $count]
+          incr changed
+        } else {
+          dict set state $name {done {} 0.0}
+        }
+        continue
+      }
+      if {$error <= $tolerance || $round == $rounds} {
+        dict set state $name {done {} 0.0}
+        continue
+      }
+      set step {}
+      for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+        set inst [$block findInst ${name}_chain_$index]
+        set level [lsearch -exact $masters [[$inst getMaster] getName]]
+        if {$level >= 0 && $level < [llength $masters] - 1} {
+          set step [list $inst [$inst getMaster] [[ord::get_db] findMaster [lindex $masters [expr {$level + 1}]]]]
+          break
+        }
+      }
+      if {$step eq ""} {
+        dict set state $name {done {} 0.0}
+        continue
+      }
+      lassign $step inst old new
+      $inst swapMaster $new
+      dict set state $name [list open [list $inst $old] $error]
+      incr changed
+    }
+    if {$changed == 0} break
+  }
+  estimate_parasitics -placement
+  set worst 0.0
+  dict for {name tap} $taps {
+    if {![dict exists $state $name]} continue
+    lassign $tap cell path count offset sample
+    set error [expr {[tree_mean $sample $corner] - $target - $offset}]
+    set worst [expr {max($worst, abs($error))}]
+    set weak 0
+    for {set index 0} {$index < $count} {incr index} {
+      if {[[[$block findInst ${name}_chain_$index] getMaster] getName] ne [lindex $masters 0]} {
+        incr weak
+      }
+    }
+    puts [format "tree: trim %s %d chain buffers, %d weakened, %+.1f ps from target" $name $count $weak $error]
+  }
+  puts [format "tree: team '%s' trimmed in %d rounds, worst tap %.1f ps from %.1f ps" $team $round $worst $target]
   return $taps
 }
 
