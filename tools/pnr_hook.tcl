@@ -25,10 +25,21 @@ proc pnr_clock_tree_options {} {
 # Repair on a routed layout: laypnr's own command mends setup, hold and slew
 # on extracted parasitics, routes and extracts each round again, and takes
 # back a round that made things worse.
-proc pnr_repair_routed {setup_margin hold_margin extraction_rules route_args} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+# With hold_cells given it runs in two passes: setup, slew and capacitance
+# first with the delay cells barred, so that no delay cell drives a long net
+# for slew, then hold with the delay cells and no electrical repair.
+proc pnr_repair_routed {setup_margin hold_margin extraction_rules route_args {hold_cells {}}} {
+  set common [list -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $extraction_rules] -route_args $route_args \
-    -repair_args {-skip_pin_swap} -hold_args [pnr_hold_options]
+    -repair_args {-skip_pin_swap} -hold_args [pnr_hold_options]]
+  if {$hold_cells eq ""} {
+    repair_routed_timing {*}$common
+    return
+  }
+  repair_routed_timing {*}$common -skip_hold
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_routed_timing {*}$common -skip_design
+  set_dont_use [get_lib_cells $hold_cells]
 }
 
 # Hold repair: laypnr also pads ends that meet the hold margin narrowly. At
