@@ -13,3 +13,11 @@ top-route-4,dwc_top,9_final,8.8,0.0,30.0,8.0,0,0,4282.4,65.2,input paths off the
 top-route-5,dwc_top,9_final,8.8,0.0,29.8,8.3,0,0,4293.6,65.2,M7 straps of each rail 5.4 um apart; IR 1.78% VDD and 1.37% VSS
 release-1,dwc_slice,signoff,11.5,0.0,,9.1,0,0,3853.9,53.5,make signoff from a clean checkout of de9c2cc; SIGNOFF PASS; DRC no rule beyond the stock ones
 release-1,dwc_top,signoff,14.3,0.0,,8.4,0,0,4293.6,65.2,make signoff from a clean checkout of de9c2cc; SIGNOFF PASS; IR 1.78%; own checks: clock report 3 misses and top hold share 16.7%
+top-tree-a,dwc_top,9_final,9.4,0.0,29.4,7.4,0,0,4387.1,65.3,splitters and trim; hold cells 16.5%; derated skew 100.5 ps; slice ports 306.5-309.2 ps; fabric derated 433.5-518.1 ps
+top-tree-b,dwc_top,9_final,8.1,0.0,5.3,4.0,0,0,4251.8,65.1,trim alone; hold cells 15.7%; derated skew 101.2 ps; fabric derated 429.1-524.7 ps
+top-tree-c,dwc_top,9_final,10.9,0.0,6.5,2.4,0,0,4110.9,65.0,splitters and trim; hold repair without padding: hold cells 9.3%; derated skew 99.1 ps; sign-off slack passed and electrical failed on the slices' test_mode slew
+top-tree-d,dwc_top,8_eco,-73.3,-641.4,4.9,2.2,0,0,3974.0,,routed corrections for every tap; a 21 um parser net routed 209 um round; stopped
+top-tree-e,dwc_top,9_final,10.9,0.0,6.5,2.4,0,0,4110.9,65.0,slice ports aimed 4 ps earlier on the estimate; the same tree as top-tree-c
+top-tree-f,dwc_top,9_final,8.6,0.0,6.9,2.8,0,0,3941.2,64.8,routed corrections for the fabric taps and slice ports; slice ports 299.4-301.4 ps; derated skew 97.3 ps; fabric derated 428.6-510.1 ps
+top-tree-g,dwc_top,7_route,-113.8,-1297.1,10.8,0.6,0,0,,,second round of fabric corrections; 1503 router markers before they cleared and a parser net routed 211 um round; stopped
+top-tree-h,dwc_top,9_final,8.7,0.0,11.6,6.3,0,0,3938.9,64.8,top-tree-f with the routed repair's hold margin at 6 ps and no delay cells; sign-off slack (+24.5 setup and +1.3 ps hold) and electrical passed; flat timing failed (setup -3.8 ps on two scan_out ports and hold -1.3 ps on four activation inputs)

@@ -21,15 +21,15 @@ corners_report_timing 8_eco_before
 lassign [repair_worst_slacks] setup hold
 puts [format "eco: setup %.1f ps, hold %.1f ps before repair" $setup $hold]
 set before [repair_instance_names]
-# The delay cells stay barred here: the routed repair also buffers long nets
-# for slew, and a delay cell chosen there to drive the slices' test_mode pins
-# gave them 379 ps against their 320 ps limit at sign-off (run top-tree-c),
-# where the constant net shows no slew to the flow. Hold needs only a few
-# cells at this stage.
+# The delay cells serve the hold pass only: the routed repair also buffers
+# long nets for slew, and a delay cell chosen there to drive the slices'
+# test_mode pins gave them 379 ps against their 320 ps limit at sign-off
+# (run top-tree-c), where the constant net shows no slew to the flow.
 file delete -force $::build_dir/reports/8_eco.drc.rpt
 if {[info commands pnr_repair_routed] ne ""} {
   pnr_repair_routed $::eco(eco_setup_margin) $::eco(eco_hold_margin) $::platform_dir/rcx_patterns.rules \
-    [list -output_drc $::build_dir/reports/8_eco.drc.rpt -droute_end_iter $::routing(end_iteration)]
+    [list -output_drc $::build_dir/reports/8_eco.drc.rpt -droute_end_iter $::routing(end_iteration)] \
+    $::eco(hold_cells)
 } else {
   puts "eco: the place and route tool has no repair on routed layouts, so none is made"
 }

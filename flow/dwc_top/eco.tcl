@@ -16,7 +16,13 @@ set ::eco(hold_padding) 0
 set ::eco(setup_margin) 10            ;# ps
 
 # ECO ON THE ROUTED BLOCK
-set ::eco(eco_hold_margin) 2          ;# ps
-set ::eco(eco_setup_margin) 8         ;# ps
+# The flat design reads the port paths about 8 ps worse than the top alone:
+# its mean clock arrival, which the port budgets count from, takes in the
+# slices' flops, which sit about 8 ps ahead of the top's, and the slice's
+# timing model reads a little better than its netlist. Run top-tree-h met
+# 6 ps of hold and 8 ps of setup alone and missed flat hold by 1.3 ps and
+# flat setup by 3.8 ps, so the routed repair keeps 10 and 20 ps in hand.
+set ::eco(eco_hold_margin) 10         ;# ps
+set ::eco(eco_setup_margin) 20        ;# ps
 set ::eco(port_buffer) BUFx4_ASAP7_75t_L
 set ::eco(slvt_paths) 40
