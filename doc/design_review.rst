@@ -210,3 +210,26 @@ interface specification. Each was worked through the plan in the same way.
        before they leave the gather.
      - The top's sign-off slack check; bench run ``workload``, which reads
        ``LAYERS`` and ``RESULT_BEATS`` after its two layers.
+   * - The top's hold repair also padded ends that already met its margin:
+       on global routes 66 ends were under the 6 ps margin and it inserted
+       4,812 delay cells, so the top's hold cells reached 16.7% of its cell
+       area against the 10% limit.
+     - medium
+     - Hold repair mends only the ends that miss its margin. The routed
+       repair keeps 10 ps in hand, because the flat design read the port
+       paths up to 8 ps worse than the top alone.
+     - The top's cell shares (``make check-shares-dwc_top``), its sign-off
+       slack check at FF and flat timing (runs ``top-tree-c`` to
+       ``top-tree-h3``).
+   * - Every chain of the top's tree started on the junction's net, some
+       fifty buffer inputs. The kit's pin capacitance ranges, read low for
+       early and high for late arrivals, put each fabric flop's early and
+       late arrival 31 ps apart with no derate, and with the 5% derate the
+       fabric flops spanned 423 to 515 ps against 430 to 510 ps.
+     - medium
+     - Chains with padding to spare sit behind splitter buffers; each tap
+       is trimmed to its aim by buffer size, and the fabric taps and slice
+       ports get corrections measured on a routed run. The gap is about
+       23 ps and the window is still 1.4 ps short at its early end.
+     - The flat clock report (``make clock-report``) on the routed top
+       (``runs/top_tree.rst``).

@@ -158,22 +158,39 @@ which put the slice flops about 30 ps ahead of the top's in the flat design
 are hung on the register tree after it is built, 60 to 120 ps early, which
 gives the line-buffer read its margin and removes most SRAM hold buffers.
 
-As built (run ``release-1``), read flat with both levels' extracted
-parasitics at SS, the slice ports lie at 291.0 to 293.3 ps and the slice
-flops 158 to 174 ps after them. Core flops of both levels lie at 444 to
-489 ps (nominal skew 45 ps, derated skew 100.5 ps with the shared path
-credited), the fabric flops at 461 to 475 ps and the top's SRAM clocks 70 to
-99 ps ahead of its flops. The tree builds the slice ports to 300 ps on its
-placement estimate; with the M7 power straps 5.4 um apart the routed H arms
-read 7 to 9 ps faster, where they had matched with the straps 10.8 um apart
-(299.6 to 300.7 ps, derated skew 98.5 ps, run ``top-route-4``). The top's
-tree is built from taps fed by padded chains from one junction in the
-spine, and the slowest tap already reaches the target, so no trunk padding
-was added and only the junction, about 137 ps, is common to every sink. The
-derated skew, the slice ports and the fabric window once derated are open
-(``signoff/pending``). For the fabric flops, the timer's early and late
-slews and the 5% derate together move a 470 ps arrival by about 8% each
-way, which leaves them about 4 ps of the 80 ps window.
+As built (run ``top-tree-h3``), read flat with both levels' extracted
+parasitics at SS, the slice ports lie at 300.0 to 302.0 ps and the slice
+flops 158 to 173 ps after them. Core flops of both levels lie at 454 to
+492 ps (nominal skew 37.7 ps, derated skew 97.6 ps with the shared path
+credited), the fabric flops at 462.3 to 474.3 ps and the top's SRAM clocks
+79 to 88 ps ahead of its flops.
+
+The top's tree is built from taps fed by padded chains from one junction
+in the spine. The slowest taps, those of the clock gates whose registers
+spread over the die, already reach the target without padding, so the
+trunk gets none and only the junction, about 100 ps, is common to every
+sink. Three measures hold the rest together:
+
+- Splitters. The kit gives every input pin a capacitance range, and the
+  timer reads the low end early and the high end late. With some fifty
+  chain heads on the junction's net, that put each fabric flop's early and
+  late arrivals 31 ps apart with no derate. Chains with padding to spare
+  sit behind five splitter buffers beside the junction, and the gap is
+  about 23 ps.
+- Trim. A chain buffer is worth about 16 ps, so after the coarse balance
+  the last buffers of each chain are weakened one size at a time until its
+  tap meets the aim within 2 ps on the estimate.
+- Routed corrections. Once routed the taps land up to 8 ps either side of
+  their estimate. ``scripts/tap_offsets.py`` reads the flat clock report's
+  arrivals of a routed run and writes the shift of each fabric tap and of
+  the slice ports to its aim (``flow/dwc_top/tap_corrections.tcl``,
+  measured on run ``top-tree-c``).
+
+The fabric window once derated is open (``signoff/pending``): with the
+23 ps gap and the 5% derate each way, the 80 ps window leaves each fabric
+tap about 4 ps either side of 469 ps, and the corrected taps landed 4 to
+6 ps off their aims once routed. The runs behind these figures are in
+``runs/top_tree.rst``.
 
 ``ring_clk`` (200 MHz) is asynchronous to ``clk``. Its only crossings are the
 ring handshake toggles and the reset copies, each bounded by one core period
@@ -225,6 +242,17 @@ cycle. With minimum delays of 0, every input bit needs its capture skew plus
 10 ps of hold uncertainty and the flop's hold time as path delay, which is one
 or two hold buffers. For the top's 1,300 port bits that is about 150 um2,
 well inside the 10% hold-buffer limit.
+
+As built the port paths take more: the capture is read late and the mean
+arrival that the budget counts from early, and with the derate that is
+about 40 ps at FF, four or five delay cells an input. Hold repair mends
+only the ends that miss its margin and pads none that meet it. The margin
+is 6 ps in the stages up to global routing and 10 ps in the routed repair,
+on top of the 10 ps uncertainty, because the flat design reads the port
+paths about 8 ps worse than the top alone: its mean clock arrival takes in
+the slices' flops, which sit about 8 ps ahead of the top's. The top's hold
+cells come to 382 um2, 9.7% of its cell area and 6.1% of the engine's (run
+``top-tree-h3``); padding had taken them to 16.7% (``release-1``).
 
 The line-buffer read is the SRAM's clock to output (218 ps, 240 ps with the
 10% derate on its typical-only view) plus the bank select and row gating into

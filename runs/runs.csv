@@ -20,4 +20,6 @@ top-tree-d,dwc_top,8_eco,-73.3,-641.4,4.9,2.2,0,0,3974.0,,routed corrections for
 top-tree-e,dwc_top,9_final,10.9,0.0,6.5,2.4,0,0,4110.9,65.0,slice ports aimed 4 ps earlier on the estimate; the same tree as top-tree-c
 top-tree-f,dwc_top,9_final,8.6,0.0,6.9,2.8,0,0,3941.2,64.8,routed corrections for the fabric taps and slice ports; slice ports 299.4-301.4 ps; derated skew 97.3 ps; fabric derated 428.6-510.1 ps
 top-tree-g,dwc_top,7_route,-113.8,-1297.1,10.8,0.6,0,0,,,second round of fabric corrections; 1503 router markers before they cleared and a parser net routed 211 um round; stopped
-top-tree-h,dwc_top,9_final,8.7,0.0,11.6,6.3,0,0,3938.9,64.8,top-tree-f with the routed repair's hold margin at 6 ps and no delay cells; sign-off slack (+24.5 setup and +1.3 ps hold) and electrical passed; flat timing failed (setup -3.8 ps on two scan_out ports and hold -1.3 ps on four activation inputs)
+top-tree-h,dwc_top,9_final,9.8,0.0,6.9,2.7,0,0,3937.2,64.8,top-tree-f with the routed repair barred from the delay cells (hold margin 2 ps); sign-off electrical passed and hold missed by 1.2 ps on three activation inputs at FF
+top-tree-h2,dwc_top,9_final,8.7,0.0,11.6,6.3,0,0,3938.9,64.8,routed repair hold margin 6 ps; sign-off slack and electrical passed (setup +24.5 ps and hold +1.3 ps); flat timing failed (setup -3.8 ps on two scan_out ports and hold -1.3 ps on four activation inputs)
+top-tree-h3,dwc_top,9_final,16.2,0.0,21.1,9.8,0,0,3944.9,64.8,routed repair in two passes (delay cells for hold only) keeping 20 ps of setup and 10 ps of hold; sign-off slack +32.8 ps and +4.6 ps; flat +11.1 and +3.0 ps; hold cells 9.7%; clock report misses only the fabric window derated (428.6-510.0 ps)
