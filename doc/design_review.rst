@@ -220,7 +220,7 @@ interface specification. Each was worked through the plan in the same way.
        paths up to 8 ps worse than the top alone.
      - The top's cell shares (``make check-shares-dwc_top``), its sign-off
        slack check at FF and flat timing (runs ``top-tree-c`` to
-       ``top-tree-h3``).
+       ``top-tree-h3``, ``release-2``).
    * - Every chain of the top's tree started on the junction's net, some
        fifty buffer inputs. The kit's pin capacitance ranges, read low for
        early and high for late arrivals, put each fabric flop's early and
@@ -230,6 +230,7 @@ interface specification. Each was worked through the plan in the same way.
      - Chains with padding to spare sit behind splitter buffers; each tap
        is trimmed to its aim by buffer size, and the fabric taps and slice
        ports get corrections measured on a routed run. The gap is about
-       23 ps and the window is still 1.4 ps short at its early end.
+       23 ps and the window is still short at its early end: 425.9 ps
+       against 430 ps in run ``release-2``.
      - The flat clock report (``make clock-report``) on the routed top
        (``runs/top_tree.rst``).

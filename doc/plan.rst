@@ -158,12 +158,12 @@ which put the slice flops about 30 ps ahead of the top's in the flat design
 are hung on the register tree after it is built, 60 to 120 ps early, which
 gives the line-buffer read its margin and removes most SRAM hold buffers.
 
-As built (run ``top-tree-h3``), read flat with both levels' extracted
-parasitics at SS, the slice ports lie at 300.0 to 302.0 ps and the slice
+As built (run ``release-2``), read flat with both levels' sign-off
+extraction at SS, the slice ports lie at 297.4 to 299.4 ps and the slice
 flops 158 to 173 ps after them. Core flops of both levels lie at 454 to
-492 ps (nominal skew 37.7 ps, derated skew 97.6 ps with the shared path
-credited), the fabric flops at 462.3 to 474.3 ps and the top's SRAM clocks
-79 to 88 ps ahead of its flops.
+488 ps (nominal skew 34.1 ps, derated skew 96.2 ps with the shared path
+credited), the fabric flops at 459.5 to 470.6 ps and the top's SRAM clocks
+79 to 89 ps ahead of its flops.
 
 The top's tree is built from taps fed by padded chains from one junction
 in the spine. The slowest taps, those of the clock gates whose registers
@@ -189,7 +189,8 @@ sink. Three measures hold the rest together:
 The fabric window once derated is open (``signoff/pending``): with the
 23 ps gap and the 5% derate each way, the 80 ps window leaves each fabric
 tap about 4 ps either side of 469 ps, and the corrected taps landed 4 to
-6 ps off their aims once routed. The runs behind these figures are in
+6 ps off their aims once routed. Derated they read 425.9 to 505.8 ps with
+the sign-off extraction (``release-2``), 428.6 to 510.0 ps with the flow's. The runs behind these figures are in
 ``runs/top_tree.rst``.
 
 ``ring_clk`` (200 MHz) is asynchronous to ``clk``. Its only crossings are the
@@ -252,7 +253,9 @@ on top of the 10 ps uncertainty, because the flat design reads the port
 paths about 8 ps worse than the top alone: its mean clock arrival takes in
 the slices' flops, which sit about 8 ps ahead of the top's. The top's hold
 cells come to 382 um2, 9.7% of its cell area and 6.1% of the engine's (run
-``top-tree-h3``); padding had taken them to 16.7% (``release-1``).
+``release-2``); padding had taken them to 16.7% (``release-1``). Flat
+hold across both levels is met by 0.5 ps at FF on the activation inputs,
+the thinnest margin of the release.
 
 The line-buffer read is the SRAM's clock to output (218 ps, 240 ps with the
 10% derate on its typical-only view) plus the bank select and row gating into

@@ -23,3 +23,5 @@ top-tree-g,dwc_top,7_route,-113.8,-1297.1,10.8,0.6,0,0,,,second round of fabric 
 top-tree-h,dwc_top,9_final,9.8,0.0,6.9,2.7,0,0,3937.2,64.8,top-tree-f with the routed repair barred from the delay cells (hold margin 2 ps); sign-off electrical passed and hold missed by 1.2 ps on three activation inputs at FF
 top-tree-h2,dwc_top,9_final,8.7,0.0,11.6,6.3,0,0,3938.9,64.8,routed repair hold margin 6 ps; sign-off slack and electrical passed (setup +24.5 ps and hold +1.3 ps); flat timing failed (setup -3.8 ps on two scan_out ports and hold -1.3 ps on four activation inputs)
 top-tree-h3,dwc_top,9_final,16.2,0.0,21.1,9.8,0,0,3944.9,64.8,routed repair in two passes (delay cells for hold only) keeping 20 ps of setup and 10 ps of hold; sign-off slack +32.8 ps and +4.6 ps; flat +11.1 and +3.0 ps; hold cells 9.7%; clock report misses only the fabric window derated (428.6-510.0 ps)
+release-2,dwc_slice,signoff,11.5,0.0,,9.1,0,0,3853.9,53.5,make signoff from a clean checkout of 4113017; SIGNOFF PASS; slice identical to release-1
+release-2,dwc_top,signoff,32.8,0.0,,4.6,0,0,3944.9,64.8,make signoff from a clean checkout of 4113017; SIGNOFF PASS; IR 1.78%; own checks pass but the clock report's fabric window derated 425.9-505.8 ps; hold cells 9.7%; flat hold +0.5 ps

@@ -232,3 +232,27 @@ corner loaded, for one fabric flop of ``release-1``: the same early and late
 arrivals to the picosecond, nominal and derated, as in the report's
 two-corner session.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+``4113017`` (run ``release-2``, build folder outside the checkout, 4 layout
+threads, 8 sign-off cores, 64 minutes) rebuilt both levels from the RTL. The
+slice and the top came out identical to the runs above (the top's cell
+shares equal ``top-tree-h3`` cell for cell). Excerpt in
+``runs/excerpts/release_2_signoff.txt``::
+
+  SIGNOFF PASS dwc_slice: 26 passed
+  SIGNOFF PASS dwc_top: 28 passed
+
+The top reads setup +32.8 ps and hold +4.6 ps, IR 1.78% (VDD) and 1.20%
+(VSS), 0 router markers and no DRC rule beyond the stock ones. The
+project's checks on the same build, with the sign-off extraction: scan shift
+through every chain of both final netlists, flat timing (setup +11.1 ps at
+SS, hold +0.5 ps at FF), the cell shares (top hold cells 9.7%), the
+floorplan checks and the four-state reset check pass. The clock report
+passes every figure (slice ports 297.4 to 299.4 ps, derated skew 96.2 ps,
+34.1 ps nominal) but the fabric window derated, 425.9 to 505.8 ps (459.5 to
+470.6 ps nominal): with the sign-off extraction the fabric taps read about
+3 ps earlier than with the flow's.
+
