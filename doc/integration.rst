@@ -74,8 +74,8 @@ are 1.8 um wide and 10 um apart on each rail, VDD at 6.28 um and VSS at
 positions are in ``signoff/dwc_top.toml`` (written by
 ``scripts/bump_sources.py``). Static IR drop is held to 2% inside the top and
 1% inside each slice, which leaves the SoC nothing of the 3% per rail at the
-block's bumps. The release run reads 1.78% (VDD) and 1.37% (VSS) at the top
-and 0.47% in a slice, at 168 mW for the whole engine on the workload.
+block's bumps. Release run ``release-2`` reads 1.78% (VDD) and 1.20% (VSS) at the
+top and 0.47% in a slice, at 168 mW for the whole engine on the workload.
 
 Test
 ----
