@@ -40,7 +40,8 @@ dwc_slice_VIEWS := $(dwc_top_LAYOUT_VIEWS)
 dwc_top_GDS := $(BUILD)/dwc_slice/dwc_slice.gds
 # The slice's line-buffer SRAMs have no layout either.
 dwc_top_EMPTY := $(dwc_slice_MACROS)
-dwc_top_VIEWS :=
+dwc_top_VIEWS := $(BUILD)/dwc_top/dwc_top.lef $(foreach corner,ss tt ff,$(BUILD)/dwc_top/dwc_top_$(corner).lib) \
+  $(foreach mode,func shift,$(BUILD)/dwc_top/dwc_top.$(mode).sdc)
 
 # STAGES
 # Each stage reruns when the hash of its inputs changes, not their dates: the
@@ -119,14 +120,15 @@ gds-$(1): $(BUILD)/$(1)/$(1).gds
 .PHONY: gds-$(1)
 
 # HAND-OFF VIEWS
-# GDS, netlist, extracted SPEF and the constraints as the final stage read
-# them, and for the slice its abstract and timing models.
+# GDS, netlist, extracted SPEF, the abstract and a timing model per corner,
+# and the constraints. A block without constraint views of its own hands on
+# the SDC that its final stage wrote.
 views-$(1): $(BUILD)/$(1)/$(1).gds $($(1)_VIEWS)
 	@mkdir -p $(BUILD)/$(1)/views
 	cp $(BUILD)/$(1)/$(1).gds $($(1)_VIEWS) $(BUILD)/$(1)/views/
 	cp $(BUILD)/$(1)/9_final.v $(BUILD)/$(1)/views/$(1).v
 	cp $(BUILD)/$(1)/9_final.spef $(BUILD)/$(1)/views/$(1).spef
-	cp $(BUILD)/$(1)/9_final.sdc $(BUILD)/$(1)/views/$(1).sdc
+	$(if $(filter %.sdc,$($(1)_VIEWS)),,cp $(BUILD)/$(1)/9_final.sdc $(BUILD)/$(1)/views/$(1).sdc)
 .PHONY: views-$(1)
 endef
 
@@ -153,6 +155,22 @@ $(BUILD)/dwc_slice/dwc_slice_%.lib: $(BUILD)/dwc_slice/9_final.odb flow/stages/a
 
 abstract-dwc_slice: $(dwc_top_LAYOUT_VIEWS)
 .PHONY: abstract-dwc_slice
+
+# TOP VIEWS FOR THE CHIP
+# The top's abstract and models are made as the slice's, with its M8 and M9
+# straps as the supply pins, and the constraints of each mode are written
+# against the routed netlist.
+$(BUILD)/dwc_top/dwc_top.lef: $(BUILD)/dwc_top/9_final.odb $(dwc_top_LAYOUT_VIEWS) flow/stages/top_views.tcl
+	BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top VIEW=lef $(PNR_CMD) flow/stages/top_views.tcl \
+	  > $(BUILD)/dwc_top/logs/top_views_lef.log 2>&1 || (tail -20 $(BUILD)/dwc_top/logs/top_views_lef.log; false)
+
+$(BUILD)/dwc_top/dwc_top_%.lib: $(BUILD)/dwc_top/9_final.odb $(dwc_top_LAYOUT_VIEWS) flow/stages/top_views.tcl
+	BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top VIEW=$* $(PNR_CMD) flow/stages/top_views.tcl \
+	  > $(BUILD)/dwc_top/logs/top_views_$*.log 2>&1 || (tail -20 $(BUILD)/dwc_top/logs/top_views_$*.log; false)
+
+$(BUILD)/dwc_top/dwc_top.%.sdc: $(BUILD)/dwc_top/9_final.odb $(dwc_top_LAYOUT_VIEWS) constraints/dwc_top.%.sdc flow/stages/top_views.tcl
+	BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top VIEW=$* $(PNR_CMD) flow/stages/top_views.tcl \
+	  > $(BUILD)/dwc_top/logs/top_views_$*.log 2>&1 || (tail -20 $(BUILD)/dwc_top/logs/top_views_$*.log; false)
 
 # PICTURES
 $(BUILD)/%.png: $(BUILD)/%.def
