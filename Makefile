@@ -159,7 +159,8 @@ abstract-dwc_slice: $(dwc_top_LAYOUT_VIEWS)
 # TOP VIEWS FOR THE CHIP
 # The top's abstract and models are made as the slice's, with its M8 and M9
 # straps as the supply pins, and the constraints of each mode are written
-# against the routed netlist.
+# against the routed netlist. The check reads the views back and starts no
+# layout run, so views-dwc_top comes first.
 $(BUILD)/dwc_top/dwc_top.lef: $(BUILD)/dwc_top/9_final.odb $(dwc_top_LAYOUT_VIEWS) flow/stages/top_views.tcl
 	BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top VIEW=lef $(PNR_CMD) flow/stages/top_views.tcl \
 	  > $(BUILD)/dwc_top/logs/top_views_lef.log 2>&1 || (tail -20 $(BUILD)/dwc_top/logs/top_views_lef.log; false)
@@ -171,6 +172,11 @@ $(BUILD)/dwc_top/dwc_top_%.lib: $(BUILD)/dwc_top/9_final.odb $(dwc_top_LAYOUT_VI
 $(BUILD)/dwc_top/dwc_top.%.sdc: $(BUILD)/dwc_top/9_final.odb $(dwc_top_LAYOUT_VIEWS) constraints/dwc_top.%.sdc flow/stages/top_views.tcl
 	BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top VIEW=$* $(PNR_CMD) flow/stages/top_views.tcl \
 	  > $(BUILD)/dwc_top/logs/top_views_$*.log 2>&1 || (tail -20 $(BUILD)/dwc_top/logs/top_views_$*.log; false)
+
+views-check-dwc_top:
+	$(PYTHON) scripts/views_check.py --views $(BUILD)/dwc_top/views --build $(BUILD)/dwc_top \
+	  --work $(BUILD)/checks/views --pnr "$(PNR_CMD)"
+.PHONY: views-check-dwc_top
 
 # PICTURES
 $(BUILD)/%.png: $(BUILD)/%.def
