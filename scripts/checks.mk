@@ -24,8 +24,17 @@ clock-report:
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --build $(BUILD) --work $(BUILD)/checks/flat_timing $(FLAT_SOURCES)
 
+# HAND-OFF DOCUMENTS
+# The slice budget table and the excerpts of the flat reports, written from
+# what clock-report and flat-timing left in BUILD and the sign-off reports.
+# RUN names the run, as in runs/runs.csv.
+handoff-docs:
+	@test -n "$(RUN)" || { echo "FAIL input: name the run, such as RUN=release-2"; exit 1; }
+	$(PYTHON) scripts/handoff_excerpts.py $(RUN) --build $(BUILD) --out runs/excerpts
+	$(PYTHON) scripts/slice_budgets.py $(RUN) --build $(BUILD) --out doc/slice_budgets.inc
+
 # TESTS
 checks-test:
 	$(PYTHON) -m pytest -q tests/test_checks.py
 
-.PHONY: check-shares-dwc_slice check-shares-dwc_top clock-report flat-timing checks-test
+.PHONY: check-shares-dwc_slice check-shares-dwc_top clock-report flat-timing handoff-docs checks-test
