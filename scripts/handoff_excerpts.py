@@ -71,8 +71,8 @@ def flat_excerpt(work, run):
                 worst.append(f"  to   {path[3]}")
                 if abs(path[0] - wns) > 0.05:
                     worst.append(f"  note: the path report's least slack differs from the WNS {wns:.1f} ps")
-    lines = [f"Run {run}: flat timing of both levels with their extracted parasitics, "
-             "functional and scan shift modes at SS and FF (ps)",
+    lines = [f"Run {run}: flat timing of both levels with their extracted parasitics, functional and scan shift "
+             "modes at SS and FF, in ps (written by scripts/handoff_excerpts.py)",
              "",
              f"{'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>10} {'failing':>8} "
              f"{'hold WNS':>10} {'hold TNS':>10} {'failing':>8} {'unannotated':>12}",
@@ -109,7 +109,8 @@ def clock_excerpt(work, run):
         raise flat_design.InputError(f"the clock report of {table} did not finish (exit {judged.returncode})\n"
                                      + judged.stderr)
     flops, srams, cells, ports, missing = sinks.groups()
-    lines = [f"Run {run}: flat clock report of both levels against the clock targets, SS and FF, nominal and derated (ps)",
+    lines = [f"Run {run}: flat clock report of both levels against the clock targets, SS and FF, nominal and derated, "
+             "in ps (written by scripts/handoff_excerpts.py)",
              "",
              f"timer: {flops} flops, {srams} SRAM clock pins, {cells} tree cells, {ports} slice port pins, "
              f"{missing} sinks without an arrival, {annotation.group(1)} loaded drivers without parasitics",
