@@ -287,3 +287,4 @@ clean:
 # PROJECT CHECKS
 -include scripts/scan.mk
 -include scripts/checks.mk
+-include scripts/lanes.mk
