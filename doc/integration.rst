@@ -90,6 +90,148 @@ kit's scan flop has only an inverted output.
 Hand-off views
 --------------
 
-The Makefile builds the GDS, LEF, Liberty (SS, TT and FF), netlist, SPEF and
-SDC of each level. Timing that rests on the SRAMs' typical-only Liberty is an
-estimate.
+``make views-dwc_top`` collects the top's views from the routed block in
+``build/dwc_top/views``. The slice's views, made by ``make views-dwc_slice``,
+are what the top's own layout reads, and the chip needs them only for a flat
+view of the engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``dwc_top.gds``
+     - layout with the kit's cells and the four slices merged in. The kit's
+       SRAMs have no layout and stay empty cells.
+   * - ``dwc_top.lef``
+     - abstract of 441.18 x 220.59 um. Signal pins are on M4 at the west and
+       east edges and on M5 at the south and north edges. VDD and VSS have
+       71 pins each on the M8 and M9 straps, and M1 to M7 are obstructed
+       over the whole outline.
+   * - ``dwc_top_ss.lib``, ``dwc_top_tt.lib``, ``dwc_top_ff.lib``
+     - timing model of one corner each
+   * - ``dwc_top.v``
+     - final netlist, with the slices as instances of ``dwc_slice``
+   * - ``dwc_top.spef``
+     - extracted parasitics of the top's wires, for every corner
+   * - ``dwc_top.func.sdc``, ``dwc_top.shift.sdc``
+     - constraints of each mode, written against the final netlist
+
+The top's power grid has no pins of its own. Left to itself, the abstract
+writer gives every shape of both supply nets from M1 to M9 as the pin and
+obstructs M8 and M9 as well. The views script therefore makes the M8 and M9
+straps the supply pins and keeps them out of the obstruction, so the chip can
+route on M8 and M9 between the straps, and the bumps land on the M9 straps as
+the Power section gives.
+
+Each timing model is written in a session with its corner alone, from the
+functional constraints without their driving cells, in the same way as the
+slice's. The chip should note the following when it times the models:
+
+- Setup and hold arcs already hold the block's derate (5%, and 10% on the
+  SRAMs), and must not be derated again.
+- Clock-to-output arcs and the clock tree delays are nominal, and take the
+  chip's own cell delay derate.
+- The arcs count from the clock pins, with the block's tree inside them,
+  when the chip's clocks are propagated. With ideal clocks the timer takes
+  the model's tree delay off, and the arcs then count from the block's
+  registers.
+- Inputs on ``clk`` must be held well past the edge at the block's pin
+  (233 to 384 ps for ``act_tdata[0]`` in the table below), because the
+  block's tree delivers the clock late. Neighbours whose flops see the clock
+  at a similar latency, as the Clocks section asks, meet this.
+- Arcs through the kit's SRAMs rest on their typical-only Liberty and are
+  estimates. Each model says so in its library comment.
+- ``res_tuser[3:0]`` are driven from tie cells and have no arcs. ``scan_en``
+  and ``test_mode`` have none either, because the functional mode holds
+  them at 0.
+- The model writer leaves out exceptions with ``-to``, which in our
+  constraints are only the crossings between ``clk`` and ``ring_clk``. Every
+  port is timed against one clock, except the two resets, whose bound is a
+  ``-from`` exception that the models keep.
+
+The port delays of both SDC files count from the clock pin of a register at
+the layout's mean clock arrival (``-reference_pin``), so these files serve
+timing with the netlist and SPEF. With the models, the chip constrains the
+ports against its own clocks. The functional file is the final stage's SDC
+except for ``scan_en``, which the layout flow leaves free for its buffer tree
+and hold repair, and which the hand-off holds at 0.
+
+One SPEF serves SS, TT and FF, because the kit's extraction rules hold a
+single corner. The corners differ only in the cells' Liberty.
+
+Read-back check
+~~~~~~~~~~~~~~~
+
+``make views-check-dwc_top`` reads the views back as the chip will. The
+abstract and each corner's model go into an empty design that instantiates
+``dwc_top``, and the instance is placed. The check then compares the model's
+figures at 16 ports and both clocks with the routed top's own timing, from
+its hand-off netlist, SPEF and functional constraints. Both sides take the
+clocks, uncertainty and global derate of the functional constraints. It fails on a missing or unreadable view, a
+pin off its edge or layer, a pin that the model lacks, or a figure more than
+3 ps away from the routed top's.
+
+The table gives some of these figures for run ``release-2``, in ps, as model
+/ routed top. Every compared port has a delay of 0 from its clock edge at the
+block's pin and outputs see 5 fF. A negative setup means the data may arrive
+after that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``act_tdata[0]`` setup
+     - -133.9 / -133.9
+     - -118.1 / -118.1
+     - -104.1 / -104.1
+   * - ``act_tdata[0]`` hold
+     - 383.8 / 383.8
+     - 286.3 / 286.3
+     - 233.5 / 233.5
+   * - ``act_tready`` latest change
+     - 708.9 / 708.0
+     - 536.9 / 536.5
+     - 438.1 / 437.7
+   * - ``act_tready`` earliest change
+     - 610.1 / 610.3
+     - 463.1 / 463.5
+     - 378.5 / 378.8
+   * - ``ring_in_data[0]`` setup
+     - 143.6 / 143.5
+     - 94.2 / 94.2
+     - 67.7 / 67.6
+   * - ``ring_in_data[0]`` hold
+     - 3.7 / 3.7
+     - 8.5 / 8.5
+     - 9.5 / 9.5
+   * - ``ring_out_data[0]`` latest change
+     - 239.0 / 238.9
+     - 168.2 / 168.1
+     - 128.3 / 128.2
+   * - ``scan_in[0]`` setup
+     - -201.6 / -201.6
+     - -164.4 / -164.4
+     - -144.2 / -144.2
+   * - ``scan_out[0]`` latest change
+     - 735.3 / 734.3
+     - 541.1 / 540.4
+     - 433.1 / 432.6
+   * - ``clk`` insertion, earliest
+     - 336.6 / 337.6
+     - 257.7 / 258.2
+     - 212.7 / 212.7
+   * - ``clk`` insertion, latest
+     - 503.7 / 503.7
+     - 382.5 / 382.5
+     - 312.7 / 312.7
+
+All 108 figures of the check agree within 1.0 ps. The model's own output
+and clock figures are nominal and are shown with the derate applied, as the
+chip will time them. Without it they differ by the 5% derate, for example
+675.2 ps against 708.0 ps for the latest change of ``act_tready`` at SS, and
+a clock tree of 354.3 to 479.7 ps at SS. ``runs/top_views.rst`` records the
+run.
