@@ -388,7 +388,8 @@ that row has started. Rows of a layer use that layer's W and H, even while
 the next layer's header and descriptors arrive.
 
 With W a multiple of 8, beats offered every cycle and ``res_tready`` high, the
-engine gives one result beat a cycle, apart from the first row of each
+engine gives one result beat a cycle (with ``LANES`` below 8, ceil(8n /
+``LANES``) cycles for a slot row of n words), apart from the first row of each
 group for W below 33, whose slots take up to 4 cycles each because the walk
 loads 4 entries a slot (at W = 8 this costs about 30 cycles a group), and a gap
 of about C/2 + 3 cycles at each layer boundary while the next layer's
@@ -645,6 +646,15 @@ bank that it fills. A descriptor reaches the lane weight store the cycle after
 it reaches the slice pins. The result of an emit leaves on ``pix_data``
 exactly ``SLICE_LATENCY`` cycles (a constant of the package) after the
 command reaches the pins. The slice has no backpressure.
+
+With ``LANES`` below 8 the lanes take ``LANES`` pixels of a slot row a cycle,
+from pixel 0 of every slot, so a word takes them one or two cycles. Both the
+slice and the top keep the offset o of the lanes into the next word emitted,
+which is 0 after reset. A word emitted with o + ``LANES`` < 8 takes two
+cycles, and the top then gives no emit in the next cycle. After the emit o
+becomes 0 if the word is the last of its slot, and otherwise
+o + ``LANES`` - 8, or o + 2 ``LANES`` - 8 for a word that took two cycles.
+``SLICE_LATENCY`` is then 11.
 
 SRAM models
 -----------

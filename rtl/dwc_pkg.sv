@@ -29,7 +29,9 @@ package dwc_pkg;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + TOP_CHAINS + RING_CHAINS;
 
   // LATENCIES
-  localparam int SLICE_LATENCY = 9;      // emit command at the slice pins to its result word at pix_data
+  // Emit command at the slice pins to its result word at pix_data. Fewer
+  // lanes than pixels add a second lane cycle and the output packing.
+  localparam int SLICE_LATENCY = LANES == 8 ? 9 : 11;
 
   // DESCRIPTORS
   localparam int ENTRY_BITS = 89;        // {live, shift, scale, bias, pattern, w3, w2, w1, w0}

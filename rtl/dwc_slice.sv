@@ -98,9 +98,12 @@ module dwc_slice
   // EMIT PIPELINE
   // Stage k is the cycle in which the logic of that stage works on a word,
   // counted from the command at the pins in stage 0.
+  localparam int PIXELS = WORD_BITS / 8;
+  localparam int OUT_STAGE = SLICE_LATENCY - 1;
+
   logic       read_2;
   logic [7:0] addr_2;
-  logic [8:2] emit_stage;
+  logic [OUT_STAGE:2] emit_stage;
   logic [7:3] first_stage;
   logic       centre_first;
   logic [3:0] centre_slot;
@@ -116,9 +119,9 @@ module dwc_slice
       pix_valid <= 1'b0;
     end else begin
       read_2 <= read_q;
-      emit_stage <= {emit_stage[7:2], emit_q};
+      emit_stage <= {emit_stage[OUT_STAGE-1:2], emit_q};
       first_stage <= {first_stage[6:3], copy};
-      pix_valid <= emit_stage[8];
+      pix_valid <= emit_stage[OUT_STAGE];
     end
   end
 
@@ -127,7 +130,7 @@ module dwc_slice
   end
 
   // WINDOW
-  logic [2:0][LANES+1:0][7:0] window;
+  logic [2:0][PIXELS+1:0][7:0] window;
 
   dwc_slice_window u_window (
     .clk(clk),
@@ -177,8 +180,9 @@ module dwc_slice
   // stay still for an empty slot, whose pixels leave as zero.
   logic [8:3] lane_enable;
   logic [8:3] lane_clk;
+  logic [8:3] lane_stage;       // a cycle of the lanes in each stage
 
-  assign lane_enable = {emit_stage[8], emit_stage[7:3] & stage_live[7:3]};
+  assign lane_enable = {lane_stage[8], lane_stage[7:3] & stage_live[7:3]};
 
   for (genvar stage = 3; stage <= 8; stage++) begin : g_lane_gate
     dwc_clock_gate u_gate (
@@ -190,19 +194,22 @@ module dwc_slice
   end
 
   // CROSSBAR
+  logic [2:0][LANES+1:0][7:0] lane_window;
   logic [LANES-1:0][3:0][7:0] operands;
 
   dwc_slice_crossbar u_crossbar (
     .clk(lane_clk[3]),
     .pattern(crossbar_pattern),
-    .window(window),
+    .window(lane_window),
     .operands(operands)
   );
 
   // LANES
-  // Each lane gives one pixel of the centre word. Fewer lanes than pixels
-  // would need a look-ahead word and output packing, which are not built.
-  lanes_per_word: assert property (@(posedge clk) LANES == WORD_BITS / 8);
+  // With 8 lanes each lane gives one pixel of the centre word. Fewer lanes
+  // work through the slot row LANES pixels a cycle (NARROW LANES below).
+  lanes_in_range: assert property (@(posedge clk) LANES >= 6 && LANES <= PIXELS);
+
+  logic [LANES-1:0][7:0] lane_pixels;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic signed [17:0] tap_sum;
@@ -230,8 +237,164 @@ module dwc_slice
       .coarse_shift(coarse_shift),
       .final_shift(final_shift),
       .live(stage_live[8]),
-      .pixel(pix_data[8*lane +: 8])
+      .pixel(lane_pixels[lane])
     );
+  end
+
+  // NARROW LANES
+  // The lanes take LANES pixels of a slot row a cycle, from lane 0 at the
+  // start of every slot, so a word takes them one or two cycles. The emit
+  // keeps the next word of the slot beside the window, and the lanes read
+  // both at their offset. The top leaves the cycle after an emit free where
+  // the word needs a second lane cycle.
+  if (LANES < PIXELS) begin : g_narrow
+    // LOOK-AHEAD
+    // Pixel 0 of the next word is already the window's right column.
+    logic [2:0][PIXELS-2:0][7:0] ahead;
+    logic [2:0][2*PIXELS:0][7:0] span;
+    logic                        ahead_valid;
+
+    assign ahead_valid = read_2 && addr_2[3:0] != '0;
+
+    always_ff @(posedge clk) begin
+      if (emit_stage[2]) begin
+        for (int row = 0; row < 3; row++) begin
+          for (int column = 1; column < PIXELS; column++) begin
+            ahead[row][column - 1] <= ahead_valid ? row_data[row][8*column +: 8] : '0;
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      for (int row = 0; row < 3; row++) begin
+        span[row] = {ahead[row], window[row]};
+      end
+    end
+
+    // LANE CURSOR
+    // A word that ends its slot (no read, or a read of word 0) sends the
+    // lanes back to pixel 0.
+    logic [2:0] offset;             // where the lanes start in the next word
+    logic [4:0] reach;
+    logic [2:0] next_offset;
+    logic       lane_3;
+    logic       second_3;
+    logic [2:0] offset_3;
+    logic [4:0] reach_3;
+    logic       repeat_due;
+
+    assign reach = 5'(offset) + 5'(LANES);
+    assign reach_3 = 5'(offset_3) + 5'(LANES);
+    assign repeat_due = lane_3 && !second_3 && reach_3 < 5'(PIXELS);
+
+    always_comb begin
+      if (!ahead_valid) begin
+        next_offset = '0;
+      end else if (reach < 5'(PIXELS)) begin
+        next_offset = 3'(reach + 5'(LANES) - 5'(PIXELS));
+      end else begin
+        next_offset = 3'(reach - 5'(PIXELS));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        offset <= '0;
+        lane_3 <= 1'b0;
+      end else begin
+        if (emit_stage[2]) begin
+          offset <= next_offset;
+        end
+        lane_3 <= emit_stage[2] || repeat_due;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (emit_stage[2]) begin
+        offset_3 <= offset;
+        second_3 <= 1'b0;
+      end else if (repeat_due) begin
+        offset_3 <= 3'(reach_3);
+        second_3 <= 1'b1;
+      end
+    end
+
+    second_cycle_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                                        !(emit_stage[2] && repeat_due));
+
+    always_comb begin
+      for (int row = 0; row < 3; row++) begin
+        for (int column = 0; column < LANES + 2; column++) begin
+          lane_window[row][column] = span[row][5'(offset_3) + 5'(column)];
+        end
+      end
+    end
+
+    // LANE CYCLES BY STAGE
+    logic [9:4]      valid_pipe;
+    logic [9:4]      second_pipe;
+    logic [9:4][2:0] offset_pipe;
+
+    assign lane_stage = {valid_pipe[8:4], lane_3};
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        valid_pipe <= '0;
+      end else begin
+        valid_pipe <= {valid_pipe[8:4], lane_3};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      second_pipe <= {second_pipe[8:4], second_3};
+      offset_pipe <= {offset_pipe[8:4], offset_3};
+    end
+
+    // OUTPUT PACKING
+    // Lane pixels past the end of the word belong to the next word of the
+    // slot and wait in carry. After the last word of a slot they are never
+    // read, because the next word starts at lane 0. A word completed by its
+    // first lane cycle waits one cycle in hold, so that every word leaves
+    // SLICE_LATENCY cycles after its emit.
+    logic [PIXELS-1:0][7:0] merged;
+    logic [PIXELS-1:0][7:0] crossing;
+    logic [PIXELS-1:0][7:0] carry;
+    logic [PIXELS-1:0][7:0] hold;
+    logic                   word_done;
+
+    assign word_done = second_pipe[9] || 5'(offset_pipe[9]) + 5'(LANES) >= 5'(PIXELS);
+
+    always_comb begin
+      for (int column = 0; column < PIXELS; column++) begin
+        merged[column] = carry[column];
+        crossing[column] = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (5'(offset_pipe[9]) + 5'(lane) == 5'(column)) begin
+            merged[column] = lane_pixels[lane];
+          end
+          if (5'(offset_pipe[9]) + 5'(lane) == 5'(column + PIXELS)) begin
+            crossing[column] = lane_pixels[lane];
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (valid_pipe[9]) begin
+        carry <= word_done ? crossing : merged;
+      end
+      if (valid_pipe[9] && word_done && !second_pipe[9]) begin
+        hold <= merged;
+      end
+      if (emit_stage[OUT_STAGE]) begin
+        pix_data <= valid_pipe[9] && second_pipe[9] ? merged : hold;
+      end
+    end
+  end else begin : g_full
+    assign lane_window = window;
+    assign lane_stage = emit_stage[8:3];
+    assign pix_data = lane_pixels;
   end
 
   // SCAN

@@ -12,7 +12,7 @@ module dwc_slice_window
 
   output logic [3:0]                    centre_slot,
   output logic                          centre_first,   // centre is word 0 of its slot
-  output logic [2:0][LANES+1:0][7:0]    window          // columns left, centre word, right
+  output logic [2:0][WORD_BITS/8+1:0][7:0] window       // columns left, centre word, right
 );
 
   localparam int PIXELS = WORD_BITS / 8;

@@ -144,7 +144,37 @@ module dwc_top_sequencer
   // COMMAND CHOICE
   // An emit that is not the last word of its slot must carry the read of the
   // next word, since that word gives its right neighbour pixel.
-  assign emit_ok = pend_valid && space_ok && entry_ok;
+  if (LANES < WORD_BITS / 8) begin : g_paced
+    // With fewer lanes than pixels a word takes the slice's lanes one or two
+    // cycles, and the cycle after an emit stays free where it takes two. The
+    // offset follows the slice's own lane cursor.
+    logic [2:0] lane_offset;
+    logic [4:0] lane_reach;
+    logic       lane_busy;
+
+    assign lane_reach = 5'(lane_offset) + 5'(LANES);
+    assign emit_ok = pend_valid && space_ok && entry_ok && !lane_busy;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_offset <= '0;
+        lane_busy <= 1'b0;
+      end else begin
+        lane_busy <= emit_ok && lane_reach < 5'd8;
+        if (emit_ok) begin
+          if (pend_last_word) begin
+            lane_offset <= '0;
+          end else if (lane_reach < 5'd8) begin
+            lane_offset <= 3'(lane_reach + 5'(LANES) - 5'd8);
+          end else begin
+            lane_offset <= 3'(lane_reach - 5'd8);
+          end
+        end
+      end
+    end
+  end else begin : g_full
+    assign emit_ok = pend_valid && space_ok && entry_ok;
+  end
   assign emit = emit_ok;
   assign read = pend_valid ? (emit_ok && (!pend_last_word || read_ok)) : read_ok;
   assign release_entry = emit_ok && pend_word0 && pend_last_row;
