@@ -158,7 +158,14 @@ Not covered
 - The cycle at which a ``STATUS`` set and a write-1-to-clear of the same
   bit meet cannot be aimed at from the ports. The bench sweeps the clear
   across the event and checks both ends against the read-back.
-- ``LANES`` below 8 is not built. The slice has an assertion that fails any
-  other value, and the interface gives no rate rule for the command stream
-  with fewer lanes, so the regression at 6 and 7 lanes that the design
-  review asks for is open.
+- ``LANES`` below 8 is checked only by ``make lanes``, outside CI, which
+  runs every bench run and the workload at 6 and 7 lanes on a copy of the
+  RTL and synthesizes the slice (``runs/lanes.rst``). All 12 runs pass at
+  both, with 23,273 and 26,947 pixels per 1000 cycles against goals of
+  22,800 and 26,600 (run ``lanes-2``). Coverage, mutants and sign-off
+  judge the 8-lane design, which does not elaborate the branches for fewer
+  lanes, and fewer lanes have no layout, equivalence or gate-level run.
+  With these branches in the RTL the slice's mutant draw moved and catches
+  28 of 30. Its new survivor, ``lane_enable[3]`` stuck at 1
+  (``rtl/dwc_slice.sv:185``), only holds the crossbar's clock gate open, and
+  the operands it reloads are unchanged until the next emit.
