@@ -127,10 +127,33 @@ foreach item $srams {
   incr index
 }
 
+# FABRIC TAPS
+# Taps whose registers are mostly fabric flops pad their chains with their own
+# master, and aim late by the lead, so that the landing after routing only
+# has to bring them earlier. The lead counts as a correction, which keeps
+# these taps out of the balance's target and the trunk's sample.
+set ::tree_correction [dict create]
+set ::tree_padding [dict create]
+dict for {name iterms} $groups {
+  set fabric 0
+  foreach iterm $iterms {
+    if {[regexp $::clock(fabric_flops) [[$iterm getInst] getName]]} {
+      incr fabric
+    }
+  }
+  if {$fabric * 2 <= [llength $iterms]} continue
+  set tap [dict get $taps $name]
+  dict set taps $name [lreplace $tap 3 3 [expr {[lindex $tap 3] + $::clock(fabric_lead)}]]
+  dict set ::tree_correction $name $::clock(fabric_lead)
+  dict set ::tree_padding $name $::clock(fabric_padding)
+  lassign $tap cell path count offset sample source
+  tree_set_chain $name $source $cell $path $count $buffer
+}
+puts "tree: [dict size $::tree_correction] fabric taps lead by $::clock(fabric_lead) ps"
+
 # ROUTED CORRECTIONS
 # Each tap's aim moves by the correction measured on a routed run, if the
 # block has any. One that names no tap of this placement stops the stage.
-set ::tree_correction [dict create]
 if {[file exists $corrections_file]} {
   source $corrections_file
   dict for {name value} $::clock(tap_corrections) {
@@ -139,6 +162,9 @@ if {[file exists $corrections_file]} {
     }
     set tap [dict get $taps $name]
     dict set taps $name [lreplace $tap 3 3 [expr {[lindex $tap 3] + $value}]]
+    if {[dict exists $::tree_correction $name]} {
+      set value [expr {[dict get $::tree_correction $name] + $value}]
+    }
     dict set ::tree_correction $name $value
   }
   puts "tree: [dict size $::tree_correction] routed corrections"

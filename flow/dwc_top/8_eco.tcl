@@ -5,6 +5,7 @@ source flow/lib/route.tcl
 flow_start
 set ::clock_tree_built 1
 corners_load 7_route
+source flow/$::block/clock.tcl
 source flow/$::block/eco.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::kit(dont_use)
@@ -12,6 +13,163 @@ set_routing_layers -signal $::routing(min_layer)-$::routing(max_layer) -clock $:
 foreach corner {ss ff} {
   read_spef -corner $corner $::build_dir/7_route.spef
 }
+
+# LANDING
+# After routing, chain and tap buffers go one at a time to the SLVT cell of
+# the same footprint and pins, so that no wire moves, until each tap lands:
+# the fabric flops below a fabric tap centred in their derated window at SS,
+# the slice ports at their aim, and any other tap of registers that came out
+# late at the registers' aim. A gate with taps of its own below it moves
+# first, until the earliest of them lands. Each swap only brings a tap
+# earlier, so the fabric taps and the slice H were aimed late on the estimate.
+proc land_sinks {tap} {
+  set sinks {}
+  set pending [list $tap]
+  while {[llength $pending]} {
+    set cell [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set load [$pin instance]
+      if {[regexp {^(BUF|ICG)} [get_property $load ref_name]]} {
+        lappend pending $load
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
+proc land_window {pins} {
+  set early 1e9
+  set late -1e9
+  set sum 0.0
+  foreach pin $pins {
+    with_output_to_variable text { report_arrival -scene ss -digits 3 $pin }
+    if {![regexp -line {^\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> pin_early pin_late]} {
+      error "land: no rising arrival at [get_full_name $pin]"
+    }
+    set early [expr {min($early, $pin_early)}]
+    set late [expr {max($late, $pin_late)}]
+    set sum [expr {$sum + ($pin_early + $pin_late) / 2.0}]
+  }
+  return [list $early $late [expr {$sum / [llength $pins]}]]
+}
+
+# Shift in ps that lands the tap, negative where it is late. A team's shift
+# is that of its earliest tap.
+proc land_shift {kind pins} {
+  if {$kind eq "team"} {
+    set shift 1e9
+    foreach part $pins {
+      set shift [expr {min($shift, [land_shift register $part])}]
+    }
+    return $shift
+  }
+  lassign [land_window $pins] early late mean
+  switch $kind {
+    fabric {
+      lassign $::clock(fabric_window) low high
+      return [expr {($low + $high - $early - $late) / 2.0 + $::clock(extraction_offset)}]
+    }
+    port {
+      return [expr {$::clock(slice_port_aim) - $::clock(slice_port_inside) - ($early + $late) / 2.0}]
+    }
+    default {
+      return [expr {$::clock(flop_target) + $::clock(extraction_offset) - $mean}]
+    }
+  }
+}
+
+# The chain's buffers from the tap back, then the tap itself.
+proc land_swap {name} {
+  set block [ord::get_db_block]
+  set cells {}
+  for {set index 0} {[set inst [$block findInst ${name}_chain_$index]] ne "NULL"} {incr index} {
+    set cells [linsert $cells 0 $inst]
+  }
+  set tap [$block findInst ${name}_tap]
+  if {$tap ne "NULL"} {
+    lappend cells $tap
+  }
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL twin]} continue
+    set twin_master [[ord::get_db] findMaster $twin]
+    if {$twin_master eq "NULL"} continue
+    $inst swapMaster $twin_master
+    return [list $inst [[ord::get_db] findMaster $master]]
+  }
+  return {}
+}
+
+proc land_tap {name kind pins} {
+  set shift [land_shift $kind $pins]
+  set first $shift
+  set count 0
+  while {$shift < 0 && $count < $::clock(land_rounds)} {
+    set undo [land_swap $name]
+    if {$undo eq ""} break
+    incr count
+    set before $shift
+    set shift [land_shift $kind $pins]
+    if {$shift > -$before} {
+      # Overshot: the last swap is undone where the tap was nearer before.
+      lassign $undo inst old
+      $inst swapMaster $old
+      incr count -1
+      set shift $before
+      break
+    }
+  }
+  puts [format "land: %s %s, %d swaps, shift %+.1f to %+.1f ps" $name $kind $count $first $shift]
+  return $count
+}
+
+set land_taps [dict create]
+set land_teams [dict create]
+foreach tap [get_cells -quiet *_tap] {
+  set name [regsub {_tap$} [get_full_name $tap] ""]
+  if {![regexp {^(region_\d+_\d+|gate_\d+|gate_\d+_region_\d+_\d+)$} $name]} continue
+  set sinks [land_sinks $tap]
+  set fabric [lmap pin $sinks { expr {[regexp $::clock(fabric_flops) [get_full_name [$pin instance]]] ? $pin : [continue]} }]
+  if {[llength $fabric]} {
+    dict set land_taps $name [list fabric $fabric]
+  } else {
+    dict set land_taps $name [list register $sinks]
+  }
+  if {[regexp {^(gate_\d+)_region_} $name -> team]} {
+    dict lappend land_teams $team $sinks
+  }
+}
+dict set land_taps slices [list port [get_pins -of_objects [get_nets slices_tap_net] -filter "direction == input"]]
+set swaps 0
+dict for {team parts} $land_teams {
+  dict unset land_taps $team
+  incr swaps [land_tap $team team $parts]
+}
+dict for {name entry} $land_taps {
+  incr swaps [land_tap $name {*}$entry]
+}
+set fabric_pins {}
+set register_pins {}
+dict for {name entry} $land_taps {
+  lassign $entry kind sinks
+  if {$kind eq "fabric"} {
+    lappend fabric_pins {*}$sinks
+  }
+  if {$kind ne "port"} {
+    lappend register_pins {*}$sinks
+  }
+}
+lassign [land_window $fabric_pins] early late
+puts [format "land: %d swaps, fabric flops %.1f to %.1f ps at SS derated" $swaps $early $late]
+lassign [land_window $register_pins] early late mean
+puts [format "land: registers %.1f to %.1f ps derated, mean %.1f ps" $early $late $mean]
+# The port budgets count from the mean register arrival, which moved.
+flow_read_constraints
+set_propagated_clock [all_clocks]
 corners_report_timing 8_eco_before
 
 # REPAIR ON THE ROUTED TOP

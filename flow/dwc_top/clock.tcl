@@ -11,6 +11,12 @@
 set ::clock(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set ::clock(root_buffer) BUFx12f_ASAP7_75t_L
 set ::clock(tap_buffer) BUFx12f_ASAP7_75t_L
+# The fabric taps pad their chains beyond the repeaters with BUFx12, which
+# has no f: at the same drive its input carries half the capacitance range of
+# the f cells, whose low and high ends the timer takes early and late. A chain
+# of BUFx12f spread early and late by 2.8% of its delay at SS, one of BUFx12
+# by 1.1%.
+set ::clock(fabric_padding) BUFx12_ASAP7_75t_L
 set ::clock(wire_layer) M5
 set ::clock(max_skew) 25
 set ::clock(junction) {215.0 110.0}       ;# um, in the spine, in the centre channel
@@ -37,12 +43,29 @@ set ::clock(sample) 30                    ;# registers a tap whose mean is taken
 # TARGETS AT SS
 # A slice flop sits about 167 ps after its clock port in the flat design, so
 # its port is brought to 300 ps to meet the top's flops at 470 ps. These are
-# aims on the placement estimate; the routed corrections in
-# tap_corrections.tcl (made by scripts/tap_offsets.py from a routed run) move
-# each tap and the slice ports to their aims once routed.
+# aims on the placement estimate.
 set ::clock(flop_target) 470.0
 set ::clock(slice_port_target) 304.0
 set ::clock(sram_ahead) 90.0              ;# ps, middle of the 60 to 120 ps window
+
+# LANDING
+# The fabric taps and the slice H are aimed late on the estimate, and once
+# routed the routed repair stage swaps their chain buffers one at a time to
+# the SLVT cell of the same footprint and pins, which moves no wire, until
+# each lands: the fabric flops below a tap centred in their derated window
+# at SS, the slice ports at their aim. The sign-off extraction read the
+# fabric flops about 3 ps earlier than the flow's own in run release-2, so
+# their aim sits that much later.
+set ::clock(fabric_flops) {u_fabric\.(stage1_|stage2_|credit_stage)}
+set ::clock(fabric_lead) 6.0              ;# ps on the estimate
+set ::clock(fabric_window) {430.0 510.0}  ;# ps, SS derated
+set ::clock(extraction_offset) 3.0        ;# ps
+# The flat clock report times a slice port at the pins that its net feeds
+# inside the slice. With the sign-off extraction it read them 3.9 ps after
+# the top's own arrival at the slice pin with the flow's (run release-2).
+set ::clock(slice_port_aim) 300.0         ;# ps, SS
+set ::clock(slice_port_inside) 3.9        ;# ps
+set ::clock(land_rounds) 12
 
 # MACRO CLOCK PINS
 set ::clock(block_sinks) {dwc_slice}

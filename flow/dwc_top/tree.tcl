@@ -139,8 +139,16 @@ proc tree_add_tap {name iterms master} {
 }
 
 # Rebuilds the chain of count buffers between the junction net and the tap,
-# spread evenly along the path.
+# spread evenly along the path. On a chain listed in ::tree_padding, the
+# buffers beyond one a repeater distance take the listed master and come
+# first, so that the junction net carries their inputs.
 proc tree_set_chain {name junction_net tap path count master} {
+  set padding 0
+  if {[info exists ::tree_padding] && [dict exists $::tree_padding $name]} {
+    set repeaters [expr {int([tree_path_length $path] / [tree_um $::clock(repeater_distance)])}]
+    set padding [expr {max(0, $count - $repeaters)}]
+    set filler [[ord::get_db] findMaster [dict get $::tree_padding $name]]
+  }
   set block [ord::get_db_block]
   set index 0
   while {[set old [$block findInst ${name}_chain_$index]] ne "NULL"} {
@@ -154,7 +162,7 @@ proc tree_set_chain {name junction_net tap path count master} {
   set feed $junction_net
   for {set index 0} {$index < $count} {incr index} {
     lassign [tree_along $path [expr {double($index) / $count}]] x y
-    set cell [clock_new_buffer $master ${name}_chain_$index $x $y]
+    set cell [clock_new_buffer [expr {$index < $padding ? $filler : $master}] ${name}_chain_$index $x $y]
     [$cell findITerm A] connect $feed
     set feed [tree_new_net ${name}_chain_${index}_net]
     [$cell findITerm Y] connect $feed
