@@ -88,7 +88,7 @@ check and the bias end cases described below.
    * - branch coverage
      - 331 of 332
    * - mutants
-     - 30 of 30, and 20 of 20 in control logic (slice: 29 of 30, and 14
+     - 30 of 30, and 20 of 20 in control logic (slice: 28 of 30, and 14
        of 20)
 
 The branch not reached is the ``test_mode`` bypass of the reset
@@ -116,37 +116,98 @@ cycle for slot 7. With the check the top's mutant check catches 30 of 30, and
 
 The slice's own sign-off configuration draws its mutants from the slice's
 modules and runs the same bench, with the slice tested where it stands. It
-catches 29 of 30, and 14 of 20 in control logic (27 of 30 before). The two
-mutants of the weight store's bias offset (``offset_high[27]`` and
-``offset_below`` bit 39) are caught by two layers in ``widths`` whose biases
-lie at and within 3000 of both ends of INT32, at every shift from 0 to 31,
-with scales of 0, 256 to 511, 4097 to 8191 and smaller ones that keep a
-wrapped result inside INT8. Bias plus tap sum wraps the accumulator both ways
-in them, and the model's self-test checks that every shift, direction and
-scale range is reached.
+catches 28 of 30, and 14 of 20 in control logic. The two mutants of the
+weight store's bias offset (``offset_high[27]`` and ``offset_below`` bit 39)
+are caught by two layers in ``widths`` whose biases lie at and within 3000
+of both ends of INT32, at every shift from 0 to 31, with scales of 0, 256 to
+511, 4097 to 8191 and smaller ones that keep a wrapped result inside INT8.
+Bias plus tap sum wraps the accumulator both ways in them, and the model's
+self-test checks that every shift, direction and scale range is reached.
 
-The remaining survivors cannot reach the top's ports:
+The mutant figures of both levels were last taken with sign-off's lock,
+design, bench, coverage and mutant groups on commit ``2d5b988``, whose bench
+and RTL are those of this note. The top catches 30 of 30 and 20 of 20 (two
+more were set aside by sign-off's rule for idle RAM pins and scan mode), and
+the slice 28 of 30 and 14 of 20.
 
-- A lost synchronous reset of the slice's emit pipeline (``first_stage``,
-  ``emit_stage``). The core reset lasts at least 23 cycles and the slice's
-  emit input register is held clear throughout, so the 8-stage pipeline is
-  empty before the reset ends. The ``resets`` run now resets the core with
-  results in flight, with the result stream running and stalled, and checks
-  the layer sent right after the release.
-- An inverted or stuck descriptor write (``desc_valid_q``,
-  ``cmd_desc_valid``, the entry gate enables of entries 4 and 8). Each one
-  writes the descriptor one cycle late or writes the held one again. The top
-  holds ``cmd_desc_slot`` and ``cmd_desc_data`` between descriptors, and in
-  every run a descriptor reaches the slice pins at least 4 cycles before the
-  emit that starts its slot, where the same cycle would do. A late write
-  therefore still lands in time and a repeated one stores the same entry.
-  ``overlap`` also has one-row groups at W = 8, in which the next group's
-  descriptors load while the only row of the group before runs.
-- The live flag of entry 9 stuck at 1. The top writes the entry of an empty
-  lane as all zeros, and weights, bias and scale of zero give a zero pixel
-  with the flag set too. ``widths`` has layers whose last slot is slot 9 and
-  is empty in slices 1 to 3, with garbage pixels and with ``tkeep`` set on
-  every byte, which must still give zero bytes with ``tkeep`` clear.
+Slice survivors
+~~~~~~~~~~~~~~~
+
+Eight mutants of the slice survive. None of them changes the top's ports,
+because the top never drives the slice pins in the way that would show it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - why the top's ports do not show it
+   * - ``lane_enable[3]`` stuck at 1 (``rtl/dwc_slice.sv:185``)
+     - the crossbar's clock gate stays open, and its operand registers
+       reload every cycle
+     - the window and the pattern change only at an emit, so the operands
+       are the same when the products take them
+   * - the reset of ``first_stage`` lost (``rtl/dwc_slice.sv:115``)
+     - a word 0 caught in the pipeline by a reset still loads the slot
+       parameters of the later lane stages
+     - the next word after a reset is word 0 of a slot, which loads every
+       stage again
+   * - the reset of ``emit_stage`` lost (``rtl/dwc_slice.sv:115``)
+     - words emitted before a reset still run through the lanes during it
+       and reach ``pix_data``, while ``pix_valid`` is held low
+     - the core reset lasts at least 23 cycles and the pipeline empties within
+       8 cycles, so ``pix_valid`` is the same, and ``pix_data`` means nothing
+       without it
+   * - ``desc_valid_q`` inverted (``rtl/dwc_slice.sv:56``) and
+       ``cmd_desc_valid`` inverted at its register (``rtl/dwc_slice.sv:57``)
+     - a descriptor is written one cycle late, and the held slot and data
+       are written again in every cycle without one
+     - the top holds ``cmd_desc_slot`` and ``cmd_desc_data`` between
+       descriptors, delivers the four slices' entries of a slot in turn so
+       that a slice never gets two in consecutive cycles, and sends each at
+       least 4 cycles before the emit that starts its slot, where the same
+       cycle would do
+   * - the write enable stuck at 1 in the gate of entry 8 and inverted in
+       the gate of entry 4 (``rtl/dwc_slice_weight_store.sv:39``)
+     - the entry takes the held data in every cycle in which the held slot
+       is its own, and entry 4 misses the cycle of the write itself
+     - as above, the held data is the entry just written
+   * - the live flag of entry 9 stuck at 1
+       (``rtl/dwc_slice_weight_store.sv:44``)
+     - an empty slot 9 is computed instead of given as zero, and its lane
+       stages are clocked
+     - the top writes the entry of an empty lane as all zeros, which gives
+       a zero pixel with the flag set too; ``widths`` has layers whose slot
+       9 is empty in slices 1 to 3
+
+``lane_enable[3]`` is an equivalent mutant of the slice: no slice pin
+changes under any input, and in scan shift ``scan_en`` opens the gate
+anyway. Only power changes. The two lost resets are equivalent under the
+interface. That of ``emit_stage`` changes only ``pix_data`` while
+``pix_valid`` is low, and power. That of ``first_stage`` shows at the slice
+pins only for a word emitted after a reset ahead of word 0 of its slot, and
+the command stream rules start every slot row with word 0.
+
+The other five change the slice's own pins under commands that the
+interface allows and the top never gives:
+
+- a descriptor at the pins in the same cycle as the emit of word 0 of its
+  slot, and ``cmd_desc_data`` or ``cmd_desc_slot`` changing while
+  ``cmd_desc_valid`` is low (the four descriptor write mutants);
+- an entry with the live flag clear and weights, bias and scale not zero,
+  which must give zero pixels (the live flag of entry 9).
+
+A bench of the slice alone, which drives these cases at its pins, would
+catch them. Sign-off runs such a bench only as an extra bench in the slice's
+configuration, which does not count at a release, and none is written yet.
+
+We also tried monitors bound into every slice and every clock gating cell,
+which modelled from each slice's command pins when ``pix_valid`` and each of
+the slice's 30 clock gates must be high, and compared the enables in every
+cycle. On the same draw they caught all eight (the slice at 30 of 30 and 20
+of 20, in the runs ``fabric`` and ``widths``). Sign-off's design check fails
+a bench that reaches inside the design (its ``bench/inside`` item), so the
+monitors are not part of the bench, which keeps to the ports.
 
 Not covered
 -----------
@@ -166,6 +227,8 @@ Not covered
   judge the 8-lane design, which does not elaborate the branches for fewer
   lanes, and fewer lanes have no layout, equivalence or gate-level run.
   With these branches in the RTL the slice's mutant draw moved and catches
-  28 of 30. Its new survivor, ``lane_enable[3]`` stuck at 1
-  (``rtl/dwc_slice.sv:185``), only holds the crossbar's clock gate open, and
-  the operands it reloads are unchanged until the next emit.
+  28 of 30. Its new survivor is ``lane_enable[3]`` stuck at 1 (see Slice
+  survivors).
+- The slice's clock gate enables, and its pins under descriptor timings and
+  entries that the top never uses. The slice's eight surviving mutants show
+  only there (see Slice survivors).
