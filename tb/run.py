@@ -37,9 +37,13 @@ def main():
     parser.add_argument("--out", default="build/tb/run")
     parser.add_argument("--only", default=None, help="run the entries whose plusargs contain this text")
     parser.add_argument("--no-build", action="store_true", help="run the bench built last time")
+    parser.add_argument("--alone", action="store_true", help="run the bench of the slice alone instead")
     args = parser.parse_args()
 
     design = json.loads((ROOT / args.design).read_text())
+    if args.alone:
+        design = json.loads((ROOT / "designs/dwc_slice.json").read_text())
+        design["bench"] = {"top": "dwc_slice_tb", "files": ["tb/dwc_slice_tb.sv"], "plusargs": ["+test=alone"]}
     out = (ROOT / args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     binary = out / "obj" / "bench" if args.no_build else build(design, out)
