@@ -8,7 +8,9 @@ than the RTL's. Its expected results come from the reference model in
 (``python3 -m model.gen tests/cases``). Long runs take their pixels from a
 seeded generator that the model and the bench both compute, and compare
 result beats by a 32-bit FNV-1a hash where a layer has more than 600 of them.
-The slice is tested where it stands, as ``dut.u_slice0``.
+The slice is tested where it stands, as ``dut.u_slice0``, and a short bench
+of the slice alone covers commands that the top never gives (see Slice
+survivors).
 
 Runs
 ----
@@ -197,9 +199,19 @@ interface allows and the top never gives:
 - an entry with the live flag clear and weights, bias and scale not zero,
   which must give zero pixels (the live flag of entry 9).
 
-A bench of the slice alone, which drives these cases at its pins, would
-catch them. Sign-off runs such a bench only as an extra bench in the slice's
-configuration, which does not count at a release, and none is written yet.
+The bench of the slice alone, ``tb/dwc_slice_tb.sv``, drives these cases
+at the slice pins (``python3 tb/run.py --alone``). It fills word 0 of every
+slot and checks the words of two entries against the interface's
+arithmetic, computed in the bench. It then checks for every slot that an
+entry written in the cycle of the emit is the one used, that slot and data
+changed without ``cmd_desc_valid`` write nothing, and that an entry with the
+live flag clear gives zero pixels. It passes on the RTL with 151 checks, and
+fails on a copy whose expected pixels are one too high. Run on the mutated
+netlist of the slice's sign-off draw on ``2d5b988``, it catches the five
+mutants above and passes the three equivalent ones. Sign-off does not run it yet: it counts such a bench only
+once it is listed as an extra bench in the slice's sign-off configuration,
+and then not at a release. With it the slice would catch 29 of 30 and 18 of
+20.
 
 We also tried monitors bound into every slice and every clock gating cell,
 which modelled from each slice's command pins when ``pix_valid`` and each of
@@ -229,6 +241,7 @@ Not covered
   With these branches in the RTL the slice's mutant draw moved and catches
   28 of 30. Its new survivor is ``lane_enable[3]`` stuck at 1 (see Slice
   survivors).
-- The slice's clock gate enables, and its pins under descriptor timings and
-  entries that the top never uses. The slice's eight surviving mutants show
-  only there (see Slice survivors).
+- The slice's clock gate enables, which only power shows, and its pins
+  under descriptor timings and entries that the top never uses. The bench
+  of the slice alone covers the latter, outside sign-off and CI (see Slice
+  survivors).
