@@ -71,13 +71,13 @@ proc land_shift {kind pins} {
   switch $kind {
     fabric {
       lassign $::clock(fabric_window) low high
-      return [expr {($low + $high - $early - $late) / 2.0 + $::clock(extraction_offset)}]
+      return [expr {($low + $high - $early - $late) / 2.0}]
     }
     port {
       return [expr {$::clock(slice_port_aim) - $::clock(slice_port_inside) - ($early + $late) / 2.0}]
     }
     default {
-      return [expr {$::clock(flop_target) + $::clock(extraction_offset) - $mean}]
+      return [expr {$::clock(flop_target) - $mean}]
     }
   }
 }
@@ -127,6 +127,33 @@ proc land_tap {name kind pins} {
   return $count
 }
 
+# LANDING PARASITICS
+# The place and route tool's extraction gives vias no resistance, and it read
+# the clock taps of run top-clock-c 1 to 10 ps apart from sign-off. OpenROAD's
+# extractor with each cut layer's resistance from the kit's RC settings reads
+# them as sign-off does, so the landing times on its extraction of the routed
+# database, and the repair below on the flow's own again.
+set script [open $::build_dir/8_eco_extract.tcl w]
+foreach lef [concat [list $::kit(tech_lef)] $::kit(cell_lefs) $::block_macro_lefs] {
+  puts $script "read_lef $lef"
+}
+puts $script "read_def $::build_dir/7_route.def"
+set channel [open $::platform_dir/setRC.tcl]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> cut kilohms]} {
+    puts $script "\[\[ord::get_db_tech\] findLayer $cut\] setResistance [expr {$kilohms * 1000.0}]"
+  }
+}
+close $channel
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules"
+puts $script "write_spef $::build_dir/8_eco_land.spef"
+close $script
+exec openroad -exit -threads [flow_env FLOW_THREADS 4] $::build_dir/8_eco_extract.tcl > $::build_dir/logs/8_eco_extract.log 2>@1
+foreach corner {ss ff} {
+  read_spef -corner $corner $::build_dir/8_eco_land.spef
+}
+
 set land_taps [dict create]
 set land_teams [dict create]
 foreach tap [get_cells -quiet *_tap] {
@@ -167,6 +194,9 @@ lassign [land_window $fabric_pins] early late
 puts [format "land: %d swaps, fabric flops %.1f to %.1f ps at SS derated" $swaps $early $late]
 lassign [land_window $register_pins] early late mean
 puts [format "land: registers %.1f to %.1f ps derated, mean %.1f ps" $early $late $mean]
+foreach corner {ss ff} {
+  read_spef -corner $corner $::build_dir/7_route.spef
+}
 # The port budgets count from the mean register arrival, which moved.
 flow_read_constraints
 set_propagated_clock [all_clocks]

@@ -50,21 +50,19 @@ set ::clock(sram_ahead) 90.0              ;# ps, middle of the 60 to 120 ps wind
 
 # LANDING
 # The fabric taps and the slice H are aimed late on the estimate, and once
-# routed the routed repair stage swaps their chain buffers one at a time to
+# routed the routed repair stage swaps chain and tap buffers one at a time to
 # the SLVT cell of the same footprint and pins, which moves no wire, until
-# each lands: the fabric flops below a tap centred in their derated window
-# at SS, the slice ports at their aim. The sign-off extraction read the
-# fabric flops about 3 ps earlier than the flow's own in run release-2, so
-# their aim sits that much later.
+# each tap lands: the fabric flops below a fabric tap centred in their
+# derated window at SS, the slice ports at their aim, and any other tap that
+# came out late at the registers' target.
 set ::clock(fabric_flops) {u_fabric\.(stage1_|stage2_|credit_stage)}
 set ::clock(fabric_lead) 6.0              ;# ps on the estimate
 set ::clock(fabric_window) {430.0 510.0}  ;# ps, SS derated
-set ::clock(extraction_offset) 3.0        ;# ps
 # The flat clock report times a slice port at the pins that its net feeds
-# inside the slice. With the sign-off extraction it read them 3.9 ps after
-# the top's own arrival at the slice pin with the flow's (run release-2).
+# inside the slice, 6.8 ps after the top's own arrival at the slice pin in
+# run top-clock-c.
 set ::clock(slice_port_aim) 300.0         ;# ps, SS
-set ::clock(slice_port_inside) 3.9        ;# ps
+set ::clock(slice_port_inside) 6.8        ;# ps
 set ::clock(land_rounds) 12
 
 # MACRO CLOCK PINS
