@@ -225,9 +225,11 @@ signoff-dwc_top: gds-dwc_top
 
 # The project's own checks follow on the same build: the scan shift through
 # the final netlists, the flat clock report and timing, the cell shares, the
-# final floorplan and the four-state reset check.
+# final floorplan and the four-state reset check. The hand-off views of both
+# levels are then written and the top's read back.
 SIGNOFF_CHECKS := scan-check-dwc_slice scan-check-dwc_top clock-report flat-timing \
-  check-shares-dwc_slice check-shares-dwc_top check-floorplan-dwc_slice check-floorplan-dwc_top reset-check
+  check-shares-dwc_slice check-shares-dwc_top check-floorplan-dwc_slice check-floorplan-dwc_top reset-check \
+  views-dwc_slice views-dwc_top views-check-dwc_top
 
 signoff:
 	@failed=0; \

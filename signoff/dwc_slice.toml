@@ -12,6 +12,13 @@ synth = "$build/dwc_slice/1_synth.v"
 def = "$build/dwc_slice/9_final.def"
 gds = "$build/dwc_slice/dwc_slice.gds"
 
+# The slice's own bench drives commands that the top never gives: descriptor
+# writes during an emit, idle writes and entries left dead. It answers the
+# mutants of the weight store that the top's bench cannot see.
+[[extra_bench]]
+top = "dwc_slice_tb"
+files = ["tb/dwc_slice_tb.sv"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv", "rtl/models/dwc_sram_model.sv"]
