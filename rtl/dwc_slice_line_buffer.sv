@@ -38,13 +38,21 @@ module dwc_slice_line_buffer
   end
 
   // CHECKS
-  // The rule holds only once the slice has been reset. Before that the
-  // synchronized reset can still be high for two cycles over a random state.
+  // The rule holds only once the slice has been reset. Until the first reset
+  // has passed the four registers between the reset pin and this one, their
+  // random state can release the reset for a cycle between low ones, so the
+  // rule waits for four low cycles in a row.
 `ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
+  logic       reset_seen = 1'b0;
+  logic [2:0] reset_cycles = '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (!rst_n && reset_cycles == 3'd3) begin
       reset_seen <= 1'b1;
     end
   end
