@@ -227,10 +227,33 @@ interface specification. Each was worked through the plan in the same way.
        late arrival 31 ps apart with no derate, and with the 5% derate the
        fabric flops spanned 423 to 515 ps against 430 to 510 ps.
      - medium
-     - Chains with padding to spare sit behind splitter buffers; each tap
-       is trimmed to its aim by buffer size, and the fabric taps and slice
-       ports get corrections measured on a routed run. The gap is about
-       23 ps and the window is still short at its early end: 425.9 ps
-       against 430 ps in run ``release-2``.
+     - Chains with padding to spare sit behind splitter buffers, and each
+       tap is trimmed to its aim by buffer size. The fabric taps pad with
+       BUFx12, whose input capacitance range is half that of BUFx12f, and
+       are landed after routing (next row). The fabric flops read
+       434.4 to 506.7 ps derated in run ``release-4``.
      - The flat clock report (``make clock-report``) on the routed top
-       (``runs/top_tree.rst``).
+       (``runs/top_tree.rst``, ``runs/top_clock.rst``).
+   * - Taps balanced on the placement estimate landed up to 20 ps apart
+       once routed, and corrections measured on one routed run and fed back
+       into the tree changed its chains, so the next routing differed and
+       detoured parser nets in the channel mouth (runs ``top-tree-d`` and
+       ``top-tree-g``). The flow's own extraction also read the clock taps
+       1 to 10 ps away from sign-off's.
+     - high
+     - Routed corrections are dropped. After routing, the routed repair
+       stage extracts the top as sign-off does and swaps chain and tap
+       buffers to their SLVT cells of the same footprint, one at a time,
+       until each tap lands (plan, Clocks). No wire moves, but the swap
+       changes implant layers, so the landing is no metal-only change. The
+       fabric taps and slice H aim late on the estimate, because a swap only
+       brings a tap earlier. A review of the changed plan against the
+       requirements found that a gate's taps are moved until the latest
+       lands, which leaves the others early (30 taps, up to 24 ps), that the
+       SLVT clock cells carry the LVT derate and the landing times SS only,
+       that a tap which runs out of swaps is printed but does not stop the
+       stage, and that the routed repair after the landing times on the
+       flow's own extraction. These stand open (``runs/top_clock.rst``).
+     - The flat clock report and flat timing with the sign-off extraction
+       (runs ``top-clock-d``, ``release-4``); sign-off's slack, electrical
+       and clocks checks; the landing log in ``8_eco.log``.

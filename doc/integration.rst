@@ -63,6 +63,27 @@ Minimum delays are 0. Every input is assumed to be driven by a BUFx4 (LVT)
 and every output to see 5 fF. Fabric bit i has its south and north pins at
 the same x, so the bus crosses the block as straight vertical wires on M7.
 
+Slice budgets
+-------------
+
+The slice is hardened once and placed four times, so one set of budgets
+holds for every placement: 500 ps outside the slice for each input and
+output, the rest of the 888 ps period inside less setup and uncertainty
+(363 ps), 300 ps of clock latency to the slice's clock pin and 145 to
+185 ps from that pin to its flops, at SS. Each share counts from the mean
+clock arrival of that slice's flops, and a port is timed at the cells its
+net feeds inside the slice, so the wire across the edge counts outside.
+The table is written by ``make handoff-docs`` from a release run's flat
+timing and clock report.
+
+The scan inputs are the one known miss. The top wires each slice's
+``scan_in`` through buffers from its own scan ports, whose 356 ps test input
+delay also holds in the functional mode, so in that mode they reach the
+slices up to 141 ps past the 500 ps budget. The mode holds ``scan_en`` at 0,
+so the paths carry no function there, and flat timing still meets them.
+
+.. include:: slice_budgets.inc
+
 Power
 -----
 

@@ -114,11 +114,12 @@ Clocks
 ------
 
 ``clk`` enters at the middle of the south edge. A trunk runs up the spine to
-the die centre, where a small H reaches the four slice clock pins. Branches
-from the trunk feed the spine, the two columns and the fabric strips. The
-delay that brings every sink to about 470 ps sits in the trunk ahead of its
-first branch, so that at least 250 ps is common to every sink and its
-variation cancels between launch and capture.
+a junction beside the die centre, where a small H reaches the four slice
+clock pins and padded chains reach the taps of the spine, the two columns
+and the fabric strips. The first plan put the delay that brings every sink
+to about 470 ps in the trunk ahead of the first branch, so that at least
+250 ps would be common to every sink. As built, the slowest taps need all
+of it, so only the junction, about 100 ps, is common (see below).
 
 .. list-table::
    :header-rows: 1
@@ -158,40 +159,56 @@ which put the slice flops about 30 ps ahead of the top's in the flat design
 are hung on the register tree after it is built, 60 to 120 ps early, which
 gives the line-buffer read its margin and removes most SRAM hold buffers.
 
-As built (run ``release-2``), read flat with both levels' sign-off
-extraction at SS, the slice ports lie at 297.4 to 299.4 ps and the slice
-flops 158 to 173 ps after them. Core flops of both levels lie at 454 to
-488 ps (nominal skew 34.1 ps, derated skew 96.2 ps with the shared path
-credited), the fabric flops at 459.5 to 470.6 ps and the top's SRAM clocks
-79 to 89 ps ahead of its flops.
-
 The top's tree is built from taps fed by padded chains from one junction
 in the spine. The slowest taps, those of the clock gates whose registers
 spread over the die, already reach the target without padding, so the
 trunk gets none and only the junction, about 100 ps, is common to every
-sink. Three measures hold the rest together:
+sink. Four measures hold the rest together:
 
 - Splitters. The kit gives every input pin a capacitance range, and the
   timer reads the low end early and the high end late. With some fifty
   chain heads on the junction's net, that put each fabric flop's early and
   late arrivals 31 ps apart with no derate. Chains with padding to spare
-  sit behind five splitter buffers beside the junction, and the gap is
-  about 23 ps.
+  sit behind five splitter buffers beside the junction.
+- Fabric padding. The fabric window is absolute, so the gap between early
+  and late arrival counts in full there. Padding chains of BUFx12f spread
+  early and late by 2.4 to 2.8% of their delay at SS (3 to 0 fF of wire a
+  stage) and chains of BUFx12 by 1.0 to 1.2%,
+  because the BUFx12 input carries half the capacitance range. The fabric
+  taps pad with BUFx12 and every other chain keeps BUFx12f, whose delay the
+  placement estimate predicts better.
 - Trim. A chain buffer is worth about 16 ps, so after the coarse balance
   the last buffers of each chain are weakened one size at a time until its
   tap meets the aim within 2 ps on the estimate.
-- Routed corrections. Once routed the taps land up to 8 ps either side of
-  their estimate. ``scripts/tap_offsets.py`` reads the flat clock report's
-  arrivals of a routed run and writes the shift of each fabric tap and of
-  the slice ports to its aim (``flow/dwc_top/tap_corrections.tcl``,
-  measured on run ``top-tree-c``).
+- Landing. Once routed the taps land up to 20 ps from their estimate. The
+  routed repair stage extracts the routed top as sign-off does (OpenROAD's
+  extractor with the kit's via resistances) and swaps chain and tap buffers
+  one at a time to their SLVT cells, which have the same footprint and pins,
+  so no wire moves. A fabric tap lands with its fabric flops centred in the
+  derated window, the slice H with the ports at 300 ps, and any other tap
+  that came out late at the 470 ps target. A gate with taps of its own moves
+  first, until its latest tap lands, and then each of its taps. Each swap
+  only brings a tap earlier. The tree is balanced on the placement
+  estimate, which reads it about 45 ps slower than routed (registers at
+  522 ps on the estimate and 465 ps routed in run ``top-clock-d``), so the
+  aims there are relative: the fabric taps 6 ps behind the registers'
+  target and the slice ports 166 ps ahead of it. A tap that lands early
+  stays early. In ``top-clock-d`` that left 30 taps early by 0.4 to 24 ps
+  (median 5 ps), 29 of them below gates whose latest tap set the move,
+  which sets the early end of the derated skew.
+- The landing swaps cells of another threshold voltage, so it changes
+  implant layers and cannot be redone as a metal-only change after a
+  release. The top's SRAM clock taps are not landed, so the SRAM lead
+  shrinks by the registers' move.
 
-The fabric window once derated is open (``signoff/pending``): with the
-23 ps gap and the 5% derate each way, the 80 ps window leaves each fabric
-tap about 4 ps either side of 469 ps, and the corrected taps landed 4 to
-6 ps off their aims once routed. Derated they read 425.9 to 505.8 ps with
-the sign-off extraction (``release-2``), 428.6 to 510.0 ps with the flow's. The runs behind these figures are in
-``runs/top_tree.rst``.
+As built (run ``release-4``), read flat with both levels' sign-off
+extraction at SS, the slice ports lie at 299.1 to 300.2 ps and the
+slice flops 158 to 173 ps after them. Core flops of both levels lie at
+445 to 473 ps (nominal skew 28.3 ps, derated skew
+84.6 ps with the shared path credited), the fabric flops at
+467.0 to 472.1 ps nominal and 434.4 to 506.7 ps derated, and
+the top's SRAM clocks 69.6 to 77.5 ps ahead of its flops. The runs behind
+these figures are in ``runs/top_clock.rst`` and ``runs/top_tree.rst``.
 
 ``ring_clk`` (200 MHz) is asynchronous to ``clk``. Its only crossings are the
 ring handshake toggles and the reset copies, each bounded by one core period

@@ -90,8 +90,8 @@ check and the bias end cases described below.
    * - branch coverage
      - 331 of 332
    * - mutants
-     - 30 of 30, and 20 of 20 in control logic (slice: 28 of 30, and 14
-       of 20)
+     - 30 of 30, and 20 of 20 in control logic (slice: 29 of 30, and 18
+       of 20, with the bench of the slice alone)
 
 The branch not reached is the ``test_mode`` bypass of the reset
 synchronizer, which the scan shift simulation exercises instead.
@@ -130,7 +130,8 @@ The mutant figures of both levels were last taken with sign-off's lock,
 design, bench, coverage and mutant groups on commit ``2d5b988``, whose bench
 and RTL are those of this note. The top catches 30 of 30 and 20 of 20 (two
 more were set aside by sign-off's rule for idle RAM pins and scan mode), and
-the slice 28 of 30 and 14 of 20.
+the slice 28 of 30 and 14 of 20. With the bench of the slice alone counted
+(commit ``6aec2b8``) the slice catches 29 of 30 and 18 of 20.
 
 Slice survivors
 ~~~~~~~~~~~~~~~
@@ -208,10 +209,12 @@ changed without ``cmd_desc_valid`` write nothing, and that an entry with the
 live flag clear gives zero pixels. It passes on the RTL with 151 checks, and
 fails on a copy whose expected pixels are one too high. Run on the mutated
 netlist of the slice's sign-off draw on ``2d5b988``, it catches the five
-mutants above and passes the three equivalent ones. Sign-off does not run it yet: it counts such a bench only
-once it is listed as an extra bench in the slice's sign-off configuration,
-and then not at a release. With it the slice would catch 29 of 30 and 18 of
-20.
+mutants above and passes the three equivalent ones. It is listed as an
+extra bench in the slice's sign-off configuration, which counts it for
+coverage and mutants (not at a release, where only the design's own bench
+binds). With it the slice catches 29 of 30 and 18 of 20 (sign-off's lock,
+design, bench, coverage and mutant groups on commit ``6aec2b8``), and the
+three equivalent mutants survive.
 
 We also tried monitors bound into every slice and every clock gating cell,
 which modelled from each slice's command pins when ``pix_valid`` and each of
@@ -238,10 +241,10 @@ Not covered
   22,800 and 26,600 (run ``lanes-2``). Coverage, mutants and sign-off
   judge the 8-lane design, which does not elaborate the branches for fewer
   lanes, and fewer lanes have no layout, equivalence or gate-level run.
-  With these branches in the RTL the slice's mutant draw moved and catches
-  28 of 30. Its new survivor is ``lane_enable[3]`` stuck at 1 (see Slice
-  survivors).
+  With these branches in the RTL the slice's mutant draw moved. Its new
+  survivor is ``lane_enable[3]`` stuck at 1 (see Slice survivors).
 - The slice's clock gate enables, which only power shows, and its pins
   under descriptor timings and entries that the top never uses. The bench
-  of the slice alone covers the latter, outside sign-off and CI (see Slice
+  of the slice alone covers the latter, counted by sign-off's coverage and
+  mutant checks and run in CI with the slice's bench (see Slice
   survivors).

@@ -25,3 +25,22 @@ top-tree-h2,dwc_top,9_final,8.7,0.0,11.6,6.3,0,0,3938.9,64.8,routed repair hold 
 top-tree-h3,dwc_top,9_final,16.2,0.0,21.1,9.8,0,0,3944.9,64.8,routed repair in two passes (delay cells for hold only) keeping 20 ps of setup and 10 ps of hold; sign-off slack +32.8 ps and +4.6 ps; flat +11.1 and +3.0 ps; hold cells 9.7%; clock report misses only the fabric window derated (428.6-510.0 ps)
 release-2,dwc_slice,signoff,11.5,0.0,,9.1,0,0,3853.9,53.5,make signoff from a clean checkout of 4113017; SIGNOFF PASS; slice identical to release-1
 release-2,dwc_top,signoff,32.8,0.0,,4.6,0,0,3944.9,64.8,make signoff from a clean checkout of 4113017; SIGNOFF PASS; IR 1.78%; own checks pass but the clock report's fabric window derated 425.9-505.8 ps; hold cells 9.7%; flat hold +0.5 ps
+lanes-1,dwc_slice,1_synth,,,,,,,,,make lanes on the frozen RTL (as e4e583d): every bench run fails at 6 and 7 lanes on the lanes_per_word assertion; synthesis 16566 (6) and 18139 (7) cells of the non-working design
+lanes-2,dwc_slice,1_synth,-55.5,-2667.3,,,,,,,make lanes at da482d4 LANES=6: 12 of 12 bench runs pass; workload 23273 px/kcycle (goal 22800); 18505 cells 3874 flops; slack from synthesis with ideal clocks; no layout
+lanes-2,dwc_slice,1_synth,-52.8,-2144.8,,,,,,,make lanes at da482d4 LANES=7: 12 of 12 bench runs pass; workload 26947 px/kcycle (goal 26600); 20324 cells 4064 flops; slack from synthesis with ideal clocks; no layout
+lanes-id8,dwc_slice,1_synth,,,,,,,,,RTL of da482d4 at LANES=8: netlist byte-identical to release-2
+lanes-id8,dwc_top,1_synth,,,,,,,,,RTL of da482d4 at LANES=8: netlist byte-identical to release-2
+top-route-eco-a,dwc_top,7_route,-113.8,-1297.1,10.8,0.6,0,0,3816.2,64.7,second round of fabric corrections from top-tree-f (top-tree-g reproduced); 5624 markers at pass 0 and 1503 going into pass 5 (17 min); 0 after 19.7 min; 46 nets over 100 um longer than their box (worst 211.9 um for 12.8 um); channel mouth at 139% of easy routing supply
+top-route-eco-b,dwc_top,5_place,-5.3,-5.3,,,,,,64.3,trial without the parser fence; not kept; channel mouth 111 cells (5%) against 966 (55%); tightest area moves to the east column (115%); setup at placement -5.3 ps against +38.8 ps
+top-clock-a,dwc_top,6_cts,,,,,,,,,BUFx12 for every tree buffer: slowest tap 577.2 ps on the estimate against 511.4; stopped in the tree stage
+top-clock-a2,dwc_top,9_final,8.5,0.0,6.3,0.5,0,0,,,BUFx12 padding on every chain and fabric and slice landing; flow extraction: fabric 439.0-508.3 ps derated; derated skew 103.4 ps (fails); u_slice0 port 305.7 ps (fails)
+top-clock-b,dwc_top,9_final,18.2,0.0,14.2,7.6,0,0,,,BUFx12 padding on the fabric chains only; fabric and slice landing; flow extraction: fabric 435.5-508.8 ps; derated skew 110.3 ps (fails)
+top-clock-c,dwc_top,9_final,23.2,0.0,26.5,10.1,0,0,,,landing of every late tap (165 swaps); flow extraction: every clock figure passes; sign-off extraction: fabric 436.7-514.0 ps and slice ports 305.9-307.0 ps fail; sign-off slack +32.3 and +5.1 ps
+top-clock-d,dwc_top,9_final,16.6,0.0,19.2,8.4,0,0,,64.8,landing on OpenROAD's extraction with the kit's via resistances (259 swaps); sign-off extraction: fabric 434.4-506.7 ps derated; slice ports 299.1-300.2 ps; derated skew 84.6 ps; flat setup +11.1 and hold +5.1 ps; sign-off slack +35.5 and +5.1 ps; hold cells 9.7%
+top-route-eco-c,dwc_top,9_final,19.5,0.0,22.1,7.1,0,0,,64.9,fence takes the parser's logic cones and the west port buffers; mouth 605 cells against 951; hold cells 10.2% (over the 10% limit); not kept
+top-route-eco-d,dwc_top,7_route,9.3,0.0,21.0,3.6,0,0,,,second round of corrections on top-route-eco-c: 7 passes from 3188 markers in 1.3 min; no net over 100 um beyond its box
+top-route-eco-e,dwc_top,7_route,,,,,0,0,,,fence takes the west port buffers only; mouth 705 cells; hold cells 10.0% after the repair on global routes; not kept
+top-route-eco-f,dwc_top,9_final,21.9,0.0,25.5,8.1,0,0,,,fence takes the parser's logic cones only; mouth 842 cells; hold cells 10.2%; not kept
+top-route-eco-g,dwc_top,7_route,22.9,0.0,7.6,1.5,0,0,,,second round of corrections on top-clock-d's floorplan and tree: 12 passes from 3454 markers in 2.3 min; no net over 100 um beyond its box
+release-3,dwc_slice,signoff,11.5,0.0,,9.1,0,0,3853.9,53.5,make signoff from a clean checkout of 6aec2b8; SIGNOFF PASS (27 checks with the outline goals)
+release-3,dwc_top,signoff,35.5,0.0,,5.1,0,0,3978.3,64.8,make signoff from a clean checkout of 6aec2b8; SIGNOFF FAIL on gate-level simulation (12 of 24: the line buffer's bank rule fired in the first reset with seed 1); own checks pass but the views read-back (clock insertion 4.6 ps over its 3 ps bar)

@@ -164,6 +164,67 @@ guide rather than a fence. Either change is made in the floorplan and
 placement, so the clock tree must be balanced again and the tap
 corrections measured anew.
 
+Fence trials
+------------
+
+Three placements were taken to the end of the flow with the clock tree of
+``runs/top_clock.rst`` (``top-clock-d``), each from the same synthesized
+netlist, and then each given the second round of corrections above, which
+is the size of change that tipped the mouth over. Cells in the mouth
+(x 22.7 to 40 um, y 104.3 to 116 um) and the west column are counted on
+the legalized placement; the hold share is the top's hold cells over its
+cell area after the routed repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - fence holds
+     - cells in mouth, column
+     - detailed-route passes, first count
+     - hold share
+   * - ``top-clock-d``
+     - parser registers (as released)
+     - 951, 221
+     - 14, 4783
+     - 9.7%
+   * - ``top-route-eco-c``
+     - registers, parser logic cones, west port buffers
+     - 605, 906
+     - 9, 13931
+     - 10.2%
+   * - ``top-route-eco-e``
+     - registers and west port buffers
+     - 705, 638
+     - 13, 3530
+     - 10.0%
+   * - ``top-route-eco-f``
+     - registers and parser logic cones
+     - 842, 483
+     - 16, 3690
+     - 10.2%
+
+A logic cell joined the fence when every load of its outputs was already
+in it, taken back from the parser's registers; port buffers joined when
+they stood in the column after insertion. Each trial took cells out of the
+mouth, none near the 111 of ``top-route-eco-b``, and each put more input
+paths next to their ports, which need hold cells: the top's hold share
+reached or passed its 10% limit in all three. None is taken into the flow.
+
+The second round of corrections on the released floorplan with the new
+tree (``top-route-eco-g``) routed in 12 passes and 2.3 minutes, from 3,454
+markers to none, with no net more than 100 um longer than its pin box
+(the longest excess is a port net, 271.6 um for a box of 186.4 um). On
+``top-route-eco-c`` it took 7 passes and 1.3 minutes (3,188 markers). So
+the burst of ``top-tree-g`` (1,503 markers entering pass 5, 19.7 minutes)
+did not recur on the new tree. The mouth is still over-full, though: the
+released flow's own detailed routing of ``top-clock-d`` left two parser
+scan nets (``net11000`` and ``net11001``) 206 and 209 um longer than their
+boxes, which the routed repair's rerouting removed (none over 100 um in the
+final database). The fix stays open: the column would have to take the
+parser's logic without moving its input paths' hold into the top's share,
+for example with the input hold cells counted at the port or a wider column.
+
 Not checked
 -----------
 
