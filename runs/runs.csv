@@ -44,3 +44,5 @@ top-route-eco-f,dwc_top,9_final,21.9,0.0,25.5,8.1,0,0,,,fence takes the parser's
 top-route-eco-g,dwc_top,7_route,22.9,0.0,7.6,1.5,0,0,,,second round of corrections on top-clock-d's floorplan and tree: 12 passes from 3454 markers in 2.3 min; no net over 100 um beyond its box
 release-3,dwc_slice,signoff,11.5,0.0,,9.1,0,0,3853.9,53.5,make signoff from a clean checkout of 6aec2b8; SIGNOFF PASS (27 checks with the outline goals)
 release-3,dwc_top,signoff,35.5,0.0,,5.1,0,0,3978.3,64.8,make signoff from a clean checkout of 6aec2b8; SIGNOFF FAIL on gate-level simulation (12 of 24: the line buffer's bank rule fired in the first reset with seed 1); own checks pass but the views read-back (clock insertion 4.6 ps over its 3 ps bar)
+release-4,dwc_slice,signoff,11.5,0.0,,9.1,0,0,3853.9,53.5,make signoff from a clean checkout of 063cb6e; SIGNOFF PASS (27 checks with the outline goals); layout identical to release-3
+release-4,dwc_top,signoff,35.5,0.0,,5.1,0,0,3978.3,64.8,make signoff from a clean checkout of 063cb6e; SIGNOFF PASS (28 checks); IR 1.78% and 1.19%; own checks pass but the views read-back (clock insertion 4.6 ps over its 3 ps bar); fabric 434.4-506.7 ps derated

@@ -17,16 +17,16 @@ dwc_slice,wire_length_um,153120
 dwc_top,bench_pixels_per_kcycle,31869
 dwc_top,bench_pixels_per_kcycle_w16,31148
 dwc_top,bench_pixels_per_kcycle_w8,21671
-dwc_top,cell_area_um2,3944.85
+dwc_top,cell_area_um2,3978.3
 dwc_top,core_area_um2,95895.1
 dwc_top,die_area_um2,97319.9
 dwc_top,excepted_endpoints,480
 dwc_top,exceptions,16
-dwc_top,hold_slack_ns,0.004577
+dwc_top,hold_slack_ns,0.005071
 dwc_top,max_delays_ns,0.888
 dwc_top,period_ns,0.888
-dwc_top,power_mw,168.364
-dwc_top,setup_slack_ns,0.032841
+dwc_top,power_mw,168.264
+dwc_top,setup_slack_ns,0.035488
 dwc_top,synth_cells,13228
 dwc_top,timed_endpoints,23648
-dwc_top,wire_length_um,570207
+dwc_top,wire_length_um,570240
