@@ -30,6 +30,10 @@ set ::scan(excluded) {}
 set ::scan(no_chain_end) {}
 set ::scan(band) 5.4                 ;# serpentine band height, um
 
+# SPARES
+set ::spares(pitch) 30.0            ;# um, grid of clusters
+set ::spares(max_distance) 25.0     ;# um, any free point of the core to a cluster centre
+
 # PLACEMENT
 set ::place(density) 0.62
 set ::place(leakage_limit) 3        ;# keeps repair mostly in LVT, SLVT near 15% of cells

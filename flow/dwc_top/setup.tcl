@@ -37,6 +37,12 @@ set ::scan(excluded) {u_reset_sync.* u_ring.u_ring_reset_ring.* u_ring.u_core_re
 set ::scan(no_chain_end) {*.meta$*}   ;# a first synchronizer stage never ends a chain
 set ::scan(band) 10.8
 
+# SPARES
+# The mouth of the centre channel, beside the west column, stays free of them.
+set ::spares(pitch) 50.0
+set ::spares(max_distance) 40.0
+set ::spares(keepout) {{23.06 104.3 40.0 116.0}}
+
 # PLACEMENT
 set ::place(density) 0.55
 set ::place(port_buffer) BUFx4_ASAP7_75t_L

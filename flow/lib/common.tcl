@@ -100,11 +100,42 @@ proc flow_check_constraints {} {
   with_output_to_variable text {
     check_setup -verbose -unconstrained_endpoints -no_clock
   }
+  set text [flow_drop_spare_clocks $text]
   set unmatched [flow_count_unmatched $::block_sdc]
   if {[string trim $text] ne "" || $unmatched > 0} {
     puts [string range $text 0 2000]
     error "constraints: gaps in check_setup, $unmatched queries that match nothing"
   }
+}
+
+# Spare flops have their clock pin tied low, so check_setup lists them as
+# unclocked. They are dropped from that list, and the list with them if they
+# were all it held.
+proc flow_drop_spare_clocks {text} {
+  set kept {}
+  set header ""
+  set pins {}
+  foreach line [concat [split $text "\n"] [list ""]] {
+    if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.} $line]} {
+      set header $line
+      set pins {}
+      continue
+    }
+    if {$header ne ""} {
+      if {[regexp {^\s+(\S+)$} $line -> pin]} {
+        if {![regexp {^spare_\d+_\d+_\d+/CLK$} $pin]} {
+          lappend pins $line
+        }
+        continue
+      }
+      if {[llength $pins] > 0} {
+        lappend kept "Warning: There are [llength $pins] unclocked register/latch pins." {*}$pins
+      }
+      set header ""
+    }
+    lappend kept $line
+  }
+  return [join $kept "\n"]
 }
 
 proc flow_count_unmatched {sdc} {

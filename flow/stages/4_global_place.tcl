@@ -12,6 +12,10 @@ global_placement -timing_driven -routability_driven -density $::place(density) -
 set record [scan_stitch $::scan(chains) $::scan(excluded) $::scan(no_chain_end) $::scan(max_length) $::scan(band)]
 scan_write_record $record $::build_dir/reports/scan_chains.txt
 
+# SPARE CELLS
+source flow/lib/spares.tcl
+spares_place
+
 # CHECKS
 estimate_parasitics -placement
 flow_check_constraints
