@@ -52,6 +52,94 @@ def test_shares_fail_on_a_truncated_def():
     assert "has no END DESIGN" in result.stdout
 
 
+# SPARE CELLS
+def spares(case):
+    folder = os.path.join(CASES, "spares")
+    return run("spares_check.py", "dwc_slice", os.path.join(folder, case), "--flow-dir", os.path.join(folder, "flow"),
+               "--lef", os.path.join(folder, "cells.lef"), os.path.join(folder, "ram.lef"))
+
+
+def test_spares_pass_on_full_clusters():
+    result = spares("good.def")
+    assert result.returncode == 0
+    assert "DFFHQNx1                   2         4       8      2.33" in result.stdout
+    assert "TIELOx1 (tie)              1         4       4      0.17" in result.stdout
+    assert "clusters: 4 found in columns 0 to 1 and rows 0 to 1, 4 full" in result.stdout
+    assert "standard-cell area: 2024 sample points" in result.stdout
+    assert "coverage: largest distance 15.4 um" in result.stdout
+    assert " 0 failed" in result.stdout
+
+
+def test_spares_fail_on_a_missing_member():
+    result = spares("missing_member.def")
+    assert result.returncode == 1
+    assert "not full: 1_0" in result.stdout
+    assert "FAIL cluster: 1_0 not full: lacks spare_1_0_8 (OAI22x1)" in result.stdout
+
+
+def test_spares_fail_on_a_member_far_from_its_cluster():
+    result = spares("far_member.def")
+    assert result.returncode == 1
+    assert "FAIL cluster: 0_1 not full: spare_0_1_11 is 9.5 um from the cluster centre (28.7, 34.2), at most 6.0" in result.stdout
+
+
+def test_spares_fail_on_an_output_in_a_net():
+    result = spares("output_net.def")
+    assert result.returncode == 1
+    assert "FAIL connection: spare_1_1_0 output Y is on net n1, it must be unconnected" in result.stdout
+    assert "184 passed, 1 failed" in result.stdout
+
+
+def test_spares_fail_on_a_flop_clock_on_a_real_net():
+    result = spares("flop_clock.def")
+    assert result.returncode == 1
+    assert "FAIL connection: spare_0_0_11 CLK is on clk, not spare_0_0_tie" in result.stdout
+    assert "184 passed, 1 failed" in result.stdout
+
+
+def test_spares_fail_on_a_gap():
+    result = spares("gap.def")
+    assert result.returncode == 1
+    assert "FAIL coverage: 34.3 um from (62.5, 44.5) to the nearest full cluster 1_0, at most 25.0" in result.stdout
+    assert "FAIL cluster" not in result.stdout
+
+
+def test_spares_fail_on_a_truncated_def():
+    result = spares("truncated.def")
+    assert result.returncode == 1
+    assert "FAIL input: " in result.stdout
+    assert "truncated.def has no END DESIGN" in result.stdout
+
+
+def test_spares_fail_on_an_unreadable_placement(tmp_path):
+    folder = os.path.join(CASES, "spares")
+    broken = tmp_path / "broken.def"
+    with open(os.path.join(folder, "good.def")) as handle:
+        broken.write_text(handle.read().replace("+ PLACED ( 29808 12150 ) FS", "+ PLACED ( 29808 ) FS"))
+    result = run("spares_check.py", "dwc_slice", str(broken), "--flow-dir", os.path.join(folder, "flow"),
+                 "--lef", os.path.join(folder, "cells.lef"), os.path.join(folder, "ram.lef"))
+    assert result.returncode == 1
+    assert "in COMPONENTS has a placement that cannot be read: - spare_0_0_tie" in result.stdout
+
+
+def test_spares_fail_without_spares():
+    result = spares("no_spares.def")
+    assert result.returncode == 1
+    assert "no_spares.def holds no spare cells" in result.stdout
+
+
+def test_spares_fail_on_a_missing_setting(tmp_path):
+    flow = tmp_path / "flow"
+    shutil.copytree(os.path.join(CASES, "spares", "flow"), flow)
+    setup = flow / "dwc_slice" / "setup.tcl"
+    setup.write_text(setup.read_text().replace("max_distance", "max_spacing"))
+    folder = os.path.join(CASES, "spares")
+    result = run("spares_check.py", "dwc_slice", os.path.join(folder, "good.def"), "--flow-dir", str(flow),
+                 "--lef", os.path.join(folder, "cells.lef"), os.path.join(folder, "ram.lef"))
+    assert result.returncode == 1
+    assert "setup.tcl sets no ::spares(max_distance)" in result.stdout
+
+
 # CLOCK REPORT
 def test_clock_report_passes_on_good_arrivals():
     result = run("clock_report.py", "--arrivals", os.path.join(CASES, "clock", "good.tsv"))
