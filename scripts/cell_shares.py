@@ -26,6 +26,8 @@ LOGIC_DENSITY = 0.40
 # Taps, fill and decap are physical cells and stay out of every count.
 PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP PRE", "ENDCAP POST"}
 HOLD_NAME = re.compile(r"hold\d+$")
+# Spare cells are counted apart, so that the shares judge the design's own cells.
+SPARE_NAME = re.compile(r"spare_\d+_\d+_(\d+|tie)$")
 SLVT_SUFFIX = "_SL"
 
 
@@ -72,7 +74,7 @@ def fail_input(text):
 # COUNTS
 def cell_counts(design, sizes, classes):
     counts = {"cells": 0, "slvt": 0, "area": 0.0, "slvt_area": 0.0, "hold": 0, "hold_area": 0.0,
-              "physical": 0, "macros": 0, "unknown": set()}
+              "physical": 0, "macros": 0, "spares": 0, "spare_area": 0.0, "unknown": set()}
     for name, (master, _) in design["components"].items():
         if master not in sizes or master not in classes:
             counts["unknown"].add(master)
@@ -86,6 +88,10 @@ def cell_counts(design, sizes, classes):
             continue
         width, height = sizes[master]
         area = width * height
+        if SPARE_NAME.match(name):
+            counts["spares"] += 1
+            counts["spare_area"] += area
+            continue
         counts["cells"] += 1
         counts["area"] += area
         if master.endswith(SLVT_SUFFIX):
@@ -108,10 +114,12 @@ def check_shares(report, label, counts):
     report.check(hold < MAX_HOLD_SHARE, "hold", f"{label}: hold buffers are {100 * hold:.1f}% of cell area, under {100 * MAX_HOLD_SHARE:.0f}%")
     print(f"{label:<22} {counts['cells']:>8} {counts['slvt']:>7} {100 * slvt:>6.1f}% {100 * counts['slvt_area'] / counts['area']:>6.1f}% "
           f"{counts['hold']:>6} {counts['hold_area']:>9.1f} {counts['area']:>10.1f} {100 * hold:>6.1f}%")
+    print(f"{'  spares':<22} {counts['spares']:>8} {'':>7} {'':>7} {'':>7} {'':>6} {'':>9} {counts['spare_area']:>10.1f}")
 
 
 def combine(parts):
-    total = {key: 0 for key in ("cells", "slvt", "area", "slvt_area", "hold", "hold_area", "physical", "macros")}
+    keys = ("cells", "slvt", "area", "slvt_area", "hold", "hold_area", "physical", "macros", "spares", "spare_area")
+    total = {key: 0 for key in keys}
     total["unknown"] = set()
     for counts, copies in parts:
         for key in total:
@@ -137,8 +145,8 @@ def check_channels(report, design, sizes, classes, scale):
     report.check(len(boxes) == 4, "channel", f"{len(boxes)} placed slices, plan 4")
     cells = []
     macros = []
-    for master, location in design["components"].values():
-        if location is None or master not in sizes or master == "dwc_slice":
+    for name, (master, location) in design["components"].items():
+        if location is None or master not in sizes or master == "dwc_slice" or SPARE_NAME.match(name):
             continue
         if classes.get(master) in PHYSICAL_CLASSES:
             continue

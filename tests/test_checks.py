@@ -1,4 +1,5 @@
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -44,6 +45,13 @@ def test_shares_fail_on_wide_plain_channels():
     assert "FAIL channel: 20.00 um plain column channel between u_slice0 and u_slice2, at most 12.0" in result.stdout
     assert "FAIL channel: 13.00 um plain row channel between u_slice2 and u_slice3, at most 12.0" in result.stdout
     assert "between u_slice0 and u_slice1" not in result.stdout
+
+
+def test_shares_count_spares_apart():
+    result = run("cell_shares.py", "dwc_slice", os.path.join(CASES, "shares", "slice_spares.def"))
+    assert result.returncode == 0
+    assert "dwc_slice                    50       5   10.0%" in result.stdout
+    assert re.search(r"^  spares +14 +1\.8$", result.stdout, re.MULTILINE)
 
 
 def test_shares_fail_on_a_truncated_def():
