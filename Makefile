@@ -228,7 +228,7 @@ signoff-dwc_top: gds-dwc_top
 # final floorplan and the four-state reset check. The hand-off views of both
 # levels are then written and the top's read back.
 SIGNOFF_CHECKS := scan-check-dwc_slice scan-check-dwc_top clock-report flat-timing \
-  check-shares-dwc_slice check-shares-dwc_top check-floorplan-dwc_slice check-floorplan-dwc_top reset-check \
+  check-shares-dwc_slice check-shares-dwc_top spares-check-dwc_slice spares-check-dwc_top check-floorplan-dwc_slice check-floorplan-dwc_top reset-check \
   views-dwc_slice views-dwc_top views-check-dwc_top
 
 signoff:
@@ -271,7 +271,7 @@ check: check-floorplan-test check-floorplan-dwc_slice
 # goes one stage past global placement, because its legalized placement is
 # what the keep-outs and the equivalence are judged on.
 CI_STEPS := bench-dwc_top bench-dwc_slice place-dwc_slice equiv-dwc_slice early-dwc_slice \
-  early-dwc_top check-floorplan-test check-floorplan-dwc_slice scan-check-test scan-check-dwc_slice model-test checks-test
+  early-dwc_top check-floorplan-test check-floorplan-dwc_slice spares-check-placed-dwc_slice scan-check-test scan-check-dwc_slice model-test checks-test
 ci:
 	@failed=0; passed=0; \
 	for step in $(CI_STEPS); do \

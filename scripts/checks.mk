@@ -6,6 +6,22 @@ check-shares-dwc_top: $(BUILD)/dwc_top/9_final.odb $(BUILD)/dwc_slice/9_final.od
 	$(PYTHON) scripts/cell_shares.py dwc_top $(BUILD)/dwc_top/9_final.def --lef $(BUILD)/dwc_slice/dwc_slice.lef \
 	  --slice-def $(BUILD)/dwc_slice/9_final.def
 
+# SPARE CELLS
+# The final stage at sign-off, and the legalized placement in CI, where the
+# spares are first seen after global placement.
+SPARES_STAGE ?= 9_final
+spares_lefs = --lef $(SYNTH_LEFS) $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef) $(2)
+
+spares-check-dwc_slice: $(BUILD)/dwc_slice/$(SPARES_STAGE).odb
+	$(PYTHON) scripts/spares_check.py dwc_slice $(BUILD)/dwc_slice/$(SPARES_STAGE).def $(call spares_lefs,dwc_slice)
+
+spares-check-dwc_top: $(BUILD)/dwc_top/$(SPARES_STAGE).odb $(BUILD)/dwc_slice/dwc_slice.lef
+	$(PYTHON) scripts/spares_check.py dwc_top $(BUILD)/dwc_top/$(SPARES_STAGE).def \
+	  $(call spares_lefs,dwc_top,$(BUILD)/dwc_slice/dwc_slice.lef)
+
+spares-check-placed-dwc_slice: $(BUILD)/dwc_slice/5_place.odb
+	$(PYTHON) scripts/spares_check.py dwc_slice $(BUILD)/dwc_slice/5_place.def $(call spares_lefs,dwc_slice)
+
 # FLAT CLOCKS AND TIMING
 # Both read each level's netlist and SPEF from a whole sign-off run where one
 # exists, and else from the flow's final stage. They start no layout run and
@@ -37,4 +53,5 @@ handoff-docs:
 checks-test:
 	$(PYTHON) -m pytest -q tests/test_checks.py
 
-.PHONY: check-shares-dwc_slice check-shares-dwc_top clock-report flat-timing handoff-docs checks-test
+.PHONY: check-shares-dwc_slice check-shares-dwc_top spares-check-dwc_slice spares-check-dwc_top spares-check-placed-dwc_slice \
+  clock-report flat-timing handoff-docs checks-test
