@@ -26,6 +26,7 @@ LIBRARY_KEYS = ("module", "tie", "cluster_radius")
 BLOCK_KEYS = ("pitch", "max_distance")
 SWAPPED = {"R90", "R270", "MX90", "MY90"}
 SAMPLE_STEP = 1.0               # um
+PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP PRE", "ENDCAP POST"}
 CHUNK = 65536                   # sample points per distance pass
 
 
@@ -66,7 +67,17 @@ def read_settings(flow_dir, block):
         numbers = {key: float(settings[key]) for key in ("cluster_radius", "pitch", "max_distance")}
     except ValueError as error:
         fail_input(f"spare settings: {error}")
-    return {"module": module, "tie": settings["tie"], **numbers}
+    # Keep-outs are optional boxes in um, {{x0 y0 x1 y1} ...}.
+    keepouts = []
+    with open(os.path.join(flow_dir, block, "setup.tcl")) as handle:
+        for line in handle:
+            match = SETTING.match(line)
+            if match and match.group(1) == "keepout":
+                values = re.findall(r"-?\d+(?:\.\d+)?", match.group(2).split(";#")[0])
+                if not values or len(values) % 4:
+                    fail_input(f"::spares(keepout) is not a list of boxes: {match.group(2).strip()}")
+                keepouts += [tuple(float(value) for value in values[index:index + 4]) for index in range(0, len(values), 4)]
+    return {"module": module, "tie": settings["tie"], "keepouts": keepouts, **numbers}
 
 
 # LEF
@@ -510,6 +521,24 @@ def main():
         report.check(distance <= settings["max_distance"] + 1e-9, "coverage",
                      f"{distance:.1f} um from ({point[0]:.1f}, {point[1]:.1f}) to the nearest full cluster "
                      f"{column}_{row}, at most {settings['max_distance']}")
+
+    # KEEP-OUTS
+    # The cells in each keep-out are counted by their origin, so that a run
+    # can show the area got no fuller; a spare there fails.
+    for box in settings["keepouts"]:
+        x0, y0, x1, y1 = box
+        design_cells = spare_cells = 0
+        for name, cell in design["components"].items():
+            if cell["at"] is None or macros[cell["master"]]["class"] in PHYSICAL_CLASSES:
+                continue
+            x, y = cell["at"][0] / scale, cell["at"][1] / scale
+            if x0 <= x < x1 and y0 <= y < y1:
+                if SPARE_NAME.match(name):
+                    spare_cells += 1
+                else:
+                    design_cells += 1
+        print(f"keep-out ({x0:g}, {y0:g}) to ({x1:g}, {y1:g}) um: {design_cells} cells, {spare_cells} spares")
+        report.check(spare_cells == 0, "keep-out", f"{spare_cells} spare cells in the keep-out ({x0:g}, {y0:g}) to ({x1:g}, {y1:g})")
 
     for fault in report.faults:
         print(f"FAIL {fault}")

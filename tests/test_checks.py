@@ -148,6 +148,28 @@ def test_spares_fail_on_a_missing_setting(tmp_path):
     assert "setup.tcl sets no ::spares(max_distance)" in result.stdout
 
 
+def spares_with_keepout(tmp_path, box):
+    flow = tmp_path / "flow"
+    shutil.copytree(os.path.join(CASES, "spares", "flow"), flow)
+    setup = flow / "dwc_slice" / "setup.tcl"
+    setup.write_text(setup.read_text() + f"set ::spares(keepout) {{{{{box}}}}}\n")
+    folder = os.path.join(CASES, "spares")
+    return run("spares_check.py", "dwc_slice", os.path.join(folder, "good.def"), "--flow-dir", str(flow),
+               "--lef", os.path.join(folder, "cells.lef"), os.path.join(folder, "ram.lef"))
+
+
+def test_spares_count_cells_in_a_keepout(tmp_path):
+    result = spares_with_keepout(tmp_path, "40 20 45 25")
+    assert result.returncode == 0
+    assert "keep-out (40, 20) to (45, 25) um: 0 cells, 0 spares" in result.stdout
+
+
+def test_spares_fail_on_a_spare_in_a_keepout(tmp_path):
+    result = spares_with_keepout(tmp_path, "25 10 32 14")
+    assert result.returncode == 1
+    assert "FAIL keep-out: " in result.stdout
+
+
 # CLOCK REPORT
 def test_clock_report_passes_on_good_arrivals():
     result = run("clock_report.py", "--arrivals", os.path.join(CASES, "clock", "good.tsv"))
