@@ -353,7 +353,7 @@ def check_cluster(report, design, macros, settings, members, key, cells, scale):
 
 def check_connections(report, design, macros, settings, key, cells, net_of):
     label = f"{key[0]}_{key[1]}"
-    tie_net = f"spare_{label}_tie"
+    tie_net = f"spare_{label}_tie_lo"
     nets = design["nets"]
     wanted = set()
     tie_name = cells.get("tie")

@@ -276,13 +276,14 @@ proc spares_farthest {points centres} {
 
 # CLUSTER
 # Members are named spare_<column>_<row>_<index> in module order, the tie cell
-# and its net spare_<column>_<row>_tie. Every input is tied low and every
-# output left open, and the cells are marked dont_touch, so that no later
-# repair sizes or removes them. Flops take their clock from the tie as well,
-# so that they are no clock sinks.
+# spare_<column>_<row>_tie and its net spare_<column>_<row>_tie_lo, since a
+# netlist can't give a cell and a net one name. Every input is tied low and
+# every output left open, and the cells are marked dont_touch, so that no
+# later repair sizes or removes them. Flops take their clock from the tie as
+# well, so that they are no clock sinks.
 proc spares_create {name places masters tie} {
   set block [ord::get_db_block]
-  set net [odb::dbNet_create $block ${name}_tie]
+  set net [odb::dbNet_create $block ${name}_tie_lo]
   set cells {}
   set index 0
   foreach place $places master [concat $masters [list $tie]] {
@@ -388,7 +389,7 @@ proc spares_place {} {
     }
     incr count
   }
-  set_dont_touch [get_nets spare_*_tie]
+  set_dont_touch [get_nets spare_*_tie_lo]
   global_connect
   puts [format "SPARES %d clusters of %d cells, farthest sample %.1f um from a cluster centre" \
     $count [expr {[llength $masters] + 1}] [expr {$distance / $dbu}]]

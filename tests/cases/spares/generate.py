@@ -34,7 +34,7 @@ def cluster_cells(key, middle):
             x += WIDTHS[bases[index]]
     tie = names[-1]
     pins = [(tie, "L")] + [(names[index], pin) for index, base in enumerate(members) for pin in INPUTS[base]]
-    return cells, {tie: pins}
+    return cells, {f"{tie}_lo": pins}
 
 
 def design():
@@ -104,7 +104,7 @@ def main():
     write("flop_clock.def", cells, clocked)
 
     write("gap.def", [cell for cell in cells if not cell[0].startswith("spare_1_1_")],
-          {net: pins for net, pins in nets.items() if net != "spare_1_1_tie"})
+          {net: pins for net, pins in nets.items() if net != "spare_1_1_tie_lo"})
 
     write("no_spares.def", [cell for cell in cells if not cell[0].startswith("spare_")],
           {net: pins for net, pins in nets.items() if not net.startswith("spare_")})
