@@ -41,7 +41,7 @@ dwc_top_GDS := $(BUILD)/dwc_slice/dwc_slice.gds
 # The slice's line-buffer SRAMs have no layout either.
 dwc_top_EMPTY := $(dwc_slice_MACROS)
 dwc_top_VIEWS := $(BUILD)/dwc_top/dwc_top.lef $(foreach corner,ss tt ff,$(BUILD)/dwc_top/dwc_top_$(corner).lib) \
-  $(foreach mode,func shift,$(BUILD)/dwc_top/dwc_top.$(mode).sdc)
+  $(foreach mode,func shift,$(BUILD)/dwc_top/dwc_top.$(mode).sdc) $(BUILD)/dwc_top/dwc_top.spef
 
 # STAGES
 # Each stage reruns when the hash of its inputs changes, not their dates: the
@@ -121,13 +121,13 @@ gds-$(1): $(BUILD)/$(1)/$(1).gds
 
 # HAND-OFF VIEWS
 # GDS, netlist, extracted SPEF, the abstract and a timing model per corner,
-# and the constraints. A block without constraint views of its own hands on
-# the SDC that its final stage wrote.
+# and the constraints. A block without constraint or parasitic views of its
+# own hands on the SDC and SPEF that its final stage wrote.
 views-$(1): $(BUILD)/$(1)/$(1).gds $($(1)_VIEWS)
 	@mkdir -p $(BUILD)/$(1)/views
 	cp $(BUILD)/$(1)/$(1).gds $($(1)_VIEWS) $(BUILD)/$(1)/views/
 	cp $(BUILD)/$(1)/9_final.v $(BUILD)/$(1)/views/$(1).v
-	cp $(BUILD)/$(1)/9_final.spef $(BUILD)/$(1)/views/$(1).spef
+	$(if $(filter %.spef,$($(1)_VIEWS)),,cp $(BUILD)/$(1)/9_final.spef $(BUILD)/$(1)/views/$(1).spef)
 	$(if $(filter %.sdc,$($(1)_VIEWS)),,cp $(BUILD)/$(1)/9_final.sdc $(BUILD)/$(1)/views/$(1).sdc)
 .PHONY: views-$(1)
 endef
@@ -161,15 +161,27 @@ abstract-dwc_slice: $(dwc_top_LAYOUT_VIEWS)
 # straps as the supply pins, and the constraints of each mode are written
 # against the routed netlist. The check reads the views back and starts no
 # layout run, so views-dwc_top comes first.
+
+# The hand-off SPEF is extracted again from the final DEF with the kit's via
+# resistances, as sign-off extracts, and the models and constraints are
+# written from it. The flow's own extraction leaves the vias out.
+EXTRACT_CMD ?= openroad -exit -threads $(FLOW_THREADS)
+
+$(BUILD)/dwc_top/dwc_top.spef: $(BUILD)/dwc_top/9_final.odb $(dwc_top_LAYOUT_VIEWS) flow/stages/top_spef.tcl
+	BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top $(EXTRACT_CMD) flow/stages/top_spef.tcl \
+	  > $(BUILD)/dwc_top/logs/top_spef.log 2>&1 || (tail -20 $(BUILD)/dwc_top/logs/top_spef.log; false)
+
 $(BUILD)/dwc_top/dwc_top.lef: $(BUILD)/dwc_top/9_final.odb $(dwc_top_LAYOUT_VIEWS) flow/stages/top_views.tcl
 	BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top VIEW=lef $(PNR_CMD) flow/stages/top_views.tcl \
 	  > $(BUILD)/dwc_top/logs/top_views_lef.log 2>&1 || (tail -20 $(BUILD)/dwc_top/logs/top_views_lef.log; false)
 
-$(BUILD)/dwc_top/dwc_top_%.lib: $(BUILD)/dwc_top/9_final.odb $(dwc_top_LAYOUT_VIEWS) flow/stages/top_views.tcl
+$(BUILD)/dwc_top/dwc_top_%.lib: $(BUILD)/dwc_top/9_final.odb $(BUILD)/dwc_top/dwc_top.spef $(dwc_top_LAYOUT_VIEWS) \
+  constraints/dwc_top.func.sdc flow/stages/top_views.tcl
 	BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top VIEW=$* $(PNR_CMD) flow/stages/top_views.tcl \
 	  > $(BUILD)/dwc_top/logs/top_views_$*.log 2>&1 || (tail -20 $(BUILD)/dwc_top/logs/top_views_$*.log; false)
 
-$(BUILD)/dwc_top/dwc_top.%.sdc: $(BUILD)/dwc_top/9_final.odb $(dwc_top_LAYOUT_VIEWS) constraints/dwc_top.%.sdc flow/stages/top_views.tcl
+$(BUILD)/dwc_top/dwc_top.%.sdc: $(BUILD)/dwc_top/9_final.odb $(BUILD)/dwc_top/dwc_top.spef $(dwc_top_LAYOUT_VIEWS) \
+  constraints/dwc_top.%.sdc flow/stages/top_views.tcl
 	BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top VIEW=$* $(PNR_CMD) flow/stages/top_views.tcl \
 	  > $(BUILD)/dwc_top/logs/top_views_$*.log 2>&1 || (tail -20 $(BUILD)/dwc_top/logs/top_views_$*.log; false)
 

@@ -49,13 +49,25 @@ if {$view eq "lef"} {
   exit
 }
 
+# PARASITICS
+# Every session below reads the SPEF that the hand-off ships, which is
+# extracted as sign-off extracts, before the constraints, so that the port
+# delays count from a register at the mean clock arrival on these parasitics.
+set spef $::build_dir/$::block.spef
+if {![file isfile $spef] || [file size $spef] == 0} {
+  error "views: $spef is missing or empty"
+}
+
 # CONSTRAINTS OF EACH MODE
 # Written from the routed database with both corners of the final stage, so
-# that the port delays name the same reference pins as the final SDC and need
-# no helper script at the chip.
+# that the port delays name one reference pin for both and need no helper
+# script at the chip.
 if {$view in {func shift}} {
   corners_read_kit {ss ff}
   read_db $::build_dir/9_final.odb
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
   read_sdc constraints/$::block.$view.sdc
   set_propagated_clock [all_clocks]
   write_sdc $::build_dir/$::block.$view.sdc
@@ -67,6 +79,7 @@ if {$view in {func shift}} {
 # cells, as for the slice's models.
 corners_read_kit [list $view]
 read_db $::build_dir/9_final.odb
+read_spef $spef
 set channel [open $::block_sdc]
 set lines [split [read $channel] "\n"]
 close $channel
@@ -76,8 +89,6 @@ puts $channel [join [lsearch -all -inline -not -glob $lines "set_driving_cell *"
 close $channel
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-source $::platform_dir/setRC.tcl
-read_spef $::build_dir/9_final.spef
 set model $::build_dir/${::block}_$view.lib
 write_timing_model -library_name ${::block}_$view $model.raw
 
