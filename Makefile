@@ -41,6 +41,7 @@ dwc_top_GDS := $(BUILD)/dwc_slice/dwc_slice.gds
 # The slice's line-buffer SRAMs have no layout either.
 dwc_top_EMPTY := $(dwc_slice_MACROS)
 dwc_top_VIEWS := $(BUILD)/dwc_top/dwc_top.lef $(foreach corner,ss tt ff,$(BUILD)/dwc_top/dwc_top_$(corner).lib) \
+  $(foreach corner,ss ff,$(BUILD)/dwc_top/dwc_top_shift_$(corner).lib) \
   $(foreach mode,func shift,$(BUILD)/dwc_top/dwc_top.$(mode).sdc) $(BUILD)/dwc_top/dwc_top.spef
 
 # STAGES
@@ -158,8 +159,9 @@ abstract-dwc_slice: $(dwc_top_LAYOUT_VIEWS)
 
 # TOP VIEWS FOR THE CHIP
 # The top's abstract and models are made as the slice's, with its M8 and M9
-# straps as the supply pins, and the constraints of each mode are written
-# against the routed netlist. The check reads the views back and starts no
+# straps as the supply pins and models of scan shift at SS and FF beside the
+# functional ones, and the constraints of each mode are written against the
+# routed netlist. The check reads the views back and starts no
 # layout run, so views-dwc_top comes first.
 
 # The hand-off SPEF is extracted again from the final DEF with the kit's via
@@ -176,7 +178,7 @@ $(BUILD)/dwc_top/dwc_top.lef: $(BUILD)/dwc_top/9_final.odb $(dwc_top_LAYOUT_VIEW
 	  > $(BUILD)/dwc_top/logs/top_views_lef.log 2>&1 || (tail -20 $(BUILD)/dwc_top/logs/top_views_lef.log; false)
 
 $(BUILD)/dwc_top/dwc_top_%.lib: $(BUILD)/dwc_top/9_final.odb $(BUILD)/dwc_top/dwc_top.spef $(dwc_top_LAYOUT_VIEWS) \
-  constraints/dwc_top.func.sdc flow/stages/top_views.tcl
+  constraints/dwc_top.func.sdc constraints/dwc_top.shift.sdc flow/stages/top_views.tcl
 	BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top VIEW=$* $(PNR_CMD) flow/stages/top_views.tcl \
 	  > $(BUILD)/dwc_top/logs/top_views_$*.log 2>&1 || (tail -20 $(BUILD)/dwc_top/logs/top_views_$*.log; false)
 

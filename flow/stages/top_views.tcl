@@ -75,12 +75,19 @@ if {$view in {func shift}} {
 }
 
 # TIMING MODEL
-# One corner a session, and the functional constraints without their driving
-# cells, as for the slice's models.
-corners_read_kit [list $view]
+# One corner a session, and the mode's constraints without their driving
+# cells, as for the slice's models. A functional model is named by its corner
+# alone (ss), a shift model by mode and corner (shift_ss).
+if {![regexp {^(?:(shift)_)?(ss|tt|ff)$} $view -> mode corner]} {
+  error "views: VIEW must be lef, func, shift, a corner or shift_CORNER, not '$view'"
+}
+if {$mode eq ""} {
+  set mode func
+}
+corners_read_kit [list $corner]
 read_db $::build_dir/9_final.odb
 read_spef $spef
-set channel [open $::block_sdc]
+set channel [open constraints/$::block.$mode.sdc]
 set lines [split [read $channel] "\n"]
 close $channel
 set model_sdc $::build_dir/top_views_$view.sdc
