@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Read the top's hand-off views back as chip integration will, and compare
-the timing model's port figures with the routed top's own at each corner."""
+the timing model's port figures with the routed top's own in each mode and
+corner."""
 import argparse
 import os
 import re
@@ -10,8 +11,14 @@ import subprocess
 import sys
 
 BLOCK = "dwc_top"
-CORNERS = ("ss", "tt", "ff")
+SESSIONS = (("func", "ss"), ("func", "tt"), ("func", "ff"), ("shift", "ss"), ("shift", "ff"))
 TOLERANCE_PS = 3.0
+# The clock insertion is read from the model's own tree table at the ideal
+# slew of the wrapper's clock port, a point of the table, so it carries no
+# interpolation error. A model written from other parasitics than the SPEF
+# beside it moves it by several ps.
+CLOCKS = ("clk", "ring_clk")
+CLOCK_TOLERANCE_PS = 0.5
 SCRIPT = "flow/stages/views_check.tcl"
 
 
@@ -66,7 +73,7 @@ def check_files(views):
         raise ViewError(f"{BLOCK}.spef has no SPEF header for {BLOCK}")
     print(f"spef: header of {BLOCK}")
 
-    for mode in ("func", "shift"):
+    for mode in sorted({mode for mode, corner in SESSIONS}):
         with open(require(os.path.join(views, f"{BLOCK}.{mode}.sdc"))) as handle:
             text = handle.read()
         clocks = re.findall(r"^create_clock -name (\S+)", text, re.M)
@@ -78,60 +85,89 @@ def check_files(views):
 
 
 # SESSIONS
-def run_session(arguments, side, corner):
-    log = os.path.join(arguments.work, f"{side}_{corner}.log")
-    environment = {**os.environ, "BLOCK": BLOCK, "BUILD_DIR": arguments.build, "SIDE": side,
+def run_session(arguments, side, mode, corner):
+    name = f"{side} {mode} {corner}"
+    log = os.path.join(arguments.work, f"{side}_{mode}_{corner}.log")
+    environment = {**os.environ, "BLOCK": BLOCK, "BUILD_DIR": arguments.build, "SIDE": side, "MODE": mode,
                    "CORNER": corner, "VIEWS": arguments.views, "WORK": arguments.work}
     with open(log, "w") as handle:
         try:
             run = subprocess.run(shlex.split(arguments.pnr) + [SCRIPT], stdout=handle, stderr=subprocess.STDOUT,
                                  env=environment, timeout=arguments.timeout)
         except subprocess.TimeoutExpired:
-            raise ViewError(f"{side} {corner}: ran past {arguments.timeout} s, log {log}")
+            raise ViewError(f"{name}: ran past {arguments.timeout} s, log {log}")
     with open(log) as handle:
         text = handle.read()
     if run.returncode != 0 or re.search(r"^Error", text, re.M):
         tail = "\n".join(text.splitlines()[-6:])
-        raise ViewError(f"{side} {corner}: failed (exit {run.returncode}), log {log}\n{tail}")
+        raise ViewError(f"{name}: failed (exit {run.returncode}), log {log}\n{tail}")
+    return parse_session(text, side, f"{name}, log {log}")
 
+
+# Every line that starts with a keyword of the check must have its exact form,
+# so that a changed report cannot drop a figure unseen.
+def parse_session(text, side, name):
     figures = {}
+    held = {}
+    notes = []
+    unannotated = None
     for line in text.splitlines():
         words = line.split()
-        if words[:1] == ["PORT"] and len(words) == 7:
-            name, pairs = words[1], words[3:]
-        elif words[:1] == ["CLOCK"] and len(words) == 6:
-            name, pairs = words[1], words[2:]
+        keyword = words[0] if words else ""
+        if keyword == "PORT" and len(words) == 7:
+            port, pairs = words[1], words[3:]
+        elif keyword == "CLOCK" and len(words) == 6:
+            port, pairs = words[1], words[2:]
+        elif keyword == "HELD" and len(words) == 3 and words[2] in ("timed", "untimed"):
+            held[words[1]] = words[2]
+            continue
+        elif keyword == "PARASITICS" and len(words) == 6 and words[1].isdigit():
+            unannotated = int(words[1])
+            continue
+        elif keyword in ("SUPPLY", "EDGE", "ABSTRACT", "PLACED", "DERATE", "DERATED"):
+            notes.append(line)
+            continue
+        elif keyword in ("PORT", "CLOCK", "HELD", "PARASITICS"):
+            raise ViewError(f"{name}: cannot read '{line}'")
         else:
-            if words[:1] in (["SUPPLY"], ["EDGE"], ["ABSTRACT"], ["PLACED"], ["DERATE"]):
-                figures.setdefault("notes", []).append(line)
             continue
         for figure, value in zip(pairs[0::2], pairs[1::2]):
-            figures[(name, figure)] = float(value)
+            try:
+                figures[(port, figure)] = float(value)
+            except ValueError:
+                raise ViewError(f"{name}: cannot read '{line}'")
     if not figures:
-        raise ViewError(f"{side} {corner}: printed no figures, log {log}")
-    return figures
+        raise ViewError(f"{name}: printed no figures")
+    if not held:
+        raise ViewError(f"{name}: printed no held ports")
+    if side == "routed" and unannotated is None:
+        raise ViewError(f"{name}: printed no parasitics line")
+    if unannotated:
+        raise ViewError(f"{name}: {unannotated} drivers with loads have no parasitics in {BLOCK}.spef")
+    return {"figures": figures, "held": held, "notes": notes}
 
 
-def compare(model, routed, corner):
+def compare(model, routed, mode, corner):
     rows = []
     faults = []
-    derate = re.search(r"^DERATE early (\S+) late (\S+)$", "\n".join(model.get("notes", [])), re.M)
-    if not derate:
-        raise ViewError(f"model {corner}: printed no derate line")
-    early, late = float(derate.group(1)), float(derate.group(2))
-    keys = sorted(key for key in set(model) | set(routed) if key != "notes")
+    keys = sorted(set(model["figures"]) | set(routed["figures"]))
     for key in keys:
-        if key not in model or key not in routed:
-            raise ViewError(f"{corner}: {key[0]} {key[1]} is in one session only")
-        ours, theirs = model[key], routed[key]
-        # The model's clock tree delays are nominal, and the routed report
-        # counts the derates.
-        if key[0] in ("clk", "ring_clk"):
-            ours *= early if key[1] == "earliest" else late
+        if key not in model["figures"] or key not in routed["figures"]:
+            raise ViewError(f"{mode} {corner}: {key[0]} {key[1]} is in one session only")
+        ours, theirs = model["figures"][key], routed["figures"][key]
         difference = ours - theirs
-        rows.append((corner, key[0], key[1], ours, theirs, difference))
-        if abs(difference) > TOLERANCE_PS:
-            faults.append(f"{corner} {key[0]} {key[1]}: model {ours:.1f} ps, routed {theirs:.1f} ps")
+        rows.append((mode, corner, key[0], key[1], ours, theirs, difference))
+        tolerance = CLOCK_TOLERANCE_PS if key[0] in CLOCKS else TOLERANCE_PS
+        if abs(difference) > tolerance:
+            faults.append(f"{mode} {corner} {key[0]} {key[1]}: model {ours:.1f} ps, routed {theirs:.1f} ps, "
+                          f"more than {tolerance} ps apart")
+    if sorted(model["held"]) != sorted(routed["held"]):
+        raise ViewError(f"{mode} {corner}: held ports {sorted(model['held'])} in the model, "
+                        f"{sorted(routed['held'])} in the routed top")
+    for port in sorted(model["held"]):
+        for side, session in (("model", model), ("routed", routed)):
+            if session["held"][port] != "untimed":
+                faults.append(f"{mode} {corner} {port}: held by the mode, but the {side} side times it")
     return rows, faults
 
 
@@ -151,25 +187,34 @@ def main():
             raise ViewError("no place-and-route command (--pnr)")
         os.makedirs(arguments.work, exist_ok=True)
         check_files(arguments.views)
-        for corner in CORNERS:
-            model = run_session(arguments, "model", corner)
-            routed = run_session(arguments, "routed", corner)
-            if corner == CORNERS[0]:
+        held = []
+        for mode, corner in SESSIONS:
+            model = run_session(arguments, "model", mode, corner)
+            routed = run_session(arguments, "routed", mode, corner)
+            if (mode, corner) == SESSIONS[0]:
                 for line in model["notes"]:
                     print(line)
-            corner_rows, corner_faults = compare(model, routed, corner)
-            rows += corner_rows
-            faults += corner_faults
+            for line in routed["notes"]:
+                print(f"routed {mode} {corner}: {line}")
+            session_rows, session_faults = compare(model, routed, mode, corner)
+            rows += session_rows
+            faults += session_faults
+            held.append(f"{mode} {corner}: {' '.join(sorted(model['held']))}")
     except ViewError as error:
         print(f"FAIL view: {error}")
         print("VIEWS CHECK FAIL")
         return 1
 
-    print(f"{'corner':<7}{'port or clock':<18}{'figure':<10}{'model':>9}{'routed':>9}{'diff':>7}")
-    for corner, name, figure, ours, theirs, difference in rows:
-        print(f"{corner:<7}{name:<18}{figure:<10}{ours:>9.1f}{theirs:>9.1f}{difference:>7.1f}")
+    print(f"{'mode':<6}{'corner':<7}{'port or clock':<18}{'figure':<10}{'model':>9}{'routed':>9}{'diff':>7}")
+    for mode, corner, name, figure, ours, theirs, difference in rows:
+        print(f"{mode:<6}{corner:<7}{name:<18}{figure:<10}{ours:>9.1f}{theirs:>9.1f}{difference:>7.1f}")
+    for line in held:
+        print(f"held {line}")
     for fault in faults:
-        print(f"FAIL differs by more than {TOLERANCE_PS} ps: {fault}")
+        print(f"FAIL {fault}")
+    worst = max(abs(row[-1]) for row in rows)
+    print(f"{len(rows)} figures in {len(SESSIONS)} sessions, largest difference {worst:.1f} ps, "
+          f"{len(faults)} faults")
     print("VIEWS CHECK " + ("FAIL" if faults else "PASS"))
     return 1 if faults else 0
 

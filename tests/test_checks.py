@@ -1,6 +1,7 @@
 import os
 import re
 import shutil
+import struct
 import subprocess
 import sys
 
@@ -335,3 +336,114 @@ def test_handoff_excerpts_need_every_section(tmp_path):
     assert result.returncode == 1
     assert "clock_report.log has no sink summary or annotation line" in result.stdout
     assert not (tmp_path / "again").exists()
+
+
+# VIEWS READ-BACK
+# The sessions come from a stand-in for the place-and-route tool, which prints
+# the figures of session.txt, so these tests judge the comparison alone.
+def gds_record(kind, data=b""):
+    return struct.pack(">HH", 4 + len(data), kind) + data
+
+
+def views_folder(tmp_path):
+    views = tmp_path / "views"
+    views.mkdir()
+    stream = gds_record(0x0002, b"\x02\x58") + gds_record(0x0102, bytes(24)) + gds_record(0x0206, b"views\0")
+    for name in (b"dwc_top\0", b"dwc_slice\0"):
+        stream += gds_record(0x0502, bytes(24)) + gds_record(0x0606, name) + gds_record(0x0700)
+    (views / "dwc_top.gds").write_bytes(stream + gds_record(0x0400))
+    (views / "dwc_top.spef").write_text('*SPEF "ieee 1481-1999"\n*DESIGN "dwc_top"\n')
+    for mode in ("func", "shift"):
+        (views / f"dwc_top.{mode}.sdc").write_text(
+            "create_clock -name clk -period 888 [get_ports clk]\n"
+            "create_clock -name ring_clk -period 5000 [get_ports ring_clk]\n")
+    for name in ("ss", "tt", "ff", "shift_ss", "shift_ff"):
+        (views / f"dwc_top_{name}.lib").write_text(f"library (dwc_top_{name}) {{\n}}\n")
+    shutil.copy(os.path.join(CASES, "views", "session.txt"), views / "session.txt")
+    return views
+
+
+def views_check(tmp_path, views):
+    tool = f"{sys.executable} {os.path.join(CASES, 'views', 'session.py')}"
+    return run("views_check.py", "--views", str(views), "--build", str(tmp_path), "--work", str(tmp_path / "work"),
+               "--pnr", tool)
+
+
+def edit_sessions(views, old, new):
+    text = (views / "session.txt").read_text()
+    assert old in text
+    (views / "session.txt").write_text(text.replace(old, new))
+
+
+def test_views_check_passes_on_agreeing_sessions(tmp_path):
+    result = views_check(tmp_path, views_folder(tmp_path))
+    assert result.returncode == 0
+    assert "held shift ss: ring_rst_n rst_n scan_en test_mode" in result.stdout
+    assert "50 figures in 5 sessions, largest difference 1.0 ps, 0 faults" in result.stdout
+    assert "VIEWS CHECK PASS" in result.stdout
+
+
+def test_views_check_fails_on_a_model_from_other_parasitics(tmp_path):
+    views = views_folder(tmp_path)
+    edit_sessions(views, "* * * | CLOCK clk earliest 353.5 latest 464.6",
+                  "routed * * | CLOCK clk earliest 353.5 latest 464.6\n"
+                  "model * ss | CLOCK clk earliest 350.6 latest 461.6\n"
+                  "model * tt | CLOCK clk earliest 353.5 latest 464.6\n"
+                  "model * ff | CLOCK clk earliest 353.5 latest 464.6")
+    result = views_check(tmp_path, views)
+    assert result.returncode == 1
+    assert "FAIL func ss clk earliest: model 350.6 ps, routed 353.5 ps, more than 0.5 ps apart" in result.stdout
+    assert "FAIL shift ss clk latest: model 461.6 ps, routed 464.6 ps, more than 0.5 ps apart" in result.stdout
+    assert "FAIL func tt" not in result.stdout
+    assert "VIEWS CHECK FAIL" in result.stdout
+
+
+def test_views_check_fails_on_a_port_figure_apart(tmp_path):
+    views = views_folder(tmp_path)
+    edit_sessions(views, "routed * * | PORT scan_out[48] clk latest 649.0",
+                  "routed * * | PORT scan_out[48] clk latest 646.9")
+    result = views_check(tmp_path, views)
+    assert result.returncode == 1
+    assert "FAIL func ff scan_out[48] latest: model 650.0 ps, routed 646.9 ps, more than 3.0 ps apart" in result.stdout
+    assert "VIEWS CHECK FAIL" in result.stdout
+
+
+def test_views_check_fails_on_a_timed_held_port(tmp_path):
+    views = views_folder(tmp_path)
+    edit_sessions(views, "* shift * | HELD rst_n untimed",
+                  "routed shift * | HELD rst_n untimed\nmodel shift * | HELD rst_n timed")
+    result = views_check(tmp_path, views)
+    assert result.returncode == 1
+    assert "FAIL shift ss rst_n: held by the mode, but the model side times it" in result.stdout
+    assert "FAIL func" not in result.stdout
+
+
+def test_views_check_fails_on_a_missing_shift_model(tmp_path):
+    views = views_folder(tmp_path)
+    os.remove(views / "dwc_top_shift_ff.lib")
+    result = views_check(tmp_path, views)
+    assert result.returncode == 1
+    assert "FAIL view: model shift ff: failed (exit 1)" in result.stdout
+    assert "dwc_top_shift_ff.lib is missing or empty" in result.stdout
+
+
+def test_views_check_fails_on_an_unreadable_line(tmp_path):
+    views = views_folder(tmp_path)
+    edit_sessions(views, "* * * | PORT act_tdata[0] clk setup -133.2 hold 359.1",
+                  "* * * | PORT act_tdata[0] clk setup -133.2 hold")
+    result = views_check(tmp_path, views)
+    assert result.returncode == 1
+    assert "cannot read 'PORT act_tdata[0] clk setup -133.2 hold'" in result.stdout
+    assert "VIEWS CHECK FAIL" in result.stdout
+
+
+def test_views_check_fails_on_unannotated_nets(tmp_path):
+    views = views_folder(tmp_path)
+    edit_sessions(views, "routed * * | PARASITICS 0 unannotated drivers with loads",
+                  "routed * ss | PARASITICS 0 unannotated drivers with loads\n"
+                  "routed * tt | PARASITICS 0 unannotated drivers with loads\n"
+                  "routed * ff | PARASITICS 2 unannotated drivers with loads")
+    result = views_check(tmp_path, views)
+    assert result.returncode == 1
+    assert "FAIL view: routed func ff" in result.stdout
+    assert "2 drivers with loads have no parasitics in dwc_top.spef" in result.stdout

@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/corners.tcl
 flow_start
 set side [flow_env SIDE]
+set mode [flow_env MODE]
 set corner [flow_env CORNER]
 set views [flow_env VIEWS]
 set work [flow_env WORK]
@@ -14,52 +15,64 @@ proc require_file {path} {
 }
 
 # PORTS COMPARED
-# A few ports of each interface, each with the clock that times it.
+# A few ports of each interface, each with the clock that times it. Scan
+# chains 0 and 47 run through the first and last slice, 48 through the top's
+# own flops on clk and 58 on ring_clk.
 set input_ports {
   {act_tdata[0]} clk act_tvalid clk res_tready clk {fab_s_data[0]} clk
-  {ring_in_data[0]} ring_clk ring_in_valid ring_clk {scan_in[0]} clk {scan_in[58]} ring_clk
+  {ring_in_data[0]} ring_clk ring_in_valid ring_clk
+  {scan_in[0]} clk {scan_in[47]} clk {scan_in[48]} clk {scan_in[58]} ring_clk
 }
 set output_ports {
   act_tready clk {res_tdata[0]} clk res_tvalid clk {fab_n_data[0]} clk
-  {ring_out_data[0]} ring_clk ring_out_valid ring_clk {scan_out[0]} clk {scan_out[58]} ring_clk
+  {ring_out_data[0]} ring_clk ring_out_valid ring_clk
+  {scan_out[0]} clk {scan_out[47]} clk {scan_out[48]} clk {scan_out[58]} ring_clk
 }
 
-# CLOCKS AND DERATE
-# Periods, uncertainty and the global derate as the hand-off functional
-# constraints give them.
-set channel [open [require_file $views/$::block.func.sdc]]
-set func_sdc [read $channel]
+# CLOCKS, DERATE AND HELD PORTS
+# Periods, uncertainty and the global derate as the hand-off constraints of
+# the mode give them, and the ports that the mode holds by case analysis.
+if {$mode ni {func shift}} {
+  error "views: MODE must be func or shift, not '$mode'"
+}
+set channel [open [require_file $views/$::block.$mode.sdc]]
+set mode_sdc [read $channel]
 close $channel
 set periods {}
-foreach {line clock period} [regexp -all -inline -line {^create_clock -name (\S+) -period ([0-9.]+) } $func_sdc] {
+foreach {line clock period} [regexp -all -inline -line {^create_clock -name (\S+) -period ([0-9.]+) } $mode_sdc] {
   dict set periods $clock $period
   foreach check {setup hold} {
-    if {![regexp -line "^set_clock_uncertainty -$check (\[0-9.\]+) $clock\$" $func_sdc -> value]} {
-      error "views: no $check uncertainty of $clock in the functional constraints"
+    if {![regexp -line "^set_clock_uncertainty -$check (\[0-9.\]+) $clock\$" $mode_sdc -> value]} {
+      error "views: no $check uncertainty of $clock in the $mode constraints"
     }
     set uncertainty($clock,$check) $value
   }
 }
 foreach name {early late} {
-  if {![regexp -line "^set_timing_derate -$name (\[0-9.\]+)\$" $func_sdc -> value]} {
-    error "views: no $name derate in the functional constraints"
+  if {![regexp -line "^set_timing_derate -$name (\[0-9.\]+)\$" $mode_sdc -> value]} {
+    error "views: no $name derate in the $mode constraints"
   }
   set derate($name) $value
 }
 if {[lsort [dict keys $periods]] ne {clk ring_clk}} {
-  error "views: the functional constraints define the clocks [dict keys $periods], not clk and ring_clk"
+  error "views: the $mode constraints define the clocks [dict keys $periods], not clk and ring_clk"
+}
+set held [lsort -unique [lmap {line port} [regexp -all -inline -line {^set_case_analysis [01] \[get_ports \{?([^\]\}]+)\}?\]$} $mode_sdc] { set port }]]
+if {[llength $held] == 0} {
+  error "views: the $mode constraints hold no port by case analysis"
 }
 
 # USER SESSION
-# The abstract and the model of one corner, read into an empty design that
-# holds one instance of the block, as the chip will read them.
+# The abstract and the model of one mode and corner, read into an empty
+# design that holds one instance of the block, as the chip will read them.
 if {$side eq "model"} {
   read_lef $::kit(tech_lef)
   foreach lef $::kit(cell_lefs) {
     read_lef $lef
   }
   read_lef [require_file $views/$::block.lef]
-  read_liberty [require_file $views/${::block}_$corner.lib]
+  set model_name [expr {$mode eq "func" ? "${::block}_$corner" : "${::block}_${mode}_$corner"}]
+  read_liberty [require_file $views/$model_name.lib]
 
   set master [[ord::get_db] findMaster $::block]
   if {$master eq "NULL"} {
@@ -187,12 +200,34 @@ if {$side eq "model"} {
 } elseif {$side eq "routed"} {
 
   # ROUTED SESSION
-  # The routed top from its hand-off netlist, parasitics and functional
-  # constraints, less the driving cells, as its models were written.
+  # The routed top from its hand-off netlist, parasitics and constraints of
+  # the mode, less the driving cells, as its models were written.
   corners_read_kit [list $corner]
   read_verilog [require_file $views/$::block.v]
   link_design $::block
-  set lines [split $func_sdc "\n"]
+  read_spef [require_file $views/$::block.spef]
+
+  # A driver with loads and no parasitics would be timed on an estimate. A
+  # name in the report that is neither a pin nor a port counts as one.
+  with_output_to_variable text {
+    report_parasitic_annotation -report_unannotated
+  }
+  set unannotated 0
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
+      incr unannotated
+    }
+  }
+  puts "PARASITICS $unannotated unannotated drivers with loads"
+
+  set lines [split $mode_sdc "\n"]
   set tested [concat [dict keys $input_ports] [dict keys $output_ports]]
   set kept {}
   set dropped 0
@@ -212,7 +247,6 @@ if {$side eq "model"} {
   puts $channel [join $kept "\n"]
   close $channel
   read_sdc $routed_sdc
-  read_spef [require_file $views/$::block.spef]
 } else {
   error "views: SIDE must be model or routed, not '$side'"
 }
@@ -230,6 +264,9 @@ dict for {port clock} $input_ports {
 }
 dict for {port clock} $output_ports {
   set_output_delay 0 -clock $clock [get_ports $port]
+}
+foreach port $held {
+  set_input_delay 0 -clock clk [get_ports $port]
 }
 
 # FIGURES
@@ -252,25 +289,59 @@ dict for {port clock} $output_ports {
   puts [format "PORT %s %s latest %.1f earliest %.1f" $port $clock $latest $earliest]
 }
 
-with_output_to_variable text {
-  report_clock_latency -include_internal_latency -digits 1
+# A port that the mode holds must start no path on either side: the model
+# carries no arc from it, and the routed top propagates the constant.
+foreach port $held {
+  set timed 0
+  foreach property {slack_max slack_min} {
+    set value [get_property [get_ports $port] $property]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      set timed 1
+    }
+  }
+  puts "HELD $port [expr {$timed ? "timed" : "untimed"}]"
 }
-foreach clock [dict keys $periods] {
-  set state heading
-  foreach line [split $text "\n"] {
-    switch $state {
-      heading { if {[string trim $line] eq "Clock $clock"} { set state edge } }
-      edge { if {[string trim $line] eq "rise -> rise"} { set state figures } }
-      figures {
-        if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> early late]} {
-          set state found
-          break
+
+# CLOCK INSERTION
+# Earliest and latest rising edge at the block's registers and its macros'
+# clock pins, with the macros' own trees.
+proc clock_insertion {clocks} {
+  with_output_to_variable text {
+    report_clock_latency -include_internal_latency -digits 1
+  }
+  set found {}
+  foreach clock $clocks {
+    set state heading
+    foreach line [split $text "\n"] {
+      switch $state {
+        heading { if {[string trim $line] eq "Clock $clock"} { set state edge } }
+        edge { if {[string trim $line] eq "rise -> rise"} { set state figures } }
+        figures {
+          if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> early late]} {
+            set state found
+            break
+          }
         }
       }
     }
+    if {$state ne "found"} {
+      error "views: no latency of $clock in the clock report"
+    }
+    dict set found $clock [list $early $late]
   }
-  if {$state ne "found"} {
-    error "views: no latency of $clock in the clock report"
+  return $found
+}
+
+# The model's clock tree delays are nominal, and the timer adds the slices'
+# own trees from their models without derate, so the derated insertion of the
+# routed top cannot be told from the model's. The derated one is printed for
+# the notes, and both sides compare the nominal one.
+if {$side eq "routed"} {
+  dict for {clock edges} [clock_insertion [dict keys $periods]] {
+    puts [format "DERATED %s earliest %.1f latest %.1f" $clock {*}$edges]
   }
-  puts [format "CLOCK %s earliest %.1f latest %.1f" $clock $early $late]
+}
+unset_timing_derate
+dict for {clock edges} [clock_insertion [dict keys $periods]] {
+  puts [format "CLOCK %s earliest %.1f latest %.1f" $clock {*}$edges]
 }
