@@ -130,11 +130,14 @@ view of the engine.
        71 pins each on the M8 and M9 straps, and M1 to M7 are obstructed
        over the whole outline.
    * - ``dwc_top_ss.lib``, ``dwc_top_tt.lib``, ``dwc_top_ff.lib``
-     - timing model of one corner each
+     - timing model of the functional mode, one corner each
+   * - ``dwc_top_shift_ss.lib``, ``dwc_top_shift_ff.lib``
+     - timing model of scan shift, one corner each
    * - ``dwc_top.v``
      - final netlist, with the slices as instances of ``dwc_slice``
    * - ``dwc_top.spef``
-     - extracted parasitics of the top's wires, for every corner
+     - parasitics of the top's wires, extracted as sign-off extracts them,
+       for every corner
    * - ``dwc_top.func.sdc``, ``dwc_top.shift.sdc``
      - constraints of each mode, written against the final netlist
 
@@ -146,113 +149,191 @@ route on M8 and M9 between the straps, and the bumps land on the M9 straps as
 the Power section gives.
 
 Each timing model is written in a session with its corner alone, from the
-functional constraints without their driving cells, in the same way as the
-slice's. The chip should note the following when it times the models:
+constraints of its mode without their driving cells, in the same way as the
+slice's, and from the hand-off SPEF. A session with several corners loaded
+would give the fast model the slow clock-to-output delays and hide hold
+misses at the chip. The chip should note the following when it times the
+models:
 
 - Setup and hold arcs already hold the block's derate (5%, and 10% on the
   SRAMs), and must not be derated again.
-- Clock-to-output arcs and the clock tree delays are nominal, and take the
-  chip's own cell delay derate.
+- Clock-to-output arcs are nominal and take the chip's own cell delay
+  derate.
+- The clock tree delays are nominal too, and the timer reports them as
+  written, without the chip's derate. With the block's derates the routed
+  top's ``clk`` reaches its registers, its SRAMs and the slices' own sinks
+  339.7 to 481.3 ps after the pin at SS and 216.5 to 316.3 ps at FF (run
+  ``views-b``).
 - The arcs count from the clock pins, with the block's tree inside them,
   when the chip's clocks are propagated. With ideal clocks the timer takes
   the model's tree delay off, and the arcs then count from the block's
   registers.
 - Inputs on ``clk`` must be held well past the edge at the block's pin
-  (233 to 384 ps for ``act_tdata[0]`` in the table below), because the
+  (242 to 359 ps for ``act_tdata[0]`` in the table below), because the
   block's tree delivers the clock late. Neighbours whose flops see the clock
   at a similar latency, as the Clocks section asks, meet this.
 - Arcs through the kit's SRAMs rest on their typical-only Liberty and are
   estimates. Each model says so in its library comment.
 - ``res_tuser[3:0]`` are driven from tie cells and have no arcs. ``scan_en``
   and ``test_mode`` have none either, because the functional mode holds
-  them at 0.
+  them at 0 and scan shift at 1. The shift models hold both resets at 1 as
+  well, so they have no arcs there.
+- The shift models come from the shift constraints, whose clocks run at
+  10 ns. Their port figures are those of the functional models within
+  0.2 ps, because the ports start and end the same paths in both modes.
 - The model writer leaves out exceptions with ``-to``, which in our
   constraints are only the crossings between ``clk`` and ``ring_clk``. Every
   port is timed against one clock, except the two resets, whose bound is a
   ``-from`` exception that the models keep.
 
 The port delays of both SDC files count from the clock pin of a register at
-the layout's mean clock arrival (``-reference_pin``), so these files serve
-timing with the netlist and SPEF. With the models, the chip constrains the
-ports against its own clocks. The functional file is the final stage's SDC
-except for ``scan_en``, which the layout flow leaves free for its buffer tree
-and hold repair, and which the hand-off holds at 0.
+the mean clock arrival on the hand-off SPEF (``-reference_pin``), so these
+files serve timing with the netlist and SPEF. In run ``views-b`` that
+register is within 0.1 ps of the mean at SS and at FF. With the models, the
+chip constrains the ports against its own clocks. The functional file
+differs from the final stage's SDC in ``scan_en``, which the layout flow
+leaves free for its buffer tree and hold repair and the hand-off holds at 0,
+and in the reference registers, which the final stage chose before
+extraction.
 
 One SPEF serves SS, TT and FF, because the kit's extraction rules hold a
-single corner. The corners differ only in the cells' Liberty.
+single corner. The corners differ only in the cells' Liberty. The SPEF is
+not the layout flow's own extraction, which leaves out the resistance of
+the vias. ``make views-dwc_top`` extracts the final layout again with each
+cut layer's resistance from the kit's RC settings, as sign-off does, and in
+run ``views-b`` its SPEF equals the one that sign-off wrote for the same
+layout in every line but the date.
 
 Read-back check
 ~~~~~~~~~~~~~~~
 
-``make views-check-dwc_top`` reads the views back as the chip will. The
-abstract and each corner's model go into an empty design that instantiates
-``dwc_top``, and the instance is placed. The check then compares the model's
-figures at 16 ports and both clocks with the routed top's own timing, from
-its hand-off netlist, SPEF and functional constraints. Both sides take the
-clocks, uncertainty and global derate of the functional constraints. It fails on a missing or unreadable view, a
-pin off its edge or layer, a pin that the model lacks, or a figure more than
-3 ps away from the routed top's.
+``make views-check-dwc_top`` reads the views back as the chip will, in the
+functional mode at SS, TT and FF and in scan shift at SS and FF. For each
+mode and corner a model session and a routed session are run. Each reads:
 
-The table gives some of these figures for run ``release-2``, in ps, as model
-/ routed top. Every compared port has a delay of 0 from its clock edge at the
-block's pin and outputs see 5 fF. A negative setup means the data may arrive
-after that edge.
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - model session
+     - routed session
+   * - design
+     - ``dwc_top.lef``, one instance in an empty wrapper, placed
+     - ``dwc_top.v``
+   * - libraries
+     - the model of the mode and corner, such as ``dwc_top_shift_ss.lib``
+     - the kit's LVT and SLVT cells, the SRAMs' typical views and the
+       slice's model, each of the corner, which the models were also
+       written from
+   * - parasitics
+     - none of its own (the model was written from ``dwc_top.spef``)
+     - ``dwc_top.spef``
+   * - constraints
+     - clocks and uncertainty of the mode's SDC, and its global derate on
+       cell delays
+     - the mode's SDC, less ``set_driving_cell`` and the compared ports'
+       delays
+   * - corner
+     - one
+     - the same one
+
+Each side gives the 20 compared ports a delay of 0 from their clock's edge
+at the block's pin and 5 fF on outputs. Port figures must agree within
+3 ps. The clock insertion is compared nominal on both sides, because the
+timer adds the slices' own trees to the routed top without derate, and it
+must agree within 0.5 ps, because it is a point of the model's own table
+at the ideal slew of the clock pin. Ports that the mode holds by case
+analysis must start no path on either side. The check fails on a missing or
+unreadable view or report line, a pin off its edge or layer, a pin that the
+model lacks, a driver with loads and no parasitics in the routed session, or
+a figure outside its bar.
+
+The table gives some of the figures of run ``views-b``, in ps, as model /
+routed top. A negative setup means the data may arrive after the edge at
+the block's pin.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - SS
-     - TT
-     - FF
+     - func SS
+     - func TT
+     - func FF
+     - shift SS
+     - shift FF
    * - ``act_tdata[0]`` setup
-     - -133.9 / -133.9
-     - -118.1 / -118.1
-     - -104.1 / -104.1
+     - -133.2 / -133.3
+     - -120.1 / -120.2
+     - -108.6 / -108.7
+     - -133.2 / -133.3
+     - -108.6 / -108.7
    * - ``act_tdata[0]`` hold
-     - 383.8 / 383.8
-     - 286.3 / 286.3
-     - 233.5 / 233.5
+     - 359.1 / 359.1
+     - 281.6 / 281.6
+     - 241.8 / 241.8
+     - 359.1 / 359.1
+     - 241.8 / 241.8
    * - ``act_tready`` latest change
-     - 708.9 / 708.0
-     - 536.9 / 536.5
-     - 438.1 / 437.7
-   * - ``act_tready`` earliest change
-     - 610.1 / 610.3
-     - 463.1 / 463.5
-     - 378.5 / 378.8
+     - 723.5 / 723.0
+     - 553.8 / 553.6
+     - 456.5 / 455.9
+     - 723.5 / 723.0
+     - 456.5 / 455.9
    * - ``ring_in_data[0]`` setup
-     - 143.6 / 143.5
-     - 94.2 / 94.2
+     - 143.0 / 142.9
+     - 94.1 / 94.0
      - 67.7 / 67.6
-   * - ``ring_in_data[0]`` hold
-     - 3.7 / 3.7
-     - 8.5 / 8.5
-     - 9.5 / 9.5
+     - 143.0 / 142.9
+     - 67.7 / 67.6
    * - ``ring_out_data[0]`` latest change
-     - 239.0 / 238.9
-     - 168.2 / 168.1
-     - 128.3 / 128.2
+     - 237.2 / 237.1
+     - 167.3 / 167.1
+     - 127.8 / 127.7
+     - 237.2 / 237.1
+     - 127.8 / 127.7
    * - ``scan_in[0]`` setup
-     - -201.6 / -201.6
-     - -164.4 / -164.4
-     - -144.2 / -144.2
-   * - ``scan_out[0]`` latest change
-     - 735.3 / 734.3
-     - 541.1 / 540.4
-     - 433.1 / 432.6
-   * - ``clk`` insertion, earliest
-     - 336.6 / 337.6
-     - 257.7 / 258.2
-     - 212.7 / 212.7
-   * - ``clk`` insertion, latest
-     - 503.7 / 503.7
-     - 382.5 / 382.5
-     - 312.7 / 312.7
+     - -202.1 / -202.1
+     - -167.7 / -167.7
+     - -149.7 / -149.7
+     - -202.1 / -202.1
+     - -149.7 / -149.7
+   * - ``scan_in[48]`` hold
+     - 342.5 / 342.5
+     - 266.0 / 266.0
+     - 226.0 / 226.0
+     - 342.5 / 342.5
+     - 226.0 / 226.0
+   * - ``scan_in[58]`` hold
+     - -35.1 / -35.1
+     - -22.4 / -22.4
+     - -13.2 / -13.2
+     - -35.1 / -35.1
+     - -13.2 / -13.2
+   * - ``scan_out[48]`` latest change
+     - 650.0 / 649.0
+     - 483.8 / 483.2
+     - 388.9 / 388.5
+     - 650.0 / 649.0
+     - 388.9 / 388.5
+   * - ``scan_out[58]`` earliest change
+     - 218.5 / 218.5
+     - 156.5 / 156.5
+     - 120.9 / 120.9
+     - 218.5 / 218.5
+     - 120.9 / 120.9
+   * - ``clk`` insertion, nominal
+     - 353.5 to 464.6 / same
+     - 274.2 to 357.4 / same
+     - 227.9 to 301.3 / same
+     - 353.5 to 464.6 / same
+     - 227.9 to 301.3 / same
+   * - ports held, untimed on both sides
+     - ``scan_en``, ``test_mode``
+     - ``scan_en``, ``test_mode``
+     - ``scan_en``, ``test_mode``
+     - ``scan_en``, ``test_mode``, ``rst_n``, ``ring_rst_n``
+     - ``scan_en``, ``test_mode``, ``rst_n``, ``ring_rst_n``
 
-All 108 figures of the check agree within 1.0 ps. The model's own output
-and clock figures are nominal and are shown with the derate applied, as the
-chip will time them. Without it they differ by the 5% derate, for example
-675.2 ps against 708.0 ps for the latest change of ``act_tready`` at SS, and
-a clock tree of 354.3 to 479.7 ps at SS. ``runs/top_views.rst`` records the
-run.
+All 220 figures agree within 1.0 ps, the largest being the latest change of
+``scan_out[48]`` at SS, and the clock insertion within 0.1 ps.
+``runs/top_views.rst`` records the run.
