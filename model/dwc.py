@@ -25,6 +25,13 @@ PATTERN_TAPS = (
     (1, 3, 4, 7),
 )
 
+# STATUS flags of the stream checks, and the release from which a layer's last
+# beat without act_tlast sets FRAME_ERR. Releases are (major, minor).
+FLAG_FRAME_ERR = 1
+FLAG_ORDER_ERR = 2
+RELEASE = (1, 1)
+TLAST_CHECK_FROM = (1, 2)
+
 # Pixel generator of long runs: x <- x * A + C mod 2^32, eight steps a beat, the
 # state after step j filling data bits [32j+31:32j].
 LCG_A = 1664525
@@ -297,6 +304,30 @@ class Layer:
                         data |= (outputs[rank][y][x] & 0xFF) << (8 * (WORD_PIXELS * i + b))
             beats.append(Beat(data, keep, user, 1 if index == len(positions) - 1 else 0))
         return beats
+
+
+def stream_flags(layer, beats, release=RELEASE, check_order=True):
+    """STATUS flags that one layer's beats set, header first, as the engine takes
+    them while it is not discarding."""
+    descriptors = ceil_div(layer.channels, 2)
+    pixels = list(layer.pixel_positions())
+    assert len(beats) == 1 + descriptors + len(pixels)
+    flags = 0
+    for index, beat in enumerate(beats):
+        final = index == len(beats) - 1
+        if index == 0:
+            kind, rank = HEADER, None
+        elif index <= descriptors:
+            kind, rank = DESCRIPTOR, 2 * (index - 1)
+        else:
+            kind, rank = PIXEL, pixels[index - 1 - descriptors][5] >> 2
+        if beat.user & 0x3 != kind or (beat.last and not final):
+            flags |= FLAG_FRAME_ERR
+        if final and not beat.last and release >= TLAST_CHECK_FROM:
+            flags |= FLAG_FRAME_ERR
+        if check_order and rank is not None and beat.rank != rank:
+            flags |= FLAG_ORDER_ERR
+    return flags
 
 
 def lcg_fill(seed):

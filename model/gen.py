@@ -4,6 +4,8 @@ from pathlib import Path
 
 from model.dwc import (
     DESCRIPTOR,
+    FLAG_FRAME_ERR,
+    FLAG_ORDER_ERR,
     HEADER,
     PIXEL,
     RESERVED,
@@ -13,6 +15,7 @@ from model.dwc import (
     fnv_hash,
     lcg_fill,
     make_user,
+    stream_flags,
 )
 
 COMMAND = "python3 -m model.gen tests/cases"
@@ -27,10 +30,6 @@ ACT_INFO = 2                           # sizes of the layer, see info_record
 EXPECT_BEAT = 0
 EXPECT_HASH = 1                        # FNV-1a of the data in data [31:0]
 END = 15
-
-# Error flags of a layer, in info data [159:128]
-FLAG_FRAME_ERR = 1
-FLAG_ORDER_ERR = 2
 
 # Layers with more result beats than this are checked by hash, to keep the files small.
 HASH_ABOVE = 600
@@ -128,9 +127,12 @@ def keep_everywhere(beats):
         beat.keep = 0xFFFFFFFF
 
 
+# The error flags of a layer, in info data [159:128], are those that the model
+# gives for the case's release.
 class CaseFile:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, release=(1, 1)):
         self.name = name
+        self.release = release
         self.rng = random.Random(seed)
         self.act = []
         self.expect = []
@@ -143,7 +145,8 @@ class CaseFile:
         in ways that the engine must still take as the expected beat, and
         mutate_descriptors(beats) the descriptor beats likewise. holes clears
         that many random tkeep bits of pixels inside the tile, whose garbage the engine
-        must take as zero."""
+        must take as zero. flags are the STATUS flags that the layer must set,
+        and must agree with the model's."""
         rng = self.rng
         number = self.layers
         self.layers += 1
@@ -169,11 +172,14 @@ class CaseFile:
         if mutate is not None:
             mutate(pixel_beats)
 
-        self.act.append(info_record(number, layer, len(results), flags))
         noise = rng.getrandbits(32) if garbage else 0
         descriptor_beats = layer.descriptor_beats(noise)
         if mutate_descriptors is not None:
             mutate_descriptors(descriptor_beats)
+        found = stream_flags(layer, [layer.header_beat(noise)] + descriptor_beats + pixel_beats, self.release)
+        if found != flags:
+            raise SystemExit(f"{self.name} layer {number}: flags {flags} given, the model gives {found}")
+        self.act.append(info_record(number, layer, len(results), flags))
         for beat in [layer.header_beat(noise)] + descriptor_beats:
             self.act.append(record(ACT_BEAT, number, beat.data, beat.keep, beat.user, beat.last))
         if source == "lcg":

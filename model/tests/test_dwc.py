@@ -1,4 +1,10 @@
+import pytest
+
 from model.dwc import (
+    DESCRIPTOR,
+    FLAG_FRAME_ERR,
+    FLAG_ORDER_ERR,
+    PIXEL,
     Descriptor,
     Layer,
     group_count,
@@ -6,8 +12,10 @@ from model.dwc import (
     lcg_next,
     pack_header,
     place,
+    make_user,
     rank_channels,
     requantize,
+    stream_flags,
     unpack_header,
 )
 
@@ -167,6 +175,67 @@ def test_requantize_after_a_wrap():
     assert requantize(0x7FFFFFFF, 1, 31) == 1
     assert requantize(0x7FFFFFFF, 63, 31) == 63
     assert requantize(0x7FFFFFFF, 63, 30) == 126
+
+
+# STREAM CHECKS
+def layer_beats(layer):
+    return [layer.header_beat()] + layer.descriptor_beats() + layer.pixel_beats(lambda *args: 0)
+
+
+def test_a_whole_layer_sets_nothing():
+    for layer in (Layer(16, 2, [plain(0)] * 12), Layer(8, 1, [plain(0, weights=(0, 0, 0, 0))] * 5)):
+        for release in ((1, 1), (1, 2)):
+            assert stream_flags(layer, layer_beats(layer), release) == 0
+
+
+def test_missing_last_on_the_last_pixel_beat():
+    layer = Layer(16, 2, [plain(0)] * 12)
+    beats = layer_beats(layer)
+    beats[-1].last = 0
+    assert stream_flags(layer, beats, (1, 1)) == 0
+    assert stream_flags(layer, beats, (1, 2)) == FLAG_FRAME_ERR
+    assert stream_flags(layer, beats) == 0
+
+
+def test_missing_last_on_the_descriptor_beat_of_an_empty_layer():
+    layer = Layer(8, 1, [plain(0, weights=(0, 0, 0, 0))] * 5, odd_filler=plain(1).pack())
+    beats = layer_beats(layer)
+    assert len(beats) == 4
+    beats[-1].last = 0
+    assert stream_flags(layer, beats, (1, 1)) == 0
+    assert stream_flags(layer, beats, (1, 2)) == FLAG_FRAME_ERR
+
+
+def test_early_last_type_and_rank_faults_in_every_release():
+    layer = Layer(16, 2, [plain(0)] * 12)
+    for release in ((1, 1), (1, 2)):
+        beats = layer_beats(layer)
+        beats[5].last = 1
+        assert stream_flags(layer, beats, release) == FLAG_FRAME_ERR
+        beats = layer_beats(layer)
+        beats[2].user = make_user(PIXEL, 2)
+        assert stream_flags(layer, beats, release) == FLAG_FRAME_ERR
+        beats = layer_beats(layer)
+        beats[9].user = make_user(PIXEL, 8)
+        assert stream_flags(layer, beats, release) == FLAG_ORDER_ERR
+        assert stream_flags(layer, beats, release, check_order=False) == 0
+        beats[3].user = make_user(DESCRIPTOR, 0)
+        assert stream_flags(layer, beats, release) == FLAG_ORDER_ERR
+
+
+def test_case_flags_must_agree_with_the_model():
+    from model.gen import CaseFile
+
+    layer = Layer(16, 2, [plain(0)] * 12)
+
+    def drop_last(beats):
+        beats[-1].last = 0
+
+    with pytest.raises(SystemExit):
+        CaseFile("old", 1).add_layer(layer, mutate=drop_last, flags=FLAG_FRAME_ERR)
+    with pytest.raises(SystemExit):
+        CaseFile("new", 1, release=(1, 2)).add_layer(layer, mutate=drop_last)
+    CaseFile("new", 1, release=(1, 2)).add_layer(layer, mutate=drop_last, flags=FLAG_FRAME_ERR)
 
 
 # CASES
