@@ -375,7 +375,32 @@ def mixed():
     return case
 
 
-CASES = (workload, backpressure, widths, ranking, overlap, resets, ring, memories, mixed)
+def drop_last(beats):
+    beats[-1].last = 0
+
+
+def tlast():
+    """Release 1.2: each layer with act_tlast missing on its last beat follows the
+    same sizes and descriptors with it. Not in the release 1.1 bench."""
+    case = CaseFile("tlast", 10, release=(1, 2))
+    rng = case.rng
+    pixels = layer_of(rng, 16, 2, 12)
+    empty = layer_of(rng, 16, 2, 6, pruned=6)
+    # A live descriptor in the ignored upper half of the last beat
+    empty_odd = layer_of(rng, 8, 1, 5, pruned=5, odd_filler=True)
+    short = layer_of(rng, 8, 1, 4)
+    case.add_layer(pixels)
+    case.add_layer(pixels, mutate=drop_last, flags=FLAG_FRAME_ERR)
+    case.add_layer(empty)
+    case.add_layer(empty, mutate_descriptors=drop_last, flags=FLAG_FRAME_ERR)
+    case.add_layer(empty_odd)
+    case.add_layer(empty_odd, mutate_descriptors=drop_last, flags=FLAG_FRAME_ERR)
+    case.add_layer(layer_of(rng, 24, 3, 70, pruned=3))
+    case.add_layer(short, mutate=drop_last, flags=FLAG_FRAME_ERR)
+    return case
+
+
+CASES = (workload, backpressure, widths, ranking, overlap, resets, ring, memories, mixed, tlast)
 
 
 def main(argv):

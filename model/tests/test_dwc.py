@@ -223,6 +223,14 @@ def test_early_last_type_and_rank_faults_in_every_release():
         assert stream_flags(layer, beats, release) == FLAG_ORDER_ERR
 
 
+def test_tlast_case_expects_the_release_1_2_rule():
+    from model.gen import tlast
+
+    case = tlast()
+    flags = [(record >> 188) & 0x3 for record in case.act if record & 0xF == 2]
+    assert flags == [0, FLAG_FRAME_ERR, 0, FLAG_FRAME_ERR, 0, FLAG_FRAME_ERR, 0, FLAG_FRAME_ERR]
+
+
 def test_case_flags_must_agree_with_the_model():
     from model.gen import CaseFile
 
