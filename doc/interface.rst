@@ -302,12 +302,18 @@ sets ``STATUS.FRAME_ERR`` and the beat is used as the expected type. With
 ``CTRL.CHECK_ORDER`` set, a descriptor or pixel beat whose ``act_tuser[10:2]``
 differs from the expected number sets ``STATUS.ORDER_ERR``.
 
+From release 1.2 a missing ``act_tlast`` is checked as well. The last beat of
+a layer (its last pixel beat, or its last descriptor beat where no channel is
+live) that is accepted with ``act_tlast`` low sets ``STATUS.FRAME_ERR``. The
+beat still ends its layer, and the next beat is taken as a header, so the
+next layer is taken whole. ``act_tlast`` high on the last beat sets no
+flag. Release 1.1 and earlier do not check a missing ``act_tlast``.
+
 After ``rst_n`` the engine accepts and discards beats (``STATUS.DISCARDING``
 set) until a header beat arrives, which starts a layer. While it discards,
-``act_tready`` follows ``CTRL.ENABLE``, because any beat may be the header.
-A missing ``act_tlast`` on the last beat of a layer is not checked.
-A producer that was not reset therefore finishes its layer into the void, and
-the next layer is taken whole.
+``act_tready`` follows ``CTRL.ENABLE``, because any beat may be the header,
+and the beats are not checked. A producer that was not reset therefore
+finishes its layer into the void, and the next layer is taken whole.
 
 Arithmetic
 ----------
