@@ -304,3 +304,4 @@ clean:
 -include scripts/scan.mk
 -include scripts/checks.mk
 -include scripts/lanes.mk
+-include eco/eco.mk

@@ -1,0 +1,36 @@
+# RELEASE 1.2 PATCH
+# The release 1.1 RTL and bench stay as they are. The patch is applied to a
+# copy of them, and must apply exactly, with no offset or fuzz.
+ECO_PATCH := eco/frame_tlast.patch
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+
+eco-rtl:
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	@command -v patch > /dev/null || { echo "FAIL input: patch is not installed"; exit 1; }
+	patch -d $(ECO_SRC) -p1 --fuzz=0 --forward --batch --dry-run < $(ECO_PATCH) > $(ECO_DIR)/patch.log 2>&1 \
+	  || { cat $(ECO_DIR)/patch.log; echo "FAIL $(ECO_PATCH) does not apply"; exit 1; }
+	@if grep -qi "offset\|fuzz" $(ECO_DIR)/patch.log; then cat $(ECO_DIR)/patch.log; \
+	  echo "FAIL $(ECO_PATCH) applies only with an offset or fuzz"; exit 1; fi
+	patch -d $(ECO_SRC) -p1 --fuzz=0 --forward --batch < $(ECO_PATCH)
+
+# Every run of the release 1.1 bench and the new ones, on the patched RTL
+eco-bench: eco-rtl
+	$(PYTHON) eco/bench.py --rtl $(ECO_SRC)/rtl --tb $(ECO_SRC)/tb --out $(ECO_DIR)/bench
+
+# The new runs on the release 1.1 RTL, each of which must fail on FRAME_ERR
+eco-bench-frozen: eco-rtl
+	$(PYTHON) eco/bench.py --rtl rtl --tb $(ECO_SRC)/tb --out $(ECO_DIR)/bench_frozen --runs new \
+	  --expect-fail "read of register 2:|FRAME_ERR"
+
+# The STATUS sweep on a patched copy whose clear of FRAME_ERR wins over its
+# set, which the probe must catch
+eco-meet-test: eco-rtl
+	$(PYTHON) eco/bench.py --rtl $(ECO_SRC)/rtl --tb $(ECO_SRC)/tb --out $(ECO_DIR)/bench_clear_first --runs clear \
+	  --clear-first --expect-fail "cleared by a write in the cycle that set it"
+
+eco-test:
+	$(PYTHON) -m pytest -q eco/test_eco.py
+
+.PHONY: eco-rtl eco-bench eco-bench-frozen eco-meet-test eco-test

@@ -1,0 +1,58 @@
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import bench  # noqa: E402
+
+ECO = Path(__file__).resolve().parent
+
+# BENCH OUTPUT
+def test_bench_lines_and_unknown_lines():
+    entries = ["+test=tlast +seed=1", "+test=ring +seed=1"]
+    text = "PASS   0.03 s  +test=tlast +seed=1  \nFAIL   0.10 s  +test=ring +seed=1  FIGURE x 1\nbuild failed, see x\n0.13 s in all, 1 failed\n"
+    verdicts, problems = bench.parse(text, entries + ["+test=mixed"])
+    assert verdicts == {"+test=tlast +seed=1": "PASS", "+test=ring +seed=1": "FAIL"}
+    assert problems == ["line not understood: build failed, see x", "no verdict for +test=mixed"]
+
+
+def test_frozen_failure_must_be_a_frame_check(tmp_path):
+    log = tmp_path / "run00.log"
+    log.write_text("MISMATCH at 0.000 ns, clk cycle 0, ring cycle 0: watchdog\nBENCH FAIL\n")
+    assert bench.first_failure(log) is None
+    log.write_text("MISMATCH at 786.370 ns, clk cycle 886, ring cycle 157: read of register 2: 00000000, expected 00000004 under mask 0000000f\n")
+    assert bench.first_failure(log).endswith("expected 00000004 under mask 0000000f")
+    assert bench.first_failure(tmp_path / "missing.log") is None
+
+
+# PATCH
+ROOT = ECO.parent
+
+
+def apply_patch(tmp_path, text):
+    patch = tmp_path / "frame_tlast.patch"
+    patch.write_text(text)
+    command = ["make", "--no-print-directory", "eco-rtl", f"BUILD={tmp_path / 'build'}", f"ECO_PATCH={patch}"]
+    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+
+
+def test_patch_applies_to_the_frozen_copy(tmp_path):
+    result = apply_patch(tmp_path, (ECO / "frame_tlast.patch").read_text())
+    assert result.returncode == 0, result.stdout + result.stderr
+    parser = (tmp_path / "build/eco/src/rtl/dwc_top_parser.sv").read_text()
+    assert "(check_last != check_last_allowed)" in parser
+    assert "(check_last && !check_last_allowed)" in (ROOT / "rtl/dwc_top_parser.sv").read_text()
+
+
+def test_patch_with_a_changed_context_fails(tmp_path):
+    text = (ECO / "frame_tlast.patch").read_text().replace("   // STATUS\n", "   // STATUS FLAGS\n", 1)
+    result = apply_patch(tmp_path, text)
+    assert result.returncode != 0
+    assert "does not apply" in result.stdout
+
+
+def test_patch_at_an_offset_fails(tmp_path):
+    text = (ECO / "frame_tlast.patch").read_text().replace("@@ -353,6 +353,10 @@", "@@ -351,6 +351,10 @@", 1)
+    result = apply_patch(tmp_path, text)
+    assert result.returncode != 0
+    assert "offset or fuzz" in result.stdout
