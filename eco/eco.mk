@@ -33,4 +33,18 @@ eco-meet-test: eco-rtl
 eco-test:
 	$(PYTHON) -m pytest -q eco/test_eco.py
 
-.PHONY: eco-rtl eco-bench eco-bench-frozen eco-meet-test eco-test
+# Synthesis of the top from the patched and from the frozen RTL. The two
+# netlists are compared register by register, and the next state of
+# u_parser.frame_error must be the only one that changed.
+ECO_LIBS = $(SYNTH_LIBS) $(foreach m,$(dwc_top_MACROS),$(LIB_DIR)/$(m).lib)
+ECO_DIFF ?= tools/netlist_diff.sh
+
+eco-cone: eco-rtl
+	$(MAKE) --no-print-directory synth-dwc_top BUILD=$(ECO_DIR)/synth_patched RTL_DIR=$(ECO_SRC)/rtl
+	$(MAKE) --no-print-directory synth-dwc_top BUILD=$(ECO_DIR)/synth_frozen RTL_DIR=rtl
+	$(ECO_DIFF) $(ECO_DIR)/diff dwc_top $(ECO_DIR)/synth_frozen/dwc_top/1_synth.v \
+	  $(ECO_DIR)/synth_patched/dwc_top/1_synth.v "$(dwc_top_CLOCKS)" "$(ECO_LIBS)" eco/dwc_slice_box.v
+	$(PYTHON) eco/cone.py $(ECO_DIR)/synth_frozen/dwc_top/1_synth.v $(ECO_DIR)/synth_patched/dwc_top/1_synth.v \
+	  --differences $(ECO_DIR)/diff/differences.txt --expect u_parser.frame_error
+
+.PHONY: eco-rtl eco-bench eco-bench-frozen eco-meet-test eco-test eco-cone
