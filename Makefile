@@ -285,7 +285,8 @@ check: check-floorplan-test check-floorplan-dwc_slice
 # goes one stage past global placement, because its legalized placement is
 # what the keep-outs and the equivalence are judged on.
 CI_STEPS := bench-dwc_top bench-dwc_slice place-dwc_slice equiv-dwc_slice early-dwc_slice \
-  early-dwc_top check-floorplan-test check-floorplan-dwc_slice spares-check-placed-dwc_slice scan-check-test scan-check-dwc_slice model-test checks-test
+  early-dwc_top check-floorplan-test check-floorplan-dwc_slice spares-check-placed-dwc_slice scan-check-test scan-check-dwc_slice model-test checks-test \
+  eco-test eco-bench eco-bench-frozen eco-meet-test
 ci:
 	@failed=0; passed=0; \
 	for step in $(CI_STEPS); do \
