@@ -137,10 +137,13 @@ def main():
     for point in points:
         print(f"  {point}")
     if changed != sorted(args.expect):
-        problems.append(f"registers whose next state changed: {' '.join(changed) or 'none'}, expected {' '.join(args.expect)}")
+        problems.append(f"registers and pins whose function changed: {' '.join(changed) or 'none'}, expected {' '.join(args.expect)}")
 
     # CONES
     for register in changed:
+        if not any(c.split("$")[0] == register and REGISTER.match(cells[0]) for c, cells in netlists["frozen"][0].items()):
+            print(f"{register}: not a register, no cone")
+            continue
         for label, (cells, drivers) in netlists.items():
             logic, sources = cone(cells, drivers, find_register(cells, register))
             print(f"{label} {register}: {len(logic)} logic cells from {len(sources)} sources")

@@ -47,4 +47,18 @@ eco-cone: eco-rtl
 	$(PYTHON) eco/cone.py $(ECO_DIR)/synth_frozen/dwc_top/1_synth.v $(ECO_DIR)/synth_patched/dwc_top/1_synth.v \
 	  --differences $(ECO_DIR)/diff/differences.txt --expect u_parser.frame_error
 
-.PHONY: eco-rtl eco-bench eco-bench-frozen eco-meet-test eco-test eco-cone
+# The cone check on the patched netlist with its first OR2 made an AND2, which
+# must fail for another changed register
+eco-cone-test: eco-cone
+	sed '0,/OR2x2_ASAP7_75t_L/s//AND2x2_ASAP7_75t_L/' $(ECO_DIR)/synth_patched/dwc_top/1_synth.v > $(ECO_DIR)/one_more.v
+	$(ECO_DIFF) $(ECO_DIR)/diff_one_more dwc_top $(ECO_DIR)/synth_frozen/dwc_top/1_synth.v $(ECO_DIR)/one_more.v \
+	  "$(dwc_top_CLOCKS)" "$(ECO_LIBS)" eco/dwc_slice_box.v
+	$(PYTHON) eco/cone.py $(ECO_DIR)/synth_frozen/dwc_top/1_synth.v $(ECO_DIR)/one_more.v \
+	  --differences $(ECO_DIR)/diff_one_more/differences.txt --expect u_parser.frame_error > $(ECO_DIR)/one_more.log \
+	  && { echo "FAIL the cone check passed a netlist with one more change"; exit 1; } || true
+	grep -q "^problem: registers and pins whose function changed" $(ECO_DIR)/one_more.log \
+	  || { tail -3 $(ECO_DIR)/one_more.log; echo "FAIL the cone check failed for another reason"; exit 1; }
+	grep "^problem: registers and pins whose function changed" $(ECO_DIR)/one_more.log | cut -c1-200
+	@echo "cone check fails as expected on one more change"
+
+.PHONY: eco-rtl eco-bench eco-bench-frozen eco-meet-test eco-test eco-cone eco-cone-test

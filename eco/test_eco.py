@@ -62,7 +62,7 @@ def test_cone_of_the_one_changed_register(tmp_path):
 def test_cone_fails_on_another_changed_register(tmp_path):
     result = run_cone(tmp_path, points=("u_p.flag$_DFF_P_:data", "u_p.first$_DFF_P_:data"))
     assert result.returncode == 1
-    assert "registers whose next state changed: u_p.first u_p.flag" in result.stdout
+    assert "registers and pins whose function changed: u_p.first u_p.flag" in result.stdout
 
 
 def test_cone_fails_on_no_change(tmp_path):
