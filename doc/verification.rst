@@ -224,6 +224,130 @@ of 20, in the runs ``fabric`` and ``widths``). Sign-off's design check fails
 a bench that reaches inside the design (its ``bench/inside`` item), so the
 monitors are not part of the bench, which keeps to the ports.
 
+Release 1.2: missing act_tlast
+------------------------------
+
+Release 1.2 sets ``STATUS.FRAME_ERR`` for a layer's last beat accepted with
+``act_tlast`` low (DWC engine interface, Checks and recovery). The release
+1.1 RTL and bench stay as they are. The change to the parser and the new
+bench runs are a patch, ``eco/frame_tlast.patch``, which ``make eco-rtl``
+applies to a copy of ``rtl/`` and ``tb/`` under ``build/eco/src`` and which
+fails on any offset or fuzz. The RTL part changes two terms of
+``frame_error``'s next state, from ``check_last && !check_last_allowed`` to
+``check_last != check_last_allowed``, and adds no register.
+
+The model gives every layer's STATUS flags for a release, and the case
+generator checks the flags that each case declares against it. The case
+``tlast`` is generated for release 1.2, and no run of the release 1.1 bench
+reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers of ``tlast``
+     - ``act_tlast`` on the last beat
+   * - 0 and 1: W = 16, H = 2, 12 channels
+     - set, then missing on the last pixel beat
+   * - 2 and 3: 6 channels, all pruned
+     - set, then missing on the last descriptor beat
+   * - 4 and 5: 5 channels, all pruned, a live descriptor in the ignored
+       upper half of the last beat
+     - set, then missing on the last descriptor beat
+   * - 6: W = 24, H = 3, 67 live channels in two groups
+     - set, the layer that follows the faulty ones
+   * - 7: W = 8, H = 1, 4 channels
+     - missing on its only pixel beat, for the STATUS sweep
+
+The patch adds three runs to the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``tlast``
+     - each layer alone: ``STATUS`` reads exactly the layer's flags, the
+       clear reads 0 again, and ``LAYERS`` counts every layer, the faulty
+       ones included
+   * - ``tlast_next``
+     - each faulty layer with layer 6 right behind it, first with both
+       streams always moving and then with gaps and backpressure, and all
+       8 layers back to back: every result beat of layer 6 exact,
+       ``FRAME_ERR`` set and ``LAYERS`` counting both layers
+   * - ``tlast_clear``
+     - a write of 1 to ``STATUS.FRAME_ERR`` swept across the missing
+       ``act_tlast`` of layers 7 and 5, in 52 steps each, 0.4 ns apart
+       around the clear and once far before and after it: cleared when the
+       beat moved before the write was sent, set when it moved after the
+       answer, and both outcomes seen
+
+The cycle in which the set and the clear meet cannot be seen at the ports.
+The patched bench therefore adds a probe, ``eco/dwc_tb_meet.sv``, bound into
+the register bank, which finds every cycle in which ``frame_error`` and a
+write of 1 to ``STATUS.FRAME_ERR`` coincide and checks that the bit is set
+after it. ``tlast_clear`` fails unless the probe sees at least two such
+cycles. The probe reaches inside the design, so it is part of the patched
+bench only, never of the bench that sign-off runs.
+
+These targets run in CI (run ``tlast-1``, on the sources of this section):
+
+- ``make eco-bench`` runs the 12 release 1.1 runs and the three new runs on
+  the patched copy. All 15 pass, with the same workload and overlap figures
+  as release 1.1 (31,869, 31,148 and 21,671 pixels per 1000 cycles). The
+  probe found three meetings, at steps 23 of layer 7 and 23 and 24 of layer
+  5, and ``FRAME_ERR`` read 1 after each.
+- ``make eco-bench-frozen`` runs the new runs with the patched bench on the
+  release 1.1 RTL, and passes only if each fails on a ``FRAME_ERR`` check.
+  Each did, first at the lines below. The control layers 0, 2, 4 and 6
+  passed there too, and ``LAYERS`` counted every layer.
+- ``make eco-meet-test`` runs ``tlast_clear`` on a patched copy whose
+  register bank clears ``FRAME_ERR`` ahead of setting it, and passes only
+  if the probe catches it. The port checks all passed on that copy (the
+  bit read 0 at the meeting steps instead of 1), and the probe failed the
+  run at each of the three meetings.
+- ``make eco-test`` tests the scripts: the patch applies exactly and fails
+  with a changed context or at an offset, bench lines that are not
+  understood fail, and the cone check fails on another changed register,
+  on an added register and on no change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run on release 1.1
+     - first failing line
+   * - ``tlast``
+     - ``read of register 2: 00000000, expected 00000004 under mask
+       0000000f`` (layer 1, then layers 3, 5 and 7)
+   * - ``tlast_next``
+     - the same line, after each faulty layer and layer 6 in both passes
+       and after all 8 layers (9 in all)
+   * - ``tlast_clear``
+     - ``FRAME_ERR set after the clear was answered stays set``, then
+       ``the sweep reads FRAME_ERR cleared 52 times and set 0 times`` for
+       each layer
+
+Changed logic
+~~~~~~~~~~~~~
+
+``make eco-cone``, outside CI, synthesizes the top from both copies and
+compares the two netlists register by register. In run ``tlast-1`` all
+11,890 compare points were compared, and only the data input of
+``u_parser.frame_error`` differs.
+Both netlists have 4,667 registers of the same names. The top as a whole
+went from 13,236 to 13,303 cells, because synthesis optimizes the whole
+top again, but no other register or output changed.
+
+In the frozen netlist ``frame_error``'s cone is 12 cells, four of them in
+the shared reset path. The early ``act_tlast`` term is an inverter on
+``u_parser.check_last_allowed`` (QN) and an OR2 with ``u_parser.check_last``
+(QN), which feeds one input of the AO331 ahead of the register. The patched
+netlist puts a single XNOR2 of the same two QN outputs in their place. A
+metal-only fix therefore needs one spare XNOR2, or a NAND2 and an AND2 that
+keep the OR2, on that AO331 input. It taps only the two registers above,
+whose neighbours ``check_desc``, ``check_pixel``, ``check_type`` and
+``check_header`` already reach the AO331. ``make eco-cone-test``, also
+outside CI, sees the check fail on a netlist with one more change.
+
 Not covered
 -----------
 
@@ -233,7 +357,9 @@ Not covered
   checks that a RETRY, when given, was not executed.
 - The cycle at which a ``STATUS`` set and a write-1-to-clear of the same
   bit meet cannot be aimed at from the ports. The bench sweeps the clear
-  across the event and checks both ends against the read-back.
+  across the event and checks both ends against the read-back. Only the
+  release 1.2 patched bench checks the meeting itself, with a probe inside
+  the register bank, and only for ``FRAME_ERR``.
 - ``LANES`` below 8 is checked only by ``make lanes``, outside CI, which
   runs every bench run and the workload at 6 and 7 lanes on a copy of the
   RTL and synthesizes the slice (``runs/lanes.rst``). All 12 runs pass at
