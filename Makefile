@@ -197,6 +197,10 @@ $(BUILD)/%.png: $(BUILD)/%.def
 	BLOCK=$(firstword $(subst /, ,$*)) DEF=$< PNG=$@ RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/stages/picture.tcl > $(basename $@).picture.log 2>&1
 
+# The same picture with a ring on each spare cluster.
+$(BUILD)/%_spares.png: $(BUILD)/%.png scripts/mark_spares.py
+	$(PYTHON) scripts/mark_spares.py $(BUILD)/$*.def $< $@ --resolution 0.15
+
 picture-%: $(BUILD)/%/5_place.png
 	@echo $<
 

@@ -17,4 +17,8 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 }
 lappend options -display_option [list Nets/Power [flow_env SHOW_POWER 0]]
 lappend options -display_option [list Nets/Ground [flow_env SHOW_POWER 0]]
-save_image -resolution [flow_env RESOLUTION 0.1] {*}$options [flow_env PNG]
+# The image spans the die exactly, so that marks can be drawn on it by place.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
+save_image -area $area -resolution [flow_env RESOLUTION 0.1] {*}$options [flow_env PNG]
