@@ -23,6 +23,13 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 set_case_analysis 0 [get_ports scan_en]
 # The reset bypass of test mode is off in functional mode.
 set_case_analysis 0 [get_ports test_mode]
+# The kit's scan flop also checks SI on an arc without a condition, which the case
+# analysis above leaves on, although SI has no effect while scan_en is 0 (proved by
+# equivalence with the RTL, scan_en held at 0). The layout flow's scripts, which set
+# block_sdc, keep the checks for the hold repair of the shift paths and for the models.
+if {![info exists ::block_sdc]} {
+  set_disable_timing -from CLK -to SI [get_lib_cells */SDFHx*]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
