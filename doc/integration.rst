@@ -76,11 +76,30 @@ net feeds inside the slice, so the wire across the edge counts outside.
 The table is written by ``make handoff-docs`` from a release run's flat
 timing and clock report.
 
-The scan inputs are the one known miss. The top wires each slice's
-``scan_in`` through buffers from its own scan ports, whose 356 ps test input
-delay also holds in the functional mode, so in that mode they reach the
-slices up to 141 ps past the 500 ps budget. The mode holds ``scan_en`` at 0,
-so the paths carry no function there, and flat timing still meets them.
+The scan inputs have no budget in the functional mode, and the table gives
+the slices' ``scan_in`` as untimed. The kit's scan flop checks ``SI`` on two
+arcs that require ``SE`` high and on a third arc with no condition. The timer
+turns off an arc whose condition the case analysis makes false, but never one
+without a condition, so with ``scan_en`` held at 0 every ``SI`` was still
+checked against the core clock. Run ``release-4`` read the slices'
+``scan_in`` up to 641.3 ps after their flop mean, 141 ps over the budget,
+and the worst functional hold of both levels was on a scan path.
+
+With ``scan_en`` at 0 a scan flop takes ``D`` and ignores ``SI``.
+Equivalence proves this for every register, because with ``scan_en`` held at
+0 each register's next state matches that of a design without scan paths.
+``make equiv-dwc_slice`` compares the placed slice with the RTL in CI, and
+sign-off compares the final netlist of both levels with its synthesized
+netlist. The functional constraints of both levels therefore disable the
+``SI`` checks of the scan flops, and the shift constraints still time every
+scan path.
+
+The layout flow keeps the ``SI`` checks, so that the shift paths get their
+hold repair, and so do the timing models and hand-off constraints that it
+writes. The top times its shift mode through the slice's model, whose
+``scan_in`` arcs come from these checks. The top's own sign-off therefore
+still times the slices' ``scan_in`` in the functional mode through that
+model, where they pass, while flat timing and the table leave them out.
 
 .. include:: slice_budgets.inc
 
@@ -194,7 +213,9 @@ chip constrains the ports against its own clocks. The functional file
 differs from the final stage's SDC in ``scan_en``, which the layout flow
 leaves free for its buffer tree and hold repair and the hand-off holds at 0,
 and in the reference registers, which the final stage chose before
-extraction.
+extraction. Like the models, it keeps the scan flops' ``SI`` checks, which
+our sign-off and flat timing leave out in the functional mode (see Slice
+budgets).
 
 One SPEF serves SS, TT and FF, because the kit's extraction rules hold a
 single corner. The corners differ only in the cells' Liberty. The SPEF is
