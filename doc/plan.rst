@@ -110,6 +110,86 @@ with the estimate.
   north on M7 over the slices, which route only up to M6.
 - The top routes on M1 to M7. M8 and M9 carry power only.
 
+Spare cells
+-----------
+
+A released block takes its late logic changes in metal, so both levels
+carry spare cells from the first layout on. They are placed in clusters of
+one fixed module, and every cluster holds enough logic for a small change of
+a register's next state (an AND or OR term, a compare bit, a select) next to
+the logic that it changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - width (um)
+     - use
+   * - INVx2
+     - 2
+     - 0.216
+     - polarity, the select of a multiplexer
+   * - BUFx2
+     - 1
+     - 0.270
+     - a longer net
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - 0.324
+     - AND and OR terms of two inputs
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - 0.540
+     - AND-OR and OR-AND terms of four inputs
+   * - AO22x1
+     - 1
+     - 0.486
+     - a 2:1 multiplexer with one inverter (the kit has no MUX2 cell)
+   * - XOR2x1
+     - 1
+     - 0.648
+     - a compare or parity bit
+   * - DFFHQNx1
+     - 2
+     - 1.080
+     - a new state bit
+   * - TIELOx1
+     - 1
+     - 0.162
+     - ties every spare input low
+
+A cluster is 6.53 um of cell width in two rows, 1.76 um2. Its inputs are
+tied low and its outputs left open, so it draws only leakage. The spare
+flops take their clock pin from the tie as well, so they are no clock sinks
+and the tree never sees them. The cells are marked dont_touch, so that
+repair neither sizes nor removes them, and they stand fixed from the moment
+they are placed.
+
+Spacing sets the count. A change wired to a spare 25 um away adds about
+5 fF of M2 to M4 wire, a few ps at SS, which the slice's margins absorb,
+while the top's logic lies in strips, columns and the spine, where nets of
+40 um are common. The targets are therefore:
+
+- Slice: a grid of 30 um and every free point of the core within 25 um of a
+  full cluster's centre.
+- Top: a grid of 50 um and every free point within 40 um, the west column,
+  the strips, the centre channel and the spine included.
+
+Free points are those of the standard-cell rows outside the macros, their
+halos and hard blockages. The flow places a cluster at the nearest free spot
+to each grid point, within half a pitch, and then adds clusters at the free
+point farthest from every cluster until all lie within the target. A
+cluster lies wholly inside or wholly outside the parser's fence, and one
+inside joins the fence's group. The mouth of the centre channel at the west
+end, which is the most crowded area of the top, is kept free of spares.
+
+The spares are placed after global placement and scan stitching, so they
+are in no chain. The spare check counts them by module and measures the
+largest distance from a free point to the nearest full cluster, on the
+placed slice in CI and on both final databases in the release run. The cell
+shares count them apart from the design's own cells.
+
 Clocks
 ------
 
