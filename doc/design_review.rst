@@ -257,3 +257,44 @@ interface specification. Each was worked through the plan in the same way.
      - The flat clock report and flat timing with the sign-off extraction
        (runs ``top-clock-d``, ``release-4``); sign-off's slack, electrical
        and clocks checks; the landing log in ``8_eco.log``.
+   * - Neither level held a spare cell, so every logic change after
+       release would have needed new cells and new base layers.
+     - medium
+     - A cluster of 13 gates and flops with a tie cell on a grid at each
+       level, placed after global placement, tied low, fixed and
+       dont_touch, and counted apart in the cell shares (plan, Spare
+       cells).
+     - The spare check in CI on the placed slice and in ``make signoff`` on
+       both final databases (``runs/spares.rst``, run ``release-5``).
+   * - The spare tie cell and its net had one name, which a Verilog module
+       can't hold, so sign-off could not read the slice's final netlist.
+     - high
+     - The tie net is named ``spare_<column>_<row>_tie_lo``.
+     - Slice sign-off in runs ``spares-a`` (failed) and ``spares-b``
+       (passed).
+   * - The views read-back took the model's nominal clock insertion times
+       the derate against a routed figure that leaves the slices' own trees
+       underated, so it missed at SS by 5% of a slice's 92 ps tree.
+     - medium
+     - Insertion is compared nominal on both sides, with a 0.5 ps bar.
+     - ``make views-check-dwc_top`` (run ``views-b``, ``release-5``), and
+       its tests with bad views.
+   * - The top's hand-off SPEF was the flow's own extraction, which leaves
+       out the via resistances, so its models were up to 10.9 ps off the
+       parasitics that sign-off reads, and the top shipped no model of the
+       shift mode.
+     - medium
+     - The top is extracted again as sign-off extracts it, and its models
+       at SS, TT and FF and the shift models at SS and FF are written from
+       that SPEF (doc/integration.rst, Hand-off views).
+     - ``make views-check-dwc_top`` in both modes (runs ``views-b``,
+       ``release-5``).
+   * - The kit's scan flop checks SI on an arc without a condition, so
+       holding ``scan_en`` at 0 left every SI check on in the functional
+       mode, and the slices' ``scan_in`` read up to 141 ps over budget.
+     - low
+     - The functional constraints of both levels disable the scan flops'
+       SI checks outside the layout flow, which still repairs the shift
+       paths with them (doc/integration.rst, Slice budgets).
+     - Equivalence with ``scan_en`` held at 0 (CI and sign-off); the slice
+       budget table and flat timing (runs ``scanin-a``, ``release-5``).

@@ -46,3 +46,12 @@ release-3,dwc_slice,signoff,11.5,0.0,,9.1,0,0,3853.9,53.5,make signoff from a cl
 release-3,dwc_top,signoff,35.5,0.0,,5.1,0,0,3978.3,64.8,make signoff from a clean checkout of 6aec2b8; SIGNOFF FAIL on gate-level simulation (12 of 24: the line buffer's bank rule fired in the first reset with seed 1); own checks pass but the views read-back (clock insertion 4.6 ps over its 3 ps bar)
 release-4,dwc_slice,signoff,11.5,0.0,,9.1,0,0,3853.9,53.5,make signoff from a clean checkout of 063cb6e; SIGNOFF PASS (27 checks with the outline goals); layout identical to release-3
 release-4,dwc_top,signoff,35.5,0.0,,5.1,0,0,3978.3,64.8,make signoff from a clean checkout of 063cb6e; SIGNOFF PASS (28 checks); IR 1.78% and 1.19%; own checks pass but the views read-back (clock insertion 4.6 ps over its 3 ps bar); fabric 434.4-506.7 ps derated
+base-1,dwc_slice,9_final,4.3,0.0,20.6,9.3,0,0,3853.9,53.5,release 1.0 files (afa2377) rebuilt on a new machine; the reference for the spare runs
+base-1,dwc_top,9_final,16.6,0.0,19.2,8.4,0,0,3978.3,64.8,release 1.0 files rebuilt; channel mouth 923 cells placed and 933 final
+spares-a,dwc_slice,signoff,15.3,0.0,,8.3,0,0,3908.2,53.9,13 spare clusters (b1e1a25); sign-off FAIL: tie cell and tie net of one name stop the netlist reader (rtl equiv structure crossings power ir gatesim parasitics)
+spares-b,dwc_slice,signoff,15.3,0.0,,8.3,0,0,3908.2,53.9,tie nets renamed (0d76374); SIGNOFF PASS (29 checks); largest distance to a cluster 22.1 um
+spares-b,dwc_top,9_final,22.8,0.0,21.7,8.1,0,0,3980.5,64.8,36 spare clusters; largest distance 38.2 um; channel mouth 923 cells placed and 1050 final (routed repair's slew buffers); partial sign-off without drc lvs and the RTL checks passes but exceptions (constraints changed during the run)
+views-b,dwc_top,views,,,,,,,,,views read-back on the release 1.0 layout: clock insertion compared nominal; hand-off SPEF extracted as sign-off does; shift models; 220 figures within 1.0 ps
+scanin-a,dwc_top,signoff,35.5,0.0,,8.1,0,0,3978.3,64.8,release 1.0 layout with the scan flops' SI checks off in the functional mode; partial sign-off of both levels; no slice budget missed; flat hold FF +7.2 ps
+release-5,dwc_slice,signoff,15.3,0.0,,8.3,0,0,3908.2,53.9,make signoff from a clean checkout of 2a282bc; SIGNOFF PASS (27 checks with the outline goals); 13 spare clusters; IR 0.69% and 0.46%
+release-5,dwc_top,signoff,23.4,0.0,,6.0,0,0,3980.5,64.8,make signoff from a clean checkout of 2a282bc; SIGNOFF PASS (28 checks); IR 1.79% and 1.29%; 168.9 mW; every own check passes (0 failed); 36 spare clusters; channel mouth 1050 cells final

@@ -2,31 +2,31 @@ name,figure,value
 dwc_slice,bench_pixels_per_kcycle,31869
 dwc_slice,bench_pixels_per_kcycle_w16,31148
 dwc_slice,bench_pixels_per_kcycle_w8,21671
-dwc_slice,cell_area_um2,3853.86
+dwc_slice,cell_area_um2,3908.2
 dwc_slice,core_area_um2,12519.5
 dwc_slice,die_area_um2,13017.9
 dwc_slice,excepted_endpoints,0
-dwc_slice,exceptions,4
-dwc_slice,hold_slack_ns,0.009134
+dwc_slice,exceptions,5
+dwc_slice,hold_slack_ns,0.008306
 dwc_slice,period_ns,0.888
-dwc_slice,power_mw,29.7716
-dwc_slice,setup_slack_ns,0.011463
+dwc_slice,power_mw,29.9258
+dwc_slice,setup_slack_ns,0.015296
 dwc_slice,synth_cells,20084
-dwc_slice,timed_endpoints,16222
-dwc_slice,wire_length_um,153120
+dwc_slice,timed_endpoints,12368
+dwc_slice,wire_length_um,154319
 dwc_top,bench_pixels_per_kcycle,31869
 dwc_top,bench_pixels_per_kcycle_w16,31148
 dwc_top,bench_pixels_per_kcycle_w8,21671
-dwc_top,cell_area_um2,3978.3
+dwc_top,cell_area_um2,3980.53
 dwc_top,core_area_um2,95895.1
 dwc_top,die_area_um2,97319.9
 dwc_top,excepted_endpoints,480
-dwc_top,exceptions,16
-dwc_top,hold_slack_ns,0.005071
+dwc_top,exceptions,17
+dwc_top,hold_slack_ns,0.006005
 dwc_top,max_delays_ns,0.888
 dwc_top,period_ns,0.888
-dwc_top,power_mw,168.264
-dwc_top,setup_slack_ns,0.035488
+dwc_top,power_mw,168.905
+dwc_top,setup_slack_ns,0.023367
 dwc_top,synth_cells,13228
-dwc_top,timed_endpoints,23648
-dwc_top,wire_length_um,570240
+dwc_top,timed_endpoints,18989
+dwc_top,wire_length_um,571017
