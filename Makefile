@@ -310,3 +310,4 @@ clean:
 -include scripts/checks.mk
 -include scripts/lanes.mk
 -include eco/eco.mk
+-include eco/layout.mk
