@@ -22,8 +22,7 @@ metal-eco-plan: metal-eco-synth
 	@for file in $(ECO_START_FILES); do \
 	  test -f $(ECO_START)/$$file || { echo "FAIL input: $(ECO_START)/$$file is missing"; exit 1; }; done
 	@mkdir -p $(ECO_TOP)/reports $(ECO_TOP)/logs
-	cp $(ECO_START)/9_final.def $(ECO_TOP)/start.def
-	$(PYTHON) scripts/eco_plan.py $(ECO_START)/9_final.v $(ECO_NETLIST) --def $(ECO_TOP)/start.def \
+	$(PYTHON) scripts/eco_plan.py $(ECO_START)/9_final.v $(ECO_NETLIST) --def $(ECO_START)/9_final.def \
 	  $(addprefix --lib ,$(ECO_MODEL_LIBS)) --constant scan_en=0 --inserted 'scan_out*' \
 	  --tcl $(ECO_TOP)/plan.tcl --report $(ECO_TOP)/reports/plan.txt
 
@@ -37,21 +36,20 @@ metal-eco: metal-eco-plan
 	  > $(ECO_TOP)/logs/eco.log 2>&1 || { grep -B2 -A8 -i "error" $(ECO_TOP)/logs/eco.log | tail -30; exit 1; }; \
 	echo "ECO layout stage $$(( $$(date +%s) - start )) s" | tee $(ECO_TOP)/reports/runtime.txt
 	@grep -h "^TIMING\|^ECO\|^ROUTE\|^UTILIZATION" $(ECO_TOP)/logs/eco.log
-	$(PYTHON) scripts/eco_check.py $(ECO_TOP)/start.def $(ECO_TOP)/eco.def --planned $(ECO_TOP)/reports/eco.nets.txt \
-	  --lef $(LEF_DIR)/asap7_tech_1x_201209.lef --report $(ECO_TOP)/reports/check.txt
+	$(PYTHON) scripts/eco_check.py $(ECO_START)/9_final.def $(ECO_TOP)/eco.def --planned $(ECO_TOP)/reports/eco.nets.txt \
+	  --renames $(ECO_TOP)/reports/eco.renames.txt --lef $(LEF_DIR)/asap7_tech_1x_201209.lef --report $(ECO_TOP)/reports/check.txt
+	@touch $(ECO_TOP)/reports/no_nets.txt
+	$(PYTHON) scripts/eco_check.py $(ECO_START)/9_final.def $(ECO_TOP)/start.def --planned $(ECO_TOP)/reports/no_nets.txt \
+	  --renames $(ECO_TOP)/reports/eco.renames.txt --lef $(LEF_DIR)/asap7_tech_1x_201209.lef --report $(ECO_TOP)/reports/start_check.txt
 	$(KLAYOUT) -zz -rd source=$(ECO_TOP)/eco.def -rd top=dwc_top -rd out=$(ECO_TOP)/dwc_top.gds \
 	  -rd lefs="$(SYNTH_LEFS) $(foreach m,$(dwc_top_MACROS),$(LEF_DIR)/$(m).lef) $(filter %.lef,$(dwc_top_LAYOUT_VIEWS))" \
 	  -rd layouts="$(CELL_GDS) $(dwc_top_GDS)" -rd empty="$(subst $(space),|,$(strip $(dwc_top_MACROS) $(dwc_top_EMPTY)))" \
 	  -r flow/stages/gds.py > $(ECO_TOP)/logs/gds.log 2>&1 || (tail -20 $(ECO_TOP)/logs/gds.log; false)
 	sed -e 's#"rtl/#"$(ECO_SRC)/rtl/#' -e 's#"tb/#"$(ECO_SRC)/tb/#' designs/dwc_top.json > $(ECO_TOP)/design.json
 
-# CHECKS
-# Equivalence of the changed netlist with the patched RTL, and sign-off of the
-# groups that a metal-only change can move.
-metal-eco-equiv:
-	$(EQUIV_RUN) $(ECO_TOP)/equiv dwc_top $(ECO_TOP)/eco.v $(ECO_SYNTH)/dwc_top/synth/stages "$(dwc_top_CLOCKS)" \
-	  "$(SYNTH_LIBS) $(foreach m,$(dwc_top_MACROS),$(LIB_DIR)/$(m).lib)" $(ECO_RTL)
-
+# SIGN-OFF
+# The groups that a metal-only change can move, with equivalence against the
+# patched RTL's synthesis and the RTL itself.
 metal-eco-signoff:
 	signoff run signoff/dwc_top_eco.toml -D build=$(BUILD) --only $(ECO_SIGNOFF_ONLY) \
 	  --out $(BUILD)/signoff/dwc_top_eco_x -j 4
@@ -59,4 +57,4 @@ metal-eco-signoff:
 metal-eco-test:
 	$(PYTHON) -m pytest -q tests/test_eco_layout.py
 
-.PHONY: metal-eco-synth metal-eco-plan metal-eco metal-eco-equiv metal-eco-signoff metal-eco-test
+.PHONY: metal-eco-synth metal-eco-plan metal-eco metal-eco-signoff metal-eco-test

@@ -86,12 +86,23 @@ def main():
     parser.add_argument("start", help="routed DEF of the start")
     parser.add_argument("eco", help="DEF after the change")
     parser.add_argument("--planned", required=True, help="nets that the change reroutes, one a line")
+    parser.add_argument("--renames", help="nets renamed without other change, as OLD NEW a line")
     parser.add_argument("--lef", action="append", default=[], help="LEF with the via definitions")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     start, start_die = sections(args.start)
     eco, eco_die = sections(args.eco)
+    renames = {}
+    if args.renames:
+        for line in Path(args.renames).read_text().splitlines():
+            old, new = line.split()
+            renames[old] = new
+    for old, new in renames.items():
+        if old not in start["NETS"]:
+            sys.exit(f"eco check: renamed net {old} is not in the start")
+        text = start["NETS"].pop(old)
+        start["NETS"][new] = text.replace(f"- {old} ", f"- {new} ", 1)
     if not start["COMPONENTS"] or not eco["COMPONENTS"] or not start["NETS"] or not eco["NETS"]:
         sys.exit("eco check: a DEF without components or nets")
     planned = set(Path(args.planned).read_text().split())

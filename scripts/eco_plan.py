@@ -434,8 +434,11 @@ def free_spares(netlist):
         model = netlist.models.get(kind)
         if model is None or model["kind"] != "logic":
             continue
-        tie = f"{cluster}_tie"
-        inputs_tied = all(pins.get(pin) == [tie] for pin in model["inputs"])
+        tie_cell = netlist.cells.get(f"{cluster}_tie")
+        if tie_cell is None:
+            continue
+        tie = [bit for bits in tie_cell[1].values() for bit in bits]
+        inputs_tied = all(pins.get(pin) == tie for pin in model["inputs"])
         outputs_open = all(pin not in pins for pin in model["outputs"])
         if inputs_tied and outputs_open:
             clusters.setdefault(cluster, []).append((name, kind))

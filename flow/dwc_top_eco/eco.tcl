@@ -16,13 +16,29 @@ foreach corner {ss ff} {
 }
 corners_report_timing eco_before
 
+# NAMES
+# The spare clusters' tie cells and tie nets share their names, which one
+# Verilog module cannot hold, and the sign-off's netlist reader refuses the
+# start for it. Each such net takes the suffix _net before the start is
+# written for the comparison, which changes no shape.
+set block [ord::get_db_block]
+set renames [open $::build_dir/reports/eco.renames.txt w]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts $renames "$name ${name}_net"
+  }
+}
+close $renames
+write_def $::build_dir/start.def
+
 # EDITS
 # Each edit moves one pin of a placed cell to another net, so the cells, their
 # places and masters stay as they are and only the wiring changes. A pin leaves
 # its old net first, and that net is rerouted too, because its wires still
 # reach the pin.
 source $plan
-set block [ord::get_db_block]
 
 proc eco_find {kind name} {
   set block [ord::get_db_block]
