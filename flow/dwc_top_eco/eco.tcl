@@ -14,7 +14,37 @@ set_routing_layers -signal $::routing(min_layer)-$::routing(max_layer) -clock $:
 foreach corner {ss ff} {
   read_spef -corner $corner $start_dir/9_final.spef
 }
+source $plan
+
+# Worst setup and hold slack at each register pin that the plan rewires.
+proc eco_report_ends {stage} {
+  set report [open $::build_dir/reports/$stage.ends.rpt w]
+  foreach edit $::eco_edits {
+    lassign $edit action instance pin
+    if {[string match spare_* $instance]} continue
+    set end [get_pins -quiet "[string map {[ \\[ ] \\]} $instance]/$pin"]
+    if {[llength $end] != 1} {
+      error "eco: no pin $instance/$pin for the timing report"
+    }
+    foreach corner {ss ff} {
+      with_output_to_variable text {
+        report_checks -corner $corner -path_delay max -to $end -format full_clock_expanded -digits 1
+        report_checks -corner $corner -path_delay min -to $end -format full_clock_expanded -digits 1
+      }
+      puts $report $text
+      set slacks [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack} $text]
+      if {[llength $slacks] != 4} {
+        error "eco: no setup and hold slack at $instance/$pin in $stage"
+      }
+      puts [format "ECO %s %s/%s %s setup %.1f ps hold %.1f ps" $stage $instance $pin $corner \
+        [lindex $slacks 1] [lindex $slacks 3]]
+    }
+  }
+  close $report
+}
+
 corners_report_timing eco_before
+eco_report_ends eco_before
 
 # NAMES
 # The spare clusters' tie cells and tie nets share their names, which one
@@ -38,7 +68,6 @@ write_def $::build_dir/start.def
 # places and masters stay as they are and only the wiring changes. A pin leaves
 # its old net first, and that net is rerouted too, because its wires still
 # reach the pin.
-source $plan
 
 proc eco_find {kind name} {
   set block [ord::get_db_block]
@@ -132,3 +161,4 @@ flow_report_utilization eco
 flow_save eco
 route_extract eco
 corners_report_timing eco
+eco_report_ends eco
