@@ -293,11 +293,14 @@ class Simulation:
                 self.values[bit] = MASK if value else 0
         self.values["1'b0"] = 0
         self.values["1'b1"] = MASK
+        # Spare gates are evaluated like any other, so that those that an
+        # earlier change took drive their nets; spare flops stay out of the
+        # compare.
         order = []
         for name, (kind, pins) in netlist.cells.items():
-            if ignore(name):
-                continue
             model = models.get(kind)
+            if ignore(name) and model["kind"] != "logic":
+                continue
             if model["kind"] == "box":
                 for pin, bits in pins.items():
                     if pin not in model["outputs"]:

@@ -118,6 +118,16 @@ def test_plan_moves_the_flag_onto_spare_gates(tmp_path):
     assert "[list connect {r_flag$_DFF_P_} D {eco_r_flag_1}]" in text
 
 
+def test_plan_reads_spare_gates_of_an_earlier_change(tmp_path):
+    # The flag's NOR went onto the spare NOR, and its old gate drives nothing.
+    routed = netlist(OLD_FLAG.replace(".Y(n1)", ".Y(n0)")).replace(
+        "NOR2x1_ASAP7_75t_L spare_0_0_2 (.A(spare_0_0_tie), .B(spare_0_0_tie));",
+        "NOR2x1_ASAP7_75t_L spare_0_0_2 (.A(q_a), .B(q_b), .Y(n1));").replace("  wire n1;", "  wire n0;\n  wire n1;")
+    result = plan(tmp_path, routed, netlist(OLD_FLAG, spares=False))
+    assert result.returncode != 0
+    assert "no compare point differs" in result.stderr
+
+
 def test_plan_fails_when_nothing_changed(tmp_path):
     result = plan(tmp_path, netlist(OLD_FLAG), netlist(OLD_FLAG, spares=False))
     assert result.returncode != 0
