@@ -65,9 +65,9 @@ write_def $::build_dir/start.def
 
 # EDITS
 # Each edit moves one pin of a placed cell to another net, so the cells, their
-# places and masters stay as they are and only the wiring changes. A pin leaves
-# its old net first, and that net is rerouted too, because its wires still
-# reach the pin.
+# places and masters stay as they are and only the wiring changes. A net that
+# loses a pin loses its wires as well, because they still reach that pin, and
+# is routed anew. A net that only gains a pin keeps its wires.
 
 proc eco_find {kind name} {
   set block [ord::get_db_block]
@@ -147,8 +147,8 @@ close $report
 puts [format "ECO %d pins moved, %d nets to reroute" [llength $::eco_edits] [dict size $changed]]
 
 # ROUTE
-# The router loads every wire that is still sound and routes the nets that have
-# none. Whether it moved any other wire to make way is checked on the DEF.
+# The router keeps the wires that are still sound and connects what is open.
+# The compare of the DEF with the start tells whether it moved any other wire.
 file delete -force $::build_dir/reports/eco_global.congestion.rpt
 route_global eco_global
 detailed_route -output_drc $::build_dir/reports/eco.drc.rpt -droute_end_iter $::routing(end_iteration) -verbose 1
