@@ -150,7 +150,7 @@ clock landing of release 1.1 stands as it was. The change needs new masks
 for M1 to M5 and V1 to V4. V0 and every layer from V5 up are unchanged,
 and the frozen check holds them.
 
-The stage took 10 s in the place-and-route session (routing 2 s), and
+The stage took 10 s in the place-and-route tool (routing 2 s), and
 ``make metal-eco`` 69 s in all, of which the plan takes 11 s, the two
 compares 22 s and the GDS most of the rest. Synthesis was up to date.
 

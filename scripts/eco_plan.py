@@ -659,7 +659,7 @@ def main():
     parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE held in both netlists")
     parser.add_argument("--inserted", action="append", default=[],
                         help="port pattern that the layout flow added or rewired, left out of the compare")
-    parser.add_argument("--tcl", required=True, help="plan for the layout session")
+    parser.add_argument("--tcl", required=True, help="plan for the layout stage to apply")
     parser.add_argument("--report", required=True, help="plain report of the cone and the spares")
     parser.add_argument("--max-gates", type=int, default=4)
     parser.add_argument("--depth", type=int, default=4, help="gate levels of fan-in searched for inputs")
