@@ -2,12 +2,13 @@
 set -eu
 cd "$(dirname "$0")/.."
 out=${1:-build/tb/poppy}
+design=${2:-designs/dwc_top.json}
 mkdir -p "$out"
 
-python3 - "$out/files.f" <<'PY'
+python3 - "$out/files.f" "$design" <<'PY'
 import json, sys
 from pathlib import Path
-design = json.loads(Path("designs/dwc_top.json").read_text())
+design = json.loads(Path(sys.argv[2]).read_text())
 files = ["tb/models/ICGx2_ASAP7_75t_L.sv"] + sorted(str(p) for p in Path("rtl/models").glob("*.sv"))
 files += design["files"] + design["bench"]["files"]
 Path(sys.argv[1]).write_text("\n".join(files) + "\n")
