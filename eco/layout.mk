@@ -54,7 +54,52 @@ metal-eco-signoff:
 	signoff run signoff/dwc_top_eco.toml -D build=$(BUILD) --only $(ECO_SIGNOFF_ONLY) \
 	  --out $(BUILD)/signoff/dwc_top_eco_x -j 4
 
+# WHOLE SIGN-OFF OF THE CHANGE
+# Run by make signoff after both levels of release 1.1, beside their runs.
+signoff-dwc_top_eco:
+	signoff run signoff/dwc_top_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/dwc_top_eco \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# CHECKS OF THE CHANGED TOP
+# The project's checks and the hand-off views of the changed top run on a
+# folder of links, in which the ECO's database stands as the top's final
+# stage, its placement and the slice are release 1.1's, and its sign-off run
+# is the top's. Make is told not to remake any linked file, so that no layout
+# stage runs there.
+ECO_BUILD := $(BUILD)/eco_release
+ECO_CHECKS := scan-check-dwc_top clock-report flat-timing check-shares-dwc_top check-floorplan-dwc_top \
+  reset-check-eco views-dwc_top views-check-dwc_top
+ECO_LINKED := dwc_top/9_final.odb dwc_top/5_place.odb dwc_slice/9_final.odb dwc_slice/5_place.odb \
+  dwc_slice/dwc_slice.lef dwc_slice/dwc_slice_ss.lib dwc_slice/dwc_slice_tt.lib dwc_slice/dwc_slice_ff.lib \
+  dwc_slice/dwc_slice.gds
+
+metal-eco-build:
+	@test -f $(ECO_TOP)/eco.odb || { echo "FAIL input: $(ECO_TOP)/eco.odb is missing, run make metal-eco"; exit 1; }
+	rm -rf $(ECO_BUILD)
+	mkdir -p $(ECO_BUILD)/dwc_top/logs $(ECO_BUILD)/dwc_top/reports $(ECO_BUILD)/signoff
+	ln -s ../dwc_slice $(ECO_BUILD)/dwc_slice
+	for ext in odb def v spef; do ln -s ../../dwc_top_eco/eco.$$ext $(ECO_BUILD)/dwc_top/9_final.$$ext; done
+	for ext in odb def v; do ln -s ../../dwc_top/5_place.$$ext $(ECO_BUILD)/dwc_top/5_place.$$ext; done
+	ln -s ../../signoff/dwc_slice $(ECO_BUILD)/signoff/dwc_slice
+	ln -s ../../signoff/dwc_top_eco $(ECO_BUILD)/signoff/dwc_top
+
+metal-eco-checks: metal-eco-build
+	@failed=0; \
+	for check in $(ECO_CHECKS); do \
+	  echo "=== eco $$check"; \
+	  $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) SCAN_STAGE=9_final ECO_DESIGN=$(ECO_TOP)/design.json \
+	    $(addprefix -o $(ECO_BUILD)/,$(ECO_LINKED)) || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed failed"; \
+	test $$failed -eq 0
+
+# The four-state reset check of the patched RTL
+reset-check-eco:
+	@test -n "$(ECO_DESIGN)" || { echo "FAIL input: name the patched design file, ECO_DESIGN"; exit 1; }
+	$(RESET_CHECK) $(BUILD)/checks/reset $(ECO_DESIGN)
+
 metal-eco-test:
 	$(PYTHON) -m pytest -q tests/test_eco_layout.py
 
-.PHONY: metal-eco-synth metal-eco-plan metal-eco metal-eco-signoff metal-eco-test
+.PHONY: metal-eco-synth metal-eco-plan metal-eco metal-eco-signoff metal-eco-test signoff-dwc_top_eco \
+  metal-eco-build metal-eco-checks reset-check-eco
