@@ -298,3 +298,15 @@ interface specification. Each was worked through the plan in the same way.
        paths with them (doc/integration.rst, Slice budgets).
      - Equivalence with ``scan_en`` held at 0 (CI and sign-off); the slice
        budget table and flat timing (runs ``scanin-a``, ``release-5``).
+   * - A layer's last beat that arrives without ``act_tlast`` set no flag,
+       so a driver whose producer had lost its framing learned of it only
+       from wrong results.
+     - medium
+     - From release 1.2 such a beat sets ``STATUS.FRAME_ERR`` and still ends
+       its layer (interface, Checks and recovery). The change is a patch in
+       ``eco/`` and is carried into the routed top of release 1.1 on three
+       spare gates, in metal only.
+     - Bench runs ``tlast``, ``tlast_next`` and ``tlast_clear`` on the
+       patched RTL, each seen to fail on release 1.1 (CI); the change's own
+       sign-off and the project's checks on the changed top (runs ``eco-a``,
+       ``release-6``).

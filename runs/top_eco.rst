@@ -37,14 +37,12 @@ finds no difference with the patched synthesis, and against release 1.1's
 synthesis it plans the way back with no spare gate (``_13335_`` to the D
 pin again).
 
-Every spare cluster's tie cell and tie net carry the same name (such as
-``spare_0_0_tie``), which one Verilog module cannot hold. Sign-off's
-netlist reader refused the release DEF for it. The stage therefore renames
-the 36 tie nets to ``<name>_net`` and writes the start for the frozen check
-(``start.def``) from the release database after that rename alone. The
-compare confirms that ``start.def`` equals ``9_final.def`` but for those 36
-names. The release flow itself still writes the clashing names (see
-"Open items").
+In run ``eco-a`` the release database still gave each spare cluster's tie
+cell and tie net one name (such as ``spare_0_0_tie``), which one Verilog
+module cannot hold, so the stage renamed the 36 tie nets to ``<name>_net``
+and wrote the start for the frozen check (``start.def``) after that rename
+alone. The release flow now names the nets ``<name>_tie_lo`` at both levels
+(release 1.1), and the rename finds nothing to do.
 
 Cone and spares
 ---------------
@@ -251,13 +249,11 @@ patched RTL, both with ``scan_en`` at 0.
 Open items
 ----------
 
-- Power and IR drop were not measured. Both need the slice's own sign-off
-  run, and that run fails to read the slice's netlist for the same clash of
-  a tie cell and its net (``spare_0_2_tie``), which the slices keep, since
-  the ECO leaves them as they are.
-- The spare cells' placement in the release flow names each tie net as its
-  tie cell, so the netlists of release 1.1 at both levels are no legal
-  Verilog. The ECO stage renames the top's 36 nets. The release flow should
-  name them apart at both levels.
-- coverage, mutants, levels, rebuilt, faults, record and lock were not
-  run on the ECO. levels needs the slice's whole run as well.
+- The stage has no fallback that holds other nets' wires. In ``eco-a`` and
+  the release runs the router moved no other wire, and the compare fails
+  the stage if it ever does.
+- The specification's wording asks ``[frozen] layers`` to name the layers
+  that the change touches. Sign-off holds the layers named there
+  unchanged, and naming the touched ones failed 9 items, so the
+  configuration names the untouched layers and the touched ones stand in
+  this record and in the compare report.
