@@ -55,3 +55,8 @@ views-b,dwc_top,views,,,,,,,,,views read-back on the release 1.0 layout: clock i
 scanin-a,dwc_top,signoff,35.5,0.0,,8.1,0,0,3978.3,64.8,release 1.0 layout with the scan flops' SI checks off in the functional mode; partial sign-off of both levels; no slice budget missed; flat hold FF +7.2 ps
 release-5,dwc_slice,signoff,15.3,0.0,,8.3,0,0,3908.2,53.9,make signoff from a clean checkout of 2a282bc; SIGNOFF PASS (27 checks with the outline goals); 13 spare clusters; IR 0.69% and 0.46%
 release-5,dwc_top,signoff,23.4,0.0,,6.0,0,0,3980.5,64.8,make signoff from a clean checkout of 2a282bc; SIGNOFF PASS (28 checks); IR 1.79% and 1.29%; 168.9 mW; every own check passes (0 failed); 36 spare clusters; channel mouth 1050 cells final
+eco-a,dwc_top,eco,22.8,0.0,21.7,8.1,0,0,3980.5,64.8,metal-only change of release 1.2 on the spares-b top: 3 spare gates of spare_0_0; 14 pins moved; 10 nets rerouted on M1 to M5; no cell added removed moved or resized; sign-off groups with --only pass
+release-6,dwc_slice,signoff,15.3,0.0,,8.3,0,0,3908.2,53.9,make signoff from a clean checkout of 1d6a134; SIGNOFF PASS (27 checks); layout identical to release-5
+release-6,dwc_top,signoff,23.4,0.0,,6.0,0,0,3980.5,64.8,make signoff from a clean checkout of 1d6a134; SIGNOFF PASS (28 checks); layout identical to release-5; every own check passes
+release-6,dwc_top_eco,signoff,23.4,0.0,,6.0,0,0,3980.5,64.8,release 1.2 metal-only change on the release-6 top; SIGNOFF PASS (29 checks with frozen and the change's goals); 10 nets rerouted; IR 1.79% and 1.29%; 168.9 mW; every own check on the changed top passes; make signoff 0 failed in 72.5 min
+tlast-1,dwc_top,bench,,,,,,,,,release 1.2 patch on a copy of the RTL: 12 old and 3 new bench runs pass; each new run fails on release 1.1 at a FRAME_ERR check; only u_parser.frame_error changes its next state

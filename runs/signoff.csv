@@ -30,3 +30,19 @@ dwc_top,setup_slack_ns,0.023367
 dwc_top,synth_cells,13228
 dwc_top,timed_endpoints,18989
 dwc_top,wire_length_um,571017
+dwc_top_eco,bench_pixels_per_kcycle,31869
+dwc_top_eco,bench_pixels_per_kcycle_w16,31148
+dwc_top_eco,bench_pixels_per_kcycle_w8,21671
+dwc_top_eco,cell_area_um2,3980.53
+dwc_top_eco,core_area_um2,95895.1
+dwc_top_eco,die_area_um2,97319.9
+dwc_top_eco,excepted_endpoints,480
+dwc_top_eco,exceptions,17
+dwc_top_eco,hold_slack_ns,0.006005
+dwc_top_eco,max_delays_ns,0.888
+dwc_top_eco,period_ns,0.888
+dwc_top_eco,power_mw,168.905
+dwc_top_eco,setup_slack_ns,0.023367
+dwc_top_eco,synth_cells,13295
+dwc_top_eco,timed_endpoints,18989
+dwc_top_eco,wire_length_um,571063

@@ -257,3 +257,59 @@ Open items
   unchanged, and naming the touched ones failed 9 items, so the
   configuration names the untouched layers and the touched ones stand in
   this record and in the compare report.
+
+Release run
+-----------
+
+Run ``release-6`` (``make signoff`` from a clean checkout of ``1d6a134``,
+72.5 minutes) rebuilt release 1.1, gave the layouts of ``release-5`` again
+cell for cell, and then made the change on that routed top as ``make
+metal-eco`` does, with the same plan: ``u_parser.frame_error`` alone
+changed, three gates of ``spare_0_0``, 14 pins moved, 10 nets rerouted on
+M1 to M5 and V1 to V4 (the tie net is now ``spare_0_0_tie_lo``), and no
+cell added, removed, moved or resized. The stage took 9 s.
+
+The change's whole sign-off gave SIGNOFF PASS with 29 checks, frozen and
+its goals among them (``runs/excerpts/release_6_signoff.txt``). The
+project's checks then ran on the changed top through a folder of links in
+which the ECO's database stands as the top's final stage
+(``make metal-eco-checks``), and all passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - sign-off setup and hold slack
+     - +23.4 ps, +6.0 ps
+     - +23.4 ps, +6.0 ps
+   * - sign-off clock skew
+     - 28.8 ps
+     - 28.8 ps
+   * - static IR drop, VDD and VSS
+     - 1.79%, 1.29%
+     - 1.79%, 1.29%
+   * - power, workload at TT
+     - 168.9 mW
+     - 168.9 mW
+   * - DRC, LVS, routing
+     - clean
+     - clean
+   * - flat timing, func: setup SS, hold FF
+     - +15.3 ps, +4.4 ps
+     - +15.3 ps, +5.2 ps
+   * - flat clock report
+     - 22 passed, fabric 433.8 to 504.9 ps derated
+     - the same
+   * - scan shift, cell shares, floorplan, reset check
+     - pass
+     - pass (the reset check on the patched RTL)
+   * - views read-back
+     - 220 figures within 1.2 ps
+     - 220 figures within 1.2 ps
+
+The flat hold at FF reads 0.8 ps better on the changed top, at the same
+fabric output (``fab_n_data[204]``), far from the changed nets. Both are
+read with each run's own sign-off extraction. We did not trace the
+difference.
