@@ -249,11 +249,6 @@ SIGNOFF_CHECKS := scan-check-dwc_slice scan-check-dwc_top clock-report flat-timi
   check-shares-dwc_slice check-shares-dwc_top spares-check-dwc_slice spares-check-dwc_top check-floorplan-dwc_slice check-floorplan-dwc_top reset-check \
   views-dwc_slice views-dwc_top views-check-dwc_top
 
-# Release 1.2 follows on the routed top of release 1.1: the metal-only change
-# on its spare cells, the change's own sign-off and the project's checks and
-# views on the changed top (eco/layout.mk).
-SIGNOFF_ECO := metal-eco signoff-dwc_top_eco metal-eco-checks
-
 signoff:
 	@failed=0; \
 	for level in dwc_slice dwc_top; do \
@@ -262,10 +257,6 @@ signoff:
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check SCAN_STAGE=9_final || failed=$$((failed + 1)); \
-	done; \
-	for step in $(SIGNOFF_ECO); do \
-	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
 	done; \
 	echo "$$failed failed"; \
 	test $$failed -eq 0
@@ -299,7 +290,7 @@ check: check-floorplan-test check-floorplan-dwc_slice
 # what the keep-outs and the equivalence are judged on.
 CI_STEPS := bench-dwc_top bench-dwc_slice place-dwc_slice equiv-dwc_slice early-dwc_slice \
   early-dwc_top check-floorplan-test check-floorplan-dwc_slice spares-check-placed-dwc_slice scan-check-test scan-check-dwc_slice model-test checks-test \
-  eco-test eco-bench eco-bench-frozen eco-meet-test metal-eco-test
+  eco-test eco-bench-frozen eco-meet eco-meet-test metal-eco-test
 ci:
 	@failed=0; passed=0; \
 	for step in $(CI_STEPS); do \

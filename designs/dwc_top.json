@@ -69,16 +69,16 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=1",
-      "+test=widths +seed=1",
-      "+test=ranking +seed=1",
       "+test=overlap",
       "+test=memories +seed=1",
       "+test=resets +seed=1 +ring_phase_ns=1.37",
-      "+test=resets +seed=2 +ring_phase_ns=3.91 +verilator+rand+reset+2",
       "+test=reset_sweep +seed=1 +ring_phase_ns=0.53",
       "+test=fabric +seed=3 +verilator+rand+reset+2",
       "+test=ring +seed=1 +ring_phase_ns=2.77",
-      "+test=mixed +seed=2 +ring_phase_ns=4.4"
+      "+test=mixed +seed=2 +ring_phase_ns=4.4",
+      "+test=tlast +seed=1",
+      "+test=tlast_next +seed=1 +ring_phase_ns=2.13",
+      "+test=tlast_clear +seed=1 +ring_phase_ns=1.91"
     ]
   },
   "spec": "doc/interface.rst",

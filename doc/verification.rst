@@ -64,6 +64,18 @@ transforms, and the fabric bus. A run that makes fewer than 50 checks
 fails. ``python3 tb/run.py`` builds the bench in Verilator and runs every
 entry of ``designs/dwc_top.json``.
 
+Sign-off allows twelve runs in the design's bench. From release 1.3 the
+bench has the fifteen runs of release 1.2, so twelve stand in the design
+file (``workload``, ``backpressure``, ``overlap``, ``memories``, the first
+``resets``, ``reset_sweep``, ``fabric``, ``ring``, ``mixed`` and the three
+``tlast`` runs), and three run as an extra bench of the same top in the
+top's sign-off configuration: the second ``resets`` run, which repeats the
+first with another seed and a random start, ``ranking`` and ``widths``.
+Sign-off runs the extra bench on the RTL only, for the bench, coverage and
+mutants, and leaves it out at a release. These three are therefore never
+simulated on the netlists, whose function against the RTL rests on
+equivalence and on the other runs there.
+
 The four-state check (a script in ``tools/``) runs the bench's
 ``known_outputs`` test in the four-state simulator and fails if a control
 output is unknown after reset. It was seen to fail on a copy that checked
@@ -228,12 +240,12 @@ Release 1.2: missing act_tlast
 ------------------------------
 
 Release 1.2 sets ``STATUS.FRAME_ERR`` for a layer's last beat accepted with
-``act_tlast`` low (DWC engine interface, Checks and recovery). The release
-1.1 RTL and bench stay as they are. The change to the parser and the new
-bench runs are a patch, ``eco/frame_tlast.patch``, which ``make eco-rtl``
-applies to a copy of ``rtl/`` and ``tb/`` under ``build/eco/src`` and which
-fails on any offset or fuzz. The RTL part changes two terms of
-``frame_error``'s next state, from ``check_last && !check_last_allowed`` to
+``act_tlast`` low (DWC engine interface, Checks and recovery). Release 1.2
+carried the change in metal on the routed top of release 1.1, with the RTL
+and bench change kept as a patch in ``eco/``. From release 1.3 the change
+is part of ``rtl/`` and ``tb/``, and the bench in ``tb/`` is the locked
+release 1.2 bench. The RTL part changes two terms of ``frame_error``'s next
+state, from ``check_last && !check_last_allowed`` to
 ``check_last != check_last_allowed``, and adds no register.
 
 The model gives every layer's STATUS flags for a release, and the case
@@ -258,7 +270,7 @@ reads it.
    * - 7: W = 8, H = 1, 4 channels
      - missing on its only pixel beat, for the STATUS sweep
 
-The patch adds three runs to the bench.
+The release 1.2 bench has three runs for the change.
 
 .. list-table::
    :header-rows: 1
@@ -282,33 +294,33 @@ The patch adds three runs to the bench.
        answer, and both outcomes seen
 
 The cycle in which the set and the clear meet cannot be seen at the ports.
-The patched bench therefore adds a probe, ``eco/dwc_tb_meet.sv``, bound into
+The project therefore keeps a probe, ``eco/dwc_tb_meet.sv``, bound into
 the register bank, which finds every cycle in which ``frame_error`` and a
 write of 1 to ``STATUS.FRAME_ERR`` coincide and checks that the bit is set
-after it. ``tlast_clear`` fails unless the probe sees at least two such
-cycles. The probe reaches inside the design, so it is part of the patched
-bench only, never of the bench that sign-off runs.
+after it. With the probe, ``tlast_clear`` fails unless the probe sees at
+least two such cycles. The probe reaches inside the design, so it is never
+part of the bench that sign-off runs.
 
-These targets run in CI (run ``tlast-1``, on the sources of this section):
+The three runs are among the twelve of the design's bench, so that sign-off
+simulates them on the synthesized and the final netlists too. These targets
+run in CI:
 
-- ``make eco-bench`` runs the 12 release 1.1 runs and the three new runs on
-  the patched copy. All 15 pass, with the same workload and overlap figures
-  as release 1.1 (31,869, 31,148 and 21,671 pixels per 1000 cycles). The
-  probe found three meetings, at steps 23 of layer 7 and 23 and 24 of layer
-  5, and ``FRAME_ERR`` read 1 after each.
-- ``make eco-bench-frozen`` runs the new runs with the patched bench on the
-  release 1.1 RTL, and passes only if each fails on a ``FRAME_ERR`` check.
-  Each did, first at the lines below. The control layers 0, 2, 4 and 6
-  passed there too, and ``LAYERS`` counted every layer.
-- ``make eco-meet-test`` runs ``tlast_clear`` on a patched copy whose
-  register bank clears ``FRAME_ERR`` ahead of setting it, and passes only
-  if the probe catches it. The port checks all passed on that copy (the
-  bit read 0 at the meeting steps instead of 1), and the probe failed the
-  run at each of the three meetings.
-- ``make eco-test`` tests the scripts: the patch applies exactly and fails
-  with a changed context or at an offset, bench lines that are not
-  understood fail, and the cone check fails on another changed register,
-  on an added register and on no change.
+- ``make eco-bench-frozen`` runs the three runs on the release 1.1 RTL,
+  which ``make release-1.1-rtl`` takes from git at commit ``1d6a134``, and
+  passes only if each fails on a ``FRAME_ERR`` check. Each did, first at
+  the lines below. The control layers 0, 2, 4 and 6 passed there too, and
+  ``LAYERS`` counted every layer.
+- ``make eco-meet`` runs ``tlast_clear`` with the probe on the tree's RTL.
+  In run ``tlast-1`` the probe found three meetings, at steps 23 of layer 7
+  and 23 and 24 of layer 5, and ``FRAME_ERR`` read 1 after each.
+- ``make eco-meet-test`` runs ``tlast_clear`` on a copy whose register bank
+  clears ``FRAME_ERR`` ahead of setting it, and passes only if the probe
+  catches it. The port checks all passed on that copy (the bit read 0 at
+  the meeting steps instead of 1), and the probe failed the run at each of
+  the three meetings.
+- ``make eco-test`` tests the scripts: bench lines that are not understood
+  fail, and the cone check fails on another changed register, on an added
+  register and on no change.
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +341,10 @@ These targets run in CI (run ``tlast-1``, on the sources of this section):
 Changed logic
 ~~~~~~~~~~~~~
 
-``make eco-cone``, outside CI, synthesizes the top from both copies and
-compares the two netlists register by register. In run ``tlast-1`` all
+``make eco-cone``, outside CI, synthesizes the top from the release 1.1 RTL
+and from the tree and compares the two netlists register by register. In
+run ``tlast-1`` (on the patched copy of release 1.2, whose RTL equals the
+tree's parser of release 1.3) all
 11,890 compare points were compared, and only the data input of
 ``u_parser.frame_error`` differs.
 Both netlists have 4,667 registers of the same names. The top as a whole
@@ -340,7 +354,7 @@ top again, but no other register or output changed.
 In the frozen netlist ``frame_error``'s cone is 12 cells, four of them in
 the shared reset path. The early ``act_tlast`` term is an inverter on
 ``u_parser.check_last_allowed`` (QN) and an OR2 with ``u_parser.check_last``
-(QN), which feeds one input of the AO331 ahead of the register. The patched
+(QN), which feeds one input of the AO331 ahead of the register. The changed
 netlist puts a single XNOR2 of the same two QN outputs in their place. A
 metal-only fix therefore needs one spare XNOR2, or a NAND2 and an AND2 that
 keep the OR2, on that AO331 input. It taps only the two registers above,
@@ -358,8 +372,8 @@ Not covered
 - The cycle at which a ``STATUS`` set and a write-1-to-clear of the same
   bit meet cannot be aimed at from the ports. The bench sweeps the clear
   across the event and checks both ends against the read-back. Only the
-  release 1.2 patched bench checks the meeting itself, with a probe inside
-  the register bank, and only for ``FRAME_ERR``.
+  probe run (``make eco-meet``) checks the meeting itself, inside the
+  register bank, and only for ``FRAME_ERR``.
 - ``LANES`` below 8 is checked only by ``make lanes``, outside CI, which
   runs every bench run and the workload at 6 and 7 lanes on a copy of the
   RTL and synthesizes the slice (``runs/lanes.rst``). All 12 runs pass at

@@ -9,7 +9,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Runs of the release 1.2 cases, after those of the release 1.1 bench
+# Runs of the release 1.2 cases
 NEW_ENTRIES = [
     "+test=tlast +seed=1",
     "+test=tlast_next +seed=1 +ring_phase_ns=2.13",
@@ -105,10 +105,10 @@ def clear_first(rtl, out):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", required=True, help="RTL folder of the design")
-    parser.add_argument("--tb", required=True, help="folder of the patched bench")
+    parser.add_argument("--tb", required=True, help="folder of the bench")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--runs", choices=("all", "new", "clear"), default="all",
-                        help="every run, the new ones, or the STATUS sweep alone")
+    parser.add_argument("--runs", choices=("new", "clear"), default="new",
+                        help="the release 1.2 runs, or the STATUS sweep alone")
     parser.add_argument("--expect-fail", metavar="REGEX",
                         help="every run must fail, on a MISMATCH line that matches")
     parser.add_argument("--clear-first", action="store_true",
@@ -126,9 +126,7 @@ def main():
         rtl = clear_first(rtl, out)
 
     entries = NEW_ENTRIES
-    if args.runs == "all":
-        entries = json.loads((ROOT / "designs/dwc_top.json").read_text())["bench"]["plusargs"] + NEW_ENTRIES
-    elif args.runs == "clear":
+    if args.runs == "clear":
         entries = [e for e in NEW_ENTRIES if e.startswith("+test=tlast_clear ")]
     design_path = write_design(rtl, tb, out, entries)
     status, text = run(design_path, out)
@@ -140,7 +138,7 @@ def main():
             problems.append(f"bench exited with {status}")
         for problem in problems:
             print(f"problem: {problem}")
-        print(f"patched bench {'FAIL' if problems else 'PASS'}: {len(entries)} runs")
+        print(f"bench with the probe {'FAIL' if problems else 'PASS'}: {len(entries)} runs")
         sys.exit(1 if problems else 0)
 
     if status == 0:

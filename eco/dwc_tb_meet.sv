@@ -1,4 +1,4 @@
-// Patched bench probe: a FRAME_ERR set and its write-1-to-clear in one clk cycle.
+// Bench probe: a FRAME_ERR set and its write-1-to-clear in one clk cycle.
 module dwc_tb_meet (
   input logic        clk,
   input logic        core_rst_n,

@@ -1,20 +1,20 @@
 # METAL-ONLY ECO OF THE ROUTED TOP
-# The routed top of release 1.1 takes the patched RTL on its spare cells. Its
-# files are read as they stand and are no prerequisites here, so that no
-# layout stage of the release flow can run again from these targets.
+# A routed top takes a changed RTL on its spare cells. ECO_RTL_DIR names a
+# copy of rtl/ with the change applied. The routed files are read as they
+# stand and are no prerequisites here, so that no layout stage of the release
+# flow can run again from these targets.
 ECO_DIR ?= $(BUILD)/eco
-ECO_SRC ?= $(ECO_DIR)/src
+ECO_RTL_DIR ?=
 ECO_START ?= $(BUILD)/dwc_top
 ECO_TOP := $(BUILD)/dwc_top_eco
 ECO_SYNTH := $(ECO_DIR)/synth_patched
 ECO_NETLIST := $(ECO_SYNTH)/dwc_top/1_synth.v
 ECO_START_FILES := 9_final.odb 9_final.def 9_final.v 9_final.spef
 ECO_MODEL_LIBS = $(SYNTH_LIBS) $(foreach m,$(dwc_top_MACROS),$(LIB_DIR)/$(m).lib) $(BUILD)/dwc_slice/dwc_slice_ss.lib
-ECO_RTL = $(patsubst $(RTL_DIR)/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-ECO_SIGNOFF_ONLY ?= frozen,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,drc,lvs,parasitics,slack,clocks,electrical,goals
 
-metal-eco-synth: eco-rtl
-	$(MAKE) --no-print-directory synth-dwc_top BUILD=$(ECO_SYNTH) RTL_DIR=$(ECO_SRC)/rtl
+metal-eco-synth:
+	@test -n "$(ECO_RTL_DIR)" && test -d "$(ECO_RTL_DIR)" || { echo "FAIL input: name the changed RTL folder, ECO_RTL_DIR"; exit 1; }
+	$(MAKE) --no-print-directory synth-dwc_top BUILD=$(ECO_SYNTH) RTL_DIR=$(ECO_RTL_DIR)
 
 # PLAN
 # Registers whose next state changed, and spare gates for their new logic
@@ -45,25 +45,18 @@ metal-eco: metal-eco-plan
 	  -rd lefs="$(SYNTH_LEFS) $(foreach m,$(dwc_top_MACROS),$(LEF_DIR)/$(m).lef) $(filter %.lef,$(dwc_top_LAYOUT_VIEWS))" \
 	  -rd layouts="$(CELL_GDS) $(dwc_top_GDS)" -rd empty="$(subst $(space),|,$(strip $(dwc_top_MACROS) $(dwc_top_EMPTY)))" \
 	  -r flow/stages/gds.py > $(ECO_TOP)/logs/gds.log 2>&1 || (tail -20 $(ECO_TOP)/logs/gds.log; false)
-	sed -e 's#"rtl/#"$(ECO_SRC)/rtl/#' -e 's#"tb/#"$(ECO_SRC)/tb/#' designs/dwc_top.json > $(ECO_TOP)/design.json
+	sed -e 's#"rtl/#"$(ECO_RTL_DIR)/#' designs/dwc_top.json > $(ECO_TOP)/design.json
 
 # SIGN-OFF
-# The groups that a metal-only change can move, with equivalence against the
-# patched RTL's synthesis and the RTL itself.
-metal-eco-signoff:
-	signoff run signoff/dwc_top_eco.toml -D build=$(BUILD) --only $(ECO_SIGNOFF_ONLY) \
-	  --out $(BUILD)/signoff/dwc_top_eco_x -j 4
-
-# WHOLE SIGN-OFF OF THE CHANGE
-# Run by make signoff after both levels of release 1.1, beside their runs.
-signoff-dwc_top_eco:
-	signoff run signoff/dwc_top_eco.toml -D build=$(BUILD) --out $(BUILD)/signoff/dwc_top_eco \
-	  -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+# The change needs a sign-off configuration of its own, with the top's locked
+# limits, a [frozen] table on the start database and its own goals, which
+# names $(ECO_TOP)/design.json as its design. Its run goes to
+# $(BUILD)/signoff/dwc_top_eco, which the checks below take as the top's.
 
 # CHECKS OF THE CHANGED TOP
 # The project's checks and the hand-off views of the changed top run on a
 # folder of links, in which the ECO's database stands as the top's final
-# stage, its placement and the slice are release 1.1's, and its sign-off run
+# stage, its placement and the slice are those of the start, and its sign-off run
 # is the top's. Make is told not to remake any linked file, so that no layout
 # stage runs there.
 ECO_BUILD := $(BUILD)/eco_release
@@ -101,5 +94,5 @@ reset-check-eco:
 metal-eco-test:
 	$(PYTHON) -m pytest -q tests/test_eco_layout.py
 
-.PHONY: metal-eco-synth metal-eco-plan metal-eco metal-eco-signoff metal-eco-test signoff-dwc_top_eco \
+.PHONY: metal-eco-synth metal-eco-plan metal-eco metal-eco-test \
   metal-eco-build metal-eco-checks reset-check-eco

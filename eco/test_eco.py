@@ -100,36 +100,3 @@ def test_frozen_failure_must_be_a_frame_check(tmp_path):
     log.write_text("MISMATCH at 786.370 ns, clk cycle 886, ring cycle 157: read of register 2: 00000000, expected 00000004 under mask 0000000f\n")
     assert bench.first_failure(log).endswith("expected 00000004 under mask 0000000f")
     assert bench.first_failure(tmp_path / "missing.log") is None
-
-
-# PATCH
-ROOT = ECO.parent
-
-
-def apply_patch(tmp_path, text):
-    patch = tmp_path / "frame_tlast.patch"
-    patch.write_text(text)
-    command = ["make", "--no-print-directory", "eco-rtl", f"BUILD={tmp_path / 'build'}", f"ECO_PATCH={patch}"]
-    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
-
-
-def test_patch_applies_to_the_frozen_copy(tmp_path):
-    result = apply_patch(tmp_path, (ECO / "frame_tlast.patch").read_text())
-    assert result.returncode == 0, result.stdout + result.stderr
-    parser = (tmp_path / "build/eco/src/rtl/dwc_top_parser.sv").read_text()
-    assert "(check_last != check_last_allowed)" in parser
-    assert "(check_last && !check_last_allowed)" in (ROOT / "rtl/dwc_top_parser.sv").read_text()
-
-
-def test_patch_with_a_changed_context_fails(tmp_path):
-    text = (ECO / "frame_tlast.patch").read_text().replace("   // STATUS\n", "   // STATUS FLAGS\n", 1)
-    result = apply_patch(tmp_path, text)
-    assert result.returncode != 0
-    assert "does not apply" in result.stdout
-
-
-def test_patch_at_an_offset_fails(tmp_path):
-    text = (ECO / "frame_tlast.patch").read_text().replace("@@ -353,6 +353,10 @@", "@@ -351,6 +351,10 @@", 1)
-    result = apply_patch(tmp_path, text)
-    assert result.returncode != 0
-    assert "offset or fuzz" in result.stdout

@@ -353,6 +353,10 @@ module dwc_top_parser
   // STATUS
   // A header enters the layer count a cycle after it moves, and the busy flag
   // adds it back in that cycle, so that BUSY still rises with the header.
+  // From release 1.2 act_tlast must match the last beat both ways, so a missing
+  // act_tlast on the last descriptor beat of an empty layer or on the last pixel
+  // beat sets FRAME_ERR too. Only the next state of frame_error changes, for a
+  // metal-only fix with spare cells.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_error <= 1'b0;
@@ -362,8 +366,8 @@ module dwc_top_parser
       open_layers <= '0;
     end else begin
       frame_error <= (check_header && (check_type != BEAT_HEADER || check_last)) ||
-                     (check_desc && (check_type != BEAT_DESCRIPTOR || (check_last && !check_last_allowed))) ||
-                     (check_pixel && (check_type != BEAT_PIXEL || (check_last && !check_last_allowed)));
+                     (check_desc && (check_type != BEAT_DESCRIPTOR || (check_last != check_last_allowed))) ||
+                     (check_pixel && (check_type != BEAT_PIXEL || (check_last != check_last_allowed)));
       order_error <= (check_desc || check_pixel) && check_ranks && (check_rank != check_expected);
       empty_layer_done <= desc_done && !any_live;
       layer_started <= layer_start;

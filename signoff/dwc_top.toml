@@ -32,6 +32,20 @@ gds = "$build/dwc_slice/dwc_slice.gds"
 lib = { slow = "$build/dwc_slice/dwc_slice_ss.lib", typical = "$build/dwc_slice/dwc_slice_tt.lib", fast = "$build/dwc_slice/dwc_slice_ff.lib" }
 report = "$build/signoff/dwc_slice/report.json"
 
+# Runs of the bench beyond the design's twelve: the second resets run repeats
+# the first with another seed and a random start, and ranking and widths check
+# the arithmetic and the order that equivalence carries onto the netlists.
+# They run on the RTL alone.
+[[extra_bench]]
+top = "dwc_tb"
+files = ["tb/dwc_tb_pkg.sv", "tb/dwc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=resets +seed=2 +ring_phase_ns=3.91 +verilator+rand+reset+2",
+  "+test=ranking +seed=1",
+  "+test=widths +seed=1",
+]
+
 # Timing modes of the layout
 [[mode]]
 name = "func"
