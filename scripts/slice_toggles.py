@@ -36,16 +36,43 @@ def bench_files(design):
     return bench_run.MODELS + [f for f in design["files"] if f not in bench["files"]] + bench["files"]
 
 
+# The bench's own main with one change: the coverage writer sums the points
+# of every instance of a module into one count unless told to keep them
+# apart, and the four slices are instances of one module. The design is also
+# flattened, because instances of a module that is kept whole share the code
+# that counts, and every count then lands on the first one.
+MAIN = """#include <memory>
+#include "verilated.h"
+#include "verilated_cov.h"
+#include "V{top}.h"
+
+int main(int argc, char** argv) {{
+    const auto context = std::make_unique<VerilatedContext>();
+    context->commandArgs(argc, argv);
+    context->coveragep()->forcePerInstance(true);
+    const auto bench = std::make_unique<V{top}>(context.get(), "");
+    while (!context->gotFinish()) {{
+        bench->eval();
+        if (!bench->eventsPending()) break;
+        context->time(bench->nextTimeSlot());
+    }}
+    bench->final();
+    context->coveragep()->write();
+    return context->gotFinish() ? 0 : 1;
+}}
+"""
+
+
 def build(design, out, jobs):
-    # Verilator keeps one model of a module for all its instances and sums
-    # their toggle points, so the design is flattened to count each slice
-    # on its own.
+    top = design["bench"]["top"]
+    main = out / "toggle_main.cpp"
+    main.write_text(MAIN.format(top=top))
     command = [
-        "verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        "verilator", "--cc", "--exe", "--build", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "--coverage-toggle", "--flatten",
         "--timescale", design["bench"].get("timescale", "1ns/1ps"),
-        "--top-module", design["bench"]["top"], "-j", str(jobs), "-Mdir", str(out / "obj"), "-o", "bench",
-    ] + bench_files(design)
+        "--top-module", top, "-j", str(jobs), "-Mdir", str(out / "obj"), "-o", "bench",
+    ] + bench_files(design) + [str(main)]
     with open(out / "build.log", "w") as log:
         result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
