@@ -290,7 +290,7 @@ check: check-floorplan-test check-floorplan-dwc_slice
 # what the keep-outs and the equivalence are judged on.
 CI_STEPS := bench-dwc_top bench-dwc_slice place-dwc_slice equiv-dwc_slice early-dwc_slice \
   early-dwc_top check-floorplan-test check-floorplan-dwc_slice spares-check-placed-dwc_slice scan-check-test scan-check-dwc_slice model-test checks-test \
-  eco-test eco-bench-frozen eco-meet eco-meet-test metal-eco-test
+  eco-test eco-bench-frozen eco-meet eco-meet-test metal-eco-test power-test
 ci:
 	@failed=0; passed=0; \
 	for step in $(CI_STEPS); do \
@@ -309,5 +309,6 @@ clean:
 -include scripts/scan.mk
 -include scripts/checks.mk
 -include scripts/lanes.mk
+-include scripts/power.mk
 -include eco/eco.mk
 -include eco/layout.mk
