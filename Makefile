@@ -215,11 +215,13 @@ FORCE:
 
 # EQUIVALENCE
 # The last netlist of the placement flow against the RTL, scan_en held at 0.
+# A block's black boxes (the top's slices) are compared at their ports.
 dwc_slice_CLOCKS := clk
 dwc_top_CLOCKS := clk ring_clk
 equiv-%: $(BUILD)/%/5_place.odb
 	$(EQUIV_RUN) $(BUILD)/$*/equiv $* $(BUILD)/$*/5_place.v $(BUILD)/$*/synth/stages "$($*_CLOCKS)" \
-	  "$(SYNTH_LIBS) $(foreach m,$($*_MACROS),$(LIB_DIR)/$(m).lib)" $(RTL_FILES)
+	  "$(SYNTH_LIBS) $(foreach m,$($*_MACROS),$(LIB_DIR)/$(m).lib)" \
+	  $(foreach box,$($*_BLACKBOXES),--box $(box)) $(RTL_FILES)
 
 # SIGN-OFF
 early-dwc_slice: $(BUILD)/dwc_slice/5_place.odb
