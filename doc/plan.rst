@@ -405,6 +405,86 @@ the top, because the drops of the two levels add. The SRAMs count 1.5 mW
 is loaded with its own level's power on the workload, which includes its
 four line buffers, so the top's 2% covers the current of the whole engine.
 
+Energy
+~~~~~~
+
+Release 1.3 must spend at least 10% less energy on the workload run than
+release 1.2, as sign-off's power check gives it (``workload_energy_nj``,
+TT, extracted parasitics, the SRAMs' full-load figures added). The base is
+release 1.2's design rebuilt by this flow, run ``base-13``: 169.0 mW over
+the run's 15,636 ns. The breakdown by unit, the clock gating and idle edge
+tables, the slow-corner leakage and the slice toggle counts are in
+``runs/power.rst`` and come from ``make power-units``, ``power-clocks``,
+``power-leakage`` and ``slice-toggles``.
+
+Three findings of that breakdown set the levers:
+
+- Each SRAM's Liberty view puts 2.7 pJ on every clock edge, whatever
+  ``ce_in`` does. The descriptor SRAMs are enabled in 1.5% of the cycles
+  and the line buffers in 87 to 93%, yet every SRAM is clocked in every
+  cycle.
+- The top's clock chains pad each tap to 470 ps with BUFx12f, which drives
+  only the next chain buffer. The 906 chain buffers draw 7.6 mW, 15% of the
+  top's own power.
+- The staging SRAMs are written and read for every result beat, although
+  on the workload the result stream never stalls and each beat is read back
+  in the cycle after it is written.
+
+The flops hold little slack of this kind: the gated lanes, window and
+crossbar change their output at 36 to 46% of the edges that reach them,
+which is the data, and the ungated top flops outside the fabric draw about
+1 mW in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - class
+     - estimate at TT
+   * - a clock gate in each SRAM wrapper, enabled by ``ce_in``
+     - clock network
+     - 11.2 mW (descriptor SRAMs 6.0, line buffers 4.8, staging 0.4)
+   * - chain padding with BUFx2 beyond the repeaters, fabric taps apart
+     - clock network
+     - 4.0 mW
+   * - result beats that find the staging buffer empty pass through the
+       holding register and skip both SRAMs
+     - datapath
+     - 6.1 mW, less 0.3 mW for the holding register clocked every cycle
+   * - RVT for data cells with slack
+     - leakage
+     - under 0.1 mW (the cells leak 0.3 mW at TT in all)
+   * - downsizing within the area budget
+     - sizing
+     - under 0.5 mW
+
+Together the first three come to about 21 mW, or 12.6% of the base. About
+82 mW can't be touched by any lever: the SRAMs' full-load figures
+(36.0 mW), the line buffers' clock energy in the cycles that access them
+(43.7 mW), the 1,028 fabric flops that are clocked in every cycle
+(1.5 mW), and the fabric taps' BUFx12 padding (1.3 mW), which the fabric
+window fixes. Leakage at TT is 2.9 mW, 2.1 mW of it in the SRAMs. At SS it
+is 4.5 mW, which no goal judges. RVT and sizing are therefore left out
+unless the first three fall short.
+
+Each lever has to keep the held targets:
+
+- The slice's cell area may fall only as far as 53.0% utilization allows,
+  about 110 um2 below release 1.2's 3,908 um2. The gates add 20 cells.
+- The top's hold cells stay under 10% of its cell area. The padding takes
+  about 210 um2 of cell area out, so the hold cells must stay below about
+  370 um2, release 1.2's figure.
+- Each SRAM gate adds a stage ahead of the macro, so the gate moves beside
+  the macro's clock pin and takes the kit's strongest ICG (ICGx8DC), which
+  keeps the SRAM lead inside 60 to 120 ps.
+- Clock-tree and landed cells keep their threshold flavour, and the fabric
+  taps keep their BUFx12 padding, so the fabric window stays as landed.
+- After each step the clock report, flat hold at FF and the shares are read
+  again.
+
+The scheduler's deal does not change, so each slice keeps its share of the
+workload's channels, and the fabric bus stays cycle-exact at its pins.
+
 Test
 ----
 
