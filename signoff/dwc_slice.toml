@@ -19,6 +19,11 @@ gds = "$build/dwc_slice/dwc_slice.gds"
 top = "dwc_slice_tb"
 files = ["tb/dwc_slice_tb.sv"]
 
+# The workload's rate must stay at release 1.2's.
+[[goal]]
+figure = "bench_pixels_per_kcycle"
+min = 31869
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv", "rtl/models/dwc_sram_model.sv"]

@@ -11,6 +11,26 @@ synth = "$build/dwc_top/1_synth.v"
 def = "$build/dwc_top/9_final.def"
 gds = "$build/dwc_top/dwc_top.gds"
 
+# Release 1.3 goals. The workload's energy must be at most 90% of release
+# 1.2's design rebuilt by this flow (run base-13: 2642.599 nJ, 169.003 mW over
+# 15636.37 ns), and the workload's rate must stay at release 1.2's.
+[[goal]]
+figure = "workload_energy_nj"
+max = 2378.34
+
+[[goal]]
+figure = "bench_pixels_per_kcycle"
+min = 31869
+
+# Reported beside them. The workload's two layers of 128 live channels at
+# W = 128 and H = 16 give 524,288 output pixels.
+[[goal]]
+figure = "power_mw"
+
+[[goal]]
+figure = "energy_per_pixel_pj"
+value = "workload_energy_nj * 1000.0 / 524288"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv", "rtl/models/dwc_sram_model.sv"]
