@@ -1,6 +1,7 @@
 // Line-buffer bank, one 256x64 SRAM.
 module dwc_lb_sram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        read,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -8,8 +9,20 @@ module dwc_lb_sram (
   output logic [63:0] read_data
 );
 
-  fakeram_256x64 u_ram (
+  // CLOCK GATE
+  // The macro draws most of its power on its clock pin whether or not it is
+  // enabled, so its clock stops in every cycle without an access.
+  logic ram_clk;
+
+  dwc_clock_gate u_clock_gate (
     .clk(clk),
+    .enable(read | write),
+    .test_enable(scan_en),
+    .gated_clk(ram_clk)
+  );
+
+  fakeram_256x64 u_ram (
+    .clk(ram_clk),
     .ce_in(read | write),
     .we_in(write),
     .addr_in(addr),

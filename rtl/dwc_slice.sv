@@ -84,6 +84,7 @@ module dwc_slice
   dwc_slice_line_buffer u_line_buffer (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .fill_valid(fill_valid_q),
     .fill_bank(fill_bank_q),
     .fill_addr(fill_addr_q),

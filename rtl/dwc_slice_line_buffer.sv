@@ -4,6 +4,7 @@ module dwc_slice_line_buffer
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // WRITE
   input  logic                      fill_valid,
@@ -68,6 +69,7 @@ module dwc_slice_line_buffer
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     dwc_lb_sram u_sram (
       .clk(clk),
+      .scan_en(scan_en),
       .read(bank_read[bank]),
       .write(bank_write[bank]),
       .addr(bank_write[bank] ? fill_addr : read_addr),

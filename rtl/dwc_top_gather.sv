@@ -177,6 +177,7 @@ module dwc_top_gather
 
     dwc_stage_sram u_stage (
       .clk(clk),
+      .scan_en(scan_en),
       .read(sram_read[b]),
       .write(sram_write[b]),
       .addr(sram_addr[b]),

@@ -299,6 +299,7 @@ module dwc_top_scheduler
 
   dwc_desc_sram u_desc_even (
     .clk(clk),
+    .scan_en(scan_en),
     .read(read_even),
     .write(beat_desc),
     .addr(addr_even),
@@ -308,6 +309,7 @@ module dwc_top_scheduler
 
   dwc_desc_sram u_desc_odd (
     .clk(clk),
+    .scan_en(scan_en),
     .read(read_odd),
     .write(beat_desc),
     .addr(addr_odd),
