@@ -59,6 +59,8 @@ module dwc_top_gather
   logic [7:0]           read_limit;
   logic                 read_possible;
   logic                 read;
+  logic                 bypass;
+  logic                 step;           // a beat leaves the staging buffer
   logic [8:0]           space;
   logic                 sram_read [2];
   logic                 sram_write [2];
@@ -77,6 +79,7 @@ module dwc_top_gather
   // OUTPUT QUEUE
   logic                 arrive;
   logic                 arrive_bank;
+  logic                 arrive_bypass;
   logic [KEEP_BITS-1:0] arrive_keep;
   logic [6:0]           arrive_rank;
   logic                 arrive_last;
@@ -116,7 +119,7 @@ module dwc_top_gather
     .reset_pin_n(reset_pin_n),
     .push(layer_push),
     .push_data(layer_sizes),
-    .pop(read && layer_end),
+    .pop(step && layer_end),
     .empty(layer_empty),
     .full(layer_full),
     .head(layer_head)
@@ -150,6 +153,10 @@ module dwc_top_gather
   // Even beats go to one SRAM and odd beats to the other. A beat that meets a
   // read of its SRAM waits in the holding register, which writes first in the
   // next cycle, so both streams keep one beat a cycle.
+  // A beat that finds the buffer empty and room behind it skips the SRAMs and
+  // leaves through the holding register in the next cycle, because each SRAM
+  // access costs its clock pin's energy. Beats keep their order, since the
+  // bypass is taken only with nothing staged.
   assign read_limit = hold_valid ? hold_index : write_index;
   assign read_possible = (read_index != read_limit) && !(hold_valid && hold_index[0] == read_index[0]);
 
@@ -160,11 +167,14 @@ module dwc_top_gather
   assign queued = {2'b0, res_tvalid} + {1'b0, queue_count} + {2'b0, arrive};
   assign room = (queued < 3'd3);
   assign read = read_possible && room;
+  assign bypass = capture_valid && !hold_valid && (read_index == write_index) && room;
+  assign step = read || bypass;
 
   assign direct_write = capture_valid
+                        && !bypass
                         && !(hold_valid && hold_index[0] == write_index[0])
                         && !(read && read_index[0] == write_index[0]);
-  assign hold_load = capture_valid && !direct_write;
+  assign hold_load = capture_valid && !bypass && !direct_write;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic hold_here;
@@ -191,7 +201,7 @@ module dwc_top_gather
 
   dwc_clock_gate u_hold_gate (
     .clk(clk),
-    .enable(hold_load),
+    .enable(hold_load || bypass),
     .test_enable(scan_en),
     .gated_clk(hold_clk)
   );
@@ -212,12 +222,12 @@ module dwc_top_gather
       if (capture_valid) begin
         write_index <= write_index + 8'd1;
       end
-      if (read) begin
+      if (step) begin
         read_index <= read_index + 8'd1;
       end
-      if (emit && !read) begin
+      if (emit && !step) begin
         space <= space - 9'd1;
-      end else if (read && !emit) begin
+      end else if (step && !emit) begin
         space <= space + 9'd1;
       end
     end
@@ -229,7 +239,7 @@ module dwc_top_gather
   dwc_top_cursor u_cursor (
     .clk(clk),
     .rst_n(rst_n),
-    .step(read),
+    .step(step),
     .width_m1(width_m1),
     .height_m1(height_m1),
     .live_m1(live_m1),
@@ -256,12 +266,13 @@ module dwc_top_gather
     if (!rst_n) begin
       arrive <= 1'b0;
     end else begin
-      arrive <= read;
+      arrive <= step;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read) begin
+    if (step) begin
+      arrive_bypass <= bypass;
       arrive_bank <= read_index[0];
       arrive_keep <= keep;
       arrive_rank <= {group, slot};
@@ -271,7 +282,7 @@ module dwc_top_gather
 
   always_comb begin
     for (int b = 0; b < KEEP_BITS; b++) begin
-      arrive_data[8*b +: 8] = arrive_keep[b] ? sram_read_data[arrive_bank][8*b +: 8] : 8'd0;
+      arrive_data[8*b +: 8] = !arrive_keep[b] ? 8'd0 : arrive_bypass ? hold_data[8*b +: 8] : sram_read_data[arrive_bank][8*b +: 8];
     end
   end
 
@@ -375,7 +386,7 @@ module dwc_top_gather
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1)
                    space <= 9'(STAGE_BEATS));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1)
-                   !(read && layer_empty));
+                   !(step && layer_empty));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1)
                    queue_count <= 2'd2);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_pin_n !== 1'b1)
