@@ -21,4 +21,5 @@ set ::clock(useful_skew) 20           ;# ps
 set ::clock(early_sinks) {fakeram_256x64}
 set ::clock(early_by) {60 120}        ;# ps ahead of the flops
 set ::clock(early_buffer) BUFx12f_ASAP7_75t_L
+set ::clock(early_gate) ICGx8DC_ASAP7_75t_L    ;# each SRAM's own clock gate, at its pin
 set ::clock(early_reach) 0.75         ;# share of the way from the root buffer to the SRAMs

@@ -34,6 +34,7 @@ set strips [list [lmap value $::clock(strip_edges) { tree_um $value }] [tree_um 
 set groups [tree_group_sinks $port_net $::clock(region_width) $::clock(region_bands)]
 [$junction findITerm A] connect $port_net
 set taps [dict create]
+set gate_taps [dict create]
 set tree_nets {}
 set teams {}
 set junction_at [list $junction_x $junction_y]
@@ -43,6 +44,7 @@ dict for {name iterms} $groups {
   lappend tree_nets [[[lindex [dict get $taps $name] 0] findITerm Y] getNet]
   set gate [[lindex $iterms 0] getInst]
   if {![string match ICG* [[$gate getMaster] getName]]} continue
+  dict set gate_taps $name [$gate getName]
   set gated [[$gate findITerm GCLK] getNet]
   set reach $::clock(gate_reach)
   if {[dict exists $::clock(gate_reaches) [$gate getName]]} {
@@ -121,6 +123,7 @@ dict set taps slices [list $hub $path 0 [expr {$::clock(slice_port_target) - $::
 set index 0
 foreach item $srams {
   lassign $item inst_name pin_name
+  clock_gate_at_macro $item
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   dict set taps sram_$index [tree_add_group sram_$index [list $iterm] $junction_net $junction_at $strips \
     $::clock(repeater_distance) [expr {-$::clock(sram_ahead)}] 1 $buffer]
@@ -150,6 +153,23 @@ dict for {name iterms} $groups {
   tree_set_chain $name $source $cell $path $count $buffer
 }
 puts "tree: [dict size $::tree_correction] fabric taps lead by $::clock(fabric_lead) ps"
+
+# PADDING
+# Chains from the junction to register, gate and SRAM taps pad like the
+# fabric taps. The slice H, the taps below a gate and the gates listed with
+# strong padding keep BUFx12f: the taps below a gate are balanced among
+# themselves on the estimate, and with BUFx2 padding they came out up to
+# 34 ps apart once routed (run clock-4).
+set padded 0
+dict for {name tap} $taps {
+  if {$name eq "slices" || [dict exists $::tree_padding $name] || [lindex $tap 6] ne ""} continue
+  if {[dict exists $gate_taps $name] && [dict get $gate_taps $name] in $::clock(strong_padding)} continue
+  dict set ::tree_padding $name $::clock(chain_padding)
+  lassign $tap cell path count offset sample source
+  tree_set_chain $name $source $cell $path $count $buffer
+  incr padded
+}
+puts "tree: $padded chains pad with $::clock(chain_padding)"
 
 # ROUTED CORRECTIONS
 # Each tap's aim moves by the correction measured on a routed run, if the

@@ -17,6 +17,16 @@ set ::clock(tap_buffer) BUFx12f_ASAP7_75t_L
 # of BUFx12f spread early and late by 2.8% of its delay at SS, one of BUFx12
 # by 1.1%.
 set ::clock(fabric_padding) BUFx12_ASAP7_75t_L
+# The register, gate and SRAM chains pad with BUFx12 too, which spends about
+# two thirds of BUFx12f's energy for each ps of delay, because padding drives
+# only the next chain buffer. The chains toggle every cycle, and with BUFx12f
+# they drew 7.6 mW of the top's own power in run base-13. Padding with BUFx2
+# spent a quarter, but its weak stages drive shares of the path and came out
+# up to 35 ps earlier than the placement estimate once routed (run clock-2).
+set ::clock(chain_padding) BUFx12_ASAP7_75t_L
+# The beat gate's chain runs 120 um along the crowded centre channel, so it
+# keeps BUFx12f.
+set ::clock(strong_padding) {u_distributor.u_beat_gate.u_icg}
 set ::clock(wire_layer) M5
 set ::clock(max_skew) 25
 set ::clock(junction) {215.0 110.0}       ;# um, in the spine, in the centre channel
@@ -68,6 +78,7 @@ set ::clock(land_rounds) 12
 # MACRO CLOCK PINS
 set ::clock(block_sinks) {dwc_slice}
 set ::clock(early_sinks) {fakeram_256x128 fakeram7_64x256}
+set ::clock(early_gate) ICGx8DC_ASAP7_75t_L    ;# each SRAM's own clock gate, at its pin
 set ::clock(gate_reach) 60.0            ;# um, a gate whose registers spread wider gets taps below it
 # These gates take their enables from the stream inputs. The result gate
 # stays beside its logic in the east column, and the beat gate moves only part

@@ -2,7 +2,9 @@
 # delay ahead of the tree, and the figures of the built tree.
 
 # Disconnects the clock pins of every instance of the masters and returns
-# {instance pin net} for each.
+# {instance pin net measured} for each, measured being the macro's own clock
+# pin. A macro whose clock comes through a clock gate of its own has the
+# gate's clock pin taken off instead, so that the gate stays ahead of it.
 proc clock_detach_macros {masters} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -11,14 +13,56 @@ proc clock_detach_macros {masters} {
       set net [$iterm getNet]
       if {$net eq "NULL"} continue
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-      set pin [lindex [get_pins [$inst getName]/[[$iterm getMTerm] getName]] 0]
+      set measured [$inst getName]/[[$iterm getMTerm] getName]
+      set pin [lindex [get_pins $measured] 0]
       if {$pin eq "" || ![sta::is_clock $pin]} continue
-      lappend detached [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+      set gate [clock_own_gate $net]
+      if {$gate ne ""} {
+        set iterm [$gate findITerm CLK]
+        set net [$iterm getNet]
+      }
+      lappend detached [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $measured]
       $iterm disconnect
     }
   }
   puts "clock: [llength $detached] macro clock pins taken off the tree"
   return $detached
+}
+
+# The clock gate that drives the net and nothing else but one load, or "".
+proc clock_own_gate {net} {
+  set loads 0
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads != 1} {
+    return ""
+  }
+  return $gate
+}
+
+# A macro's own clock gate moves beside the macro's clock pin and takes the
+# block's early gate master, because the kit's ICGx2 gives the 25 fF of an
+# SRAM clock pin 160 ps of slew at SS. Returns 1 for such an item, else 0.
+proc clock_gate_at_macro {item} {
+  lassign $item inst_name pin_name net_name measured
+  set block [ord::get_db_block]
+  set gate [$block findInst $inst_name]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    return 0
+  }
+  set macro [$block findInst [string range $measured 0 [expr {[string last / $measured] - 1}]]]
+  set pin [$macro findITerm [string range $measured [expr {[string last / $measured] + 1}] end]]
+  lassign [$pin getAvgXY] ok x y
+  $gate swapMaster [[ord::get_db] findMaster $::clock(early_gate)]
+  $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  return 1
 }
 
 # Rising-edge arrival at a pin in one corner, midway between early and late.
@@ -74,16 +118,22 @@ proc clock_attach_early {detached early_by buffer reach corner} {
   set sum_y 0
   set index 0
   foreach item $detached {
-    lassign $item inst_name pin_name
+    lassign $item inst_name pin_name net_name measured
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     lassign [$iterm getAvgXY] ok pin_x pin_y
-    set cell [clock_new_buffer $master clock_early_leaf_$index $pin_x $pin_y]
-    set out [odb::dbNet_create $block clock_early_leaf_${index}_net]
-    $out setSigType CLOCK
-    [$cell findITerm Y] connect $out
-    $iterm connect $out
-    lappend heads [$cell findITerm A]
-    lappend labels "$inst_name/$pin_name"
+    if {[clock_gate_at_macro $item]} {
+      # The gate beside the pin drives it in place of a pin buffer.
+      lassign [$iterm getAvgXY] ok pin_x pin_y
+      lappend heads $iterm
+    } else {
+      set cell [clock_new_buffer $master clock_early_leaf_$index $pin_x $pin_y]
+      set out [odb::dbNet_create $block clock_early_leaf_${index}_net]
+      $out setSigType CLOCK
+      [$cell findITerm Y] connect $out
+      $iterm connect $out
+      lappend heads [$cell findITerm A]
+    }
+    lappend labels $measured
     incr sum_x $pin_x
     incr sum_y $pin_y
     incr index
