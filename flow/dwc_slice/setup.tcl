@@ -36,5 +36,10 @@ set ::spares(max_distance) 25.0     ;# um, any free point of the core to a clust
 
 # PLACEMENT
 set ::place(density) 0.62
-set ::place(leakage_limit) 3        ;# keeps repair mostly in LVT, SLVT near 15% of cells
+# Repair may size into SLVT up to seven times a cell's leakage. At 3 the
+# slice with the SRAM clock gates ended 0.7 ps from setup at sign-off and
+# 7 ps short of its period in the top's timing model (run datapath-1). At 7
+# it met setup by 43 ps at the flow's final stage (run slice-4), and SLVT
+# leaks about 0.1 mW a slice at TT.
+set ::place(leakage_limit) 7
 set ::routing(end_iteration) 64
