@@ -362,6 +362,37 @@ whose neighbours ``check_desc``, ``check_pixel``, ``check_type`` and
 ``check_header`` already reach the AO331. ``make eco-cone-test``, also
 outside CI, sees the check fail on a netlist with one more change.
 
+Release 1.3: SRAM clock gates and staging bypass
+------------------------------------------------
+
+Release 1.3 changes the RTL in two places for energy (plan, Energy), and
+the bench is the release 1.2 bench unchanged.
+
+- Each SRAM wrapper clocks its macro through a clock gate of its own,
+  enabled by the wrapper's read or write, with ``scan_en`` as the test
+  enable. The macro's own model is unchanged, so every run that reads a
+  line buffer, a descriptor or a staged beat checks the gate too.
+- A result beat that finds the staging buffer empty, with the holding
+  register free and room in the output queue, leaves through the holding
+  register in the next cycle instead of through an SRAM. On ``workload``
+  nearly every beat takes this path. ``backpressure`` stalls
+  ``res_tready`` for up to 700 cycles, so beats are staged in the SRAMs,
+  drained, and the bypass is taken again once the buffer is empty, and
+  ``mixed`` and ``overlap`` change layers in both states. The scoreboard
+  checks every result beat in order, so a beat that overtook a staged one
+  would fail there.
+
+Branch coverage stays at 100% at both levels, which includes both arms of
+the new choice between the holding register and the SRAM read data. On the
+changed RTL the top's mutant draw was caught in full (``make
+bench-dwc_top``), with mutants of idle RAM pins set aside by sign-off's
+rule and redrawn. The slice's design bench leaves the survivors described
+under Slice survivors (``lane_enable[3]`` stuck at 1 and the lost resets
+of ``first_stage`` and ``emit_stage``), which the slice's own bench
+catches, and its mutants check passes. Sign-off's gatesim
+ran every design run on both netlists of the top with the changes (run
+``datapath-1``, 24 of 24).
+
 Not covered
 -----------
 
