@@ -64,6 +64,45 @@ tapcell -distance 25 -tapcell_master $::kit(tap_cell) -endcap_master $::kit(tap_
 # its registers are held in the west column beside the activation pins.
 fp_fence activation_west [list $margin $margin $west_x [expr {$die_height - $margin}]] {u_parser.*}
 
+# A logic cell joins the fence once every load of its outputs is in it, so
+# that the parser's logic cones stand with its registers and not in the mouth
+# of the centre channel (run final-1).
+set group [$block findGroup activation_west]
+set members [dict create]
+foreach inst [$group getInsts] {
+  dict set members [$inst getName] 1
+}
+set joined 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $members [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
+    set loads 0
+    set inside 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [set net [$iterm getNet]] eq "NULL"} continue
+      if {[llength [$net getBTerms]]} {
+        set inside 0
+      }
+      foreach load [$net getITerms] {
+        if {[$load getIoType] ne "INPUT"} continue
+        incr loads
+        if {![dict exists $members [[$load getInst] getName]]} {
+          set inside 0
+        }
+      }
+    }
+    if {$inside && $loads} {
+      $group addInst $inst
+      dict set members [$inst getName] 1
+      incr joined
+      set changed 1
+    }
+  }
+}
+puts "floorplan: $joined logic cells join the fence activation_west"
+
 # PINS
 # Fabric bit i has its south and north pins at the same x, so that each bit is
 # one straight wire. The clock sits at the middle of the south edge, between

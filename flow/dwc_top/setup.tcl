@@ -46,3 +46,8 @@ set ::spares(keepout) {{23.06 104.3 40.0 116.0}}
 # PLACEMENT
 set ::place(density) 0.55
 set ::place(port_buffer) BUFx4_ASAP7_75t_L
+# The activation port buffers stand in the west column with the parser's
+# registers. Outside it they filled the mouth of the centre channel, whose
+# first detailed route then took 140 nets 230 um round by the north strip
+# (run final-1).
+set ::place(fenced_ports) {activation_west {act_*}}

@@ -97,6 +97,32 @@ proc repair_clock_ports {} {
   return $clock_ports
 }
 
+# Adds the buffer behind each port whose name matches one of the patterns
+# to the fence's group, so that legalization keeps it inside the fence.
+proc repair_fence_port_buffers {fence patterns} {
+  set block [ord::get_db_block]
+  set group [$block findGroup $fence]
+  if {$group eq "NULL"} {
+    error "place: no fence $fence"
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![llength [lmap pattern $patterns { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match port_buffer_* [$inst getName]]} {
+        $group addInst $inst
+        incr added
+      }
+    }
+  }
+  puts "place: $added port buffers join the fence $fence"
+  if {$added == 0} {
+    error "place: no port buffer matches the fence $fence"
+  }
+}
+
 proc repair_port_buffers {buffer} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]

@@ -15,6 +15,13 @@ if {[info exists ::place(port_buffer)]} {
   repair_keep_port_nets
 }
 
+# A block may hold the buffers of some ports in a fence of the floorplan,
+# beside the registers that the fence already holds.
+if {[info exists ::place(fenced_ports)]} {
+  lassign $::place(fenced_ports) fence patterns
+  repair_fence_port_buffers $fence $patterns
+}
+
 # ELECTRICAL REPAIR
 # Buffers the scan enable and other wide nets, and mends slew and load.
 repair_design
