@@ -310,3 +310,125 @@ interface specification. Each was worked through the plan in the same way.
        patched RTL, each seen to fail on release 1.1 (CI); the change's own
        sign-off and the project's checks on the changed top (runs ``eco-a``,
        ``release-6``).
+
+Release 1.3 respin
+------------------
+
+The plan of the respin (plan, Energy) was worked through against release
+1.2's state before the levers were built, and the changes that the layout
+runs then forced were worked through in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 35 35
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - Taking the release 1.2 patch into ``rtl/`` and ``tb/`` breaks every
+       step built on applying it: the patch no longer applies to a copy, so
+       the ECO bench, cone and sign-off steps and CI fail from the first
+       landing, and older commits carry the older bench, whose ``lock``
+       item fails.
+     - high
+     - The patch, the retired or repointed ECO targets and a passing CI land
+       as one commit. The ECO stage and its plan and compare scripts stay
+       with their tests, and the README says how releases 1.1 and 1.2 are
+       rebuilt and that their ``lock`` item now fails there.
+     - CI on that commit (``ab98a73``) in a fresh clone with an empty
+       environment: 18 passed, 0 failed.
+   * - Sign-off allows twelve bench runs and simulates only the design's
+       bench on the netlists, so with fifteen runs the new ``FRAME_ERR``
+       logic could be left unsimulated on gates.
+     - medium
+     - The design's bench keeps ``workload`` and the three ``tlast`` runs.
+       The second ``resets`` run, a repeat with another seed, and
+       ``ranking`` and ``widths`` move to an extra bench of the top, which
+       runs on the RTL only.
+     - Sign-off's gatesim items of the ``tlast`` runs on the synthesized
+       and final netlists.
+   * - Average power falls without any design change: a slower run (down
+       to the locked 30,400 pixels per 1000 cycles) lowers it about 4.6%,
+       and a window, corner or mode key in ``[power]``, or fewer channels
+       dealt to slice 0, which is charged four times, lower it more.
+     - high
+     - The goal is the workload's energy, at most 90% of run ``base-13``'s,
+       with a goal of 31,869 pixels per 1000 cycles at both levels. The
+       ``[power]`` keys stay as in release 1.2, the deal is no lever, and
+       the toggles of each slice are reported.
+     - Sign-off goals at both levels; the slice toggle table in
+       ``runs/power.rst``.
+   * - The levers break held targets: the slice at 53.9% has about 110 um2
+       above 53.0%, the top's hold cells stand at 9.5% of 10%, the fabric
+       taps lie 3.8 and 5.1 ps inside their derated window, and a flavour
+       swap of landed clock cells moves taps.
+     - medium
+     - Area and hold budgets per level in the plan, clock-tree and landed
+       cells keep their flavour, sizing comes last, and the clock report,
+       flat hold and the shares are read after each step.
+     - The clock report, flat timing and shares of each step's run
+       (``runs/power.rst``).
+   * - A target set before the breakdown, at a corner where leakage barely
+       counts, can be chased on levers that can't reach it: the SRAM
+       figures, the fabric flops and the window-fixed tree can't move, and
+       TT leakage is about a seventh of SS.
+     - medium
+     - The breakdown by unit and each lever's estimate at TT come before
+       the layout runs, with the untouchable share stated and SS leakage
+       shown apart. A miss after three attempts stays listed, and the top's
+       verdict is then OPEN on that row alone.
+     - ``runs/power.rst`` and the plan's Energy section.
+   * - The SRAM clock gate adds a stage ahead of each SRAM. Left where
+       placement put it, next to its enable logic, the kit's ICGx2 drove the
+       SRAM's 25 fF clock pin with 160 ps of slew, and the slice's SRAM
+       clocks came between 8 ps ahead of and 10 ps after its flops instead
+       of 60 to 120 ps ahead.
+     - high
+     - The flow takes each SRAM's own gate off the tree in the SRAM's place,
+       moves it beside the SRAM's clock pin and gives it the kit's strongest
+       ICG (ICGx8DC), which drives the pin as the pin buffer did.
+     - The clock report's SRAM lead (runs ``clock-1`` and later).
+   * - Padding the top's chains with BUFx2, a quarter of BUFx12f's energy a
+       ps, makes weak stages drive shares of the path, which the placement
+       estimate reads slower than the routed wires: taps landed up to 35 ps
+       early, where the landing can't move them, the derated skew reached
+       104.3 ps, the fabric flops 414.5 ps derated, and the top's hold cells
+       10.6% of its cell area.
+     - high
+     - The chains pad with BUFx12, as the fabric taps do, and the taps below
+       a gate and the beat gate keep BUFx12f. The saving falls to about a
+       third of the padding's power.
+     - The clock report and the shares of runs ``clock-1`` (failed) and
+       ``release-7``.
+   * - With the SRAM gates the slice's placement moved, and the slice met
+       setup by only 0.7 ps at sign-off, which the top's timing model of the
+       slice read as a period 7 ps too long. Sized into more SLVT, the slice
+       met setup by 43 ps but fell to 52.9% utilization, under the 53% floor.
+     - medium
+     - The slice's repair keeps setup margin before and after routing, may
+       size into SLVT up to seven times a cell's leakage, and repairs hold
+       to 14 ps before routing, which also widens the flat hold margin.
+     - Runs ``datapath-1`` (failed), ``slice-2`` to ``slice-6``, and the
+       slice's sign-off in ``release-7``.
+   * - A result beat that took the bypass while an older beat was still
+       staged, or while the holding register waited for its SRAM, would leave
+       ahead of it.
+     - high
+     - The bypass is taken only with the staging buffer empty, the holding
+       register free and room in the output queue, and it counts as a read
+       for the buffer's space and the result cursor.
+     - The scoreboard in every run, ``backpressure`` and ``mixed`` in
+       particular, and 100% branch coverage of the new choice.
+   * - The over-full mouth of the centre channel made the first detailed
+       route take up to 140 of its nets 230 um round by the north strip,
+       which left the top 40.5 ps short of setup after the routed repair
+       (run ``final-1``).
+     - high
+     - The parser's fence also takes the logic cells whose loads all lie in
+       it and the activation port buffers, which leaves 499 cells in the
+       mouth at placement. Routing the detoured nets again alone in the
+       routed repair stage was tried first and left 1,343 router markers
+       (run ``final-2``), because the mouth had no room for them.
+     - Runs ``final-3`` and ``release-7``; the mouth's cell counts in the
+       spare check.

@@ -60,3 +60,24 @@ release-6,dwc_slice,signoff,15.3,0.0,,8.3,0,0,3908.2,53.9,make signoff from a cl
 release-6,dwc_top,signoff,23.4,0.0,,6.0,0,0,3980.5,64.8,make signoff from a clean checkout of 1d6a134; SIGNOFF PASS (28 checks); layout identical to release-5; every own check passes
 release-6,dwc_top_eco,signoff,23.4,0.0,,6.0,0,0,3980.5,64.8,release 1.2 metal-only change on the release-6 top; SIGNOFF PASS (29 checks with frozen and the change's goals); 10 nets rerouted; IR 1.79% and 1.29%; 168.9 mW; every own check on the changed top passes; make signoff 0 failed in 72.5 min
 tlast-1,dwc_top,bench,,,,,,,,,release 1.2 patch on a copy of the RTL: 12 old and 3 new bench runs pass; each new run fails on release 1.1 at a FRAME_ERR check; only u_parser.frame_error changes its next state
+base-13,dwc_slice,signoff,15.3,0.0,,8.3,0,0,3908.2,53.9,release 1.2's design rebuilt at commit ab98a73 (the tlast change in the RTL); slice layout identical to release-5; SIGNOFF PASS; 29.926 mW on the workload
+base-13,dwc_top,signoff,-50.5,-186.0,,6.5,0,0,3989.5,64.9,release 1.2's design rebuilt at commit ab98a73; the changed parser moved synthesis and the mouth's detours broke setup (act_tvalid into the parser) and slew at one parser net; power check passed: 169.003 mW and 2642.599 nJ over 15636.37 ns (the energy base); flat setup -52.1 ps; every other own check passed
+clock-1,dwc_slice,9_final,-12.2,-291.9,24.1,9.3,0,0,3826.6,53.3,SRAM clock gates (ICGx8DC beside each SRAM pin); weight store and lane paths 12 ps short after the routed repair; 28.422 mW
+clock-1,dwc_top,9_final,2.5,0.0,12.1,0.7,0,0,3778.6,64.6,SRAM clock gates and BUFx2 chain padding; engine 152.452 mW (-9.8%); clock report failed derated skew 104.3 ps and fabric 414.5 ps derated; hold cells 10.6%; sign-off slack failed min_period at the slices (slice 12 ps short)
+clock-2,dwc_top,9_final,,,,,0,0,,,BUFx2 padding trimmed to HB1xp67; distributor beat registers still 35 ps early (429.6 ps) once routed
+slice-lead-1,dwc_slice,6_cts,-64.5,-1812.4,27.2,8.7,,,,,SRAM gates hung on the slice's clock port with no series buffer: SRAMs 73 to 81 ps ahead but the flops 55 ps later; rejected
+datapath-1,dwc_slice,signoff,0.7,0.0,,9.1,0,0,3825.2,53.3,slice repair margins and the staging bypass RTL; sign-off passes but record; 28.445 mW
+datapath-1,dwc_top,signoff,18.7,0.0,,0.9,0,0,4059.2,64.9,clock-2 with the staging bypass: engine 147.345 mW (87.2% of base-13); failed slew at a detoured net and the slices' period in their model (-7.0 ps); hold cells 10.0%
+clock-3,dwc_top,7_route,,,,,0,,,,BUFx2 padding clustered at each tap; parser registers 50 ps late on the estimate after legalization; stopped
+clock-4,dwc_top,9_final,-15.8,-26.2,10.4,-4.7,0,0,3859.8,,beat gate keeps BUFx12f; team taps below gates came out up to 34 ps apart; fabric tap region_0_1 23.7 ps early
+clock-5,dwc_top,9_final,17.3,0.0,11.0,-1.9,0,0,4121.5,,taps below gates keep BUFx12f; parser registers 35 ps early; hold cells 10.1%
+slice-2,dwc_slice,9_final,23.9,0.0,19.9,8.4,0,0,3764.2,52.8,SLVT sizing up to 8x leakage; utilization under the 53% floor
+slice-3,dwc_slice,9_final,0.0,0.0,22.9,10.0,0,0,3837.8,53.4,SLVT sizing up to 5x leakage
+slice-4,dwc_slice,9_final,43.4,0.0,27.8,9.3,0,0,3775.0,52.9,SLVT sizing up to 7x leakage; utilization under the 53% floor
+slice-5,dwc_slice,9_final,-9.2,-37.9,30.3,9.7,0,0,3835.6,53.4,SLVT sizing up to 6x leakage
+slice-6,dwc_slice,signoff,50.4,0.0,,12.3,0,0,3822.8,53.3,slice-4 with hold repaired to 14 ps before routing; sign-off passes but record; 28.568 mW
+clock-6,dwc_top,9_final,22.1,0.0,25.4,7.8,0,0,3968.3,,BUFx12 chain padding with slice-3 views; fabric 435.9 to 505.1 ps derated; hold cells 10.0%
+final-1,dwc_top,9_final,-40.5,-434.0,20.3,7.4,0,0,3948.9,,BUFx12 padding with slice-6 views; 140 mouth nets routed up to 230 um round; hold cells 9.6%
+final-2,dwc_top,8_eco,,,,,0,1343,,,final-1 with the detoured nets routed again alone: the mouth had no room and 1343 router markers were left; abandoned
+final-4,dwc_top,9_final,15.0,0.0,27.8,10.1,0,0,3946.5,,activation port buffers in the parser's fence: mouth 665 cells placed and 783 final; hold cells 9.4%
+final-3,dwc_top,9_final,13.1,0.0,17.3,6.4,0,0,4123.9,,parser logic cones and activation port buffers in the parser's fence: mouth 499 cells placed and 673 final; setup +29.4 ps before the routed repair; hold cells 9.3%
