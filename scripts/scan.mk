@@ -2,7 +2,9 @@
 # The top is simulated with the slice's placed netlist in each slice instance,
 # so that the slice chains are also shifted end to end through the top.
 SCAN_SIM ?= tools/scan_sim.sh
-SCAN_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv $(sort $(wildcard rtl/models/*.sv))
+# The layout flow resizes each SRAM's own clock gate to ICGx8DC, whose model
+# stands beside the kit ICGx2's of the bench.
+SCAN_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv scripts/models/ICGx8DC_ASAP7_75t_L.sv $(sort $(wildcard rtl/models/*.sv))
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator $(SCAN_SIM) --platform $(PLATFORM_DIR) \
   --cells $(BUILD)/scan/cells $(addprefix --model ,$(SCAN_MODELS))
 
