@@ -400,7 +400,7 @@ runs then forced were worked through in the same way.
        a gate and the beat gate keep BUFx12f. The saving falls to about a
        third of the padding's power.
      - The clock report and the shares of runs ``clock-1`` (failed) and
-       ``release-7``.
+       ``release-8``.
    * - With the SRAM gates the slice's placement moved, and the slice met
        setup by only 0.7 ps at sign-off, which the top's timing model of the
        slice read as a period 7 ps too long. Sized into more SLVT, the slice
@@ -410,7 +410,7 @@ runs then forced were worked through in the same way.
        size into SLVT up to seven times a cell's leakage, and repairs hold
        to 14 ps before routing, which also widens the flat hold margin.
      - Runs ``datapath-1`` (failed), ``slice-2`` to ``slice-6``, and the
-       slice's sign-off in ``release-7``.
+       slice's sign-off in ``release-8``.
    * - A result beat that took the bypass while an older beat was still
        staged, or while the holding register waited for its SRAM, would leave
        ahead of it.
@@ -430,5 +430,5 @@ runs then forced were worked through in the same way.
        mouth at placement. Routing the detoured nets again alone in the
        routed repair stage was tried first and left 1,343 router markers
        (run ``final-2``), because the mouth had no room for them.
-     - Runs ``final-3`` and ``release-7``; the mouth's cell counts in the
+     - Runs ``final-3`` and ``release-8``; the mouth's cell counts in the
        spare check.

@@ -114,8 +114,16 @@ are 1.8 um wide and 10 um apart on each rail, VDD at 6.28 um and VSS at
 positions are in ``signoff/dwc_top.toml`` (written by
 ``scripts/bump_sources.py``). Static IR drop is held to 2% inside the top and
 1% inside each slice, which leaves the SoC nothing of the 3% per rail at the
-block's bumps. Release run ``release-2`` reads 1.78% (VDD) and 1.20% (VSS) at the
-top and 0.47% in a slice, at 168 mW for the whole engine on the workload.
+block's bumps. Release run ``release-8`` reads 1.71% at the top and 0.36% in
+a slice, at 151.3 mW for the whole engine on the workload (TT, the SRAMs'
+full-load figures included), 2,365 nJ over the run, against 169.0 mW for
+release 1.2's design.
+
+Each SRAM is clocked through a clock gate of its own, which opens only in
+cycles with an access and while ``scan_en`` is high. A result beat that
+finds the staging buffer empty leaves through the holding register, one
+cycle sooner than through the SRAMs. The interface gives the result stream
+no fixed latency, so neither change is seen at the ports.
 
 Test
 ----

@@ -106,6 +106,11 @@ with the estimate.
 - The plain channel between the slice rows is 12 um, at most the 12 um
   that the requirements allow. The input and result buses reach the spine
   through the centre channel.
+- A fence holds the activation parser in the west column: its registers,
+  every logic cell whose loads all lie in the fence, and the activation
+  port buffers. With the registers alone there, the logic and buffers
+  filled the west end of the centre channel, whose nets the router then
+  took round by the north strip (``runs/respin_closure.rst``).
 - Fabric bit i has its south and north pins at the same x, and the bus runs
   north on M7 over the slices, which route only up to M6.
 - The top routes on M1 to M7. M8 and M9 carry power only.
@@ -484,6 +489,16 @@ Each lever has to keep the held targets:
 
 The scheduler's deal does not change, so each slice keeps its share of the
 workload's channels, and the fabric bus stays cycle-exact at its pins.
+
+As built, the SRAM gates and the bypass recovered what was estimated
+(5.97 mW of descriptor SRAMs, 4.79 mW of line buffers and 6.83 mW of
+staging SRAMs, less 0.46 mW in the gather). The padding did not: BUFx2
+stages landed up to 35 ps early once routed and broke the derated skew,
+the fabric window and the top's hold share, so the chains pad with BUFx12
+and recover 1.2 mW. With the slice's new repair settings and the parser's
+wider fence (``runs/respin_closure.rst``) the engine draws 151.3 mW, 89.5%
+of the base. The slice's SLVT share rose from 14.1% to 23.8% of its cells,
+under the 32% cap.
 
 Test
 ----

@@ -277,3 +277,144 @@ slice-toggles`` counts the toggles of each slice in the top's workload run
 
 Every submodule lies within 3.5% of slice 0's count, so charging four
 copies of slice 0 neither flatters nor penalizes the engine.
+
+Steps
+-----
+
+Each step was one class of lever, on a layout of both levels from
+synthesis. After each, the clock report, flat hold and the shares were read
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - engine, mW
+     - against ``base-13``
+     - clock report, flat hold, shares
+   * - ``base-13``
+     - none
+     - 169.003
+     - 100%
+     - 22 of 22, flat setup -52.1 ps, hold cells 9.4%
+   * - ``clock-1``
+     - clock network: a gate in each SRAM wrapper, BUFx2 chain padding
+     - 152.452
+     - 90.2%
+     - derated skew 104.3 ps and fabric 414.5 ps failed, hold cells 10.6%
+   * - ``datapath-1``
+     - staging bypass on ``clock-2``'s tree
+     - 147.345
+     - 87.2%
+     - hold cells 10.0%, the slices' period in their model -7.0 ps
+   * - ``final-3``
+     - BUFx12 padding, slice repair settings, the parser's fence
+     - 151.273
+     - 89.5%
+     - 22 of 22, flat hold +5.0 ps, hold cells 9.3%
+
+The SRAM gates took the descriptor SRAMs from 12.32 to 6.35 mW, their
+full-load figures and leakage, and the line buffers from 75.22 to
+70.43 mW. The bypass took the staging SRAMs from 13.09 to 6.26 mW, since
+no beat of the workload touches them, for 0.46 mW more in the gather,
+whose holding register now takes every beat. BUFx2 padding would have
+saved another 2.7 mW over BUFx12, but it broke the clock report and the
+hold share (``runs/respin_closure.rst``). The leakage lever was not run,
+because the cells leak 0.3 mW at TT in all, and neither was sizing, which
+had no area to spare at the top once its hold cells were counted.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The engine by unit in ``base-13`` and ``final-3``, whose layout
+``release-8`` rebuilt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - ``base-13``, mW
+     - ``final-3``, mW
+     - change
+   * - line-buffer SRAMs (16)
+     - 75.22
+     - 70.43
+     - -4.79
+   * - staging SRAMs (2)
+     - 13.09
+     - 6.26
+     - -6.83
+   * - descriptor SRAMs (2)
+     - 12.32
+     - 6.35
+     - -5.97
+   * - top clock chain padding
+     - 7.62
+     - 6.42
+     - -1.20
+   * - lanes (4 slices)
+     - 22.40
+     - 23.67
+     - +1.27
+   * - slice clock trees, gates (4)
+     - 6.69
+     - 6.02
+     - -0.67
+   * - top clock tree buffers, taps, gates
+     - 4.71
+     - 5.20
+     - +0.49
+   * - repair and hold cells, both levels
+     - 7.65
+     - 6.98
+     - -0.67
+   * - gather
+     - 2.81
+     - 3.26
+     - +0.45
+   * - all other units
+     - 16.49
+     - 16.68
+     - +0.19
+   * - engine
+     - 169.00
+     - 151.27
+     - -17.73
+
+The slice was placed and repaired anew with the gates, and its new repair
+settings (``runs/respin_closure.rst``) took 1.85 mW of repair buffers out
+of the four slices and put 1.27 mW more into the lanes and 0.48 mW into
+hold cells. The slice's own sign-off reads 28.568 mW against 29.926 mW.
+
+Leakage after the respin, from ``make power-leakage`` on ``release-8``'s
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flavour
+     - slice SS
+     - slice TT
+     - top SS
+     - top TT
+   * - LVT
+     - 0.203
+     - 0.025
+     - 0.319
+     - 0.043
+   * - SLVT
+     - 0.211
+     - 0.048
+     - 0.138
+     - 0.033
+   * - SRAMs
+     - 0.516
+     - 0.516
+     - 0.516
+     - 0.516
+
+The engine leaks 4.69 mW at SS against 4.51 mW before, and 2.95 mW at TT
+against 2.89 mW. The rise is the slice's SLVT, 23.8% of its cells against
+14.1%, which the repair now sizes into for timing. The goal judges TT, so
+the respin spends 0.06 mW of leakage there.
