@@ -84,3 +84,5 @@ final-3,dwc_top,9_final,13.1,0.0,17.3,6.4,0,0,4123.9,,parser logic cones and act
 final-3,dwc_top,signoff,,,,,0,0,4123.9,65.1,top sign-off of final-3 with slice-6's run beside it: every check run passed up to the killed end (drc and mutants not reached); clock report 22 of 22 (derated skew 97.4 ps); flat setup +13.4 ps and hold +5.0 ps; engine 151.273 mW
 release-7,dwc_slice,signoff,50.4,0.0,,12.3,0,0,3822.8,53.3,make signoff from a clean checkout of c6d761e; SIGNOFF PASS (27 checks); layout identical to slice-6; 28.568 mW
 release-7,dwc_top,signoff,26.9,0.0,,7.1,0,0,4187.4,65.1,make signoff from a clean checkout of c6d761e; SIGNOFF PASS (28 checks) with the energy goal: 2365.366 nJ (89.5% of base-13); layout identical to final-3; scan checks of both levels stopped on no model for ICGx8DC (2 failed)
+release-8,dwc_slice,signoff,50.4,0.0,,12.3,0,0,3822.8,53.3,make signoff from a clean checkout of e82e4fb; SIGNOFF PASS (27 checks); layouts identical to release-7; 28.568 mW
+release-8,dwc_top,signoff,26.9,0.0,,7.1,0,0,4187.4,65.1,make signoff from a clean checkout of e82e4fb; SIGNOFF PASS (28 checks) with the energy goal 2365.366 nJ (89.5% of base-13) and throughput 31869; every own check passes (0 failed) in 42 min; IR 1.71% top and 0.36% slice; mouth 499 cells placed and 673 final
