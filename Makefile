@@ -11,6 +11,17 @@ export FLOW_HOME PLATFORM_DIR
 .PHONY: all synth floorplan place ci check clean model-test FORCE
 all: place
 
+# GRADES
+# One layout per level serves two speed grades: 1125mhz (888 ps) and 1250mhz
+# (800 ps), named for the constraints by DWC_GRADE. The layout flow works to
+# FLOW_GRADE's constraints, the faster grade's; each grade's views and checks
+# name their own. A grade's views and sign-off configuration are named by the
+# level alone at 1.125 GHz and by level and grade at 1.25 GHz.
+GRADES := 1125mhz 1250mhz
+FLOW_GRADE ?= 1250mhz
+export DWC_GRADE := $(FLOW_GRADE)
+grade_name = $(if $(filter 1125mhz,$(2)),$(1),$(1)_$(2))
+
 # SOURCES
 RTL_DIR ?= rtl
 RTL_PACKAGES := $(sort $(wildcard $(RTL_DIR)/*_pkg.sv))
@@ -34,15 +45,19 @@ dwc_slice_BLACKBOXES :=
 dwc_slice_LAYOUT_VIEWS :=
 dwc_top_MACROS := fakeram_256x128 fakeram7_64x256
 dwc_top_BLACKBOXES := dwc_slice
-dwc_top_LAYOUT_VIEWS := $(BUILD)/dwc_slice/dwc_slice.lef $(foreach corner,ss tt ff,$(BUILD)/dwc_slice/dwc_slice_$(corner).lib)
+dwc_top_LAYOUT_VIEWS := $(BUILD)/dwc_slice/dwc_slice.lef \
+  $(foreach corner,ss tt ff,$(BUILD)/dwc_slice/$(call grade_name,dwc_slice,$(FLOW_GRADE))_$(corner).lib)
 dwc_slice_GDS :=
-dwc_slice_VIEWS := $(dwc_top_LAYOUT_VIEWS)
+dwc_slice_VIEWS := $(BUILD)/dwc_slice/dwc_slice.lef \
+  $(foreach grade,$(GRADES),$(foreach corner,ss tt ff,$(BUILD)/dwc_slice/$(call grade_name,dwc_slice,$(grade))_$(corner).lib))
 dwc_top_GDS := $(BUILD)/dwc_slice/dwc_slice.gds
 # The slice's line-buffer SRAMs have no layout either.
 dwc_top_EMPTY := $(dwc_slice_MACROS)
-dwc_top_VIEWS := $(BUILD)/dwc_top/dwc_top.lef $(foreach corner,ss tt ff,$(BUILD)/dwc_top/dwc_top_$(corner).lib) \
-  $(foreach corner,ss ff,$(BUILD)/dwc_top/dwc_top_shift_$(corner).lib) \
-  $(foreach mode,func shift,$(BUILD)/dwc_top/dwc_top.$(mode).sdc) $(BUILD)/dwc_top/dwc_top.spef
+dwc_top_VIEWS := $(BUILD)/dwc_top/dwc_top.lef $(BUILD)/dwc_top/dwc_top.spef \
+  $(foreach name,$(foreach grade,$(GRADES),$(call grade_name,dwc_top,$(grade))), \
+    $(foreach corner,ss tt ff,$(BUILD)/dwc_top/$(name)_$(corner).lib) \
+    $(foreach corner,ss ff,$(BUILD)/dwc_top/$(name)_shift_$(corner).lib) \
+    $(foreach mode,func shift,$(BUILD)/dwc_top/$(name).$(mode).sdc))
 
 # STAGES
 # Each stage reruns when the hash of its inputs changes, not their dates: the
@@ -52,7 +67,7 @@ stamp = @mkdir -p $(@D) && $(PYTHON) scripts/stamp.py $@
 define block_rules
 $(BUILD)/$(1)/1_synth.stamp: FORCE
 	$$(stamp) $(RTL_FILES) constraints/$(1).func.sdc $(SYNTH_SCRIPT) tools/tools.mk \
-	  EFFORT=$(SYNTH_EFFORT) LEAK=$(SYNTH_LEAK_PRICE) "DONT_USE=$(SYNTH_DONT_USE)" "BOXES=$($(1)_BLACKBOXES)"
+	  GRADE=$(FLOW_GRADE) EFFORT=$(SYNTH_EFFORT) LEAK=$(SYNTH_LEAK_PRICE) "DONT_USE=$(SYNTH_DONT_USE)" "BOXES=$($(1)_BLACKBOXES)"
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 	@mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/logs
@@ -65,16 +80,16 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 $(BUILD)/$(1)/2_floorplan.stamp: $(BUILD)/$(1)/1_synth.v $($(1)_LAYOUT_VIEWS) FORCE
 	$$(stamp) $(BUILD)/$(1)/1_synth.v $($(1)_LAYOUT_VIEWS) constraints/$(1).func.sdc $(FLOW_LIB) \
 	  flow/stages/2_floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
-	  $(wildcard flow/$(1)/power.tcl) $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT)
+	  $(wildcard flow/$(1)/power.tcl) $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT) GRADE=$(FLOW_GRADE)
 
 $(BUILD)/$(1)/3_scan.stamp: $(BUILD)/$(1)/2_floorplan.odb FORCE
-	$$(stamp) $(BUILD)/$(1)/2_floorplan.odb flow/stages/3_scan.tcl $(FLOW_LIB) $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT)
+	$$(stamp) $(BUILD)/$(1)/2_floorplan.odb flow/stages/3_scan.tcl $(FLOW_LIB) $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT) GRADE=$(FLOW_GRADE)
 
 $(BUILD)/$(1)/4_global_place.stamp: $(BUILD)/$(1)/3_scan.odb FORCE
-	$$(stamp) $(BUILD)/$(1)/3_scan.odb flow/stages/4_global_place.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT)
+	$$(stamp) $(BUILD)/$(1)/3_scan.odb flow/stages/4_global_place.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT) GRADE=$(FLOW_GRADE)
 
 $(BUILD)/$(1)/5_place.stamp: $(BUILD)/$(1)/4_global_place.odb FORCE
-	$$(stamp) $(BUILD)/$(1)/4_global_place.odb flow/stages/5_place.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT)
+	$$(stamp) $(BUILD)/$(1)/4_global_place.odb flow/stages/5_place.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT) GRADE=$(FLOW_GRADE)
 
 # Stages from the clock tree on also read the clock and repair settings.
 $(BUILD)/$(1)/6_cts.stamp: $(BUILD)/$(1)/5_place.odb FORCE
@@ -136,7 +151,7 @@ endef
 # A block may replace a stage with a script of its own in its flow folder.
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/stages/$(2).tcl)
 late_inputs = $($(1)_LAYOUT_VIEWS) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl \
-  constraints/$(1).func.sdc $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT)
+  constraints/$(1).func.sdc $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT) GRADE=$(FLOW_GRADE)
 space := $(subst ,, )
 KLAYOUT ?= klayout
 CELL_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -144,17 +159,21 @@ CELL_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 $(foreach block,dwc_slice dwc_top,$(eval $(call block_rules,$(block))))
 
 # SLICE VIEWS FOR THE TOP
-# The abstract and a timing model for each corner, each model written in a
-# session with that corner alone.
+# The abstract, and a timing model for each grade and corner, each model
+# written in a session with that grade's constraints and that corner alone.
 $(BUILD)/dwc_slice/dwc_slice.lef: $(BUILD)/dwc_slice/9_final.odb flow/stages/abstract.tcl
 	BLOCK=dwc_slice BUILD_DIR=$(BUILD)/dwc_slice VIEW=lef $(PNR_CMD) flow/stages/abstract.tcl \
 	  > $(BUILD)/dwc_slice/logs/abstract_lef.log 2>&1 || (tail -20 $(BUILD)/dwc_slice/logs/abstract_lef.log; false)
 
-$(BUILD)/dwc_slice/dwc_slice_%.lib: $(BUILD)/dwc_slice/9_final.odb flow/stages/abstract.tcl
-	BLOCK=dwc_slice BUILD_DIR=$(BUILD)/dwc_slice VIEW=$* $(PNR_CMD) flow/stages/abstract.tcl \
+$(BUILD)/dwc_slice/dwc_slice_1250mhz_%.lib: $(BUILD)/dwc_slice/9_final.odb flow/stages/abstract.tcl constraints/dwc_slice.func.sdc
+	DWC_GRADE=1250mhz BLOCK=dwc_slice BUILD_DIR=$(BUILD)/dwc_slice VIEW=$* $(PNR_CMD) flow/stages/abstract.tcl \
+	  > $(BUILD)/dwc_slice/logs/abstract_1250mhz_$*.log 2>&1 || (tail -20 $(BUILD)/dwc_slice/logs/abstract_1250mhz_$*.log; false)
+
+$(BUILD)/dwc_slice/dwc_slice_%.lib: $(BUILD)/dwc_slice/9_final.odb flow/stages/abstract.tcl constraints/dwc_slice.func.sdc
+	DWC_GRADE=1125mhz BLOCK=dwc_slice BUILD_DIR=$(BUILD)/dwc_slice VIEW=$* $(PNR_CMD) flow/stages/abstract.tcl \
 	  > $(BUILD)/dwc_slice/logs/abstract_$*.log 2>&1 || (tail -20 $(BUILD)/dwc_slice/logs/abstract_$*.log; false)
 
-abstract-dwc_slice: $(dwc_top_LAYOUT_VIEWS)
+abstract-dwc_slice: $(dwc_slice_VIEWS)
 .PHONY: abstract-dwc_slice
 
 # TOP VIEWS FOR THE CHIP
@@ -177,19 +196,33 @@ $(BUILD)/dwc_top/dwc_top.lef: $(BUILD)/dwc_top/9_final.odb $(dwc_top_LAYOUT_VIEW
 	BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top VIEW=lef $(PNR_CMD) flow/stages/top_views.tcl \
 	  > $(BUILD)/dwc_top/logs/top_views_lef.log 2>&1 || (tail -20 $(BUILD)/dwc_top/logs/top_views_lef.log; false)
 
-$(BUILD)/dwc_top/dwc_top_%.lib: $(BUILD)/dwc_top/9_final.odb $(BUILD)/dwc_top/dwc_top.spef $(dwc_top_LAYOUT_VIEWS) \
+# Each grade's models and constraints are written with that grade's
+# constraints, in sessions of their own.
+$(BUILD)/dwc_top/dwc_top_1250mhz_%.lib: $(BUILD)/dwc_top/9_final.odb $(BUILD)/dwc_top/dwc_top.spef $(dwc_slice_VIEWS) \
   constraints/dwc_top.func.sdc constraints/dwc_top.shift.sdc flow/stages/top_views.tcl
-	BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top VIEW=$* $(PNR_CMD) flow/stages/top_views.tcl \
+	DWC_GRADE=1250mhz BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top VIEW=$* $(PNR_CMD) flow/stages/top_views.tcl \
+	  > $(BUILD)/dwc_top/logs/top_views_1250mhz_$*.log 2>&1 || (tail -20 $(BUILD)/dwc_top/logs/top_views_1250mhz_$*.log; false)
+
+$(BUILD)/dwc_top/dwc_top_%.lib: $(BUILD)/dwc_top/9_final.odb $(BUILD)/dwc_top/dwc_top.spef $(dwc_slice_VIEWS) \
+  constraints/dwc_top.func.sdc constraints/dwc_top.shift.sdc flow/stages/top_views.tcl
+	DWC_GRADE=1125mhz BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top VIEW=$* $(PNR_CMD) flow/stages/top_views.tcl \
 	  > $(BUILD)/dwc_top/logs/top_views_$*.log 2>&1 || (tail -20 $(BUILD)/dwc_top/logs/top_views_$*.log; false)
 
-$(BUILD)/dwc_top/dwc_top.%.sdc: $(BUILD)/dwc_top/9_final.odb $(BUILD)/dwc_top/dwc_top.spef $(dwc_top_LAYOUT_VIEWS) \
+$(BUILD)/dwc_top/dwc_top_1250mhz.%.sdc: $(BUILD)/dwc_top/9_final.odb $(BUILD)/dwc_top/dwc_top.spef $(dwc_slice_VIEWS) \
   constraints/dwc_top.%.sdc flow/stages/top_views.tcl
-	BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top VIEW=$* $(PNR_CMD) flow/stages/top_views.tcl \
+	DWC_GRADE=1250mhz BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top VIEW=$* $(PNR_CMD) flow/stages/top_views.tcl \
+	  > $(BUILD)/dwc_top/logs/top_views_1250mhz_$*.log 2>&1 || (tail -20 $(BUILD)/dwc_top/logs/top_views_1250mhz_$*.log; false)
+
+$(BUILD)/dwc_top/dwc_top.%.sdc: $(BUILD)/dwc_top/9_final.odb $(BUILD)/dwc_top/dwc_top.spef $(dwc_slice_VIEWS) \
+  constraints/dwc_top.%.sdc flow/stages/top_views.tcl
+	DWC_GRADE=1125mhz BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top VIEW=$* $(PNR_CMD) flow/stages/top_views.tcl \
 	  > $(BUILD)/dwc_top/logs/top_views_$*.log 2>&1 || (tail -20 $(BUILD)/dwc_top/logs/top_views_$*.log; false)
 
-views-check-dwc_top:
+views-check-dwc_top: $(foreach grade,$(GRADES),views-check-dwc_top-$(grade))
+
+views-check-dwc_top-%:
 	$(PYTHON) scripts/views_check.py --views $(BUILD)/dwc_top/views --build $(BUILD)/dwc_top \
-	  --work $(BUILD)/checks/views --pnr "$(PNR_CMD)"
+	  --work $(BUILD)/checks/views_$* --pnr "$(PNR_CMD)" --grade $*
 .PHONY: views-check-dwc_top
 
 # PICTURES
@@ -224,37 +257,49 @@ equiv-%: $(BUILD)/%/5_place.odb
 	  $(foreach box,$($*_BLACKBOXES),--box $(box)) $(RTL_FILES)
 
 # SIGN-OFF
+# The early checks of each grade: the slice's legalized placement, and the
+# top's netlist or, at the 1.25 GHz grade, its legalized placement.
 early-dwc_slice: $(BUILD)/dwc_slice/5_place.odb
-	signoff run signoff/dwc_slice.toml --early $(BUILD)/dwc_slice/5_place.def
+	env -u DWC_GRADE signoff run signoff/dwc_slice.toml --early $(BUILD)/dwc_slice/5_place.def
 
 early-dwc_top: $(BUILD)/dwc_top/1_synth.v
-	signoff run signoff/dwc_top.toml --early $(BUILD)/dwc_top/1_synth.v
+	env -u DWC_GRADE signoff run signoff/dwc_top.toml --early $(BUILD)/dwc_top/1_synth.v
 
-# Every level is rebuilt to its GDS and judged whole, the slice first, because
-# the top's levels check reads the slice's run in the folder beside its own.
-# SIGNOFF_FLAGS=--record writes a level's figures into runs/signoff.csv,
-# after a change that moves them; the file is then committed.
+early-dwc_slice_1250mhz: $(BUILD)/dwc_slice/5_place.odb
+	env -u DWC_GRADE signoff run signoff/dwc_slice_1250mhz.toml --early $(BUILD)/dwc_slice/5_place.def
+
+early-dwc_top_1250mhz: $(BUILD)/dwc_top/5_place.odb
+	env -u DWC_GRADE signoff run signoff/dwc_top_1250mhz.toml --early $(BUILD)/dwc_top/5_place.def
+
+# Every level is rebuilt to its GDS and judged whole in both grades, the
+# slice first, because the top's levels check reads the slice's run of the
+# same grade in the folder beside its own. Sign-off names the grade of each
+# timing mode itself, so the flow's DWC_GRADE is taken out of its
+# environment. SIGNOFF_FLAGS=--record writes a configuration's figures into
+# runs/signoff.csv, after a change that moves them; the file is then committed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS := dwc_slice dwc_slice_1250mhz dwc_top dwc_top_1250mhz
 
-signoff-dwc_slice: gds-dwc_slice
-	signoff run signoff/dwc_slice.toml -D build=$(BUILD) --out $(BUILD)/signoff/dwc_slice -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-dwc_slice signoff-dwc_slice_1250mhz: signoff-%: gds-dwc_slice $(dwc_slice_VIEWS)
+	env -u DWC_GRADE signoff run signoff/$*.toml -D build=$(BUILD) --out $(BUILD)/signoff/$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-dwc_top: gds-dwc_top
-	signoff run signoff/dwc_top.toml -D build=$(BUILD) --out $(BUILD)/signoff/dwc_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-dwc_top signoff-dwc_top_1250mhz: signoff-%: gds-dwc_top $(dwc_slice_VIEWS)
+	env -u DWC_GRADE signoff run signoff/$*.toml -D build=$(BUILD) --out $(BUILD)/signoff/$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The project's own checks follow on the same build: the scan shift through
-# the final netlists, the flat clock report and timing, the cell shares, the
-# final floorplan and the four-state reset check. The hand-off views of both
-# levels are then written and the top's read back.
-SIGNOFF_CHECKS := scan-check-dwc_slice scan-check-dwc_top clock-report flat-timing \
+# the final netlists, the flat clock report, flat timing in each grade, the
+# cell shares, the final floorplan and the four-state reset check. The
+# hand-off views of both levels are then written and the top's read back in
+# each grade.
+SIGNOFF_CHECKS := scan-check-dwc_slice scan-check-dwc_top clock-report $(foreach grade,$(GRADES),flat-timing-$(grade)) \
   check-shares-dwc_slice check-shares-dwc_top spares-check-dwc_slice spares-check-dwc_top check-floorplan-dwc_slice check-floorplan-dwc_top reset-check \
   views-dwc_slice views-dwc_top views-check-dwc_top
 
 signoff:
 	@failed=0; \
-	for level in dwc_slice dwc_top; do \
-	  $(MAKE) --no-print-directory signoff-$$level || failed=$$((failed + 1)); \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(MAKE) --no-print-directory signoff-$$config || failed=$$((failed + 1)); \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "=== $$check"; \
@@ -262,14 +307,14 @@ signoff:
 	done; \
 	echo "$$failed failed"; \
 	test $$failed -eq 0
-.PHONY: signoff signoff-dwc_slice signoff-dwc_top
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
 reset-check:
 	$(RESET_CHECK) $(BUILD)/checks/reset
 .PHONY: reset-check
 
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench-$*
+	env -u DWC_GRADE signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench-$*
 
 # CHECKS
 check-floorplan-dwc_slice: $(BUILD)/dwc_slice/5_place.odb
@@ -286,12 +331,20 @@ model-test:
 
 check: check-floorplan-test check-floorplan-dwc_slice
 
+# The 1.25 GHz grade's design descriptions are written from the 1.125 GHz
+# ones by scripts/grade_designs.py; this compares them.
+grade-designs-check:
+	$(PYTHON) scripts/grade_designs.py --check
+.PHONY: grade-designs-check
+
 # CI
 # Every step runs, and the run fails if any of them failed. The slice flow
 # goes one stage past global placement, because its legalized placement is
-# what the keep-outs and the equivalence are judged on.
-CI_STEPS := bench-dwc_top bench-dwc_slice place-dwc_slice equiv-dwc_slice early-dwc_slice \
-  early-dwc_top check-floorplan-test check-floorplan-dwc_slice spares-check-placed-dwc_slice scan-check-test scan-check-dwc_slice model-test checks-test \
+# what the keep-outs and the equivalence are judged on. The 1.25 GHz grade's
+# early check of the top reads the top's legalized placement, for which the
+# slice is laid out to its final stage and its views written.
+CI_STEPS := bench-dwc_top bench-dwc_slice grade-designs-check place-dwc_slice equiv-dwc_slice early-dwc_slice \
+  early-dwc_top early-dwc_slice_1250mhz early-dwc_top_1250mhz check-floorplan-test check-floorplan-dwc_slice spares-check-placed-dwc_slice scan-check-test scan-check-dwc_slice model-test checks-test \
   eco-test eco-bench-frozen eco-meet eco-meet-test metal-eco-test power-test
 ci:
 	@failed=0; passed=0; \

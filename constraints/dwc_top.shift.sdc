@@ -1,3 +1,22 @@
+# GRADE
+# One layout serves two speed grades, named by the variable DWC_GRADE: 1125mhz
+# (core period 888 ps) and 1250mhz (800 ps). The period sets the core clock, the
+# bound on crossings and resets and the test ports' 40%; every other figure is the
+# same in both grades, the outside port delays in ps included.
+# Sign-off sets it for each mode; the flow's scripts take it from the environment.
+# Unset, or set apart in the two, it stops the reading.
+set grades {}
+if {[info exists ::DWC_GRADE]} { lappend grades $::DWC_GRADE }
+if {[info exists ::env(DWC_GRADE)]} { lappend grades $::env(DWC_GRADE) }
+if {[llength [lsort -unique $grades]] != 1} {
+  error "constraints: DWC_GRADE must be set once, to 1125mhz or 1250mhz, not '$grades'"
+}
+switch -- [lindex $grades 0] {
+  1125mhz { set core_period 888 }
+  1250mhz { set core_period 800 }
+  default { error "constraints: DWC_GRADE is '[lindex $grades 0]', not 1125mhz or 1250mhz" }
+}
+
 # CORE CLOCK
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
@@ -78,9 +97,9 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # CROSSINGS
 # The ring handshake toggles and the data they hold stable cross through synchronizers, so
 # their delay is bounded to one core period and hold does not apply.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Same bound from the ring side to the core side.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Crossing paths are synchronized, so they carry no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Crossing paths are synchronized, so they carry no hold check.

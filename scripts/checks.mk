@@ -37,8 +37,11 @@ FLAT_SOURCES = $(if $(wildcard $(SLICE_SIGNOFF)/layout/final.v),--signoff-out dw
 clock-report:
 	$(PYTHON) scripts/clock_report.py --build $(BUILD) --work $(BUILD)/checks/clock_report $(FLAT_SOURCES)
 
-flat-timing:
-	$(PYTHON) scripts/flat_timing.py --build $(BUILD) --work $(BUILD)/checks/flat_timing $(FLAT_SOURCES)
+# Flat timing in each grade, with that grade's constraints
+flat-timing: $(foreach grade,$(GRADES),flat-timing-$(grade))
+
+flat-timing-%:
+	DWC_GRADE=$* $(PYTHON) scripts/flat_timing.py --build $(BUILD) --work $(BUILD)/checks/flat_timing_$* $(FLAT_SOURCES)
 
 # HAND-OFF DOCUMENTS
 # The slice budget table and the excerpts of the flat reports, written from

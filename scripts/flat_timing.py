@@ -90,6 +90,10 @@ def main():
                                                 arguments.stages.get(level), arguments.work, arguments.timer,
                                                 arguments.platform)
                  for level in flat_design.LEVELS}
+        grade = os.environ.get("DWC_GRADE", "")
+        if grade not in ("1125mhz", "1250mhz"):
+            raise flat_design.InputError(f"DWC_GRADE is '{grade}', not 1125mhz or 1250mhz")
+        print(f"grade: {grade}, constraints {arguments.constraints}/dwc_top.*.sdc")
         for level, view in views.items():
             print(f"netlist: {view['netlist']}")
             print(f"parasitics: {view['source']}")
@@ -125,7 +129,7 @@ def main():
     print(f"reports: {arguments.work}")
     for fault in faults:
         print(f"FAIL {fault}")
-    print("FLAT TIMING " + ("FAIL" if faults else "PASS"))
+    print("FLAT TIMING " + ("FAIL" if faults else "PASS") + f" ({os.environ.get('DWC_GRADE', 'no grade')})")
     return 1 if faults else 0
 
 

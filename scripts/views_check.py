@@ -20,6 +20,8 @@ TOLERANCE_PS = 3.0
 CLOCKS = ("clk", "ring_clk")
 CLOCK_TOLERANCE_PS = 0.5
 SCRIPT = "flow/stages/views_check.tcl"
+# The core period of each grade, in ps
+PERIODS = {"1125mhz": 888.0, "1250mhz": 800.0}
 
 
 class ViewError(Exception):
@@ -60,7 +62,11 @@ def gds_structures(path):
     return names
 
 
-def check_files(views):
+def grade_name(grade):
+    return BLOCK if grade == "1125mhz" else f"{BLOCK}_{grade}"
+
+
+def check_files(views, grade):
     structures = gds_structures(os.path.join(views, f"{BLOCK}.gds"))
     for name in (BLOCK, "dwc_slice"):
         if name not in structures:
@@ -73,15 +79,19 @@ def check_files(views):
         raise ViewError(f"{BLOCK}.spef has no SPEF header for {BLOCK}")
     print(f"spef: header of {BLOCK}")
 
+    name = grade_name(grade)
     for mode in sorted({mode for mode, corner in SESSIONS}):
-        with open(require(os.path.join(views, f"{BLOCK}.{mode}.sdc"))) as handle:
+        with open(require(os.path.join(views, f"{name}.{mode}.sdc"))) as handle:
             text = handle.read()
         clocks = re.findall(r"^create_clock -name (\S+)", text, re.M)
         if sorted(clocks) != ["clk", "ring_clk"]:
-            raise ViewError(f"{BLOCK}.{mode}.sdc defines the clocks {clocks}, not clk and ring_clk")
+            raise ViewError(f"{name}.{mode}.sdc defines the clocks {clocks}, not clk and ring_clk")
         if "/opt/" in text or re.search(r"^source ", text, re.M):
-            raise ViewError(f"{BLOCK}.{mode}.sdc sources a file outside the views")
-    print("sdc: both modes define clk and ring_clk and source nothing")
+            raise ViewError(f"{name}.{mode}.sdc sources a file outside the views")
+        period = re.search(r"^create_clock -name clk -period ([0-9.]+) ", text, re.M)
+        if mode == "func" and (not period or float(period.group(1)) != PERIODS[grade]):
+            raise ViewError(f"{name}.func.sdc does not give clk the grade's period of {PERIODS[grade]} ps")
+    print(f"sdc: both modes of the {grade} grade define clk and ring_clk and source nothing")
 
 
 # SESSIONS
@@ -89,7 +99,8 @@ def run_session(arguments, side, mode, corner):
     name = f"{side} {mode} {corner}"
     log = os.path.join(arguments.work, f"{side}_{mode}_{corner}.log")
     environment = {**os.environ, "BLOCK": BLOCK, "BUILD_DIR": arguments.build, "SIDE": side, "MODE": mode,
-                   "CORNER": corner, "VIEWS": arguments.views, "WORK": arguments.work}
+                   "CORNER": corner, "VIEWS": arguments.views, "WORK": arguments.work,
+                   "DWC_GRADE": arguments.grade}
     with open(log, "w") as handle:
         try:
             run = subprocess.run(shlex.split(arguments.pnr) + [SCRIPT], stdout=handle, stderr=subprocess.STDOUT,
@@ -178,6 +189,8 @@ def main():
     parser.add_argument("--work", default="build/checks/views")
     parser.add_argument("--pnr", default=os.environ.get("PNR_CMD", ""))
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--grade", choices=sorted(PERIODS), required=True,
+                        help="the grade whose constraints and models are read back")
     arguments = parser.parse_args()
 
     rows = []
@@ -186,7 +199,7 @@ def main():
         if not arguments.pnr:
             raise ViewError("no place-and-route command (--pnr)")
         os.makedirs(arguments.work, exist_ok=True)
-        check_files(arguments.views)
+        check_files(arguments.views, arguments.grade)
         held = []
         for mode, corner in SESSIONS:
             model = run_session(arguments, "model", mode, corner)
@@ -215,7 +228,7 @@ def main():
     worst = max(abs(row[-1]) for row in rows)
     print(f"{len(rows)} figures in {len(SESSIONS)} sessions, largest difference {worst:.1f} ps, "
           f"{len(faults)} faults")
-    print("VIEWS CHECK " + ("FAIL" if faults else "PASS"))
+    print("VIEWS CHECK " + ("FAIL" if faults else "PASS") + f" ({arguments.grade})")
     return 1 if faults else 0
 
 

@@ -3,10 +3,12 @@ set ::block_sdc constraints/dwc_top.func.sdc
 set slice_views [file join [file dirname $::build_dir] dwc_slice]
 set ::block_macro_lefs [list [kit_macro_lef fakeram_256x128] [kit_macro_lef fakeram7_64x256] \
   [flow_env SLICE_LEF $slice_views/dwc_slice.lef]]
-set slice_lib [flow_env SLICE_LIB $slice_views/dwc_slice_ss.lib]
+# The slice's timing models of the session's grade
+set slice_model [flow_grade_name dwc_slice $::grade]
+set slice_lib [flow_env SLICE_LIB $slice_views/${slice_model}_ss.lib]
 set ::block_macro_libs [list [kit_macro_lib fakeram_256x128] [kit_macro_lib fakeram7_64x256] $slice_lib]
 foreach corner {ss tt ff} {
-  set ::block_macro_corner_libs($slice_lib,$corner) [file join [file dirname $slice_lib] dwc_slice_$corner.lib]
+  set ::block_macro_corner_libs($slice_lib,$corner) [file join [file dirname $slice_lib] ${slice_model}_$corner.lib]
 }
 
 # FLOORPLAN

@@ -7,11 +7,23 @@ proc flow_env {name {default ""}} {
   return $default
 }
 
+# The name of a block's timing views of a grade: dwc_slice for the 1.125 GHz
+# grade, as before the second grade, and dwc_slice_1250mhz for the 1.25 GHz one.
+proc flow_grade_name {block grade} {
+  return [expr {$grade eq "1125mhz" ? $block : "${block}_$grade"}]
+}
+
 # SETUP
 proc flow_start {} {
   set ::block [flow_env BLOCK]
   set ::build_dir [flow_env BUILD_DIR build/$::block]
   set ::platform_dir [flow_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+  # The grade whose constraints the session reads: the layout is built to the
+  # 1.25 GHz grade's, and views and checks name theirs.
+  set ::grade [flow_env DWC_GRADE]
+  if {$::grade ni {1125mhz 1250mhz}} {
+    error "flow: DWC_GRADE must be 1125mhz or 1250mhz, not '$::grade'"
+  }
   file mkdir $::build_dir/reports $::build_dir/logs
 
   set_thread_count [flow_env FLOW_THREADS 4]

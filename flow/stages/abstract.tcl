@@ -14,13 +14,18 @@ if {$view eq "lef"} {
 # TIMING MODEL
 # One corner a session, because with several loaded every model takes the
 # slow clock to output. The model is written from the functional constraints
-# without their driving cells, which it would count into every arc.
+# of the session's grade without their driving cells, which it would count
+# into every arc, and is named by grade and corner.
+if {$view ni {ss tt ff}} {
+  error "abstract: VIEW must be lef, ss, tt or ff, not '$view'"
+}
+set model_name [flow_grade_name $::block $::grade]_$view
 corners_read_kit [list $view]
 read_db $::build_dir/9_final.odb
 set channel [open $::block_sdc]
 set lines [split [read $channel] "\n"]
 close $channel
-set model_sdc $::build_dir/abstract.sdc
+set model_sdc $::build_dir/abstract_$model_name.sdc
 set channel [open $model_sdc w]
 puts $channel [join [lsearch -all -inline -not -glob $lines "set_driving_cell *"] "\n"]
 close $channel
@@ -29,4 +34,4 @@ read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 source $::platform_dir/setRC.tcl
 read_spef $::build_dir/9_final.spef
-write_timing_model -library_name ${::block}_$view $::build_dir/${::block}_$view.lib
+write_timing_model -library_name $model_name $::build_dir/$model_name.lib

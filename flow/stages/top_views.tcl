@@ -3,6 +3,9 @@ source flow/lib/corners.tcl
 flow_start
 set view [flow_env VIEW]
 set ::clock_tree_built 1
+# Constraints and models carry the grade's name: dwc_top for 1.125 GHz and
+# dwc_top_1250mhz for 1.25 GHz. The abstract serves both.
+set name [flow_grade_name $::block $::grade]
 
 # ABSTRACT
 # The top's grid has no pins, so its M8 and M9 straps are made the supply pins
@@ -70,7 +73,7 @@ if {$view in {func shift}} {
   }
   read_sdc constraints/$::block.$view.sdc
   set_propagated_clock [all_clocks]
-  write_sdc $::build_dir/$::block.$view.sdc
+  write_sdc $::build_dir/$name.$view.sdc
   exit
 }
 
@@ -90,14 +93,14 @@ read_spef $spef
 set channel [open constraints/$::block.$mode.sdc]
 set lines [split [read $channel] "\n"]
 close $channel
-set model_sdc $::build_dir/top_views_$view.sdc
+set model_sdc $::build_dir/top_views_${name}_$view.sdc
 set channel [open $model_sdc w]
 puts $channel [join [lsearch -all -inline -not -glob $lines "set_driving_cell *"] "\n"]
 close $channel
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-set model $::build_dir/${::block}_$view.lib
-write_timing_model -library_name ${::block}_$view $model.raw
+set model $::build_dir/${name}_$view.lib
+write_timing_model -library_name ${name}_$view $model.raw
 
 # The kit's SRAMs have a typical view only, which the model carries into
 # every corner, so the library's comment says so.

@@ -6,6 +6,8 @@ set mode [flow_env MODE]
 set corner [flow_env CORNER]
 set views [flow_env VIEWS]
 set work [flow_env WORK]
+# The grade's constraints and models; the abstract, netlist and SPEF serve both.
+set grade_name [flow_grade_name $::block $::grade]
 
 proc require_file {path} {
   if {![file isfile $path] || [file size $path] == 0} {
@@ -35,7 +37,7 @@ set output_ports {
 if {$mode ni {func shift}} {
   error "views: MODE must be func or shift, not '$mode'"
 }
-set channel [open [require_file $views/$::block.$mode.sdc]]
+set channel [open [require_file $views/$grade_name.$mode.sdc]]
 set mode_sdc [read $channel]
 close $channel
 set periods {}
@@ -71,7 +73,7 @@ if {$side eq "model"} {
     read_lef $lef
   }
   read_lef [require_file $views/$::block.lef]
-  set model_name [expr {$mode eq "func" ? "${::block}_$corner" : "${::block}_${mode}_$corner"}]
+  set model_name [expr {$mode eq "func" ? "${grade_name}_$corner" : "${grade_name}_${mode}_$corner"}]
   read_liberty [require_file $views/$model_name.lib]
 
   set master [[ord::get_db] findMaster $::block]
@@ -242,7 +244,7 @@ if {$side eq "model"} {
   if {$dropped != 2 * [llength $tested]} {
     error "views: $dropped port delay lines found for [llength $tested] ports, where each should have two"
   }
-  set routed_sdc $work/${::block}_routed_$corner.sdc
+  set routed_sdc $work/${grade_name}_routed_$corner.sdc
   set channel [open $routed_sdc w]
   puts $channel [join $kept "\n"]
   close $channel
