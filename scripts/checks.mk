@@ -54,7 +54,7 @@ handoff-docs:
 
 # TESTS
 checks-test:
-	$(PYTHON) -m pytest -q tests/test_checks.py
+	$(PYTHON) -m pytest -q tests/test_checks.py tests/test_grades.py
 
 .PHONY: check-shares-dwc_slice check-shares-dwc_top spares-check-dwc_slice spares-check-dwc_top spares-check-placed-dwc_slice \
   clock-report flat-timing handoff-docs checks-test

@@ -5,15 +5,17 @@ import struct
 import subprocess
 import sys
 
+import pytest
+
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 BUILD = os.path.join(ROOT, os.environ.get("BUILD", "build"))
 
 
-def run(script, *arguments, timeout=300):
+def run(script, *arguments, timeout=300, environment=None):
     command = [sys.executable, os.path.join("scripts", script), *arguments]
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout, env=environment)
     print(result.stdout, result.stderr)
     return result
 
@@ -216,12 +218,16 @@ def test_clock_report_fails_without_sram_sinks():
 # FLAT TIMING
 # The small flat design has a clock far too fast for the path through the
 # slices and a hold uncertainty above every path in the functional mode, and
-# meets both in shift.
-def flat_timing(build, work):
+# meets both in shift. Its constraints do not read the grade, so any grade
+# serves here.
+def flat_timing(build, work, grade="1125mhz"):
     timer = os.environ.get("TIMER_CMD")
     assert timer, "TIMER_CMD names no timer"
+    environment = {name: value for name, value in os.environ.items() if name != "DWC_GRADE"}
+    if grade is not None:
+        environment["DWC_GRADE"] = grade
     return run("flat_timing.py", "--build", build, "--constraints", os.path.join(CASES, "flat", "constraints"),
-               "--work", work, "--timer", timer, timeout=600)
+               "--work", work, "--timer", timer, timeout=600, environment=environment)
 
 
 def test_flat_timing_fails_on_negative_slack():
@@ -232,7 +238,14 @@ def test_flat_timing_fails_on_negative_slack():
     assert "FAIL setup: shift" not in result.stdout
     assert "FAIL hold: shift" not in result.stdout
     assert "FAIL parasitics" not in result.stdout
-    assert "FLAT TIMING FAIL" in result.stdout
+    assert "FLAT TIMING FAIL (1125mhz)" in result.stdout
+
+
+def test_flat_timing_fails_without_a_grade(tmp_path):
+    result = flat_timing(os.path.join(CASES, "flat", "levels"), str(tmp_path / "work"), grade=None)
+    assert result.returncode == 1
+    assert "FAIL input: DWC_GRADE is '', not 1125mhz or 1250mhz" in result.stdout
+    assert "FLAT TIMING PASS" not in result.stdout
 
 
 def test_flat_timing_fails_on_a_missing_spef(tmp_path):
@@ -345,6 +358,15 @@ def gds_record(kind, data=b""):
     return struct.pack(">HH", 4 + len(data), kind) + data
 
 
+PERIODS = {"1125mhz": 888, "1250mhz": 800}
+
+
+def grade_name(grade):
+    return "dwc_top" if grade == "1125mhz" else f"dwc_top_{grade}"
+
+
+# Both grades' constraints and models, as the views folder holds them. The
+# stand-in session checks the 1.125 GHz grade's model names alone.
 def views_folder(tmp_path):
     views = tmp_path / "views"
     views.mkdir()
@@ -353,20 +375,22 @@ def views_folder(tmp_path):
         stream += gds_record(0x0502, bytes(24)) + gds_record(0x0606, name) + gds_record(0x0700)
     (views / "dwc_top.gds").write_bytes(stream + gds_record(0x0400))
     (views / "dwc_top.spef").write_text('*SPEF "ieee 1481-1999"\n*DESIGN "dwc_top"\n')
-    for mode in ("func", "shift"):
-        (views / f"dwc_top.{mode}.sdc").write_text(
-            "create_clock -name clk -period 888 [get_ports clk]\n"
-            "create_clock -name ring_clk -period 5000 [get_ports ring_clk]\n")
-    for name in ("ss", "tt", "ff", "shift_ss", "shift_ff"):
-        (views / f"dwc_top_{name}.lib").write_text(f"library (dwc_top_{name}) {{\n}}\n")
+    for grade, period in PERIODS.items():
+        name = grade_name(grade)
+        for mode, clock_period in (("func", period), ("shift", 10000)):
+            (views / f"{name}.{mode}.sdc").write_text(
+                f"create_clock -name clk -period {clock_period} [get_ports clk]\n"
+                "create_clock -name ring_clk -period 5000 [get_ports ring_clk]\n")
+        for corner in ("ss", "tt", "ff", "shift_ss", "shift_ff"):
+            (views / f"{name}_{corner}.lib").write_text(f"library ({name}_{corner}) {{\n}}\n")
     shutil.copy(os.path.join(CASES, "views", "session.txt"), views / "session.txt")
     return views
 
 
-def views_check(tmp_path, views):
+def views_check(tmp_path, views, grade="1125mhz"):
     tool = f"{sys.executable} {os.path.join(CASES, 'views', 'session.py')}"
     return run("views_check.py", "--views", str(views), "--build", str(tmp_path), "--work", str(tmp_path / "work"),
-               "--pnr", tool)
+               "--pnr", tool, "--grade", grade)
 
 
 def edit_sessions(views, old, new):
@@ -375,12 +399,23 @@ def edit_sessions(views, old, new):
     (views / "session.txt").write_text(text.replace(old, new))
 
 
-def test_views_check_passes_on_agreeing_sessions(tmp_path):
-    result = views_check(tmp_path, views_folder(tmp_path))
+@pytest.mark.parametrize("grade", sorted(PERIODS))
+def test_views_check_passes_on_agreeing_sessions(tmp_path, grade):
+    result = views_check(tmp_path, views_folder(tmp_path), grade)
     assert result.returncode == 0
+    assert f"sdc: both modes of the {grade} grade define clk and ring_clk and source nothing" in result.stdout
     assert "held shift ss: ring_rst_n rst_n scan_en test_mode" in result.stdout
     assert "50 figures in 5 sessions, largest difference 1.0 ps, 0 faults" in result.stdout
-    assert "VIEWS CHECK PASS" in result.stdout
+    assert f"VIEWS CHECK PASS ({grade})" in result.stdout
+
+
+def test_views_check_fails_on_another_grades_period(tmp_path):
+    views = views_folder(tmp_path)
+    shutil.copy(views / "dwc_top.func.sdc", views / "dwc_top_1250mhz.func.sdc")
+    result = views_check(tmp_path, views, "1250mhz")
+    assert result.returncode == 1
+    assert "dwc_top_1250mhz.func.sdc does not give clk the grade's period of 800.0 ps" in result.stdout
+    assert "VIEWS CHECK FAIL" in result.stdout
 
 
 def test_views_check_fails_on_a_model_from_other_parasitics(tmp_path):
