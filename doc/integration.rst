@@ -63,6 +63,85 @@ Minimum delays are 0. Every input is assumed to be driven by a BUFx4 (LVT)
 and every output to see 5 fF. Fabric bit i has its south and north pins at
 the same x, so the bus crosses the block as straight vertical wires on M7.
 
+Speed grades
+------------
+
+One layout of each level serves two speed grades, which differ only in the
+``clk`` period. The layout is built to the faster grade's constraints, and
+sign-off judges it at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` period
+     - ``DWC_GRADE``
+   * - 1.125 GHz
+     - 888 ps
+     - ``1125mhz``
+   * - 1.25 GHz
+     - 800 ps
+     - ``1250mhz``
+
+The constraints read the grade from ``DWC_GRADE``, as a Tcl variable or from
+the environment, and stop with an error when it is unset, set to another
+value or set differently in the two places.
+
+The outside port delays are the same in ps in both grades, because they are
+mostly wire to the neighbours and do not shrink with the period. Only the
+test ports follow the core period, at 40% of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports (func, input and output)
+     - 1.125 GHz
+     - 1.25 GHz
+   * - ``act_*``
+     - 400 ps
+     - 400 ps
+   * - ``res_*``
+     - 445 ps
+     - 445 ps
+   * - ``fab_*``
+     - 440 ps
+     - 440 ps
+   * - ``ring_*``, ``scan_in[58]``, ``scan_out[58]`` (40% of 5 ns)
+     - 2,000 ps
+     - 2,000 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in[57:0]``, ``scan_out[57:0]``
+     - 356 ps
+     - 320 ps
+
+Minimum delays are 0 in both grades. The crossings between ``clk`` and
+``ring_clk`` and the paths from both resets are bounded to one core period,
+888 ps or 800 ps, in the functional mode and in scan shift.
+
+The SRAMs' full-load power scales with the clock. At 1.25 GHz it is
+1.667 mW for the 256x64 and 3.333 mW for each 256x128 and 64x256, against
+1.5 mW and 3 mW at 1.125 GHz. The figures in the Power section are of the
+1.125 GHz grade.
+
+The hand-off views carry constraints and timing models for each grade, and
+one LEF, netlist, SPEF and GDS serve both. ``make views-check-dwc_top``
+reads back each grade's files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - constraints
+     - timing models
+   * - 1.125 GHz
+     - ``dwc_top.func.sdc``, ``dwc_top.shift.sdc``
+     - ``dwc_top_ss.lib``, ``dwc_top_tt.lib``, ``dwc_top_ff.lib``,
+       ``dwc_top_shift_ss.lib``, ``dwc_top_shift_ff.lib``
+   * - 1.25 GHz
+     - ``dwc_top_1250mhz.func.sdc``, ``dwc_top_1250mhz.shift.sdc``
+     - ``dwc_top_1250mhz_ss.lib``, ``dwc_top_1250mhz_tt.lib``,
+       ``dwc_top_1250mhz_ff.lib``, ``dwc_top_1250mhz_shift_ss.lib``,
+       ``dwc_top_1250mhz_shift_ff.lib``
+
 Slice budgets
 -------------
 
