@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write short excerpts of a run's flat timing and flat clock report for hand-off."""
+"""Write short excerpts of a run's flat timing in each grade and flat clock report for hand-off."""
 import argparse
 import os
 import re
@@ -11,6 +11,7 @@ import flat_design  # noqa: E402
 import flat_timing  # noqa: E402
 
 NUMBER = r"(-?\d+\.\d+)"
+GRADES = (("1125mhz", "1.125 GHz"), ("1250mhz", "1.25 GHz"))
 
 
 # FLAT TIMING
@@ -52,7 +53,23 @@ def worst_path(path):
     return min(paths)
 
 
-def flat_excerpt(work, run):
+def read_period(path):
+    if not os.path.isfile(path):
+        raise flat_design.InputError(f"{path} is missing")
+    with open(path) as handle:
+        found = re.search(r"^clock clk period (\d+\.\d+) uncertainty \S+$", handle.read(), re.M)
+    if not found:
+        raise flat_design.InputError(f"{path} has no clock line")
+    return float(found.group(1))
+
+
+def grade_block(work, grade, name):
+    if not os.path.isdir(work):
+        raise flat_design.InputError(f"{work} is missing (make flat-timing-{grade})")
+    periods = {read_period(os.path.join(work, f"func.{corner}.slice_ports.rpt")) for corner in flat_design.CORNERS}
+    if len(periods) != 1:
+        raise flat_design.InputError(f"{work}: the corners give clk different periods {sorted(periods)}")
+
     table = []
     worst = []
     for mode in flat_timing.MODES:
@@ -71,16 +88,23 @@ def flat_excerpt(work, run):
                 worst.append(f"  to   {path[3]}")
                 if abs(path[0] - wns) > 0.05:
                     worst.append(f"  note: the path report's least slack differs from the WNS {wns:.1f} ps")
-    lines = [f"Run {run}: flat timing of both levels with their extracted parasitics, functional and scan shift "
-             "modes at SS and FF, in ps (written by scripts/handoff_excerpts.py)",
-             "",
-             f"{'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>10} {'failing':>8} "
-             f"{'hold WNS':>10} {'hold TNS':>10} {'failing':>8} {'unannotated':>12}",
-             *table,
-             "",
-             "worst paths",
-             *worst,
+    return [f"{name} grade ({grade}), clk {periods.pop():.0f} ps",
+            "",
+            f"{'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>10} {'failing':>8} "
+            f"{'hold WNS':>10} {'hold TNS':>10} {'failing':>8} {'unannotated':>12}",
+            *table,
+            "",
+            "worst paths",
+            *worst,
+            ""]
+
+
+def flat_excerpt(checks, run):
+    lines = [f"Run {run}: flat timing of both levels with their extracted parasitics in each speed grade, "
+             "functional and scan shift modes at SS and FF, in ps (written by scripts/handoff_excerpts.py)",
              ""]
+    for grade, name in GRADES:
+        lines += grade_block(os.path.join(checks, f"flat_timing_{grade}"), grade, name)
     return "\n".join(lines)
 
 
@@ -127,7 +151,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        flat = flat_excerpt(os.path.join(arguments.build, "checks", "flat_timing"), arguments.run)
+        flat = flat_excerpt(os.path.join(arguments.build, "checks"), arguments.run)
         clocks = clock_excerpt(os.path.join(arguments.build, "checks", "clock_report"), arguments.run)
     except flat_design.InputError as error:
         print(f"FAIL input: {error}")
