@@ -34,6 +34,8 @@ module dwc_top_gather
 );
 
   localparam int STAGE_BEATS = 128;
+  localparam int OUT_GATES = 8;                  // clock gates of the output and holding registers
+  localparam int OUT_SPAN = BEAT_BITS / OUT_GATES;
 
   // LAYER QUEUE
   logic        layer_empty;
@@ -49,7 +51,6 @@ module dwc_top_gather
 
   // STAGING
   logic [7:0]           write_index;
-  logic                 hold_clk;
   logic                 hold_valid;
   logic [7:0]           hold_index;
   logic [BEAT_BITS-1:0] hold_data;
@@ -88,7 +89,6 @@ module dwc_top_gather
   logic                 room;
   logic                 out_free;
   logic                 out_load;
-  logic                 out_clk;
   logic                 pop;
   logic                 popped;         // kept beside the result port
   logic                 popped_last;
@@ -199,16 +199,27 @@ module dwc_top_gather
                      !(sram_read[b] && sram_write[b]));
   end
 
-  dwc_clock_gate u_hold_gate (
-    .clk(clk),
-    .enable(hold_load || bypass),
-    .test_enable(scan_en),
-    .gated_clk(hold_clk)
-  );
+  // The holding register has a gate for each part of the beat, as the output
+  // register has, so that each gate's clock comes late enough for its enable.
+  for (genvar q = 0; q < OUT_GATES; q++) begin : g_hold_gate
+    logic part_clk;
 
-  always_ff @(posedge hold_clk) begin
-    hold_data <= capture_data;
-    hold_index <= write_index;
+    dwc_clock_gate u_gate (
+      .clk(clk),
+      .enable(hold_load || bypass),
+      .test_enable(scan_en),
+      .gated_clk(part_clk)
+    );
+
+    always_ff @(posedge part_clk) begin
+      hold_data[q*OUT_SPAN +: OUT_SPAN] <= capture_data[q*OUT_SPAN +: OUT_SPAN];
+    end
+
+    if (q == 0) begin : g_index
+      always_ff @(posedge part_clk) begin
+        hold_index <= write_index;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -332,15 +343,23 @@ module dwc_top_gather
   assign next_rank = queue_empty ? arrive_rank : queue_rank[queue_head];
   assign next_last = queue_empty ? arrive_last : queue_last[queue_head];
 
-  dwc_clock_gate u_out_gate (
-    .clk(clk),
-    .enable(out_load),
-    .test_enable(scan_en),
-    .gated_clk(out_clk)
-  );
+  // The output register has a gate for each eighth of the beat, placed among
+  // its registers along the east edge. One gate for all of them sat at the head
+  // of a branch that spans the edge, so its clock came some 200 ps ahead of the
+  // registers' and left res_tready too little time to reach its enable.
+  for (genvar q = 0; q < OUT_GATES; q++) begin : g_out_gate
+    logic part_clk;
 
-  always_ff @(posedge out_clk) begin
-    res_tdata <= next_data;
+    dwc_clock_gate u_gate (
+      .clk(clk),
+      .enable(out_load),
+      .test_enable(scan_en),
+      .gated_clk(part_clk)
+    );
+
+    always_ff @(posedge part_clk) begin
+      res_tdata[q*OUT_SPAN +: OUT_SPAN] <= next_data[q*OUT_SPAN +: OUT_SPAN];
+    end
   end
 
   // The sideband has a reset, so no stream output is unknown after reset.

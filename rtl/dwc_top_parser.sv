@@ -59,7 +59,9 @@ module dwc_top_parser
   logic [8:0]  beat_rank;
   logic        beat_is_header;
 
-  logic        sizes_clk;
+  logic        width_clk;
+  logic        height_clk;
+  logic        channels_clk;
   logic [6:0]  width_m1;
   logic [7:0]  height_m1;
   logic [8:0]  channels_m1;
@@ -299,16 +301,39 @@ module dwc_top_parser
   end
 
   // LAYER SIZES
-  dwc_clock_gate u_sizes_gate (
+  // Each size field has its own gate beside its activation pins. One gate for
+  // the three fields drove registers 120 um apart, and its early clock left
+  // the header decode too little time to reach its enable.
+  dwc_clock_gate u_width_gate (
     .clk(clk),
     .enable(layer_start),
     .test_enable(scan_en),
-    .gated_clk(sizes_clk)
+    .gated_clk(width_clk)
   );
 
-  always_ff @(posedge sizes_clk) begin
+  dwc_clock_gate u_height_gate (
+    .clk(clk),
+    .enable(layer_start),
+    .test_enable(scan_en),
+    .gated_clk(height_clk)
+  );
+
+  dwc_clock_gate u_channels_gate (
+    .clk(clk),
+    .enable(layer_start),
+    .test_enable(scan_en),
+    .gated_clk(channels_clk)
+  );
+
+  always_ff @(posedge width_clk) begin
     width_m1 <= act_tdata[6:0];
+  end
+
+  always_ff @(posedge height_clk) begin
     height_m1 <= act_tdata[15:8];
+  end
+
+  always_ff @(posedge channels_clk) begin
     channels_m1 <= act_tdata[24:16];
   end
 
