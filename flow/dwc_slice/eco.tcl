@@ -26,3 +26,7 @@ set ::eco(eco_hold_margin) 2          ;# ps
 set ::eco(eco_setup_margin) 15        ;# ps, for the 4 to 7 ps by which the flow reads setup worse than sign-off's extraction, and the top's period check
 set ::eco(port_buffer) BUFx4_ASAP7_75t_L
 set ::eco(slvt_paths) 120             ;# worst setup paths whose LVT cells go to SLVT
+# Built to 800 ps the slice met setup with 39 ps to spare at sign-off but
+# held 32.5% SLVT, over the 32% cap (run trial-1). Cells with slack go back to
+# LVT until this share is reached.
+set ::eco(slvt_share) 0.29

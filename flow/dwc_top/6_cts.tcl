@@ -217,7 +217,7 @@ dict for {name tap} $taps {
     lappend sample {*}[lindex $tap 4]
   }
 }
-set trunk [tree_add_trunk $junction $::clock(flop_target) $sample $buffer $::clock(step) ss]
+set trunk [tree_add_trunk $junction $::clock(trunk_target) $sample $buffer $::clock(step) ss]
 puts "tree: $trunk trunk buffers"
 global_connect
 detailed_placement

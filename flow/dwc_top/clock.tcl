@@ -53,9 +53,15 @@ set ::clock(sample) 30                    ;# registers a tap whose mean is taken
 # TARGETS AT SS
 # A slice flop sits about 167 ps after its clock port in the flat design, so
 # its port is brought to 300 ps to meet the top's flops at 470 ps. These are
-# aims on the placement estimate.
+# aims on the placement estimate, and the landing after routing aims taps of
+# registers at the flop target too.
 set ::clock(flop_target) 470.0
 set ::clock(slice_port_target) 304.0
+# The trunk brings the registers' estimate to this. The estimate reads the
+# tree 40 to 60 ps later than the routed layout (runs trial-1 and
+# closure-1), and with the result and holding gates split no gate team sets
+# the insertion any more, so the fabric flops came out early at 419 ps.
+set ::clock(trunk_target) 515.0
 set ::clock(sram_ahead) 90.0              ;# ps, middle of the 60 to 120 ps window
 
 # LANDING
@@ -80,18 +86,18 @@ set ::clock(block_sinks) {dwc_slice}
 set ::clock(early_sinks) {fakeram_256x128 fakeram7_64x256}
 set ::clock(early_gate) ICGx8DC_ASAP7_75t_L    ;# each SRAM's own clock gate, at its pin
 set ::clock(gate_reach) 60.0            ;# um, a gate whose registers spread wider gets taps below it
-# These gates take their enables from the stream inputs. The result gate
-# stays beside its logic in the east column, and the beat gate moves only part
+# The beat gate takes its enable from the stream input, and moves only part
 # of the way from the west column, to the middle of the west channel.
 set ::clock(gate_places) {
-  u_gather.u_out_gate.u_icg {418.2 57.0}
   u_distributor.u_beat_gate.u_icg {95.0 110.0}
 }
 
-# The header-size gate's 24 registers follow their activation pins along the
-# west column, up to 100 um apart. Taps of its own would each reach them
-# round the centre channel's west end, about 480 ps late, so the tree builder
-# grows one small tree below the gate instead.
+# The header-size gates' registers follow their activation pins along the
+# west column. Taps of their own would each reach them round the centre
+# channel's west end, about 480 ps late, so the tree builder grows one small
+# tree below each gate instead.
 set ::clock(gate_reaches) {
-  u_parser.u_sizes_gate.u_icg 120.0
+  u_parser.u_width_gate.u_icg 120.0
+  u_parser.u_height_gate.u_icg 120.0
+  u_parser.u_channels_gate.u_icg 120.0
 }

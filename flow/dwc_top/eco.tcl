@@ -11,6 +11,13 @@ set ::eco(hold_cells) {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASA
 set ::eco(max_buffer_share) 0.10
 # Hold repair mends the ends that miss the margin and pads no others.
 set ::eco(hold_padding) 0
+# Hold buffers on paths within the window of setup on global routes go where
+# the ends behind them keep this much hold, which covers the margin above and
+# the few ps by which routed hold has read apart from global routes. The
+# routed repair took the result and activation inputs some 50 ps short again
+# behind chains of four hold buffers with a window of 10 ps (run closure-2).
+set ::eco(recovery_setup_window) 40    ;# ps
+set ::eco(recovery_hold_margin) 14     ;# ps, beyond the 10 ps uncertainty
 
 # SETUP
 set ::eco(setup_margin) 10            ;# ps

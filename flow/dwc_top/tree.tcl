@@ -393,9 +393,21 @@ proc tree_add_trunk {junction target sample master step corner} {
     set more [expr {int(round(($target - $mean) / $step))}]
     puts [format "tree: trunk of %d buffers, registers %.1f ps" $count $mean]
     if {$more <= 0} break
+    # The tool may append a number to the names it is given, so each new
+    # buffer is found as the driver of the junction's input and renamed.
     for {set index 0} {$index < $more} {incr index} {
       insert_buffer -buffer_cell [$master getName] -load_pins [list [$junction getName]/A] \
         -buffer_name clock_trunk_$count -net_name clock_trunk_${count}_net
+      set driver ""
+      foreach iterm [[[$junction findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] getName] ne [$master getName]} {
+        error "tree: no trunk buffer drives the junction after insertion $count"
+      }
+      $driver rename clock_trunk_$count
       incr count
     }
     # The first one inserted sits next to the port.

@@ -212,3 +212,106 @@ proc repair_hold {margin} {
   }
   repair_timing -hold -hold_margin $margin {*}$options
 }
+
+# HOLD BUFFER RECOVERY
+# Hold repair before routing pads the input port paths on estimates, and on
+# global routes some of those chains hold far more than their ends need while
+# they sit on paths that miss setup. Each hold buffer on such a path goes
+# where the worst hold slack behind it, less its own fastest delay, still
+# keeps the margin. Buffers are judged one at a time, each on the timing left
+# by the removals before it.
+proc repair_recover_hold {setup_margin hold_margin} {
+  set names {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+      if {[catch {get_property $point pin} pin]} continue
+      lappend names [get_full_name $pin]
+    }
+  }
+  set buffers {}
+  foreach name [lsort -unique $names] {
+    if {[regexp {^(hold\d+)/Y$} $name -> buffer]} {
+      lappend buffers $buffer
+    }
+  }
+  set removed {}
+  foreach buffer $buffers {
+    set cell [get_cells -quiet $buffer]
+    if {$cell eq ""} continue
+    set input [get_pins $buffer/A]
+    set output [get_pins $buffer/Y]
+    set delay 1e9
+    foreach edge {rise fall} {
+      set delay [expr {min($delay, [get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+    }
+    set slack [get_property $output slack_min]
+    if {$slack - $delay < $hold_margin} continue
+    remove_buffers $buffer
+    lappend removed $buffer
+  }
+  puts [format "HOLD recovery: %d of %d hold buffers on paths within %.0f ps of setup removed" \
+    [llength $removed] [llength $buffers] $setup_margin]
+  return $removed
+}
+
+# LVT RECOVERY
+# Repair to the 1.25 GHz grade takes SLVT past the share that the cell
+# count allows where the slice has setup to spare. SLVT data cells go back
+# to their LVT twins, most slack first, while the worst setup slack through
+# each keeps the margin at every corner; a swap that breaks it is undone.
+# The twins share footprint and pins, so no wire moves.
+proc repair_recover_lvt {margin share} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set count 0
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set name [$master getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    incr count
+    if {![regsub {_ASAP7_75t_SL$} $name _ASAP7_75t_L twin_name]} continue
+    if {[regexp {^(SDF|DFF|ICG)} $name]} continue
+    set outputs [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    if {$outputs eq "" || [sta::is_clock [lindex $outputs 0]]} continue
+    set slack 1e9
+    foreach pin $outputs {
+      set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+    if {$slack < $margin} continue
+    lappend candidates [list $slack [$inst getName] $twin_name]
+  }
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_SL $name] && ![regexp {^(TAPCELL|FILLER|DECAP)} $name] \
+        && [[$inst getMaster] getType] eq "CORE"} {
+      incr slvt
+    }
+  }
+  set swapped 0
+  set undone 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    if {$slvt <= $share * $count} break
+    lassign $candidate slack name twin_name
+    set inst [$block findInst $name]
+    set old [$inst getMaster]
+    $inst swapMaster [$db findMaster $twin_name]
+    set worst 1e9
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+      set worst [expr {min($worst, [get_property $pin slack_max])}]
+    }
+    if {$worst < $margin} {
+      $inst swapMaster $old
+      incr undone
+      continue
+    }
+    incr swapped
+    incr slvt -1
+  }
+  puts [format "eco: %d SLVT cells back to LVT, %d undone, SLVT %d of %d cells (%.1f%%)" \
+    $swapped $undone $slvt $count [expr {100.0 * $slvt / $count}]]
+  return $swapped
+}

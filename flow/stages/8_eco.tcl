@@ -47,6 +47,9 @@ if {$setup < $::eco(eco_setup_margin) || $hold < 0 || $limits_broken || $ports >
   global_route -end_incremental
   repair_report_hold 8_eco [repair_instance_names] $::eco(max_buffer_share)
 }
+if {[info exists ::eco(slvt_share)]} {
+  repair_recover_lvt $::eco(eco_setup_margin) $::eco(slvt_share)
+}
 route_report_violations 8_eco
 
 # REPORTS
