@@ -43,6 +43,13 @@ flat-timing: $(foreach grade,$(GRADES),flat-timing-$(grade))
 flat-timing-%:
 	DWC_GRADE=$* $(PYTHON) scripts/flat_timing.py --build $(BUILD) --work $(BUILD)/checks/flat_timing_$* $(FLAT_SOURCES)
 
+# Near-critical setup paths of the flat design by class, in the grade of
+# DWC_GRADE, for the closure records. CLASS_SLACK sets the window in ps.
+CLASS_SLACK ?= 50
+path-classes:
+	$(PYTHON) scripts/path_classes.py --build $(BUILD) --work $(BUILD)/checks/path_classes_$(DWC_GRADE) \
+	  --slack $(CLASS_SLACK) $(FLAT_SOURCES)
+
 # HAND-OFF DOCUMENTS
 # The slice budget table and the excerpts of the flat reports, written from
 # what clock-report and flat-timing left in BUILD and the sign-off reports.
@@ -57,4 +64,4 @@ checks-test:
 	$(PYTHON) -m pytest -q tests/test_checks.py tests/test_grades.py
 
 .PHONY: check-shares-dwc_slice check-shares-dwc_top spares-check-dwc_slice spares-check-dwc_top spares-check-placed-dwc_slice \
-  clock-report flat-timing handoff-docs checks-test
+  clock-report flat-timing path-classes handoff-docs checks-test

@@ -6,7 +6,9 @@ import sys
 views = os.environ["VIEWS"]
 side, mode, corner = os.environ["SIDE"], os.environ["MODE"], os.environ["CORNER"]
 if side == "model":
-    name = f"dwc_top_{corner}" if mode == "func" else f"dwc_top_{mode}_{corner}"
+    grade = os.environ["DWC_GRADE"]
+    block = "dwc_top" if grade == "1125mhz" else f"dwc_top_{grade}"
+    name = f"{block}_{corner}" if mode == "func" else f"{block}_{mode}_{corner}"
     path = os.path.join(views, f"{name}.lib")
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         print(f"Error: views: {path} is missing or empty")
