@@ -500,6 +500,130 @@ wider fence (``runs/respin_closure.rst``) the engine draws 151.3 mW, 89.5%
 of the base. The slice's SLVT share rose from 14.1% to 23.8% of its cells,
 under the 32% cap.
 
+Speed grades
+------------
+
+Release 1.4 adds a 1.25 GHz grade on the same layouts. Each level is signed
+off at 888 ps, as the requirements state, and at 800 ps with the
+specification's limits ``dwc_slice_1250mhz`` and ``dwc_top_1250mhz``. The
+constraints take the grade as a variable (``DWC_GRADE``), and the layout flow
+works to the 800 ps constraints. Uncertainty, derates, the ring and shift
+clocks and the outside port delays in ps (400, 445 and 440 ps) are the same
+in both grades, since the outside delays are mostly wire. The crossings'
+bound is one core period and the test ports keep 40% of it. Insertion delay,
+skew, the fabric window, hold at FF, the shares and the outlines do not
+depend on the period, so every clock and area target holds as it stands.
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+These are read from release 1.3 (run ``release-8``) and from the first
+layout built to 800 ps with no design change (run ``trial-1``,
+``runs/grade_1250.rst``). All figures are at SS with the derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - at 888 ps
+     - at 800 ps
+     - as read in trial-1
+   * - activation in, after 400 ps outside
+     - 463 ps less setup
+     - 375 ps less setup
+     - 18.8 ps short (``act_tdata`` to the parser's header checks)
+   * - results, after 445 ps outside
+     - 418 ps
+     - 330 ps
+     - 67.0 ps short at the result register's clock gate, 18.8 ps at
+       ``res_tkeep``
+   * - fabric, after 440 ps outside
+     - 423 ps
+     - 335 ps
+     - met, 1.5 ps in hand
+   * - slice ports, outside and inside
+     - 500 and 363 ps
+     - 460 and 315 ps
+     - worst outside 306 ps in, 350 ps out; inside 199 ps in, 188 ps out
+   * - line-buffer read, SRAM clock to output 240 ps and the bank select
+     - 863 ps plus the SRAM lead
+     - 775 ps plus the SRAM lead
+     - not within 50 ps
+   * - descriptor, 5 register stages
+     - one cycle a stage
+     - one cycle a stage
+     - not within 50 ps
+   * - fabric hop, 210 um of M7
+     - one cycle
+     - one cycle
+     - not within 50 ps
+   * - crossings and resets, max delay
+     - 888 ps
+     - 800 ps
+     - 230 ps in hand
+
+The slice's port budget is one set in ps for all four placements and both
+grades. Of the 775 ps that 800 ps leaves after the setup uncertainty, the
+top keeps 460 ps (the distributor's clock to output and the route to the
+slice pin, 306 ps at worst, and the skew between the levels) and the slice
+315 ps (199 ps at worst), so each side has about 110 to 150 ps in hand.
+At 888 ps the same set leaves the slice 403 ps.
+
+The slice is aimed at +8 ps at its own sign-off at 800 ps, because the top's
+check of its timing model reads about 8 ps worse (run ``datapath-1``). Its
+lanes (product pair to bias) and weight store are its critical classes, about
+600 ps of cells in 17 to 22 stages.
+
+Headroom of each level at 800 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - top
+   * - utilization, 54 +/- 1%
+     - 53.3%, about 200 um2 to 55%
+     - no bar
+   * - SLVT share, at most 32%
+     - 23.8%
+     - 8.2%
+   * - hold cells, under 10% of cell area
+     - 6.9%
+     - 9.3%
+   * - static drop, estimate at 1.25 GHz
+     - 0.40% of 1%
+     - about 1.90% of 2%
+
+The static drop scales with power: the same energy in 11% less time, with
+the SRAMs at 1.667 and 3.333 mW. A step that takes the top past 1.95% is
+followed by grid work on M8 and M9, not by a smaller load.
+
+Workload energy keeps release 1.3's bar of 2,378.34 nJ in both grades,
+12.97 nJ above release 1.3's 2,365.37 nJ. The energy per cycle is fixed by
+the layout, and the faster run leaks for 1.5 us less. Every fix is charged
+against that margin; one pipeline stage in every lane (about 1,088 flops)
+would cost about 25 nJ in clock energy alone, so no lane stage is planned.
+
+Fixes
+~~~~~
+
+A path is fixed at its cause. The workload's window is 16,451 cycles and
+gives exactly 31,869 pixels per 1000 cycles, the goal, so no fix may add a
+cycle, and the descriptor's 5 cycles and the fabric's two stages stay.
+
+- The top's input paths end at clock gates whose clock comes early because
+  each gate heads a branch that spans its registers. The result and holding
+  registers of the gather and the parser's header sizes get a gate for each
+  part of the register, beside it, which brings each gate's clock close to
+  its registers'. The tree then no longer takes its insertion from the
+  slowest gate team, so the trunk brings the registers to the aim.
+- Hold repair before routing pads the input port paths on estimates. On
+  global routes, hold buffers that sit on paths within 10 ps of setup are
+  removed where the ends behind them keep 14 ps of hold.
+- The slice needs no change: built to 800 ps it meets setup with room at its
+  own sign-off. Sizing and SLVT stay within the 32% cap.
+
 Test
 ----
 
