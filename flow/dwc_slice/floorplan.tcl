@@ -14,6 +14,13 @@ if {$core_height < $stack_height} {
 }
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {[fp_snap [expr {$::floorplan(aspect) * $die_height - 2 * $margin}] $site] + 2 * $margin}]
+# The outline was fixed at RTL freeze. A netlist synthesized to 800 ps has more
+# cell area and would size a die of 140.94 x 93.96 um, over the outline's 1%
+# (run trial-1), so the frozen outline stands wherever it is given.
+if {[info exists ::floorplan(die)]} {
+  lassign $::floorplan(die) die_width die_height
+  set core_height [expr {$die_height - 2 * $margin}]
+}
 set core_width [expr {$die_width - 2 * $margin}]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \

@@ -7,6 +7,7 @@ set ::block_macro_libs [list [kit_macro_lib fakeram_256x64]]
 set ::floorplan(utilization) 0.54     ;# cells, taps and SRAMs over the core, final database
 set ::floorplan(growth) 1.25          ;# cell area from synthesis to the final database: scan, repair, tree, hold
 set ::floorplan(aspect) 1.5           ;# width over height
+set ::floorplan(die) {139.752 93.150}  ;# um, the outline at RTL freeze
 set ::floorplan(core_margin) 1.08     ;# die edge to core, both axes
 set ::floorplan(sram_gap) 8.0         ;# routing gap in front of each SRAM column
 set ::floorplan(sram_halo_y) 1.08

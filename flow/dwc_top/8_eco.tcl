@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 corners_load 7_route
 source flow/$::block/clock.tcl
 source flow/$::block/eco.tcl
+source flow/$::block/eco_routed.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::kit(dont_use)
 set_routing_layers -signal $::routing(min_layer)-$::routing(max_layer) -clock $::routing(min_layer)-$::routing(max_layer)

@@ -1,0 +1,8 @@
+# Settings of the routed repair alone, so that a change here reruns only the
+# routed stages.
+
+# The flat design read fabric output hold 10.3 ps worse than the top alone,
+# whose routed repair had kept 10 ps, and missed by 0.3 ps at FF on
+# fab_n_data[375] (run closure-5). A margin of 13 ps took the hold cells to
+# 10.4% of the cell area, over the 10% limit (closure-6).
+set ::eco(eco_hold_margin) 11         ;# ps
