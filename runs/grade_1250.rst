@@ -1,0 +1,310 @@
+1.25 GHz grade
+==============
+
+Release 1.4 signs each level off at 800 ps beside 888 ps, on one layout per
+level, built to the 800 ps constraints (plan, Speed grades). This record
+follows the runs from release 1.3's layout read at 800 ps to the layout of
+the release run. Path classes come from ``make path-classes`` (flat design,
+func mode, SS, endpoints within 50 ps of setup), flat timing from ``make
+flat-timing-1250mhz``, both on the flow's own extraction unless a sign-off
+run is named. Every run is in ``runs/runs.csv``.
+
+Release 1.3 at 800 ps
+---------------------
+
+Release 1.3's layouts (run ``release-8``, built to 888 ps) read with the
+800 ps constraints on their sign-off parasitics miss by 74.6 ps over 709
+endpoints. The misses lie in every class that had less than 88 ps in hand
+at 888 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - failing
+     - worst, ps
+   * - ``act_tready`` output, from the parser's register through 8 buffers
+     - 1
+     - -74.6
+   * - parser, from ``act_tuser`` and ``act_tdata``
+     - 57
+     - -65.8
+   * - gather, from ``res_tready``
+     - 32
+     - -63.1
+   * - distributor beat gate, from ``u_parser.act_tready``
+     - 8
+     - -61.3
+   * - lanes (product pair to bias), each slice
+     - 67
+     - -37.9
+   * - weight store, each slice
+     - 24
+     - -32.5
+   * - requantize, each slice
+     - 61
+     - -32.0
+   * - ``res_tdata`` and ``scan_out`` outputs
+     - 3
+     - -11.2
+
+Trial at 800 ps
+---------------
+
+Run ``trial-1`` is the same RTL and flow with the layout built to the
+800 ps constraints: synthesis, scan flops, clock gates, OCV and the
+uncertainties in. At placement (ideal clocks, estimated wires) the classes
+read as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - near
+     - failing
+     - worst, ps
+     - cells, ps
+     - wires, ps
+     - stages
+   * - slice lanes
+     - 56
+     - 0
+     - 36.1
+     - 613.8
+     - 16.3
+     - 20
+   * - slice weight store
+     - 24
+     - 0
+     - 39.6
+     - 621.7
+     - 9.1
+     - 17
+   * - top parser
+     - 1
+     - 0
+     - 39.9
+     - 569.0
+     - 83.7
+     - 19
+   * - top gather
+     - 2
+     - 0
+     - 41.2
+     - 588.1
+     - 51.1
+     - 19
+   * - activation ports
+     - 54
+     - 8
+     - -103.1
+     - 256.4
+     - 165.5
+     - 5
+   * - result ports
+     - 3
+     - 0
+     - 47.0
+     - 166.7
+     - 41.0
+     - 3
+   * - scan ports
+     - 17
+     - 0
+     - 11.9
+     - 284.3
+     - 93.3
+     - 6
+
+The line-buffer read, window, crossbar, scheduler, distributor, slice
+boundary, fabric ports and SRAM inputs had no endpoint within 50 ps. The
+activation misses at placement are wire (``act_tdata`` to the distributor's
+beat register across the west channel), which the repair after the tree
+mends. On the routed layout the picture is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - failing
+     - worst, ps
+     - launch
+     - cells, ps
+     - wires, ps
+     - capture clock, ps
+   * - result ports, ``res_tready`` to the output register's gate
+     - 8
+     - -67.0
+     - 949.6 (445 ps outside)
+     - 106.2
+     - 6.1
+     - 267.1
+   * - activation ports, ``act_tdata`` to the header checks
+     - 10
+     - -18.8
+     - 904.5 (400 ps outside)
+     - 296.9
+     - 10.5
+     - 445.4
+   * - fabric ports
+     - 0
+     - 1.5
+     - 947.6
+     - 237.7
+     - 1.4
+     - 434.9
+   * - top gather, to the holding register's gate
+     - 0
+     - 28.1
+     - 499.5
+     - 352.7
+     - 20.8
+     - 237.2
+   * - slice lanes
+     - 0
+     - 34.6
+     - 500.9
+     - 601.2
+     - 12.9
+     - 428.7
+   * - slice weight store
+     - 0
+     - 43.5
+     - 502.6
+     - 595.0
+     - 5.1
+     - 431.8
+
+The slice built to 800 ps meets its own sign-off timing at once (+38.8 ps
+setup, +11.8 ps hold, ``signoff --only timing``), well past the +8 ps that
+the top's check of its model asks for. Two things of the slice break other
+targets. Repair took SLVT to 32.5% of its cells, over the 32% cap, and the
+larger netlist sized a die of 140.94 x 93.96 um (13,243 um2), over the
+outline's 1% (13,150 um2).
+
+The top misses by 67.0 ps over 18 endpoints, all of them inputs. The
+largest miss is no logic depth: the result register's single clock gate
+heads a branch that spans the east edge, so its clock comes at 267 ps
+against 438 ps at the registers, and ``res_tready`` has 52 ps for port
+buffer, logic and the gate's 47 ps setup. The activation inputs carry
+chains of three hold buffers (45 ps) at their registers that hold repair
+put there on placement estimates, where the routed layout keeps 31 to 38 ps
+of hold at FF without them.
+
+Fixes and their cost
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - fix
+     - area
+     - SLVT
+     - hold
+     - energy
+   * - result and activation gate enables
+     - a gate for each eighth of the gather's output and holding registers
+       and each header size field, beside its registers
+     - 21 ICGx2 more, under 1 um2
+     - none
+     - none
+     - 21 gate clock pins, estimated under 0.2 nJ on the workload
+   * - input paths behind hold chains
+     - hold buffers on paths within 40 ps of setup removed on global
+       routes where 14 ps of hold stays
+     - less
+     - none
+     - fewer hold cells
+     - less
+   * - slice SLVT share
+     - SLVT cells with slack back to LVT on the routed slice, to 29%
+     - none
+     - 32.5% to 29.0%
+     - none
+     - less leakage
+   * - slice outline
+     - the die fixed at the RTL-freeze outline, 139.75 x 93.15 um
+     - utilization from 53.3% to about 54%
+     - none
+     - none
+     - none
+   * - lanes, weight store
+     - none needed
+     - none
+     - none
+     - none
+     - none
+
+No pipeline stage was added, so the workload keeps 16,451 cycles. The
+energy figures above are estimates; no power run was made before the
+release run, because sign-off's top power reads the slice's own run of the
+same grade.
+
+Closure runs
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - top flow, ps
+     - flat at 800 ps, ps
+     - note
+   * - ``trial-1``
+     - none
+     - -61.0
+     - -67.0 (18)
+     - slice SLVT 32.5%, die 13,243 um2
+   * - ``closure-1``
+     - result gate in 4, header sizes in 3, hold recovery within 10 ps
+     - -8.1
+     - -4.8 (6)
+     - fabric flops at 419.0 ps, under the 430 ps window; registers 449 ps
+   * - ``closure-2``
+     - result and holding gates in 8, trunk to 515 ps on the estimate
+     - -60.6
+     - -57.0
+     - fabric 433.8 to 505.5 ps; inputs behind four hold buffers
+   * - ``closure-3``
+     - slice LVT recovery, hold recovery within 40 ps
+     - -6.7
+     - -4.6 (3)
+     - res_tready to g_out_gate[5..7]; slice 29.0% SLVT
+   * - ``closure-4``
+     - ``res_tready`` entered last in the gates' enable
+     - -10.5
+     - -11.2 (20)
+     - parser misses instead; change withdrawn
+   * - ``closure-5``
+     - slice die at the RTL-freeze outline
+     - see the release run
+     - see the release run
+     - the layout of the release run
+
+Splitting the gates brought the result enable from -67.0 ps to about -5 ps.
+With no gate team setting the tree's length any more, the whole tree came
+out about 18 ps shorter in ``closure-1``, so the fabric flops left their
+window. The trunk now brings the registers' estimate to 515 ps and the
+landing after routing trims them back, which put the fabric flops at 434.7
+to 505.1 ps. From there the top's result moved by tens of ps from run to
+run with small changes (``closure-2`` to ``closure-4``), and the best,
+``closure-3``, still missed by 4.6 ps on three of the result gates, whose
+clocks arrive about 40 ps ahead of their registers.
+
+What is open
+------------
+
+- The 1.25 GHz top misses setup by about 5 ps on ``res_tready`` to the
+  result gates. The best period reached is about 805 ps.
+- The locked bench's reset runs fail with the core clock at 800 ps (resets,
+  seeds 1 and 2, and reset_sweep). At 800 ps the bench's minimum core reset
+  is 20.0 ns (4 ``ring_clk``) where it was 20.4 ns (23 ``clk``), and the
+  ring side sees the release about a ring cycle sooner. A write whose frame
+  was arriving when the core reset was asserted then launches after the
+  release and is answered OK, where the interface asks for IN_RESET, because
+  the ring node marks an access as in reset only once it has been launched.
+  The first access after a core reset is answered ERROR; that cause is not
+  found. No RTL change was built or run for either.
+- Power, energy and IR at 1.25 GHz were first read in the release run.
