@@ -42,6 +42,7 @@ module dwc_ring_node
   logic        in_read_wait;      // read for this node not yet sent or refused
   logic        in_launched;
   logic        in_hit;            // core reset seen after the read was sent
+  logic        in_reset_seen;     // core reset seen while the frame arrives
   logic [2:0]  in_status;
 
   logic        frame_start;
@@ -82,7 +83,7 @@ module dwc_ring_node
   );
 
   assign handshake_open = req_toggle != ack_seen;
-  assign refused_status = core_rst_n ? STATUS_RETRY : STATUS_IN_RESET;
+  assign refused_status = (core_rst_n && !in_reset_seen) ? STATUS_RETRY : STATUS_IN_RESET;
 
   // INPUT SIDE
   assign frame_start = ring_in_valid && (in_position == 3'd0);
@@ -93,14 +94,17 @@ module dwc_ring_node
   // this node is not refused.
   assign read_request = ring_in_valid && in_read_wait
                         && (in_position != 3'd0) && (in_position <= 3'(LAST_READ_POSITION));
-  assign read_launch = read_request && handshake_ok && !handshake_open;
+  // An access whose frame was arriving when the core reset came is not
+  // launched, even where the ring side has seen the release by then: it was
+  // in flight when the reset was asserted, so it is answered as in reset.
+  assign read_launch = read_request && handshake_ok && !handshake_open && !in_reset_seen;
   assign read_refused = read_request && !read_launch
-                        && (!core_rst_n || (in_position == 3'(LAST_READ_POSITION)));
+                        && (!core_rst_n || in_reset_seen || (in_position == 3'(LAST_READ_POSITION)));
 
   // A write leaves only once byte 6 has arrived, because a shorter
   // remainder must not be executed.
   assign write_request = frame_end && in_hop_zero && (in_op == OP_WRITE);
-  assign write_launch = write_request && handshake_ok && !handshake_open;
+  assign write_launch = write_request && handshake_ok && !handshake_open && !in_reset_seen;
 
   assign launch = read_launch || write_launch;
 
@@ -120,8 +124,15 @@ module dwc_ring_node
       in_read_wait <= 1'b0;
       in_launched <= 1'b0;
       in_hit <= 1'b0;
+      in_reset_seen <= 1'b0;
       in_status <= STATUS_OK;
     end else begin
+      if (frame_start) begin
+        in_reset_seen <= !core_rst_n;
+      end else if (!core_rst_n) begin
+        in_reset_seen <= 1'b1;
+      end
+
       if (!ring_in_valid || frame_end) begin
         in_position <= '0;
       end else begin
