@@ -432,3 +432,91 @@ runs then forced were worked through in the same way.
        (run ``final-2``), because the mouth had no room for them.
      - Runs ``final-3`` and ``release-8``; the mouth's cell counts in the
        spare check.
+
+Release 1.4 grade
+-----------------
+
+The plan of the 1.25 GHz grade (plan, Speed grades) was worked through
+against release 1.3's state before the layout runs, and the faults that the
+runs then found were worked through in the same way. Rows 16 to 20 are the
+plan's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 35 35
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - 16: A raised energy bar for the grade (2,483.6 nJ) relaxes release
+       1.3's signed-off 2,378.34 nJ, although at one layout the energy per
+       cycle is fixed and the faster run leaks less.
+     - high
+     - The bar stays 2,378.34 nJ in both grades, in the common top
+       configuration; no lane stage was added, and every fix is charged
+       against the 12.97 nJ left.
+     - The energy goal of ``dwc_top`` and ``dwc_top_1250mhz`` in run
+       ``release-9``.
+   * - 17: The throughput goal has no spare cycle, so a register on the
+       parser path that sets the layer gap (``live_beat``) takes the
+       workload from 16,451 to 16,452 cycles and fails 31,869.
+     - high
+     - No fix adds a cycle. The gate splits change no register's timing in
+       cycles, and the parser and gather paths were fixed by gates, hold
+       cells and placement.
+     - Sign-off's bench goal at both levels in both grades (``release-9``);
+       the bench's 31,869 in each RTL commit's message.
+   * - 18: IR at 800 ps was called unchanged, where the same energy in 11%
+       less time is 11% more power (top about 1.90% of 2%).
+     - medium
+     - The plan gives the estimate, and the 1.25 GHz configurations judge
+       IR at the 1.25 GHz SRAM figures; grid work follows any step past
+       1.95%.
+     - The ``ir`` check of ``dwc_slice_1250mhz`` and ``dwc_top_1250mhz`` in
+       ``release-9``.
+   * - 19: A slice that just meets 800 ps fails in the top, whose check of
+       its model reads about 8 ps worse.
+     - high
+     - The slice is aimed at +8 ps at its own sign-off. Built to 800 ps it
+       reads +38.8 ps there (``trial-1``) and keeps its margin after the
+       LVT recovery.
+     - Slice sign-off slack at 800 ps and the top's check of the slice's
+       model in ``release-9``.
+   * - 20: Outside delays scaled with the period would pass the part and
+       miss in the SoC by about 40 ps.
+     - high
+     - The grade's limits and constraints keep 400, 445 and 440 ps, and
+       ``doc/integration.rst`` states them.
+     - Port paths of the 1.25 GHz sign-off at SS and FF and flat timing at
+       800 ps (``release-9``); they are the grade's open misses.
+   * - A clock gate that heads a branch across its registers clocks its
+       enable about 200 ps early, and the result stream's ready input then
+       misses the gate by 67 ps at 800 ps.
+     - high
+     - A gate for each eighth of the gather's output and holding registers
+       and one for each header size field, beside its registers.
+     - ``closure-1`` to ``closure-3`` (runs/grade_1250.rst).
+   * - With no gate team setting the tree's length, the tree comes out
+       shorter and the fabric flops land at 419 ps, under their 430 ps
+       window.
+     - high
+     - The trunk brings the register estimate to 515 ps and the landing
+       trims it back.
+     - Fabric flops at 434.7 to 505.1 ps in ``closure-3``; the clock report
+       of ``release-9``.
+   * - Built to 800 ps the slice holds 32.5% SLVT, over the 32% cap, and its
+       larger netlist sizes a die over the outline's 1%.
+     - high
+     - SLVT cells with slack go back to LVT on the routed slice, down to
+       29%, and the die is the outline fixed at RTL freeze.
+     - Shares and the die area goal of both slice configurations in
+       ``release-9``.
+   * - With the core clock at 800 ps the bench's minimum core reset is
+       20.0 ns in place of 20.4 ns, and the reset runs get OK and ERROR
+       where the interface asks for IN_RESET.
+     - high
+     - Not fixed. The ring node marks an access as in reset only once it
+       has been launched; the ERROR's cause is not found.
+     - Listed as open for both 1.25 GHz configurations (signoff/pending);
+       the bench of ``dwc_slice_1250mhz`` in ``release-9``.

@@ -278,10 +278,20 @@ Closure runs
      - -11.2 (20)
      - parser misses instead; change withdrawn
    * - ``closure-5``
-     - slice die at the RTL-freeze outline
-     - see the release run
-     - see the release run
-     - the layout of the release run
+     - slice die at the RTL-freeze outline, top rebuilt on it
+     - -57.0
+     - -62.9 (103)
+     - slice 54.6%, 29.2% SLVT; flat hold -0.3 ps at FF on ``fab_n_data``
+   * - ``closure-6``
+     - routed hold margin 13 ps
+     - -57.0
+     - -58.7 (93)
+     - hold cells 10.4%, over the limit; withdrawn
+   * - ``closure-7``
+     - routed hold margin 11 ps
+     - -57.0
+     - -62.9 (103)
+     - flat at 888 ps +25.1 ps setup, +0.4 ps hold; the release layout
 
 Splitting the gates brought the result enable from -67.0 ps to about -5 ps.
 With no gate team setting the tree's length any more, the whole tree came
@@ -293,11 +303,25 @@ run with small changes (``closure-2`` to ``closure-4``), and the best,
 ``closure-3``, still missed by 4.6 ps on three of the result gates, whose
 clocks arrive about 40 ps ahead of their registers.
 
+``closure-3``'s slice had a die over the outline, so the slice was built
+again on the frozen outline (``closure-5``). Its smaller core took 2,111
+cells back to LVT and left +27.7 ps at 800 ps, but the top built on it
+missed by 62.9 ps, now at the gather's ``res_tkeep`` registers behind the
+output register's enable logic and hold cells. The flat design also read
+one fabric output 0.3 ps short of hold at FF, 10.3 ps worse than the top
+alone, whose routed repair keeps 10 ps. An 11 ps margin mends it at 9.8%
+hold cells (``closure-7``), where 13 ps took them to 10.4%. ``closure-7`` is
+the layout of the release run; no attempt on its 800 ps misses was left in
+the session.
+
 What is open
 ------------
 
-- The 1.25 GHz top misses setup by about 5 ps on ``res_tready`` to the
-  result gates. The best period reached is about 805 ps.
+- The 1.25 GHz top of the release layout misses setup by 62.9 ps in flat
+  timing, on ``res_tready`` to ``res_tkeep`` and on the activation inputs
+  (103 endpoints), so the period it reaches is about 863 ps. The best
+  layout, ``closure-3`` (4.6 ps short, about 805 ps), had a slice die over
+  the outline.
 - The locked bench's reset runs fail with the core clock at 800 ps (resets,
   seeds 1 and 2, and reset_sweep). At 800 ps the bench's minimum core reset
   is 20.0 ns (4 ``ring_clk``) where it was 20.4 ns (23 ``clk``), and the

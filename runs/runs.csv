@@ -86,3 +86,15 @@ release-7,dwc_slice,signoff,50.4,0.0,,12.3,0,0,3822.8,53.3,make signoff from a c
 release-7,dwc_top,signoff,26.9,0.0,,7.1,0,0,4187.4,65.1,make signoff from a clean checkout of c6d761e; SIGNOFF PASS (28 checks) with the energy goal: 2365.366 nJ (89.5% of base-13); layout identical to final-3; scan checks of both levels stopped on no model for ICGx8DC (2 failed)
 release-8,dwc_slice,signoff,50.4,0.0,,12.3,0,0,3822.8,53.3,make signoff from a clean checkout of e82e4fb; SIGNOFF PASS (27 checks); layouts identical to release-7; 28.568 mW
 release-8,dwc_top,signoff,26.9,0.0,,7.1,0,0,4187.4,65.1,make signoff from a clean checkout of e82e4fb; SIGNOFF PASS (28 checks) with the energy goal 2365.366 nJ (89.5% of base-13) and throughput 31869; every own check passes (0 failed) in 42 min; IR 1.71% top and 0.36% slice; mouth 499 cells placed and 673 final
+r8-800,dwc_top,signoff,-74.6,-10398.7,,,,,,,release-8's layouts read flat at 800 ps on their sign-off parasitics; 709 endpoints fail (lanes -37.9; weight store -32.5; parser -65.8; gather -63.1; act_tready -74.6)
+trial-1,dwc_slice,9_final,34.6,0.0,28.1,11.8,,,,53.3,flow built to 800 ps with no design change; sign-off timing at 800 ps +38.8 setup and +11.8 hold; SLVT 32.5% over the 32% cap; die 13243 um2 over the outline
+trial-1,dwc_top,9_final,-61.0,-216.3,17.0,8.2,,,,64.9,flat at 800 ps -67.0 over 18 endpoints (res_tready to the output register's gate enable; act_tdata to the parser behind hold chains); hold cells 9.3%
+closure-1,dwc_top,9_final,-8.1,-46.1,23.6,9.7,,,,64.9,output gate in 4 and header-size gate in 3; hold recovery within 10 ps; flat -4.8 over 6; fabric flops 419.0 ps under the 430 ps window; hold cells 9.8%
+closure-2,dwc_top,9_final,-60.6,-2362.2,18.3,7.2,,,,,output and holding gates in 8; trunk to 515 ps; fabric 433.8 to 505.5 ps; inputs behind four hold buffers (act -57.0; res -47.0 flat)
+closure-3,dwc_slice,9_final,34.6,0.0,28.1,11.8,,,,53.3,853 SLVT cells back to LVT: 29.0% SLVT
+closure-3,dwc_top,9_final,-6.7,-20.1,20.6,9.1,,,,,hold recovery within 40 ps; flat -4.6 over 3 (res_tready to g_out_gate 5 to 7); fabric 434.7 to 505.1 ps; hold cells 9.4%
+closure-4,dwc_top,9_final,-10.5,-87.3,23.3,8.1,,,,,res_tready last in the output gates' enable; flat -11.2 over 20 (parser); withdrawn
+closure-5,dwc_slice,9_final,27.7,0.0,28.9,13.1,,,,54.6,die at the RTL-freeze outline; 2111 SLVT cells back to LVT: 29.2% SLVT; hold cells 6.5%
+closure-5,dwc_top,9_final,-57.0,-2674.6,23.8,9.6,,,,,top rebuilt on the new slice; flat -62.9 at 800 ps (res_tkeep); flat hold -0.3 at FF on fab_n_data[375]; 1.125 GHz flat setup +25.1
+closure-6,dwc_top,9_final,-57.0,-2680.2,25.0,12.1,,,,,routed hold margin 13 ps: hold cells 10.4% over the 10% limit; withdrawn
+closure-7,dwc_top,9_final,-57.0,-2681.5,23.8,9.6,,,,,routed hold margin 11 ps; flat at 888 ps +25.1 setup and +0.4 hold at FF; at 800 ps -62.9 over 103; hold cells 9.8%; layout of the release run
