@@ -513,10 +513,15 @@ plan's findings.
      - Shares and the die area goal of both slice configurations in
        ``release-9``.
    * - With the core clock at 800 ps the bench's minimum core reset is
-       20.0 ns in place of 20.4 ns, and the reset runs get OK and ERROR
-       where the interface asks for IN_RESET.
+       20.0 ns in place of 20.4 ns, and a write in flight when the core
+       reset is asserted is answered OK, where the interface asks for
+       IN_RESET.
      - high
-     - Not fixed. The ring node marks an access as in reset only once it
-       has been launched; the ERROR's cause is not found.
-     - Listed as open for both 1.25 GHz configurations (signoff/pending);
-       the bench of ``dwc_slice_1250mhz`` in ``release-9``.
+     - The ring node remembers a core reset seen while a frame arrives and
+       answers that access as in reset without launching it. The
+       ``reset_sweep`` run still fails at 800 ps after a ring reset, by one
+       ring cycle between the bench's model and the node, and is listed
+       open for both 1.25 GHz configurations.
+     - The bench of ``dwc_top_1250mhz`` in ``release-9``: ``resets`` (seeds
+       1 and 2) pass at 800 ps, ``reset_sweep`` fails; every run passes at
+       888 ps.

@@ -393,6 +393,31 @@ catches, and its mutants check passes. Sign-off's gatesim
 ran every design run on both netlists of the top with the changes (run
 ``datapath-1``, 24 of 24).
 
+Release 1.4: the 1.25 GHz grade
+-------------------------------
+
+Sign-off runs the same bench in each grade at that grade's core period,
+0.888 ns for ``dwc_top`` and ``dwc_slice`` and 0.8 ns for
+``dwc_top_1250mhz`` and ``dwc_slice_1250mhz``. The bench takes its minimum
+reset length from the clocks, the longer of 4 ``ring_clk`` and 23 ``clk``
+periods, so at 0.8 ns a reset lasts 20.0 ns instead of 20.4 ns and ends on
+a different ring cycle.
+
+At 0.8 ns ``reset_sweep`` showed that a write whose frame was arriving when
+the core reset was asserted could launch after the ring side had seen the
+release, and be answered OK. The ring node now keeps a flag set by any core
+reset it sees while a frame arrives, and refuses that access with
+IN_RESET. With it ``resets`` (seeds 1 and 2) pass at 0.8 ns, and the bench,
+coverage (100% of lines and branches) and the top's mutant draw (30 of 30,
+20 of 20) pass at 0.888 ns.
+
+``reset_sweep`` still fails at 0.8 ns after a ring reset: a byte that
+enters five ring cycles after the release does not leave, where the bench's
+model expects it to. The node's ring reset synchronizer and the bench's
+count of release edges differ by one cycle there. This run is open for the
+1.25 GHz configurations, and with it their coverage, mutant and gate-level
+checks, which run the same bench.
+
 Not covered
 -----------
 

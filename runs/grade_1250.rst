@@ -291,7 +291,13 @@ Closure runs
      - routed hold margin 11 ps
      - -57.0
      - -62.9 (103)
-     - flat at 888 ps +25.1 ps setup, +0.4 ps hold; the release layout
+     - flat at 888 ps +25.1 ps setup, +0.4 ps hold
+   * - ``closure-8``
+     - ring node's in-flight fix (below)
+     - -33.4
+     - -41.8 (96)
+     - flat at 888 ps +46.2 ps setup, +5.7 ps hold at FF; hold cells 9.8%;
+       fabric 434.9 to 504.6 ps; the release layout
 
 Splitting the gates brought the result enable from -67.0 ps to about -5 ps.
 With no gate team setting the tree's length any more, the whole tree came
@@ -310,25 +316,40 @@ missed by 62.9 ps, now at the gather's ``res_tkeep`` registers behind the
 output register's enable logic and hold cells. The flat design also read
 one fabric output 0.3 ps short of hold at FF, 10.3 ps worse than the top
 alone, whose routed repair keeps 10 ps. An 11 ps margin mends it at 9.8%
-hold cells (``closure-7``), where 13 ps took them to 10.4%. ``closure-7`` is
-the layout of the release run; no attempt on its 800 ps misses was left in
-the session.
+hold cells (``closure-7``), where 13 ps took them to 10.4%. The ring
+node's fix below moved the top's placement again (``closure-8``): 41.8 ps
+short at 800 ps, on ``act_tuser`` to the parser's header registers and
+``res_tready`` to the gather's output sideband, with more margin than
+``closure-7`` at 888 ps. ``closure-8`` is the layout of the release run.
+
+Resets at 800 ps
+----------------
+
+The first 1.25 GHz sign-off of the slice (on ``closure-3``) failed the
+locked bench's reset runs with the core clock at 800 ps. The bench's
+minimum core reset is the longer of 4 ``ring_clk`` and 23 ``clk`` periods,
+20.0 ns at 800 ps against 20.4 ns at 888 ps, so the ring side sees the
+release about a ring cycle sooner. In ``reset_sweep`` a write whose frame
+was arriving when the core reset was asserted (offset 0) then launched at
+the frame's end and was answered OK, where the interface asks for IN_RESET
+for an access in flight when the reset is asserted. The ring node marked an
+access as in reset only once launched. It now also remembers a core reset
+seen while the frame arrives and answers such an access as in reset without
+launching it. That also cleared the ``resets`` runs, whose first access
+after a core reset had read ERROR in sign-off's simulator (the team's
+simulator passed them before the fix).
+
+One run still fails at 800 ps: ``reset_sweep`` after a ring reset of
+20.0 ns, where the bench's model and the node disagree by one ring cycle on
+when bytes pass again (a byte entering at ring cycle 1535 does not leave).
+It was not traced further; every run passes at 888 ps.
 
 What is open
 ------------
 
-- The 1.25 GHz top of the release layout misses setup by 62.9 ps in flat
-  timing, on ``res_tready`` to ``res_tkeep`` and on the activation inputs
-  (103 endpoints), so the period it reaches is about 863 ps. The best
-  layout, ``closure-3`` (4.6 ps short, about 805 ps), had a slice die over
-  the outline.
-- The locked bench's reset runs fail with the core clock at 800 ps (resets,
-  seeds 1 and 2, and reset_sweep). At 800 ps the bench's minimum core reset
-  is 20.0 ns (4 ``ring_clk``) where it was 20.4 ns (23 ``clk``), and the
-  ring side sees the release about a ring cycle sooner. A write whose frame
-  was arriving when the core reset was asserted then launches after the
-  release and is answered OK, where the interface asks for IN_RESET, because
-  the ring node marks an access as in reset only once it has been launched.
-  The first access after a core reset is answered ERROR; that cause is not
-  found. No RTL change was built or run for either.
+- The 1.25 GHz top of the release layout misses setup by 41.8 ps in flat
+  timing (96 endpoints), on the activation and result inputs, so the period
+  it reaches is about 842 ps. The best layout, ``closure-3`` (4.6 ps short,
+  about 805 ps), had a slice die over the outline.
+- ``reset_sweep`` fails at 800 ps after a ring reset, as above.
 - Power, energy and IR at 1.25 GHz were first read in the release run.

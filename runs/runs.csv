@@ -98,3 +98,4 @@ closure-5,dwc_slice,9_final,27.7,0.0,28.9,13.1,,,,54.6,die at the RTL-freeze out
 closure-5,dwc_top,9_final,-57.0,-2674.6,23.8,9.6,,,,,top rebuilt on the new slice; flat -62.9 at 800 ps (res_tkeep); flat hold -0.3 at FF on fab_n_data[375]; 1.125 GHz flat setup +25.1
 closure-6,dwc_top,9_final,-57.0,-2680.2,25.0,12.1,,,,,routed hold margin 13 ps: hold cells 10.4% over the 10% limit; withdrawn
 closure-7,dwc_top,9_final,-57.0,-2681.5,23.8,9.6,,,,,routed hold margin 11 ps; flat at 888 ps +25.1 setup and +0.4 hold at FF; at 800 ps -62.9 over 103; hold cells 9.8%; layout of the release run
+closure-8,dwc_top,9_final,-33.4,-741.4,19.0,10.3,,,,,ring node in-flight fix; flat at 888 ps +46.2 setup and +5.7 hold at FF; at 800 ps -41.8 over 96 (act_tuser to the parser; res_tready to the gather sideband); hold cells 9.8%; fabric 434.9 to 504.6 ps; layout of the release run
