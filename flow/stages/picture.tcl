@@ -2,6 +2,8 @@ source flow/lib/common.tcl
 set ::block [flow_env BLOCK]
 set ::build_dir [file dirname [flow_env DEF]]
 set ::platform_dir [flow_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+# The block's settings name the grade's views; a picture needs only the LEFs.
+set ::grade [flow_env DWC_GRADE 1250mhz]
 source flow/lib/kit.tcl
 source flow/$::block/setup.tcl
 
