@@ -347,9 +347,31 @@ It was not traced further; every run passes at 888 ps.
 What is open
 ------------
 
-- The 1.25 GHz top of the release layout misses setup by 41.8 ps in flat
-  timing (96 endpoints), on the activation and result inputs, so the period
-  it reaches is about 842 ps. The best layout, ``closure-3`` (4.6 ps short,
+- The 1.25 GHz top of the release layout misses setup by 24.9 ps at its
+  own sign-off and by 33.7 ps in flat timing on the sign-off parasitics (86
+  endpoints), on the activation and result inputs, so the period it
+  reaches is about 834 ps (run ``release-9``). The best layout, ``closure-3`` (4.6 ps short,
   about 805 ps), had a slice die over the outline.
 - ``reset_sweep`` fails at 800 ps after a ring reset, as above.
-- Power, energy and IR at 1.25 GHz were first read in the release run.
+- The workload energy of the layout built to 800 ps is 2,415.8 nJ at
+  888 ps and 2,414.3 nJ at 800 ps (``release-9``), 1.6% over release 1.3's
+  bar of 2,378.34 nJ. Each slice draws 29.112 mW at 888 ps against
+  28.568 mW in release 1.3, for 4% more cell area and 29% SLVT, and the
+  top's own share rose about 1 mW. The estimate above, which counted only
+  the gates, missed the cost of building the slices to 800 ps. No energy
+  step was run. IR is 1.74% at 888 ps and 1.93% at 800 ps at the top, under
+  the 1.95% that would have called for grid work, and 0.42% in the slice.
+
+Release run
+-----------
+
+``release-9`` (``make signoff`` from a clean checkout of ``bb7ac76``, 88
+minutes) gave SIGNOFF PASS for ``dwc_slice`` and SIGNOFF OPEN for the
+other three configurations, every open item on the pending list::
+
+    SIGNOFF PASS dwc_slice: 28 passed
+    SIGNOFF OPEN dwc_slice_1250mhz (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF OPEN dwc_top (not signed off): 28 passed; open: goals
+    SIGNOFF OPEN dwc_top_1250mhz (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, slack, levels, goals
+
+The project's checks ended with 1 failed, the flat timing at 800 ps.

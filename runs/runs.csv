@@ -99,3 +99,7 @@ closure-5,dwc_top,9_final,-57.0,-2674.6,23.8,9.6,,,,,top rebuilt on the new slic
 closure-6,dwc_top,9_final,-57.0,-2680.2,25.0,12.1,,,,,routed hold margin 13 ps: hold cells 10.4% over the 10% limit; withdrawn
 closure-7,dwc_top,9_final,-57.0,-2681.5,23.8,9.6,,,,,routed hold margin 11 ps; flat at 888 ps +25.1 setup and +0.4 hold at FF; at 800 ps -62.9 over 103; hold cells 9.8%; layout of the release run
 closure-8,dwc_top,9_final,-33.4,-741.4,19.0,10.3,,,,,ring node in-flight fix; flat at 888 ps +46.2 setup and +5.7 hold at FF; at 800 ps -41.8 over 96 (act_tuser to the parser; res_tready to the gather sideband); hold cells 9.8%; fabric 434.9 to 504.6 ps; layout of the release run
+release-9,dwc_slice,signoff,125.1,0.0,,12.6,0,0,3993.4,54.6,make signoff from a clean checkout of bb7ac76 beside the lock; SIGNOFF PASS (28 checks) at 888 ps; 29.112 mW; IR 0.38%
+release-9,dwc_slice_1250mhz,signoff,37.1,0.0,,12.6,0,0,3993.4,54.6,same layout at 800 ps; SIGNOFF OPEN (bench; coverage; mutants; gatesim on reset_sweep after a ring reset); 32.179 mW; IR 0.42%
+release-9,dwc_top,signoff,63.1,0.0,,5.5,0,0,4008.7,64.9,SIGNOFF OPEN on the energy goal: 2415.8 nJ against 2378.34 (154.50 mW; 4.61 pJ per pixel); every other check passes; IR 1.74%; flat +54.3 setup and +5.5 hold; skew 79.3 ps derated
+release-9,dwc_top_1250mhz,signoff,-24.9,,,5.5,0,0,4008.7,64.9,SIGNOFF OPEN: setup -24.9 (flat -33.7 over 86); bench; coverage; mutants; gatesim; levels; energy 2414.3 nJ (170.85 mW); IR 1.93%; own checks 1 failed (flat-timing-1250mhz; listed)

@@ -2,35 +2,67 @@ name,figure,value
 dwc_slice,bench_pixels_per_kcycle,31869
 dwc_slice,bench_pixels_per_kcycle_w16,31148
 dwc_slice,bench_pixels_per_kcycle_w8,21671
-dwc_slice,cell_area_um2,3822.85
+dwc_slice,cell_area_um2,3993.36
 dwc_slice,core_area_um2,12519.5
 dwc_slice,die_area_um2,13017.9
 dwc_slice,excepted_endpoints,0
 dwc_slice,exceptions,5
-dwc_slice,hold_slack_ns,0.012253
+dwc_slice,hold_slack_ns,0.012629
 dwc_slice,period_ns,0.888
-dwc_slice,power_mw,28.5685
-dwc_slice,setup_slack_ns,0.05036
-dwc_slice,synth_cells,20112
+dwc_slice,power_mw,29.1115
+dwc_slice,setup_slack_ns,0.125099
+dwc_slice,synth_cells,21344
 dwc_slice,timed_endpoints,12376
-dwc_slice,wire_length_um,148684
+dwc_slice,wire_length_um,152698
+dwc_slice_1250mhz,bench_pixels_per_kcycle,31869
+dwc_slice_1250mhz,bench_pixels_per_kcycle_w16,31148
+dwc_slice_1250mhz,bench_pixels_per_kcycle_w8,21671
+dwc_slice_1250mhz,cell_area_um2,3993.36
+dwc_slice_1250mhz,core_area_um2,12519.5
+dwc_slice_1250mhz,die_area_um2,13017.9
+dwc_slice_1250mhz,excepted_endpoints,0
+dwc_slice_1250mhz,exceptions,5
+dwc_slice_1250mhz,hold_slack_ns,0.012629
+dwc_slice_1250mhz,period_ns,0.8
+dwc_slice_1250mhz,power_mw,32.1787
+dwc_slice_1250mhz,setup_slack_ns,0.037099
+dwc_slice_1250mhz,synth_cells,21344
+dwc_slice_1250mhz,timed_endpoints,12376
+dwc_slice_1250mhz,wire_length_um,152698
 dwc_top,bench_pixels_per_kcycle,31869
 dwc_top,bench_pixels_per_kcycle_w16,31148
 dwc_top,bench_pixels_per_kcycle_w8,21671
-dwc_top,cell_area_um2,4187.39
+dwc_top,cell_area_um2,4072.18
 dwc_top,core_area_um2,95895.1
 dwc_top,die_area_um2,97319.9
-dwc_top,energy_per_pixel_pj,4.51158
+dwc_top,energy_per_pixel_pj,4.60773
 dwc_top,excepted_endpoints,480
 dwc_top,exceptions,17
-dwc_top,hold_slack_ns,0.007145
+dwc_top,hold_slack_ns,0.005527
 dwc_top,max_delays_ns,0.888
 dwc_top,period_ns,0.888
-dwc_top,power_mw,151.273
-dwc_top,setup_slack_ns,0.026867
-dwc_top,synth_cells,13352
-dwc_top,timed_endpoints,19003
-dwc_top,wire_length_um,581151
+dwc_top,power_mw,154.497
+dwc_top,setup_slack_ns,0.063109
+dwc_top,synth_cells,13363
+dwc_top,timed_endpoints,19038
+dwc_top,wire_length_um,574579
+dwc_top_1250mhz,bench_pixels_per_kcycle,31869
+dwc_top_1250mhz,bench_pixels_per_kcycle_w16,31148
+dwc_top_1250mhz,bench_pixels_per_kcycle_w8,21671
+dwc_top_1250mhz,cell_area_um2,4072.18
+dwc_top_1250mhz,core_area_um2,95895.1
+dwc_top_1250mhz,die_area_um2,97319.9
+dwc_top_1250mhz,energy_per_pixel_pj,4.60499
+dwc_top_1250mhz,excepted_endpoints,480
+dwc_top_1250mhz,exceptions,17
+dwc_top_1250mhz,hold_slack_ns,0.005527
+dwc_top_1250mhz,max_delays_ns,0.8
+dwc_top_1250mhz,period_ns,0.8
+dwc_top_1250mhz,power_mw,170.85
+dwc_top_1250mhz,setup_slack_ns,-0.024891
+dwc_top_1250mhz,synth_cells,13363
+dwc_top_1250mhz,timed_endpoints,19038
+dwc_top_1250mhz,wire_length_um,574579
 dwc_top_eco,bench_pixels_per_kcycle,31869
 dwc_top_eco,bench_pixels_per_kcycle_w16,31148
 dwc_top_eco,bench_pixels_per_kcycle_w8,21671
