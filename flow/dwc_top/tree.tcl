@@ -88,6 +88,71 @@ proc tree_group_sinks {net cell_width bands} {
   return $groups
 }
 
+# Clock gates of one kind (the same name but for indices) that sit close
+# together share one tap and chain, because a chain padded to the slowest tap
+# costs about as much power as the registers behind a small gate. Gates
+# within distance um of a group's first gate join it. A gate in keep, or one
+# whose registers spread wider than reach, stays alone.
+proc tree_cluster_gates {groups distance reach keep} {
+  set loose {}
+  set merged [dict create]
+  dict for {name iterms} $groups {
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $keep \
+        || [tree_gate_reach $inst] > $reach} {
+      dict set merged $name $iterms
+      continue
+    }
+    lassign [[lindex $iterms 0] getAvgXY] ok x y
+    lappend loose [list $y $x $name $iterms [regsub -all {\\?\[\d+\\?\]} [$inst getName] ""]]
+  }
+  set limit [tree_um $distance]
+  set clusters {}
+  foreach entry [lsort -integer -index 0 $loose] {
+    lassign $entry y x name iterms kind
+    set joined 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index] seed_x seed_y seed_name members seed_kind
+      if {$kind eq $seed_kind && abs($x - $seed_x) + abs($y - $seed_y) <= $limit} {
+        lset clusters $index [list $seed_x $seed_y $seed_name [concat $members $iterms] $kind]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend clusters [list $x $y $name $iterms $kind]
+    }
+  }
+  foreach cluster $clusters {
+    lassign $cluster x y name members
+    dict set merged $name $members
+    if {[llength $members] > 1} {
+      puts "tree: $name taps [llength $members] clock gates: [lmap iterm $members { [$iterm getInst] getName }]"
+    }
+  }
+  return $merged
+}
+
+# The extra aim in ps of a tap whose registers, or clock gates, mostly match
+# a pattern of ::clock(late_registers), else 0.
+proc tree_tap_skew {names} {
+  if {![info exists ::clock(late_registers)] || ![llength $names]} {
+    return 0.0
+  }
+  foreach {pattern skew} $::clock(late_registers) {
+    set hits 0
+    foreach name $names {
+      if {[regexp $pattern $name]} {
+        incr hits
+      }
+    }
+    if {2 * $hits > [llength $names]} {
+      return $skew
+    }
+  }
+  return 0.0
+}
+
 # Register clock pins behind a group's pins, through clock gates, as STA
 # pins, at most count of them spread over the group.
 proc tree_sample {iterms count} {
