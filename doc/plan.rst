@@ -599,6 +599,47 @@ The static drop scales with power: the same energy in 11% less time, with
 the SRAMs at 1.667 and 3.333 mW. A step that takes the top past 1.95% is
 followed by grid work on M8 and M9, not by a smaller load.
 
+Useful skew at 800 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The stream inputs count their outside delay from the mean register arrival,
+and the taps of the registers that capture them landed up to 73 ps ahead of
+that arrival in the release-9 layout. Those paths then missed 800 ps by up to
+33.7 ps in flat timing, while the paths launched from the same taps had 54 to
+93 ps to spare. These taps therefore aim later than the registers' target by
+a fixed amount, set in the top's clock settings and kept by the landing after
+routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - taps whose registers or gates are mostly
+     - aim
+     - worst capture / launch slack before, ps (release-9, flat, SS)
+   * - the parser (header registers, checks, size-field gates)
+     - +40 ps
+     - -33.7 / +54.2
+   * - the gather's result sideband (``res_tkeep``, ``res_tlast``, ranks)
+     - +40 ps
+     - -32.1 / +92.9
+   * - the gather's result register gates
+     - +25 ps
+     - -18.4 at the gate enable / +61.3
+   * - the distributor's beat gate
+     - +25 ps
+     - -17.9 / +80.8
+
+The late taps stay inside every clock target: they sit between the top's
+earliest taps and the slices' flops, so the derated skew and the insertion
+do not grow. Fabric taps keep their window and take no skew. The inputs'
+hold needs grow by the same amounts, which the hold repair covers at the
+ports.
+
+Clock gates of one kind that sit within 40 um of each other share one tap
+and chain. The gather's sixteen result and holding gates had a padded chain
+each, about 1.7 mW at 888 ps (release-9), which the energy bar does not
+leave.
+
 Workload energy keeps release 1.3's bar of 2,378.34 nJ in both grades,
 12.97 nJ above release 1.3's 2,365.37 nJ. The energy per cycle is fixed by
 the layout, and the faster run leaks for 1.5 us less. Every fix is charged

@@ -342,7 +342,59 @@ simulator passed them before the fix).
 One run still fails at 800 ps: ``reset_sweep`` after a ring reset of
 20.0 ns, where the bench's model and the node disagree by one ring cycle on
 when bytes pass again (a byte entering at ring cycle 1535 does not leave).
-It was not traced further; every run passes at 888 ps.
+The same disagreement fails ``resets`` at ring cycle 120 on the netlists and
+in the RTL as the mutant check reads it.
+
+Run ``ring-1`` traced both to the locked testbench. At 800 ps its minimum
+reset is exactly 20.000 ns, four ``ring_clk`` periods, so a reset that starts
+on a ring edge also ends on one, and the simulator orders a pin change and a
+clock edge of the same instant:
+
+- In ``reset_sweep`` at offset 0 the ring reset is asserted after the edge of
+  cycle 1535 is sampled and released before the edge of cycle 1539 is, so
+  the node sees it on three edges (1536 to 1538) where the bench's model
+  counts four. The node clears its pipeline, and the write header that
+  entered at cycle 1535 is lost with its frame, as the interface asks. The
+  bench stops ignoring bytes one cycle too early and expects that header to
+  leave as a response at cycle 1543.
+- In ``resets`` the first access byte is driven at the instant the core reset
+  ends. The netlists and the RTL as the mutant check reads it take the byte
+  one ring cycle after the bench logs it, so the answer comes a cycle late.
+
+We built the locked bench with sign-off's simulator on the unchanged RTL at
+four clock periods:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core period
+     - minimum reset
+     - ``reset_sweep`` (RTL)
+     - ``resets`` (RTL as the mutant check reads it)
+   * - 0.80 ns
+     - 20.000 ns
+     - fails, ring cycle 1543
+     - fails, ring cycle 120
+   * - 0.86 ns
+     - 20.000 ns
+     - fails, ring cycle 1543
+     - fails, ring cycle 120
+   * - 0.87 ns
+     - 20.010 ns
+     - passes
+     - passes
+   * - 0.888 ns
+     - 20.424 ns
+     - passes
+     - passes
+
+A reset 10 ps off the ring edges is enough. Passing at 800 ps would need the
+node to deliver, rewritten, the header of a frame that lost bytes in the
+reset, which the interface forbids, so no RTL change was made. The bench is
+locked, and the eight bench, coverage, mutant and gate-level items of the
+1.25 GHz configurations stay open with this cause. The builds were scratch
+builds outside the repository, and gate-level simulation was not run in
+``ring-1``.
 
 What is open
 ------------
@@ -352,7 +404,8 @@ What is open
   endpoints), on the activation and result inputs, so the period it
   reaches is about 834 ps (run ``release-9``). The best layout, ``closure-3`` (4.6 ps short,
   about 805 ps), had a slice die over the outline.
-- ``reset_sweep`` fails at 800 ps after a ring reset, as above.
+- The locked testbench's reset runs fail at 800 ps from a race of its own
+  (run ``ring-1``), as above.
 - The workload energy of the layout built to 800 ps is 2,415.8 nJ at
   888 ps and 2,414.3 nJ at 800 ps (``release-9``), 1.6% over release 1.3's
   bar of 2,378.34 nJ. Each slice draws 29.112 mW at 888 ps against

@@ -103,3 +103,10 @@ release-9,dwc_slice,signoff,125.1,0.0,,12.6,0,0,3993.4,54.6,make signoff from a 
 release-9,dwc_slice_1250mhz,signoff,37.1,0.0,,12.6,0,0,3993.4,54.6,same layout at 800 ps; SIGNOFF OPEN (bench; coverage; mutants; gatesim on reset_sweep after a ring reset); 32.179 mW; IR 0.42%
 release-9,dwc_top,signoff,63.1,0.0,,5.5,0,0,4008.7,64.9,SIGNOFF OPEN on the energy goal: 2415.8 nJ against 2378.34 (154.50 mW; 4.61 pJ per pixel); every other check passes; IR 1.74%; flat +54.3 setup and +5.5 hold; skew 79.3 ps derated
 release-9,dwc_top_1250mhz,signoff,-24.9,,,5.5,0,0,4008.7,64.9,SIGNOFF OPEN: setup -24.9 (flat -33.7 over 86); bench; coverage; mutants; gatesim; levels; energy 2414.3 nJ (170.85 mW); IR 1.93%; own checks 1 failed (flat-timing-1250mhz; listed)
+closure-9,dwc_slice,8_eco,13.5,0.0,28.9,13.1,0,0,3993.4,54.6,SLVT back to LVT down to 20% at a 15 ps margin (29.0% before); 28.984 mW at 888 ps (sign-off power check alone)
+closure-9,dwc_top,9_final,4.1,0.0,21.5,6.8,,,,,clock gates of one kind within 30 um share a tap (61 to 52 taps); taps capturing the stream inputs aim later (parser and result sideband +40 ps; result and beat gates +25 ps); flat at 800 ps on the flow's parasitics -1.7 ps on one slice path (requantize product); hold cells 8.8%
+closure-10,dwc_slice,8_eco,18.2,0.0,28.9,13.1,0,0,3993.4,54.6,LVT recovery margin 20 ps; SLVT 20.0%; 28.985 mW at 888 ps
+closure-10,dwc_top,9_final,12.5,0.0,22.2,9.5,,,,,gates share a tap within 40 um (49 taps); flat at 800 ps on the flow's parasitics +2.3 ps setup at SS and +1.9 ps hold at FF; hold cells 8.6%; top's own power 37.605 mW at 888 ps; estimated workload energy 2400.9 nJ
+closure-11a,dwc_top,9_final,3.0,0.0,22.5,11.0,,,,,setup repair on global routes by sizing only: 1102 fewer buffers; top's own power 37.097 mW; flat at 800 ps -6.5 ps over 4 (parser); not taken
+closure-11b,dwc_top,8_eco,4.1,0.0,22.4,6.1,,,,,setup repair on global routes ends at -20 ps: top's own power 36.851 mW; flat at 800 ps -5.2 ps over 5; not taken
+closure-11c,dwc_slice,8_eco,8.3,0.0,28.9,13.1,0,0,,54.6,SLVT to 12% (and 7.5 ps at 7.7% with every cell that kept 20 ps on its own); not taken
