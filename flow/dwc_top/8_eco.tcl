@@ -2,7 +2,6 @@ source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/lib/repair.tcl
 source flow/lib/route.tcl
-source flow/dwc_top/tree.tcl
 flow_start
 set ::clock_tree_built 1
 corners_load 7_route
@@ -59,36 +58,13 @@ proc land_window {pins} {
   return [list $early $late [expr {$sum / [llength $pins]}]]
 }
 
-# The clock gates that a tap drives, else its registers, by name.
-proc land_names {tap} {
-  set gates {}
-  set registers {}
-  foreach pin [land_sinks $tap] {
-    lappend registers [get_full_name [$pin instance]]
-  }
-  set pending [list $tap]
-  while {[llength $pending]} {
-    set cell [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      set load [$pin instance]
-      switch -regexp [get_property $load ref_name] {
-        {^ICG} { lappend gates [get_full_name $load] }
-        {^BUF} { lappend pending $load }
-      }
-    }
-  }
-  return [expr {[llength $gates] ? $gates : $registers}]
-}
-
 # Shift in ps that lands the tap, negative where it is late. A team's shift
-# is that of its earliest tap. A tap with useful skew aims that much later.
-proc land_shift {kind pins {skew 0.0}} {
+# is that of its earliest tap.
+proc land_shift {kind pins} {
   if {$kind eq "team"} {
     set shift 1e9
     foreach part $pins {
-      set shift [expr {min($shift, [land_shift register $part $skew])}]
+      set shift [expr {min($shift, [land_shift register $part])}]
     }
     return $shift
   }
@@ -102,7 +78,7 @@ proc land_shift {kind pins {skew 0.0}} {
       return [expr {$::clock(slice_port_aim) - $::clock(slice_port_inside) - ($early + $late) / 2.0}]
     }
     default {
-      return [expr {$::clock(flop_target) + $skew - $mean}]
+      return [expr {$::clock(flop_target) - $mean}]
     }
   }
 }
@@ -129,8 +105,8 @@ proc land_swap {name} {
   return {}
 }
 
-proc land_tap {name kind pins {skew 0.0}} {
-  set shift [land_shift $kind $pins $skew]
+proc land_tap {name kind pins} {
+  set shift [land_shift $kind $pins]
   set first $shift
   set count 0
   while {$shift < 0 && $count < $::clock(land_rounds)} {
@@ -138,7 +114,7 @@ proc land_tap {name kind pins {skew 0.0}} {
     if {$undo eq ""} break
     incr count
     set before $shift
-    set shift [land_shift $kind $pins $skew]
+    set shift [land_shift $kind $pins]
     if {$shift > -$before} {
       # Overshot: the last swap is undone where the tap was nearer before.
       lassign $undo inst old
@@ -148,7 +124,7 @@ proc land_tap {name kind pins {skew 0.0}} {
       break
     }
   }
-  puts [format "land: %s %s, skew %+.0f, %d swaps, shift %+.1f to %+.1f ps" $name $kind $skew $count $first $shift]
+  puts [format "land: %s %s, %d swaps, shift %+.1f to %+.1f ps" $name $kind $count $first $shift]
   return $count
 }
 
@@ -189,7 +165,7 @@ foreach tap [get_cells -quiet *_tap] {
   if {[llength $fabric]} {
     dict set land_taps $name [list fabric $fabric]
   } else {
-    dict set land_taps $name [list register $sinks [tree_tap_skew [land_names $tap]]]
+    dict set land_taps $name [list register $sinks]
   }
   if {[regexp {^(gate_\d+)_region_} $name -> team]} {
     dict lappend land_teams $team $sinks
@@ -198,9 +174,8 @@ foreach tap [get_cells -quiet *_tap] {
 dict set land_taps slices [list port [get_pins -of_objects [get_nets slices_tap_net] -filter "direction == input"]]
 set swaps 0
 dict for {team parts} $land_teams {
-  set skew [lindex [dict get $land_taps $team] 2]
   dict unset land_taps $team
-  incr swaps [land_tap $team team $parts $skew]
+  incr swaps [land_tap $team team $parts]
 }
 dict for {name entry} $land_taps {
   incr swaps [land_tap $name {*}$entry]
@@ -250,10 +225,6 @@ if {[info commands pnr_repair_routed] ne ""} {
 repair_report_hold 8_eco $before $::eco(max_buffer_share)
 lassign [repair_worst_slacks] setup hold
 puts [format "eco: setup %.1f ps, hold %.1f ps after repair" $setup $hold]
-
-# LVT RECOVERY
-# SLVT data cells with slack go back to their LVT twins, as in the slice.
-repair_recover_lvt $::eco(lvt_margin) $::eco(slvt_share)
 global_connect
 
 # REPORTS
