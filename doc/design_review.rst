@@ -519,9 +519,29 @@ plan's findings.
      - high
      - The ring node remembers a core reset seen while a frame arrives and
        answers that access as in reset without launching it. The
-       ``reset_sweep`` run still fails at 800 ps after a ring reset, by one
-       ring cycle between the bench's model and the node, and is listed
-       open for both 1.25 GHz configurations.
+       ``reset_sweep`` run still fails at 800 ps after a ring reset, on a
+       race in the locked bench: its reset is exactly four ring periods and
+       ends on a ring edge. It is listed open for both 1.25 GHz
+       configurations.
      - The bench of ``dwc_top_1250mhz`` in ``release-9``: ``resets`` (seeds
        1 and 2) pass at 800 ps, ``reset_sweep`` fails; every run passes at
-       888 ps.
+       888 ps. Run ``ring-1``: the unchanged RTL passes both runs at
+       0.87 ns and fails at 0.86 ns.
+   * - Useful skew on the taps that capture the stream inputs moves port
+       registers away from the mean arrival that the port budgets count
+       from, and widens the core skew.
+     - high
+     - Not in the release flow. Aimed 40 ps late, the taps broke sign-off's
+       port-register bound (50.6 ps against 5% of the period) and the 100 ps
+       derated skew (119.8 ps). The plan bounds any later use at about
+       25 ps.
+     - ``release-10`` (sign-off clocks item and the clock report);
+       ``closure-13`` (+25 ps: sign-off's clocks item passes in both
+       grades).
+   * - Each of the gather's sixteen split gates has a chain padded to the
+       slowest tap, about 1.7 mW at 888 ps.
+     - medium
+     - Gates of one kind within 40 um sharing a tap took the gate chains
+       from 3.15 to 2.08 mW, but that tree also failed the slice port and
+       SRAM lead targets, so it is not in the release flow.
+     - Power check of ``closure-10``; clock report of ``release-10``.

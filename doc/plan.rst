@@ -604,41 +604,27 @@ Useful skew at 800 ps
 
 The stream inputs count their outside delay from the mean register arrival,
 and the taps of the registers that capture them landed up to 73 ps ahead of
-that arrival in the release-9 layout. Those paths then missed 800 ps by up to
+that arrival in the release-9 layout. Those paths missed 800 ps by up to
 33.7 ps in flat timing, while the paths launched from the same taps had 54 to
-93 ps to spare. These taps therefore aim later than the registers' target by
-a fixed amount, set in the top's clock settings and kept by the landing after
-routing:
+93 ps to spare (parser header -33.7 / +54.2 ps, result sideband
+-32.1 / +92.9 ps, beat registers -17.9 / +80.8 ps, result gate enables
+-18.4 / +61.3 ps).
 
-.. list-table::
-   :header-rows: 1
+Useful skew on those taps is bounded by two targets, and the release flow
+has none:
 
-   * - taps whose registers or gates are mostly
-     - aim
-     - worst capture / launch slack before, ps (release-9, flat, SS)
-   * - the parser (header registers, checks, size-field gates)
-     - +40 ps
-     - -33.7 / +54.2
-   * - the gather's result sideband (``res_tkeep``, ``res_tlast``, ranks)
-     - +40 ps
-     - -32.1 / +92.9
-   * - the gather's result register gates
-     - +25 ps
-     - -18.4 at the gate enable / +61.3
-   * - the distributor's beat gate
-     - +25 ps
-     - -17.9 / +80.8
+- They are port registers, which sign-off holds within 5% of the period of
+  the port registers' mean arrival (44.4 ps at 888 ps, 40 ps at 800 ps).
+  Aimed 40 ps late, the parser's ``desc_done`` came out 50.6 ps from that
+  mean at SS (run ``release-10``).
+- The derated skew over every core flop is at most 100 ps. The same taps
+  took it to 119.8 ps, from the parser's checks to the gather's holding
+  registers.
 
-The late taps stay inside every clock target: they sit between the top's
-earliest taps and the slices' flops, so the derated skew and the insertion
-do not grow. Fabric taps keep their window and take no skew. The inputs'
-hold needs grow by the same amounts, which the hold repair covers at the
-ports.
-
-Clock gates of one kind that sit within 40 um of each other share one tap
-and chain. The gather's sixteen result and holding gates had a padded chain
-each, about 1.7 mW at 888 ps (release-9), which the energy bar does not
-leave.
+Aimed 25 ps late, the taps met sign-off's port bound and 800 ps setup
+(``closure-13``), but the layout was not read by the project's clock report
+or flat timing. The input paths must therefore gain most of their 34 ps in
+the paths themselves.
 
 Workload energy keeps release 1.3's bar of 2,378.34 nJ in both grades,
 12.97 nJ above release 1.3's 2,365.37 nJ. The energy per cycle is fixed by

@@ -411,12 +411,17 @@ IN_RESET. With it ``resets`` (seeds 1 and 2) pass at 0.8 ns, and the bench,
 coverage (100% of lines and branches) and the top's mutant draw (30 of 30,
 20 of 20) pass at 0.888 ns.
 
-``reset_sweep`` still fails at 0.8 ns after a ring reset: a byte that
-enters five ring cycles after the release does not leave, where the bench's
-model expects it to. The node's ring reset synchronizer and the bench's
-count of release edges differ by one cycle there. This run is open for the
-1.25 GHz configurations, and with it their coverage, mutant and gate-level
-checks, which run the same bench.
+``reset_sweep`` still fails at 0.8 ns after a ring reset, and ``resets``
+fails on the netlists and in the RTL as the mutant check reads it. Both come
+from the bench itself (run ``ring-1``). At 0.8 ns its minimum reset is
+exactly four ``ring_clk`` periods, so a reset that starts on a ring edge
+also ends on one. The node then sees a ring reset on three edges where the
+bench's model counts four, and in ``resets`` the first access byte is driven
+at the instant the core reset ends and is taken one ring cycle after the
+bench logs it. The unchanged RTL passes both runs at 0.87 ns (a 20.010 ns
+reset) and fails at 0.86 ns (20.000 ns). The bench is locked, so these runs
+stay open for the 1.25 GHz configurations, and with them their coverage,
+mutant and gate-level checks, which run the same bench.
 
 Not covered
 -----------

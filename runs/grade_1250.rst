@@ -297,7 +297,45 @@ Closure runs
      - -33.4
      - -41.8 (96)
      - flat at 888 ps +46.2 ps setup, +5.7 ps hold at FF; hold cells 9.8%;
-       fabric 434.9 to 504.6 ps; the release layout
+       fabric 434.9 to 504.6 ps; the layout of ``release-9``
+   * - ``closure-9``
+     - useful skew on the input taps, gates within 30 um share a tap, slice
+       SLVT to 20%
+     - +4.1
+     - -1.7 (1)
+     - the one miss is inside a slice (requantize product); hold cells 8.8%
+   * - ``closure-10``
+     - gates within 40 um share a tap, slice LVT recovery at 20 ps
+     - +12.5
+     - +2.3 (0)
+     - hold +1.9 ps at FF; top's own power 37.605 mW, slice 28.985 mW
+   * - ``closure-11a``
+     - setup repair on global routes by sizing only
+     - +3.0
+     - -6.5 (4)
+     - top's own power 37.097 mW; not taken
+   * - ``closure-11b``
+     - setup repair on global routes stops at -20 ps
+     - +4.1
+     - -5.2 (5)
+     - top's own power 36.851 mW; not taken
+   * - ``closure-12``
+     - ``closure-10`` with the top's LVT recovery at 20 ps
+     - +12.5
+     - +2.3 (0)
+     - hold +1.9 ps at FF; top's own power 37.456 mW; the layout of
+       ``release-10``
+   * - ``closure-13``
+     - ``closure-12`` with every skewed tap at +25 ps
+     - +0.9
+     - not run
+     - sign-off: clocks pass in both grades, setup +8.7 ps at 800 ps,
+       hold -1.5 ps at FF (``act_tdata[21]``)
+   * - ``closure-14``
+     - ``closure-13`` with a routed hold margin of 15 ps
+     - +0.9
+     - not run
+     - sign-off at 800 ps: clocks pass, setup +8.1 ps, hold still -1.6 ps
 
 Splitting the gates brought the result enable from -67.0 ps to about -5 ps.
 With no gate team setting the tree's length any more, the whole tree came
@@ -320,7 +358,108 @@ hold cells (``closure-7``), where 13 ps took them to 10.4%. The ring
 node's fix below moved the top's placement again (``closure-8``): 41.8 ps
 short at 800 ps, on ``act_tuser`` to the parser's header registers and
 ``res_tready`` to the gather's output sideband, with more margin than
-``closure-7`` at 888 ps. ``closure-8`` is the layout of the release run.
+``closure-7`` at 888 ps. ``closure-8`` is the layout of ``release-9``.
+
+Useful skew and shared gate taps
+--------------------------------
+
+In ``release-9`` the registers that capture the stream inputs were clocked
+early. The parser's header tap landed at 437 ps against the 510 ps of the
+slice flop that the port delays count from, so ``act_tuser`` to
+``m1_plus_one`` had 277 ps for 311 ps of port buffer and logic. Flat timing
+on the release-9 layout, read for each tap, gave the capture and launch
+slack of its registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap (registers)
+     - capture, ps
+     - launch, ps
+   * - ``region_2_0`` (parser header and cursor)
+     - -33.7
+     - +54.2
+   * - ``region_1_7`` (gather ``res_tkeep``, ranks, ``res_tlast``)
+     - -32.1
+     - +92.9
+   * - ``gate_28`` (distributor beat registers)
+     - -17.9
+     - +80.8
+   * - ``region_1_0`` (parser checks)
+     - -13.3
+     - +99.7
+   * - result register gates (enable)
+     - -18.4
+     - +61.3
+
+Every one has more room on the launch side than it misses by, so these taps
+now aim later (plan, Speed grades): taps of mostly parser registers or gates
+and of the result sideband by 40 ps, the result gates and the beat gate by
+25 ps. The skew counts as a correction in the balance, so those taps don't
+set the target, and the landing after routing aims them at the registers'
+target plus their skew. The fabric taps keep their window.
+
+The gather's sixteen result and holding gates each had a chain padded to
+the slowest tap, about 11 BUFx12 each. Gates of one kind (one name but for
+indices) within 40 um of a cluster's first gate now share a tap: 61 taps
+became 49, and the gate chains fell from 321 buffers and 3.15 mW to 196 and
+2.08 mW at 888 ps. The slice's LVT recovery went from 29% to 20% SLVT with
+a 20 ps margin (29.112 to 28.985 mW). At 12% the slice kept only 8.3 ps at
+800 ps, which flat timing reads about 15 ps worse (``closure-11c``).
+
+On the flow's parasitics ``closure-10`` met 800 ps in flat timing (+2.3 ps
+setup at SS, +1.9 ps hold at FF), but its setup repair on global routes,
+where the top read 75 ps short, added about 1,940 buffers, 476 of them on
+``act_tdata``, and the rebuffers drew 2.59 mW against 0.95 mW in
+``release-9``. Sizing only (``closure-11a``) or stopping that repair at
+-20 ps (``closure-11b``) saved 0.5 and 0.75 mW, but left the parser 5 to
+6.5 ps short at 800 ps, so neither was taken. ``closure-12`` adds the LVT
+recovery at the top's routed stage (2,867 data cells, the clock chains
+kept), which changes no slack.
+
+Run ``release-10`` is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of ``f57e1dc`` (``closure-12``) beside the lock, 88 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - result
+     - figures
+   * - ``dwc_slice``
+     - SIGNOFF PASS (28)
+     - setup +114.0 ps, 28.985 mW
+   * - ``dwc_slice_1250mhz``
+     - OPEN: the bench's reset race
+     - setup +26.0 ps, 32.040 mW
+   * - ``dwc_top``
+     - FAIL: clocks; OPEN: energy
+     - port registers 50.6 ps from their mean (at most 44.4 ps); energy
+       2,396.7 nJ, 153.28 mW
+   * - ``dwc_top_1250mhz``
+     - FAIL: clocks; OPEN: slack, the bench's reset race, levels, energy
+     - port registers 50.6 ps (at most 40 ps); setup -15.0 ps over 5
+       endpoints (``res_tready`` to ``popped_last``); 2,395.4 nJ
+
+``make signoff`` ended with 5 failed: the two top configurations and three
+of the project's checks, the clock report (slice ports at 311.5 to 315.3 ps
+against 295 to 305 ps, the top's SRAM lead 54.1 ps against 60 ps, derated
+skew 119.8 ps against 100 ps from the parser's checks to the gather's
+holding registers) and flat timing at 888 ps and at 800 ps (hold -0.5 ps at
+FF; setup -26.5 ps over 15 at 800 ps). The energy fell 19 nJ
+from ``release-9``, which is not enough, and the useful skew broke two
+clock targets, so ``release-10`` is not the release and the flow went back
+to that of ``release-9``.
+
+With every skewed tap at +25 ps (``closure-13``) sign-off's clocks item
+passed in both grades and setup at 800 ps came to +8.7 ps, but hold missed
+by 1.5 ps at FF on ``act_tdata[21]`` to the parser, the inputs' hold having
+grown with their capture clock. ``closure-14`` raised the routed hold margin
+to 15 ps, and sign-off read the same 1.6 ps miss (clocks passing, setup
++8.1 ps at 800 ps): the flow times that input's hold well over its margin,
+so the two read it at least 15 ps apart there, which was not traced.
+Neither layout was read by the project's clock report or flat timing, and
+no whole sign-off was run on them.
 
 Resets at 800 ps
 ----------------
@@ -411,9 +550,15 @@ What is open
   bar of 2,378.34 nJ. Each slice draws 29.112 mW at 888 ps against
   28.568 mW in release 1.3, for 4% more cell area and 29% SLVT, and the
   top's own share rose about 1 mW. The estimate above, which counted only
-  the gates, missed the cost of building the slices to 800 ps. No energy
-  step was run. IR is 1.74% at 888 ps and 1.93% at 800 ps at the top, under
-  the 1.95% that would have called for grid work, and 0.42% in the slice.
+  the gates, missed the cost of building the slices to 800 ps. Shared gate
+  taps and the LVT recoveries took it to 2,396.7 nJ in ``release-10``,
+  still 0.8% over, on a layout that is not the release. IR is 1.74% at
+  888 ps and 1.93% at 800 ps at the top, under the 1.95% that would have
+  called for grid work, and 0.42% in the slice.
+- Useful skew on the input taps is bounded by sign-off's port-register
+  skew (5% of the period) and the 100 ps derated skew. At +25 ps it met the
+  first and 800 ps setup, with a 1.5 ps hold miss at FF, on a layout that
+  the project's checks did not read (``closure-13``).
 
 Release run
 -----------

@@ -110,3 +110,11 @@ closure-10,dwc_top,9_final,12.5,0.0,22.2,9.5,,,,,gates share a tap within 40 um 
 closure-11a,dwc_top,9_final,3.0,0.0,22.5,11.0,,,,,setup repair on global routes by sizing only: 1102 fewer buffers; top's own power 37.097 mW; flat at 800 ps -6.5 ps over 4 (parser); not taken
 closure-11b,dwc_top,8_eco,4.1,0.0,22.4,6.1,,,,,setup repair on global routes ends at -20 ps: top's own power 36.851 mW; flat at 800 ps -5.2 ps over 5; not taken
 closure-11c,dwc_slice,8_eco,8.3,0.0,28.9,13.1,0,0,,54.6,SLVT to 12% (and 7.5 ps at 7.7% with every cell that kept 20 ps on its own); not taken
+closure-12,dwc_top,9_final,12.5,0.0,23.9,10.0,,,,,closure-10 with the top's LVT recovery at 20 ps (2867 data cells; SLVT 2.5% of cells); flat at 800 ps on the flow's parasitics +2.3 ps setup and +1.9 ps hold at FF; top's own power 37.456 mW; estimated workload energy 2398.5 nJ; the layout of release-10
+ring-1,dwc_top_1250mhz,bench,,,,,,,,,the locked bench built with sign-off's simulator on the unchanged RTL at core periods 0.80/0.86/0.87/0.888 ns: reset_sweep (RTL) and resets (RTL as the mutant check reads it) fail at 0.80 and 0.86 ns (20.000 ns reset; ring cycles 1543 and 120) and pass at 0.87 and 0.888 ns; scratch builds outside the repository
+release-10,dwc_slice,signoff,114.0,0.0,,12.6,0,0,3993.4,54.6,make signoff from a clean checkout of f57e1dc beside the lock; SIGNOFF PASS (28 checks) at 888 ps; 28.985 mW; IR 0.38%; not the release
+release-10,dwc_slice_1250mhz,signoff,26.0,0.0,,12.6,0,0,3993.4,54.6,same layout at 800 ps; SIGNOFF OPEN on the bench's reset race (bench; coverage; mutants; gatesim); 32.040 mW; IR 0.42%
+release-10,dwc_top,signoff,66.8,0.0,,2.1,0,0,4009.8,64.3,SIGNOFF FAIL on clocks (port registers 50.6 ps from their mean; at most 44.4) and OPEN on energy 2396.7 nJ (153.28 mW); make signoff 5 failed (both top configurations; clock report: slice ports 311.5 to 315.3 ps; top SRAM lead 54.1 ps; derated skew 119.8 ps; flat timing in both grades: hold -0.5 ps at FF); not the release
+release-10,dwc_top_1250mhz,signoff,-15.0,,,2.1,0,0,4009.8,64.3,SIGNOFF FAIL on clocks (50.6 ps; at most 40) and OPEN on setup -15.0 over 5 (res_tready to popped_last); bench race; levels; energy 2395.4 nJ (169.51 mW); flat setup -26.5 over 15
+closure-13,dwc_top,9_final,0.9,0.0,21.8,6.7,,,,,closure-12 with every skewed tap at +25 ps; sign-off clocks and slack only: clocks pass in both grades; setup +8.7 ps at 800 ps and +74.9 ps at 888 ps; hold -1.5 ps at FF on act_tdata[21] to the parser; top's own power 37.328 mW; no clock report or flat timing
+closure-14,dwc_top,9_final,0.9,0.0,8.0,4.6,,,,,closure-13 with the routed hold margin at 15 ps; sign-off clocks and slack of dwc_top_1250mhz only: clocks pass; setup +8.1 ps; hold still -1.6 ps at FF on act_tdata[21] to u_parser.any_live (2 endpoints); no clock report or flat timing
