@@ -48,7 +48,8 @@ if {$setup < $::eco(eco_setup_margin) || $hold < 0 || $limits_broken || $ports >
   repair_report_hold 8_eco [repair_instance_names] $::eco(max_buffer_share)
 }
 if {[info exists ::eco(slvt_share)]} {
-  repair_recover_lvt $::eco(eco_setup_margin) $::eco(slvt_share)
+  repair_recover_lvt [expr {[info exists ::eco(lvt_margin)] ? $::eco(lvt_margin) : $::eco(eco_setup_margin)}] \
+    $::eco(slvt_share)
 }
 route_report_violations 8_eco
 
