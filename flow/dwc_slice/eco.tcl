@@ -30,9 +30,11 @@ set ::eco(slvt_paths) 120             ;# worst setup paths whose LVT cells go to
 # held 32.5% SLVT, over the 32% cap (run trial-1). Cells with slack go back to
 # LVT until this share is reached. An SLVT cell spends about half as much
 # again as its LVT twin per toggle, and at 29% the slice drew 29.1 mW against
-# 28.6 in release 1.3 (run release-9), so the share is taken as low as the
-# margin allows. The margin is wider than the repair's, because flat timing
-# read a lane's requantize product 15 ps worse than the slice alone, and 1.7 ps
-# short, once the share was taken to 20% at 15 ps (run closure-9).
+# 28.6 in release 1.3 (run release-9). The margin is wider than the repair's,
+# because flat timing read a lane's requantize product 15 ps worse than the
+# slice alone, and 1.7 ps short, once the share was taken to 20% at 15 ps
+# (run closure-9). Below 20% the slice's own setup at 800 ps fell from 18.2 ps
+# to 8.3 ps (12%) and 7.5 ps (every cell that kept the margin on its own),
+# run closure-11.
 set ::eco(slvt_share) 0.20
 set ::eco(lvt_margin) 20              ;# ps

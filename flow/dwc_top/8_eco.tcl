@@ -225,6 +225,10 @@ if {[info commands pnr_repair_routed] ne ""} {
 repair_report_hold 8_eco $before $::eco(max_buffer_share)
 lassign [repair_worst_slacks] setup hold
 puts [format "eco: setup %.1f ps, hold %.1f ps after repair" $setup $hold]
+
+# LVT RECOVERY
+# SLVT data cells with slack go back to their LVT twins, as in the slice.
+repair_recover_lvt $::eco(lvt_margin) $::eco(slvt_share)
 global_connect
 
 # REPORTS

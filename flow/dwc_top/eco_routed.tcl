@@ -6,3 +6,9 @@
 # fab_n_data[375] (run closure-5). A margin of 13 ps took the hold cells to
 # 10.4% of the cell area, over the 10% limit (closure-6).
 set ::eco(eco_hold_margin) 11         ;# ps
+
+# The repairs leave SLVT data cells with slack to spare, which spend about
+# half as much again per toggle as their LVT twins. Every one that keeps this
+# margin at every corner goes back; the clock chains keep theirs.
+set ::eco(lvt_margin) 20              ;# ps
+set ::eco(slvt_share) 0.0
