@@ -32,6 +32,10 @@ set strips [list [lmap value $::clock(strip_edges) { tree_um $value }] [tree_um 
 
 # REGISTER AND GATE TAPS
 set groups [tree_group_sinks $port_net $::clock(region_width) $::clock(region_bands)]
+set keep [concat [dict keys $::clock(gate_places)] [dict keys $::clock(gate_reaches)] $::clock(strong_padding)]
+if {$::clock(gate_cluster) > 0} {
+  set groups [tree_cluster_gates $groups $::clock(gate_cluster) $::clock(gate_reach) $keep]
+}
 [$junction findITerm A] connect $port_net
 set taps [dict create]
 set gate_taps [dict create]
@@ -45,6 +49,12 @@ dict for {name iterms} $groups {
   set gate [[lindex $iterms 0] getInst]
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   dict set gate_taps $name [$gate getName]
+  if {[llength $iterms] > 1} {
+    foreach iterm $iterms {
+      lappend tree_nets [[[$iterm getInst] findITerm GCLK] getNet]
+    }
+    continue
+  }
   set gated [[$gate findITerm GCLK] getNet]
   set reach $::clock(gate_reach)
   if {[dict exists $::clock(gate_reaches) [$gate getName]]} {
@@ -154,6 +164,25 @@ dict for {name iterms} $groups {
 }
 puts "tree: [dict size $::tree_correction] fabric taps lead by $::clock(fabric_lead) ps"
 
+# USEFUL SKEW
+# Taps of the registers and gates listed in late_registers aim later by their
+# skew. It counts as a correction, so that these taps do not set the balance's
+# target, and they stay out of the trunk's sample.
+set ::tree_skew [dict create]
+dict for {name iterms} $groups {
+  set skew [tree_tap_skew [lmap iterm $iterms { [$iterm getInst] getName }]]
+  if {$skew == 0.0} continue
+  set tap [dict get $taps $name]
+  dict set taps $name [lreplace $tap 3 3 [expr {[lindex $tap 3] + $skew}]]
+  set correction $skew
+  if {[dict exists $::tree_correction $name]} {
+    set correction [expr {$correction + [dict get $::tree_correction $name]}]
+  }
+  dict set ::tree_correction $name $correction
+  dict set ::tree_skew $name $skew
+  puts [format "tree: %s aims %+.0f ps late" $name $skew]
+}
+
 # PADDING
 # Chains from the junction to register, gate and SRAM taps pad like the
 # fabric taps. The slice H, the taps below a gate and the gates listed with
@@ -213,7 +242,7 @@ dict for {name tap} $taps {
   if {[dict exists $::tree_correction $name]} {
     set base [expr {$base - [dict get $::tree_correction $name]}]
   }
-  if {$base == 0 && [lindex $tap 6] eq ""} {
+  if {$base == 0 && [lindex $tap 6] eq "" && ![dict exists $::tree_skew $name]} {
     lappend sample {*}[lindex $tap 4]
   }
 }

@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/lib/repair.tcl
 source flow/lib/route.tcl
+source flow/dwc_top/tree.tcl
 flow_start
 set ::clock_tree_built 1
 corners_load 7_route
@@ -58,13 +59,36 @@ proc land_window {pins} {
   return [list $early $late [expr {$sum / [llength $pins]}]]
 }
 
+# The clock gates that a tap drives, else its registers, by name.
+proc land_names {tap} {
+  set gates {}
+  set registers {}
+  foreach pin [land_sinks $tap] {
+    lappend registers [get_full_name [$pin instance]]
+  }
+  set pending [list $tap]
+  while {[llength $pending]} {
+    set cell [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set load [$pin instance]
+      switch -regexp [get_property $load ref_name] {
+        {^ICG} { lappend gates [get_full_name $load] }
+        {^BUF} { lappend pending $load }
+      }
+    }
+  }
+  return [expr {[llength $gates] ? $gates : $registers}]
+}
+
 # Shift in ps that lands the tap, negative where it is late. A team's shift
-# is that of its earliest tap.
-proc land_shift {kind pins} {
+# is that of its earliest tap. A tap with useful skew aims that much later.
+proc land_shift {kind pins {skew 0.0}} {
   if {$kind eq "team"} {
     set shift 1e9
     foreach part $pins {
-      set shift [expr {min($shift, [land_shift register $part])}]
+      set shift [expr {min($shift, [land_shift register $part $skew])}]
     }
     return $shift
   }
@@ -78,7 +102,7 @@ proc land_shift {kind pins} {
       return [expr {$::clock(slice_port_aim) - $::clock(slice_port_inside) - ($early + $late) / 2.0}]
     }
     default {
-      return [expr {$::clock(flop_target) - $mean}]
+      return [expr {$::clock(flop_target) + $skew - $mean}]
     }
   }
 }
@@ -105,8 +129,8 @@ proc land_swap {name} {
   return {}
 }
 
-proc land_tap {name kind pins} {
-  set shift [land_shift $kind $pins]
+proc land_tap {name kind pins {skew 0.0}} {
+  set shift [land_shift $kind $pins $skew]
   set first $shift
   set count 0
   while {$shift < 0 && $count < $::clock(land_rounds)} {
@@ -114,7 +138,7 @@ proc land_tap {name kind pins} {
     if {$undo eq ""} break
     incr count
     set before $shift
-    set shift [land_shift $kind $pins]
+    set shift [land_shift $kind $pins $skew]
     if {$shift > -$before} {
       # Overshot: the last swap is undone where the tap was nearer before.
       lassign $undo inst old
@@ -124,7 +148,7 @@ proc land_tap {name kind pins} {
       break
     }
   }
-  puts [format "land: %s %s, %d swaps, shift %+.1f to %+.1f ps" $name $kind $count $first $shift]
+  puts [format "land: %s %s, skew %+.0f, %d swaps, shift %+.1f to %+.1f ps" $name $kind $skew $count $first $shift]
   return $count
 }
 
@@ -165,17 +189,30 @@ foreach tap [get_cells -quiet *_tap] {
   if {[llength $fabric]} {
     dict set land_taps $name [list fabric $fabric]
   } else {
-    dict set land_taps $name [list register $sinks]
+    dict set land_taps $name [list register $sinks [tree_tap_skew [land_names $tap]]]
   }
   if {[regexp {^(gate_\d+)_region_} $name -> team]} {
     dict lappend land_teams $team $sinks
   }
 }
 dict set land_taps slices [list port [get_pins -of_objects [get_nets slices_tap_net] -filter "direction == input"]]
+# The taps below a clock gate aim as late as the gate's own tap: the tree
+# builds the gate's skew into the chain ahead of them. Landed at the plain
+# aim, the taps below the beat gate gave back 17 to 21 ps of its 25 (runs
+# closure-15 and closure-16).
+dict for {team parts} $land_teams {
+  set team_skew [lindex [dict get $land_taps $team] 2]
+  dict for {name entry} $land_taps {
+    if {[string match ${team}_region_* $name] && [lindex $entry 0] eq "register" && [lindex $entry 2] == 0.0} {
+      dict set land_taps $name [lreplace $entry 2 2 $team_skew]
+    }
+  }
+}
 set swaps 0
 dict for {team parts} $land_teams {
+  set skew [lindex [dict get $land_taps $team] 2]
   dict unset land_taps $team
-  incr swaps [land_tap $team team $parts]
+  incr swaps [land_tap $team team $parts $skew]
 }
 dict for {name entry} $land_taps {
   incr swaps [land_tap $name {*}$entry]

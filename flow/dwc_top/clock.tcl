@@ -81,11 +81,37 @@ set ::clock(slice_port_aim) 300.0         ;# ps, SS
 set ::clock(slice_port_inside) 6.8        ;# ps
 set ::clock(land_rounds) 12
 
+# USEFUL SKEW
+# At 800 ps the stream inputs miss setup at the parser's header registers, at
+# the gather's result sideband and at the result and beat gates' enables,
+# whose taps came out up to 73 ps ahead of the slices' flops (run release-9,
+# flat timing at SS). Paths launched from the same taps have 54 to 93 ps to
+# spare there, so those taps aim later by the ps listed, which the landing
+# after routing keeps. A tap takes the first pattern that most of its
+# registers, or of its clock gates, match. These are port registers, which
+# sign-off holds within 5% of the period of their mean arrival (40 ps at
+# 800 ps): aimed 40 ps late, the parser's came out 50.6 ps from it (run
+# release-10), so no tap aims more than 25 ps late.
+set ::clock(late_registers) {
+  {^u_parser\.} 25.0
+  {^u_gather\.(res_tkeep|res_tlast|arrive_|out_rank|popped_last|queue_)} 25.0
+  {^u_gather\.g_out_gate} 25.0
+  {^u_distributor\.u_beat_gate} 25.0
+}
+
 # MACRO CLOCK PINS
 set ::clock(block_sinks) {dwc_slice}
 set ::clock(early_sinks) {fakeram_256x128 fakeram7_64x256}
 set ::clock(early_gate) ICGx8DC_ASAP7_75t_L    ;# each SRAM's own clock gate, at its pin
 set ::clock(gate_reach) 60.0            ;# um, a gate whose registers spread wider gets taps below it
+# The result and holding registers have a clock gate for each byte, sixteen
+# in the gather's column, and each gate has a padded chain of its own, about
+# 1.7 mW in all at 888 ps (run release-9). Gates within gate_cluster um could
+# share one tap and chain (61 to 49 taps, 1.1 mW less), but the shared taps
+# came out up to 36 ps late at routing, past what the landing can take back,
+# and left the slices' clock ports 311.5 to 315.3 ps against 295 to 305 (run
+# release-10), so no gates share a tap (0 um).
+set ::clock(gate_cluster) 0.0           ;# um from a shared tap's first gate
 # The beat gate takes its enable from the stream input, and moves only part
 # of the way from the west column, to the middle of the west channel.
 set ::clock(gate_places) {

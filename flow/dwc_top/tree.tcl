@@ -88,6 +88,71 @@ proc tree_group_sinks {net cell_width bands} {
   return $groups
 }
 
+# Clock gates of one kind (the same name but for indices) that sit close
+# together share one tap and chain, because a chain padded to the slowest tap
+# costs about as much power as the registers behind a small gate. Gates
+# within distance um of a group's first gate join it. A gate in keep, or one
+# whose registers spread wider than reach, stays alone.
+proc tree_cluster_gates {groups distance reach keep} {
+  set loose {}
+  set merged [dict create]
+  dict for {name iterms} $groups {
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $keep \
+        || [tree_gate_reach $inst] > $reach} {
+      dict set merged $name $iterms
+      continue
+    }
+    lassign [[lindex $iterms 0] getAvgXY] ok x y
+    lappend loose [list $y $x $name $iterms [regsub -all {\\?\[\d+\\?\]} [$inst getName] ""]]
+  }
+  set limit [tree_um $distance]
+  set clusters {}
+  foreach entry [lsort -integer -index 0 $loose] {
+    lassign $entry y x name iterms kind
+    set joined 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index] seed_x seed_y seed_name members seed_kind
+      if {$kind eq $seed_kind && abs($x - $seed_x) + abs($y - $seed_y) <= $limit} {
+        lset clusters $index [list $seed_x $seed_y $seed_name [concat $members $iterms] $kind]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend clusters [list $x $y $name $iterms $kind]
+    }
+  }
+  foreach cluster $clusters {
+    lassign $cluster x y name members
+    dict set merged $name $members
+    if {[llength $members] > 1} {
+      puts "tree: $name taps [llength $members] clock gates: [lmap iterm $members { [$iterm getInst] getName }]"
+    }
+  }
+  return $merged
+}
+
+# The extra aim in ps of a tap whose registers, or clock gates, mostly match
+# a pattern of ::clock(late_registers), else 0.
+proc tree_tap_skew {names} {
+  if {![info exists ::clock(late_registers)] || ![llength $names]} {
+    return 0.0
+  }
+  foreach {pattern skew} $::clock(late_registers) {
+    set hits 0
+    foreach name $names {
+      if {[regexp $pattern $name]} {
+        incr hits
+      }
+    }
+    if {2 * $hits > [llength $names]} {
+      return $skew
+    }
+  }
+  return 0.0
+}
+
 # Register clock pins behind a group's pins, through clock gates, as STA
 # pins, at most count of them spread over the group.
 proc tree_sample {iterms count} {
@@ -380,7 +445,7 @@ proc tree_trim {taps team target masters tolerance rounds corner} {
 
 # TRUNK
 # Buffers between the clock port and the junction buffer, spread evenly along
-# the way, until the sampled registers reach the target.
+# the way, while one more keeps the sampled registers at or under the target.
 proc tree_add_trunk {junction target sample master step corner} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm clk] getNet]
@@ -390,7 +455,13 @@ proc tree_add_trunk {junction target sample master step corner} {
   for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set mean [tree_mean $sample $corner]
-    set more [expr {int(round(($target - $mean) / $step))}]
+    # A buffer goes in only where the sampled registers stay at or under the
+    # target on the estimate, because the landing after routing can only
+    # bring taps earlier: rounded to the nearest step, 503.0 and 505.3 ps
+    # took a fourth buffer (runs closure-13, release-10) that left the tree
+    # 12.5 ps later, the slices' ports 10.2 ps late once the landing had no
+    # swaps left, and the ports 311.5 to 315.3 ps in the clock report.
+    set more [expr {int(floor(($target - $mean) / $step))}]
     puts [format "tree: trunk of %d buffers, registers %.1f ps" $count $mean]
     if {$more <= 0} break
     # The tool may append a number to the names it is given, so each new
