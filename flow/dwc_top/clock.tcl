@@ -107,10 +107,10 @@ set ::clock(gate_reach) 60.0            ;# um, a gate whose registers spread wid
 # The result and holding registers have a clock gate for each byte, sixteen
 # in the gather's column, and each gate has a padded chain of its own, about
 # 1.7 mW in all at 888 ps (run release-9). Gates within gate_cluster um could
-# share one tap and chain (61 to 49 taps, 1.1 mW less), but the shared taps
-# came out up to 36 ps late at routing, past what the landing can take back,
-# and left the slices' clock ports 311.5 to 315.3 ps against 295 to 305 (run
-# release-10), so no gates share a tap (0 um).
+# share one tap and chain (61 to 49 taps, about 1.1 mW less), but on this
+# tree that left 800 ps setup at -6.6 ps on the flow's reading against
+# +10.5 ps without, and the hold cells at 9.3% of the cell area against 8.5%
+# (runs closure-17 and closure-16), so no gates share a tap (0 um).
 set ::clock(gate_cluster) 0.0           ;# um from a shared tap's first gate
 # The beat gate takes its enable from the stream input, and moves only part
 # of the way from the west column, to the middle of the west channel.
