@@ -100,7 +100,8 @@ $(BUILD)/$(1)/7_route.stamp: $(BUILD)/$(1)/6_cts.odb FORCE
 	$$(stamp) $(BUILD)/$(1)/6_cts.odb $(call stage_script,$(1),7_route) $(call late_inputs,$(1))
 
 $(BUILD)/$(1)/8_eco.stamp: $(BUILD)/$(1)/7_route.odb FORCE
-	$$(stamp) $(BUILD)/$(1)/7_route.odb $(call stage_script,$(1),8_eco) $(wildcard flow/$(1)/eco_routed.tcl) $(call late_inputs,$(1))
+	$$(stamp) $(BUILD)/$(1)/7_route.odb $(call stage_script,$(1),8_eco) $(wildcard flow/$(1)/eco_routed.tcl flow/$(1)/hold_eco.tcl flow/$(1)/hold_check.tcl) \
+	  $(call late_inputs,$(1))
 
 $(BUILD)/$(1)/9_final.stamp: $(BUILD)/$(1)/8_eco.odb FORCE
 	$$(stamp) $(BUILD)/$(1)/8_eco.odb flow/stages/9_final.tcl $(call late_inputs,$(1))

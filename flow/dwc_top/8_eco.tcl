@@ -3,6 +3,7 @@ source flow/lib/corners.tcl
 source flow/lib/repair.tcl
 source flow/lib/route.tcl
 source flow/dwc_top/tree.tcl
+source flow/dwc_top/hold_eco.tcl
 flow_start
 set ::clock_tree_built 1
 corners_load 7_route
@@ -266,6 +267,11 @@ puts [format "eco: setup %.1f ps, hold %.1f ps after repair" $setup $hold]
 # LVT RECOVERY
 # SLVT data cells with slack go back to their LVT twins, as in the slice.
 repair_recover_lvt $::eco(lvt_margin) $::eco(slvt_share)
+
+# HOLD AS SIGN-OFF READS IT
+set before [repair_instance_names]
+hold_eco $::eco(signoff_hold_margin) $::eco(hold_eco_setup_margin) $::eco(hold_eco_cell) $::eco(hold_eco_step) 2
+repair_report_hold 8_eco_hold $before $::eco(max_buffer_share)
 global_connect
 
 # REPORTS

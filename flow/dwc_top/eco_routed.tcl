@@ -12,3 +12,11 @@ set ::eco(eco_hold_margin) 11         ;# ps
 # margin at every corner goes back; the clock chains keep theirs.
 set ::eco(lvt_margin) 20              ;# ps
 set ::eco(slvt_share) 0.0
+
+# Hold on sign-off's reading after the repair (flow/dwc_top/hold_eco.tcl):
+# ends under this margin at FF get delay cells of this kind, each taken as
+# this many ps at FF, before a pin whose setup keeps this margin beyond them.
+set ::eco(signoff_hold_margin) 4      ;# ps
+set ::eco(hold_eco_cell) HB1xp67_ASAP7_75t_L
+set ::eco(hold_eco_step) 8            ;# ps at FF, about 10 measured (run closure-14)
+set ::eco(hold_eco_setup_margin) 10   ;# ps at SS
