@@ -91,8 +91,13 @@ set ::clock(land_rounds) 12
 # registers, or of its clock gates, match. These are port registers, which
 # sign-off holds within 5% of the period of their mean arrival (40 ps at
 # 800 ps): aimed 40 ps late, the parser's came out 50.6 ps from it (run
-# release-10), so no tap aims more than 25 ps late.
+# release-10), so no tap aims more than 25 ps late. The tap of the parser's
+# frame checks took the latest flop of the top (its leaves 27 ps apart in
+# the west column) and the project's derated skew to 107.7 ps against 100
+# (run closure-19), with 30 ps of setup to spare at those checks, so a tap
+# that is mostly checks aims 15 ps late.
 set ::clock(late_registers) {
+  {^u_parser\.check_} 15.0
   {^u_parser\.} 25.0
   {^u_gather\.(res_tkeep|res_tlast|arrive_|out_rank|popped_last|queue_)} 25.0
   {^u_gather\.g_out_gate} 25.0
