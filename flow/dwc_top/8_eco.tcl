@@ -23,8 +23,11 @@ foreach corner {ss ff} {
 # the fabric flops below a fabric tap centred in their derated window at SS,
 # the slice ports at their aim, and any other tap of registers that came out
 # late at the registers' aim. A gate with taps of its own below it moves
-# first, until the earliest of them lands. Each swap only brings a tap
-# earlier, so the fabric taps and the slice H were aimed late on the estimate.
+# first, until the latest of them lands, and then each of them that is still
+# late. Each swap only brings a tap earlier, so the fabric taps and the slice
+# H were aimed late on the estimate, and a tap below a gate that comes out
+# earlier than the gate's latest one stays early unless the routed
+# corrections (tap_corrections.tcl) aim it later.
 proc land_sinks {tap} {
   set sinks {}
   set pending [list $tap]
