@@ -24,7 +24,7 @@ global_route -start_incremental
 # over the slices for sharper edges, which no limit asks for, and took 11,508
 # buffers that crowded the west end of the channel past routing.
 repair_recover_hold $::eco(recovery_setup_window) $::eco(recovery_hold_margin)
-repair_timing -setup -skip_pin_swap -setup_margin $::eco(setup_margin)
+repair_timing -setup -skip_pin_swap -setup_margin $::eco(route_setup_margin)
 set before [repair_instance_names]
 unset_dont_use [get_lib_cells $::eco(hold_cells)]
 repair_hold $::eco(hold_margin)

@@ -21,6 +21,14 @@ set ::eco(recovery_hold_margin) 14     ;# ps, beyond the 10 ps uncertainty
 
 # SETUP
 set ::eco(setup_margin) 10            ;# ps
+# Global routes read setup far worse than the routed extraction: -84.1 ps
+# against -0.8 ps at the same stage (run closure-19), and the repair on them
+# put in 1,985 buffers, 1.5 mW of the top's power at 888 ps, chasing it. So
+# that repair mends only what misses by more than 30 ps and leaves the rest
+# to the repair on the routed top: 1,798 rebuffers in place of 3,364, the
+# top's own power 38.553 to 37.849 mW, 800 ps setup +9.0 to +11.7 ps at
+# sign-off (runs closure-20 and closure-21).
+set ::eco(route_setup_margin) -30     ;# ps
 
 # ECO ON THE ROUTED BLOCK
 # The flat design reads the port paths about 8 ps worse than the top alone:
