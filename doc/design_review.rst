@@ -531,17 +531,59 @@ plan's findings.
        registers away from the mean arrival that the port budgets count
        from, and widens the core skew.
      - high
-     - Not in the release flow. Aimed 40 ps late, the taps broke sign-off's
-       port-register bound (50.6 ps against 5% of the period) and the 100 ps
-       derated skew (119.8 ps). The plan bounds any later use at about
-       25 ps.
-     - ``release-10`` (sign-off clocks item and the clock report);
-       ``closure-13`` (+25 ps: sign-off's clocks item passes in both
-       grades).
+     - Aimed 40 ps late, the taps broke sign-off's port-register bound
+       (50.6 ps against 5% of the period) and the 100 ps derated skew
+       (119.8 ps, ``release-10``). The flow aims them 25 ps late, and the
+       tap of the parser's frame checks, whose leaves lie 27 ps apart,
+       15 ps (plan, Useful skew at 800 ps).
+     - ``closure-21``: sign-off's clocks item passes in both grades,
+       derated skew 95.9 ps, 800 ps setup +11.7 ps at the top's sign-off
+       and +5.8 ps flat; the release run.
    * - Each of the gather's sixteen split gates has a chain padded to the
        slowest tap, about 1.7 mW at 888 ps.
      - medium
      - Gates of one kind within 40 um sharing a tap took the gate chains
-       from 3.15 to 2.08 mW, but that tree also failed the slice port and
-       SRAM lead targets, so it is not in the release flow.
-     - Power check of ``closure-10``; clock report of ``release-10``.
+       from 3.15 to 2.08 mW, but with the trunk mended that tree read
+       800 ps setup at -6.6 ps on the flow's parasitics against +10.5 ps
+       and its hold cells at 9.3%, so gates keep a tap each. Open as an
+       energy lever.
+     - Power check of ``closure-10``; flow timing of ``closure-17``
+       against ``closure-16``.
+   * - The trunk added buffers in whole steps of 16 ps, rounded to the
+       nearest: a sampled mean of 503.0 or 505.3 ps against a target of
+       515 ps took a fourth buffer and made the whole tree 12.5 ps later,
+       past what the landing can take back.
+     - high
+     - A buffer goes in only where the registers stay at or under the
+       target. The slice ports of ``release-10`` (311.5 to 315.3 ps), its
+       top SRAM lead and part of its derated skew came from this, not from
+       the shared gate taps.
+     - ``closure-15`` (rounded: four buffers, slice ports 10.2 ps late
+       after the landing) against ``closure-16`` (three buffers, junction
+       116.4 ps, slice ports 301.9 to 302.7 ps).
+   * - The layout tool's timer reads the clock of the parser's capture
+       taps 15.6 ps earlier at FF than sign-off does on the same layout,
+       so the routed repair left ``act_tdata[21]`` to ``u_parser.any_live``
+       at +12.0 ps and sign-off read -1.6 ps.
+     - high
+     - After its repair the routed top is read as sign-off reads it, in
+       OpenROAD with the kit's via resistances and FF alone, and each hold
+       end under 4 ps gets delay cells before the first pin of its path
+       with the setup for them.
+     - The reading reproduces sign-off's -1.56 ps on ``closure-14``;
+       ``closure-18`` had two ends mended; hold at the top's sign-off
+       +7.4 ps in ``closure-21``.
+   * - The taps below a skewed clock gate landed at the plain aim and gave
+       back 17 to 21 ps of the beat gate's 25.
+     - medium
+     - They land as late as their gate.
+     - Landing log of ``closure-19`` against ``closure-16``.
+   * - The repair on global routes chased setup that the routed extraction
+       does not show (-84.1 ps against -0.8 ps) with 1,985 buffers, 1.5 mW
+       of the top's power at 888 ps.
+     - medium
+     - That repair mends only misses over 30 ps; the routed repair does the
+       rest.
+     - ``closure-21`` against ``closure-20``: 1,798 rebuffers in place of
+       3,364, the top's own power 38.553 to 37.849 mW, 800 ps setup +11.7
+       against +9.0 ps.

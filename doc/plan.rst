@@ -610,8 +610,7 @@ that arrival in the release-9 layout. Those paths missed 800 ps by up to
 -32.1 / +92.9 ps, beat registers -17.9 / +80.8 ps, result gate enables
 -18.4 / +61.3 ps).
 
-Useful skew on those taps is bounded by two targets, and the release flow
-has none:
+Useful skew on those taps is bounded by two targets:
 
 - They are port registers, which sign-off holds within 5% of the period of
   the port registers' mean arrival (44.4 ps at 888 ps, 40 ps at 800 ps).
@@ -621,10 +620,24 @@ has none:
   took it to 119.8 ps, from the parser's checks to the gather's holding
   registers.
 
-Aimed 25 ps late, the taps met sign-off's port bound and 800 ps setup
-(``closure-13``), but the layout was not read by the project's clock report
-or flat timing. The input paths must therefore gain most of their 34 ps in
-the paths themselves.
+The skew in the flow (``flow/dwc_top/clock.tcl``, ``late_registers``) is:
+
+- the parser's taps, the gather's result sideband taps, the result gates and
+  the beat gate aim 25 ps late on the estimate, and the landing after
+  routing keeps that aim; the taps below a skewed gate land as late as the
+  gate;
+- the tap of the parser's frame checks aims 15 ps late: its leaves lie
+  27 ps apart in the west column, and at 25 ps its latest flop set the
+  derated skew at 107.7 ps (run ``closure-19``), while those checks keep
+  30 ps of setup at 800 ps.
+
+Every other target holds with it: in ``closure-21`` the derated skew is
+95.9 ps, the slice clock ports 302.7 to 303.6 ps, the top's SRAMs lead by
+66.5 to 86.9 ps, the fabric flops lie at 434.8 to 505.5 ps derated and
+sign-off's clocks item passes in both grades. The inputs' hold grows with
+their capture clock, and the layout tool reads that clock up to 15.6 ps
+earlier than sign-off, so the routed stage reads hold as sign-off does and
+mends what is under 4 ps there (``flow/dwc_top/hold_eco.tcl``).
 
 Workload energy keeps release 1.3's bar of 2,378.34 nJ in both grades,
 12.97 nJ above release 1.3's 2,365.37 nJ. The energy per cycle is fixed by

@@ -118,3 +118,13 @@ release-10,dwc_top,signoff,66.8,0.0,,2.1,0,0,4009.8,64.3,SIGNOFF FAIL on clocks 
 release-10,dwc_top_1250mhz,signoff,-15.0,,,2.1,0,0,4009.8,64.3,SIGNOFF FAIL on clocks (50.6 ps; at most 40) and OPEN on setup -15.0 over 5 (res_tready to popped_last); bench race; levels; energy 2395.4 nJ (169.51 mW); flat setup -26.5 over 15
 closure-13,dwc_top,9_final,0.9,0.0,21.8,6.7,,,,,closure-12 with every skewed tap at +25 ps; sign-off clocks and slack only: clocks pass in both grades; setup +8.7 ps at 800 ps and +74.9 ps at 888 ps; hold -1.5 ps at FF on act_tdata[21] to the parser; top's own power 37.328 mW; no clock report or flat timing
 closure-14,dwc_top,9_final,0.9,0.0,8.0,4.6,,,,,closure-13 with the routed hold margin at 15 ps; sign-off clocks and slack of dwc_top_1250mhz only: clocks pass; setup +8.1 ps; hold still -1.6 ps at FF on act_tdata[21] to u_parser.any_live (2 endpoints); no clock report or flat timing
+closure-15,dwc_top,9_final,4.8,0.0,23.4,7.1,0,0,4293.7,65.2,release-9's flow with useful skew at +25 ps on the stream-input taps and LVT recovery at both levels (slice 20% SLVT; top SLVT 3.5%); the trunk rounded to a fourth buffer (junction 128.9 ps against 116.4) and the slice ports landed 10.2 ps late with no swaps left; flow timing at 800 ps only
+closure-16,dwc_top,signoff,4.9,0.0,,6.7,0,0,4258.6,65.1,closure-15 with the trunk adding a buffer only while the registers stay at or under its target (three buffers) and the routed stage's hold check on sign-off's reading (no end under 4 ps); sign-off slack and clocks in both grades: 800 ps setup +4.9 ps and hold +6.7 ps; 888 ps setup +84.2 ps; clocks pass; top's own power 38.687 mW; clock report 21 of 22 (derated skew 106.6 ps; slice ports 301.9 to 302.7 ps); flat timing passes in both grades (+0.7 ps setup at 800 ps; +6.7 ps hold at FF)
+closure-17,dwc_top,9_final,-6.6,-16.1,18.4,7.6,0,0,4027.5,64.9,closure-16 with gates of one kind within 40 um sharing a tap (as in release-10); the slice ports land (-14.1 to -0.1 ps) but 800 ps setup on the flow's parasitics -6.6 ps against +10.5 and hold cells 9.3%; not read by sign-off
+closure-18,dwc_top,9_final,-5.9,-24.2,13.8,11.0,0,0,4170.9,65.0,closure-16 with the register and gate chains padded with BUFx4 in place of BUFx12; taps landed up to 65.8 ps early and the hold cells took 12.8% of the cell area (over 10%); the hold check mended two ends (+0.3 and +3.9 ps) with a cell each; not read by sign-off
+closure-19,dwc_top,signoff,3.9,0.0,,6.7,0,0,4257.3,65.1,closure-16 with the taps below a skewed gate landing as late as the gate and the tree builder's skew limit at 12 ps (which it did not meet: the parser's check tap kept 22.9 ps); 800 ps setup +3.9 ps and hold +6.7 ps; top's own power 38.613 mW; clock report 21 of 22 (derated skew 107.7 ps); flat timing at 800 ps -0.4 ps over 1 endpoint
+closure-20,dwc_top,signoff,9.0,0.0,,7.4,0,0,4235.4,65.1,closure-19 (skew limit back at 25 ps) with the parser's check tap aiming +15 ps; 800 ps setup +9.0 ps and hold +7.4 ps; 888 ps setup +76.4 ps; top's own power 38.553 mW; clock report 21 of 22 (derated skew 102.4 ps; earliest flop 11.6 ps early below the gather's queue gate); flat timing passes (+5.5 ps setup at 800 ps; +8.5 ps hold at FF); flow's own reading -2.9 ps on scan_out[20]
+closure-21,dwc_top,signoff,11.7,0.0,,7.4,0,0,4050.9,64.9,closure-20 with the repair on global routes mending only misses over 30 ps (1798 rebuffers in place of 3364); 800 ps setup +11.7 ps and hold +7.4 ps; 888 ps setup +93.4 ps; clocks pass; top's own power 37.849 mW (about 2404.6 nJ with the slices); clock report 22 of 22 (derated skew 95.9 ps); flat timing passes (+5.8 ps setup at 800 ps; +7.9 ps hold at FF); hold cells 9.0%; the flow of the release
+closure-22,dwc_top,signoff,8.7,0.0,,5.6,0,0,4256.1,65.1,closure-20 with routed corrections for the early taps below clock gates (scripts/tap_offsets.py --scope team-early on closure-20's arrivals); 800 ps setup +8.7 ps and hold +5.6 ps; top's own power 38.868 mW; clock report 22 of 22 (derated skew 95.3 ps); flat timing passes (+7.1 ps setup at 800 ps; +4.4 ps hold at FF); not in the release flow
+closure-23,dwc_top,9_final,1.8,0.0,24.6,10.8,0,0,4269.0,65.1,closure-20 with every skewed tap at +20 ps; flow timing only; not read by sign-off
+closure-24,dwc_top,9_final,0.9,0.0,15.4,11.0,0,0,4006.1,64.9,closure-22 with closure-21's repair margin on global routes; hold cells 9.2%; flow timing only; not read by sign-off
