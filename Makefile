@@ -83,13 +83,13 @@ $(BUILD)/$(1)/2_floorplan.stamp: $(BUILD)/$(1)/1_synth.v $($(1)_LAYOUT_VIEWS) FO
 	  $(wildcard flow/$(1)/power.tcl) $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT) GRADE=$(FLOW_GRADE)
 
 $(BUILD)/$(1)/3_scan.stamp: $(BUILD)/$(1)/2_floorplan.odb FORCE
-	$$(stamp) $(BUILD)/$(1)/2_floorplan.odb flow/stages/3_scan.tcl $(FLOW_LIB) $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT) GRADE=$(FLOW_GRADE)
+	$$(stamp) $(BUILD)/$(1)/2_floorplan.odb $($(1)_LAYOUT_VIEWS) flow/stages/3_scan.tcl $(FLOW_LIB) $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT) GRADE=$(FLOW_GRADE)
 
 $(BUILD)/$(1)/4_global_place.stamp: $(BUILD)/$(1)/3_scan.odb FORCE
-	$$(stamp) $(BUILD)/$(1)/3_scan.odb flow/stages/4_global_place.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT) GRADE=$(FLOW_GRADE)
+	$$(stamp) $(BUILD)/$(1)/3_scan.odb $($(1)_LAYOUT_VIEWS) flow/stages/4_global_place.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT) GRADE=$(FLOW_GRADE)
 
 $(BUILD)/$(1)/5_place.stamp: $(BUILD)/$(1)/4_global_place.odb FORCE
-	$$(stamp) $(BUILD)/$(1)/4_global_place.odb flow/stages/5_place.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT) GRADE=$(FLOW_GRADE)
+	$$(stamp) $(BUILD)/$(1)/4_global_place.odb $($(1)_LAYOUT_VIEWS) flow/stages/5_place.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $(PNR_HOOK) PNR_EFFORT=$(PNR_EFFORT) GRADE=$(FLOW_GRADE)
 
 # Stages from the clock tree on also read the clock and repair settings.
 $(BUILD)/$(1)/6_cts.stamp: $(BUILD)/$(1)/5_place.odb FORCE
