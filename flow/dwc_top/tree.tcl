@@ -455,13 +455,16 @@ proc tree_add_trunk {junction target sample master step corner} {
   for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set mean [tree_mean $sample $corner]
-    # A buffer goes in only where the sampled registers stay at or under the
-    # target on the estimate, because the landing after routing can only
-    # bring taps earlier: rounded to the nearest step, 503.0 and 505.3 ps
-    # took a fourth buffer (runs closure-13, release-10) that left the tree
-    # 12.5 ps later, the slices' ports 10.2 ps late once the landing had no
-    # swaps left, and the ports 311.5 to 315.3 ps in the clock report.
-    set more [expr {int(floor(($target - $mean) / $step))}]
+    # A buffer goes in while the sampled registers are more than 0.8 of a
+    # step under the target on the estimate. Rounded to the nearest step,
+    # 503.0 and 505.3 ps took a fourth buffer (runs closure-13, release-10)
+    # that left the tree 12.5 ps later, the slices' ports 10.2 ps late once
+    # the landing had no swaps left, and the ports 311.5 to 315.3 ps in the
+    # clock report. With no buffer under the target at all, 499.4 ps took
+    # none, and the tree came out early, which the landing cannot mend
+    # (release-11: junction at 101.1 ps, 800 ps setup -39.7 ps on the
+    # flow's parasitics); 0.8 of a step took two there (closure-25).
+    set more [expr {int(floor(($target - $mean) / $step + 0.2))}]
     puts [format "tree: trunk of %d buffers, registers %.1f ps" $count $mean]
     if {$more <= 0} break
     # The tool may append a number to the names it is given, so each new
