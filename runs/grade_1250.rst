@@ -461,6 +461,149 @@ so the two read it at least 15 ps apart there, which was not traced.
 Neither layout was read by the project's clock report or flat timing, and
 no whole sign-off was run on them.
 
+Closing 800 ps at the top
+-------------------------
+
+Runs ``closure-15`` to ``closure-24`` start from release-9's flow with the
+LVT recoveries of both levels and the useful skew of ``release-10`` capped
+at 25 ps, and trace the three faults that had kept it from passing.
+
+**The trunk's rounding.** The trunk buffers between the clock port and the
+junction go in whole steps of 16 ps until the sampled registers reach
+515 ps on the estimate. Rounded to the nearest step, a mean of 503.0 or
+505.3 ps took a fourth buffer (``closure-13``, ``release-10``,
+``closure-15``), and the whole tree came out 12.5 ps later (junction at
+128.9 ps against 116.4 ps). The landing after routing can only make a tap
+earlier, and the slice H ran out of swaps 10.2 ps late in ``closure-15``.
+That, not the shared gate taps, gave ``release-10`` its slice ports at
+311.5 to 315.3 ps. A buffer now goes in only while the registers stay at or
+under the target: three buffers, slice ports 301.9 to 302.7 ps
+(``closure-16``).
+
+**The hold of the stream inputs.** In ``closure-14`` the flow read
+``act_tdata[21]`` to ``u_parser.any_live`` at +12.0 ps at FF and sign-off at
+-1.6 ps. Both sessions chose a reference register at 277 to 278 ps for the
+inputs' minimum delay, and the data arrived within 8 ps, but the layout
+tool's timer put the parser's capture clock at 342.6 ps where sign-off put
+it at 358.2 ps: 9.2 ps on the tap's input wire, 4.1 and 3.7 ps on the two
+levels below. The wire totals of the two extractions agree within 2%, and
+setting the cut layers' resistance does not change the layout tool's
+extraction, so the gap is in the timer. After the routed repair the top is
+now read in OpenROAD as sign-off reads it (the kit's via resistances, FF
+alone) and each hold end under 4 ps gets delay cells before the first pin
+of its path that has setup for them (``flow/dwc_top/hold_eco.tcl``). On
+``closure-14`` the reading gives sign-off's -1.56 ps and a second end at
+-0.09 ps; in ``closure-18`` it mended two ends with a cell each; in the
+other runs it found none.
+
+**The derated skew.** With the trunk mended, the clock report failed only
+the derated skew, 106.6 ps against 100 ps (``closure-16``): from the
+parser's check registers, whose tap's leaves lie 27 ps apart in the west
+column, to the gather's queue registers below a gate, whose tap came out
+11.6 ps early. The tree builder does not meet a tighter limit there (at
+12 ps it kept 22.9 ps on that tap, ``closure-19``). The check tap aims 15 ps
+late in place of 25, which its 30 ps of setup allows (``closure-20``:
+102.4 ps). Routed corrections that aim the early taps below gates later
+brought it to 95.3 ps (``closure-22``); the change kept was another:
+
+**The repair on global routes.** Global routes read setup at -84.1 ps where
+the routed extraction of the same layout reads -0.8 ps (``closure-19``), and
+the repair there put in 1,985 buffers, about 1.5 mW of the top's power at
+888 ps. Mending only misses over 30 ps there and leaving the rest to the
+routed repair took the top's own power from 38.553 to 37.849 mW and 800 ps
+setup from +9.0 to +11.7 ps, and the routing it left brought the derated
+skew to 95.9 ps without corrections (``closure-21``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - 800 ps setup / hold, top sign-off
+     - clock report
+     - flat timing at 800 ps
+     - top's own power at 888 ps
+   * - ``closure-16``
+     - trunk mended, hold reading
+     - +4.9 / +6.7 ps
+     - derated skew 106.6 ps
+     - +0.7 ps
+     - 38.687 mW
+   * - ``closure-19``
+     - taps below a skewed gate land late
+     - +3.9 / +6.7 ps
+     - 107.7 ps
+     - -0.4 ps
+     - 38.613 mW
+   * - ``closure-20``
+     - check tap +15 ps
+     - +9.0 / +7.4 ps
+     - 102.4 ps
+     - +5.5 ps
+     - 38.553 mW
+   * - ``closure-21``
+     - global-route repair over 30 ps only
+     - +11.7 / +7.4 ps
+     - 22 of 22, 95.9 ps
+     - +5.8 ps, hold +7.9 ps
+     - 37.849 mW
+   * - ``closure-22``
+     - ``closure-20`` with routed corrections
+     - +8.7 / +5.6 ps
+     - 22 of 22, 95.3 ps
+     - +7.1 ps, hold +4.4 ps
+     - 38.868 mW
+
+Tried and left out: gates sharing a tap (``closure-17``: -6.6 ps at 800 ps
+on the flow's parasitics and 9.3% hold cells), BUFx4 padding of the chains
+for energy (``closure-18``: taps up to 65.8 ps early, 12.8% hold cells),
+all skew at +20 ps (``closure-23``) and ``closure-22`` with the new repair
+margin (``closure-24``); the last two were not read by sign-off.
+
+**The clean build.** Run ``release-11`` is ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of ``e4ef8e4``, the flow of
+``closure-21``, beside the lock (84 minutes). It did not reproduce
+``closure-21``. The placement stages 3 to 5 time with the slice's Liberty
+views, but their stamps named only the floorplan's database, which the
+slice's views do not change, so the builds of ``closure-16`` to
+``closure-24`` kept the top's placement of ``release-9``, made with the slice
+before its LVT recovery. The clean build placed anew with the recovered
+slice, and on that placement the trunk took no buffer (the registers at
+499.4 ps against 515 ps, a step of 16 ps not allowed over it), the tree came
+out early, which the landing cannot mend, and 800 ps was missed at the
+parser's inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration or check
+     - ``release-11``
+   * - ``dwc_slice``
+     - SIGNOFF PASS (28), setup +114.0 ps, 28.985 mW
+   * - ``dwc_slice_1250mhz``
+     - SIGNOFF OPEN: the bench's reset race (bench, coverage, mutants,
+       gatesim); setup +26.0 ps
+   * - ``dwc_top``
+     - SIGNOFF OPEN on energy alone: 2,395.3 nJ (153.19 mW), setup
+       +58.5 ps, hold +7.6 ps
+   * - ``dwc_top_1250mhz``
+     - SIGNOFF FAIL on slack: -29.5 ps over 12 endpoints
+       (``act_tuser[0]`` to ``u_parser.act_tready``); open: the bench's
+       reset race, levels, energy 2,394.1 nJ
+   * - project's checks
+     - 4 failed: the top's 800 ps configuration, the clock report (derated
+       skew 107.4 ps, fabric flops from 428.8 ps), flat timing at 800 ps
+       (-32.0 ps over 21 endpoints) and the top's hold cells (10.3%)
+
+So ``release-11`` is not a release and release 1.4 stays ``release-9``.
+The stamps of stages 3 to 5 now name the slice's views (``60572a7``), and
+the trunk adds a buffer while the registers are more than 0.8 of a step
+under the target. On ``release-11``'s placement that took two buffers
+(503.2 ps) and the slice ports landed (``closure-25``), but 800 ps setup
+still reads -25.2 ps on the flow's parasitics, on the parser's inputs, and
+the hold cells 10.6%. Closing 800 ps on the placement that a clean build
+makes is open. The excerpts are ``runs/excerpts/release_11_signoff.txt``.
+
 Resets at 800 ps
 ----------------
 
@@ -538,6 +681,11 @@ builds outside the repository, and gate-level simulation was not run in
 What is open
 ------------
 
+- The flow at the head of the repository (``closure-25``'s) has not been
+  read by a whole sign-off. Its last clean build, ``release-11``, missed
+  800 ps by 29.5 ps at the top and failed the clock report and the top's
+  hold-cell share; ``closure-21`` met every target but the energy on a
+  stale placement, as above.
 - The 1.25 GHz top of the release layout misses setup by 24.9 ps at its
   own sign-off and by 33.7 ps in flat timing on the sign-off parasitics (86
   endpoints), on the activation and result inputs, so the period it
@@ -552,13 +700,16 @@ What is open
   top's own share rose about 1 mW. The estimate above, which counted only
   the gates, missed the cost of building the slices to 800 ps. Shared gate
   taps and the LVT recoveries took it to 2,396.7 nJ in ``release-10``,
-  still 0.8% over, on a layout that is not the release. IR is 1.74% at
+  still 0.8% over, on a layout that is not the release, and the repair on
+  global routes that mends only misses over 30 ps to 2,395.3 nJ in
+  ``release-11`` (0.7% over), also not the release. IR is 1.74% at
   888 ps and 1.93% at 800 ps at the top, under the 1.95% that would have
   called for grid work, and 0.42% in the slice.
 - Useful skew on the input taps is bounded by sign-off's port-register
-  skew (5% of the period) and the 100 ps derated skew. At +25 ps it met the
-  first and 800 ps setup, with a 1.5 ps hold miss at FF, on a layout that
-  the project's checks did not read (``closure-13``).
+  skew (5% of the period) and the 100 ps derated skew. At +25 ps (+15 ps
+  on the parser's check tap) it met both, 800 ps setup and every clock
+  target in ``closure-21``, on the stale placement; on a clean placement it
+  has not (``release-11``, ``closure-25``).
 
 Release run
 -----------

@@ -128,3 +128,8 @@ closure-21,dwc_top,signoff,11.7,0.0,,7.4,0,0,4050.9,64.9,closure-20 with the rep
 closure-22,dwc_top,signoff,8.7,0.0,,5.6,0,0,4256.1,65.1,closure-20 with routed corrections for the early taps below clock gates (scripts/tap_offsets.py --scope team-early on closure-20's arrivals); 800 ps setup +8.7 ps and hold +5.6 ps; top's own power 38.868 mW; clock report 22 of 22 (derated skew 95.3 ps); flat timing passes (+7.1 ps setup at 800 ps; +4.4 ps hold at FF); not in the release flow
 closure-23,dwc_top,9_final,1.8,0.0,24.6,10.8,0,0,4269.0,65.1,closure-20 with every skewed tap at +20 ps; flow timing only; not read by sign-off
 closure-24,dwc_top,9_final,0.9,0.0,15.4,11.0,0,0,4006.1,64.9,closure-22 with closure-21's repair margin on global routes; hold cells 9.2%; flow timing only; not read by sign-off
+release-11,dwc_slice,signoff,114.0,0.0,,12.6,0,0,3993.4,54.6,make signoff from a clean checkout of e4ef8e4 beside the lock (84 min); SIGNOFF PASS (28 checks) at 888 ps; 28.985 mW; not a release
+release-11,dwc_slice_1250mhz,signoff,26.0,0.0,,12.6,0,0,3993.4,54.6,same layout at 800 ps; SIGNOFF OPEN on the bench's reset race (bench; coverage; mutants; gatesim); 32.04 mW
+release-11,dwc_top,signoff,58.5,0.0,,7.6,0,0,4114.4,,SIGNOFF OPEN on energy 2395.3 nJ (153.19 mW); its placement was made anew with the slice's LVT-recovered views where closure-16 to closure-24 had kept release-9's; the trunk took no buffer (registers at 499.4 ps on the estimate) and the tree came out early; make signoff 4 failed: dwc_top_1250mhz; clock report (derated skew 107.4 ps; fabric flops from 428.8 ps); flat timing at 800 ps (-32.0 ps over 21); top hold cells 10.3%; not the release
+release-11,dwc_top_1250mhz,signoff,-29.5,,,7.6,0,0,4114.4,,SIGNOFF FAIL on slack: setup -29.5 ps over 12 endpoints (act_tuser[0] to u_parser.act_tready) with no pending row; OPEN on the bench race; levels; energy 2394.1 nJ (169.42 mW)
+closure-25,dwc_top,9_final,-25.2,-267.0,23.7,9.4,0,0,4100.8,,release-11's placement with the trunk adding a buffer while the registers are more than 0.8 of a step under its target: two buffers (503.2 ps); slice ports landed from -14.1 to -0.1 ps; 800 ps setup -25.2 ps on the flow's parasitics on the parser's inputs; hold cells 10.6%; flow timing only
