@@ -538,7 +538,9 @@ plan's findings.
        15 ps (plan, Useful skew at 800 ps).
      - ``closure-21``: sign-off's clocks item passes in both grades,
        derated skew 95.9 ps, 800 ps setup +11.7 ps at the top's sign-off
-       and +5.8 ps flat; the release run.
+       and +5.8 ps flat, on a stale placement; the clean build
+       ``release-11`` missed 800 ps by 29.5 ps and the derated skew
+       (107.4 ps), open.
    * - Each of the gather's sixteen split gates has a chain padded to the
        slowest tap, about 1.7 mW at 888 ps.
      - medium
@@ -587,3 +589,21 @@ plan's findings.
      - ``closure-21`` against ``closure-20``: 1,798 rebuffers in place of
        3,364, the top's own power 38.553 to 37.849 mW, 800 ps setup +11.7
        against +9.0 ps.
+   * - The placement stages time with the slice's Liberty views, but their
+       stamps named only the floorplan's database, so a change of the
+       slice's views reran the floorplan, found it unchanged and kept the
+       old placement.
+     - high
+     - Stages 3 to 5 name the slice's views in their stamps.
+     - ``closure-16`` to ``closure-24`` kept ``release-9``'s top placement
+       while the clean build of ``release-11`` placed anew (``5_place``
+       databases differ) and missed 800 ps by 29.5 ps where ``closure-21``
+       met it by 11.7 ps.
+   * - With the trunk's buffers allowed only at or under the target, a
+       placement whose registers sat 15.6 ps under it got no trunk buffer
+       and an early tree, which the landing cannot slow.
+     - high
+     - A buffer goes in while the registers are more than 0.8 of a step
+       under the target.
+     - ``release-11`` (junction 101.1 ps, no buffer) against ``closure-25``
+       (two buffers, 503.2 ps, slice ports landed).

@@ -634,7 +634,11 @@ The skew in the flow (``flow/dwc_top/clock.tcl``, ``late_registers``) is:
 Every other target holds with it: in ``closure-21`` the derated skew is
 95.9 ps, the slice clock ports 302.7 to 303.6 ps, the top's SRAMs lead by
 66.5 to 86.9 ps, the fabric flops lie at 434.8 to 505.5 ps derated and
-sign-off's clocks item passes in both grades. The inputs' hold grows with
+sign-off's clocks item passes in both grades. That layout kept the top's
+placement of ``release-9``, made before the slice's LVT recovery; the clean
+build of the same flow (``release-11``) placed anew, missed 800 ps by
+29.5 ps at the parser's inputs and failed the derated skew (107.4 ps), so
+on a clean placement the skew has still to be shown. The inputs' hold grows with
 their capture clock, and the layout tool reads that clock up to 15.6 ps
 earlier than sign-off, so the routed stage reads hold as sign-off does and
 mends what is under 4 ps there (``flow/dwc_top/hold_eco.tcl``).
