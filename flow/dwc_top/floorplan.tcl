@@ -130,8 +130,38 @@ fp_place_pins_along north $horizontal fab_n_credit $middle $middle $die_width $d
 set vertical $::pins(layer_vertical_edge)
 set stream_low [expr {$centre_y - 75.0}]
 set stream_high [expr {$centre_y + 75.0}]
-fp_place_pins_along west $vertical [fp_port_names {act_tvalid act_tready act_tlast act_tuser* act_tkeep* act_tdata*}] $stream_low $stream_high $die_width $die_height
-fp_place_pins_along east $vertical [fp_port_names {res_tvalid res_tready res_tlast res_tuser* res_tkeep* res_tdata*}] $stream_low $stream_high $die_width $die_height
+# The parser decides act_tready and its state from act_tvalid, act_tuser and
+# the live flags of act_tdata[31:0] and [159:128] in the same cycle, with its
+# registers at the middle of the column. Those pins stand in the middle of
+# the stream's window, the other data bits and act_tkeep outside them. With
+# the handshake at the window's south end, 75 um away, the parser's inputs
+# took 90 to 130 ps of wire and buffers and missed 800 ps by up to 25 ps
+# (run closure-25).
+proc fp_bits {bus high low} {
+  set names {}
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+  return $names
+}
+set activation_pins [concat [fp_bits act_tdata 127 32] [fp_bits act_tdata 31 0] \
+  [fp_port_names {act_tuser* act_tlast act_tvalid act_tready}] \
+  [fp_bits act_tdata 159 128] [fp_bits act_tdata 255 160] [fp_port_names {act_tkeep*}]]
+if {[llength $activation_pins] != [llength [fp_port_names {act_*}]]} {
+  error "floorplan: [llength $activation_pins] activation pins ordered, [llength [fp_port_names {act_*}]] ports"
+}
+fp_place_pins_along west $vertical $activation_pins $stream_low $stream_high $die_width $die_height
+# res_tready, which arrives 445 ps into the cycle, enables every register
+# of the gather's output stage and moves its popped flags, whose loads lie
+# west along the centre channel. At the window's south end it missed 800 ps
+# by 6.2 ps at popped_last, placed 350 um away in the south-west corner (run
+# closure-26), so the result's handshake pins stand in the middle too.
+set result_pins [concat [fp_bits res_tdata 127 0] [fp_port_names {res_tuser* res_tlast res_tvalid res_tready}] \
+  [fp_bits res_tdata 255 128] [fp_port_names {res_tkeep*}]]
+if {[llength $result_pins] != [llength [fp_port_names {res_*}]]} {
+  error "floorplan: [llength $result_pins] result pins ordered, [llength [fp_port_names {res_*}]] ports"
+}
+fp_place_pins_along east $vertical $result_pins $stream_low $stream_high $die_width $die_height
 
 source flow/lib/pins.tcl
 pins_narrow_to_layer_width
