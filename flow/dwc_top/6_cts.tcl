@@ -234,6 +234,29 @@ set taps [tree_split $taps $junction_net $junction_at $::clock(repeater_distance
   $::clock(split_padding) $::clock(split_fanout) $::clock(split_buffers)]
 set taps [tree_balance $taps {} $buffer $::clock(step) $::clock(rounds) ss $target]
 set taps [tree_trim $taps {} $target $::clock(trim_masters) $::clock(trim_tolerance) $::clock(trim_rounds) ss]
+# COMMON PADDING
+# The padding that every chain keeps after the balance moves to the trunk.
+# The register taps' mean falls by what the chains gave up, and the target
+# with it; the chains are then balanced and trimmed again to that target,
+# since the slice H, whose chain keeps BUFx12f, gives up less delay for the
+# same buffers than the BUFx12 padding and came out 21.5 ps late without it
+# (run closure-27). The trunk brings the registers back.
+set common_sample {}
+dict for {name tap} $taps {
+  if {[lindex $tap 3] == 0 && [lindex $tap 6] eq ""} {
+    lappend common_sample {*}[lindex $tap 4]
+  }
+}
+estimate_parasitics -placement
+set common_before [tree_mean $common_sample ss]
+set taps [tree_take_common $taps {} $::clock(repeater_distance) $::clock(common_keep)]
+estimate_parasitics -placement
+set common_after [tree_mean $common_sample ss]
+set target [expr {$target - ($common_before - $common_after)}]
+puts [format "tree: common padding moved the registers by %.1f ps, target %.1f ps" \
+  [expr {$common_after - $common_before}] $target]
+set taps [tree_balance $taps {} $buffer $::clock(step) $::clock(rounds) ss $target]
+set taps [tree_trim $taps {} $target $::clock(trim_masters) $::clock(trim_tolerance) $::clock(trim_rounds) ss]
 # The trunk samples the register taps, whose offsets are 0 before routed
 # corrections.
 set sample {}

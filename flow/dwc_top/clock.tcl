@@ -48,6 +48,14 @@ set ::clock(trim_rounds) 12
 set ::clock(split_padding) 3            ;# chain buffers beyond the repeaters that a chain needs to move
 set ::clock(split_fanout) 10            ;# chains a splitter
 set ::clock(split_buffers) 2            ;# chain buffers that a splitter's delay replaces
+# Common padding: after the balance every one of the 68 chains from the
+# junction still had three or four buffers beyond its repeaters, about 64 ps
+# that each carried on its own. Those that all chains have, less
+# common_keep, move ahead of the junction into the trunk, which every branch
+# shares: 638 chain buffers in place of 827 for 3 more trunk buffers, and
+# with the trunk's aim below, 136 of them SLVT in place of 437; the top's
+# own power 38.054 to 35.670 mW at 888 ps (runs closure-28 and closure-35).
+set ::clock(common_keep) 0
 set ::clock(sample) 30                    ;# registers a tap whose mean is taken
 
 # TARGETS AT SS
@@ -56,12 +64,20 @@ set ::clock(sample) 30                    ;# registers a tap whose mean is taken
 # aims on the placement estimate, and the landing after routing aims taps of
 # registers at the flop target too.
 set ::clock(flop_target) 470.0
-set ::clock(slice_port_target) 304.0
-# The trunk brings the registers' estimate to this. The estimate reads the
-# tree 40 to 60 ps later than the routed layout (runs trial-1 and
-# closure-1), and with the result and holding gates split no gate team sets
-# the insertion any more, so the fabric flops came out early at 419 ps.
-set ::clock(trunk_target) 515.0
+# The routed slice H came out 25 to 32 ps after its aim on the estimate,
+# against 19 to 28 ps for the register taps (runs closure-26 to closure-30),
+# and the landing ran out of swaps 3 to 6 ps short in three of them, so the
+# H aims 4 ps earlier than the 304 ps it had.
+set ::clock(slice_port_target) 300.0
+# The trunk brings the registers' estimate to this. With no trunk buffer the
+# estimate read the tree 40 to 60 ps later than the routed layout (runs
+# trial-1 and closure-1), and 515 ps was set for that. With a trunk of four
+# to nine buffers it reads only about 20 ps later: the routed taps came out a
+# median 19 to 28 ps after their aims, and the landing swapped 442 to 611
+# chain buffers to SLVT to bring them back (runs closure-26 to closure-30),
+# which costs power. At 500 ps the landing swapped 115 to 237 (runs
+# closure-31 to closure-35).
+set ::clock(trunk_target) 500.0
 set ::clock(sram_ahead) 90.0              ;# ps, middle of the 60 to 120 ps window
 
 # LANDING
@@ -72,7 +88,10 @@ set ::clock(sram_ahead) 90.0              ;# ps, middle of the 60 to 120 ps wind
 # derated window at SS, the slice ports at their aim, and any other tap that
 # came out late at the registers' target.
 set ::clock(fabric_flops) {u_fabric\.(stage1_|stage2_|credit_stage)}
-set ::clock(fabric_lead) 6.0              ;# ps on the estimate
+# With the trunk aimed at 500 ps the earliest fabric flop came out at
+# 428.9 ps derated against 430 with a lead of 6 ps (run closure-31), since
+# the landing can only take a tap earlier; the fabric taps lead by 10 ps.
+set ::clock(fabric_lead) 10.0             ;# ps on the estimate
 set ::clock(fabric_window) {430.0 510.0}  ;# ps, SS derated
 # The flat clock report times a slice port at the pins that its net feeds
 # inside the slice, 6.8 ps after the top's own arrival at the slice pin in

@@ -494,3 +494,55 @@ proc tree_add_trunk {junction target sample master step corner} {
   }
   return $count
 }
+
+# COMMON PADDING
+# The balance pads every chain from the junction to the slowest tap, so the
+# padding that all of them share can stand once, in the trunk, ahead of the
+# junction. Takes the first count buffers off each chain of the team, which
+# are padding, since the slice H and every chain keep at least one repeater
+# distance a buffer, and spreads the rest evenly along the path again,
+# keeping their masters. The trunk then brings the registers back to its
+# target. Returns the taps with their new counts.
+proc tree_take_common {taps team distance keep} {
+  set block [ord::get_db_block]
+  set common 1000000
+  dict for {name tap} $taps {
+    lassign $tap cell path count offset sample source member
+    if {$member ne $team} continue
+    set repeaters [expr {int([tree_path_length $path] / [tree_um $distance])}]
+    set common [expr {min($common, $count - $repeaters)}]
+  }
+  set common [expr {max(0, $common - $keep)}]
+  if {$common == 0} {
+    puts "tree: no padding common to every chain"
+    return $taps
+  }
+  dict for {name tap} $taps {
+    lassign $tap cell path count offset sample source member
+    if {$member ne $team} continue
+    for {set index 0} {$index < $common} {incr index} {
+      set old [$block findInst ${name}_chain_$index]
+      set out [[$old findITerm Y] getNet]
+      set in [[$old findITerm A] getNet]
+      foreach iterm [$out getITerms] {
+        if {[$iterm getInst] ne $old} {
+          $iterm disconnect
+          $iterm connect $in
+        }
+      }
+      odb::dbInst_destroy $old
+      odb::dbNet_destroy $out
+    }
+    set left [expr {$count - $common}]
+    for {set index 0} {$index < $left} {incr index} {
+      set inst [$block findInst ${name}_chain_[expr {$index + $common}]]
+      $inst rename ${name}_chain_$index
+      lassign [tree_along $path [expr {double($index) / $left}]] x y
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    }
+    dict set taps $name [lreplace $tap 2 2 $left]
+  }
+  puts "tree: $common padding buffers of every chain move to the trunk"
+  return $taps
+}
