@@ -166,6 +166,19 @@ fp_place_pins_along east $vertical $result_pins $stream_low $stream_high $die_wi
 source flow/lib/pins.tcl
 pins_narrow_to_layer_width
 
+# RESULT FLAGS
+# res_tready moves the gather's popped flags, whose loads lie 350 um west
+# along the centre channel. Left to the placer, popped_last followed them and
+# res_tready missed 800 ps on the way at the top's sign-off by 6.2 ps (run
+# closure-26), 2.0 ps (closure-31) and 7.0 ps (closure-36), so both flags are
+# held in a small fence at the west side of the staging SRAM that faces the
+# pin, where the pin's wire comes down; with it that path met 800 ps
+# (closure-35).
+lassign [[[$block findBTerm res_tready] getBBox] yCenter] ready_y
+set ready_y [expr {$ready_y / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+fp_fence result_flags [list [expr {$stage_x - 8.0}] [expr {$ready_y - 6.0}] [expr {$stage_x - 1.0}] [expr {$ready_y + 6.0}]] \
+  {u_gather.popped$_DFF_P_ u_gather.popped_last$_DFF_P_}
+
 # FABRIC STRIPS
 # Stage 1 of the bus and stage 2 of the credit sit in the south strip, the
 # others in the north strip, each flop right under its own pin and fixed there.
