@@ -607,3 +607,36 @@ plan's findings.
        under the target.
      - ``release-11`` (junction 101.1 ps, no buffer) against ``closure-25``
        (two buffers, 503.2 ps, slice ports landed).
+   * - The stream handshakes stood at the south end of their pin windows,
+       75 um from the parser's registers on the west and 70 um from the
+       middle of the result stage on the east, so the same-cycle cones of
+       ``act_tvalid`` and ``act_tuser`` took 90 to 130 ps of wire and
+       buffers and ``res_tready`` dragged the gather's popped flags to the
+       die's south-west corner.
+     - high
+     - The handshakes and the data bits that the parser decodes in the
+       cycle stand in the middle of each window; the two popped flags sit
+       in a small fence beside the staging SRAM that faces ``res_tready``.
+     - ``closure-25`` (-25.2 ps at the parser's inputs on the flow's
+       reading) against ``closure-28`` (800 ps met at the top's sign-off,
+       +4.1 ps) and ``closure-35`` (+8.7 ps; ``closure-36``, without the
+       fence, -7.0 ps at ``popped_last``).
+   * - Each of the 68 chains from the junction carried its own three or
+       four padding buffers, and with the trunk aimed for a tree without
+       trunk buffers the routed taps came out 19 to 28 ps late, which the
+       landing took back by swapping 442 to 611 chain buffers to SLVT: the
+       top's own power 38.054 mW at 888 ps, 1.2% over the energy bar.
+     - high
+     - The padding that every chain has moves into the trunk and the
+       chains are balanced again; the trunk aims at 500 ps, the slice H at
+       300 ps and the fabric taps 10 ps late on the estimate.
+     - ``closure-28`` (827 chain buffers, 437 SLVT, 2,407.9 nJ) against
+       ``closure-35`` (638, 136 SLVT, 35.670 mW, 2,370.6 nJ; clock report
+       22 of 22).
+   * - The flow's final timing line reads the port paths against a
+       reference register chosen before that stage extracts its wires.
+     - low
+     - Open: only sign-off's figures are used for port paths; the stage
+       is not changed in this release.
+     - ``closure-35``: -20.0 ps on that line, +2.5 ps at the stage before,
+       +8.7 ps at sign-off.

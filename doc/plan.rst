@@ -106,6 +106,15 @@ with the estimate.
 - The plain channel between the slice rows is 12 um, at most the 12 um
   that the requirements allow. The input and result buses reach the spine
   through the centre channel.
+- The stream handshakes (``act_tvalid``, ``act_tready``, ``act_tlast``,
+  ``act_tuser``; ``res_tvalid``, ``res_tready``, ``res_tlast``,
+  ``res_tuser``) stand in the middle of their 150 um pin windows, beside
+  the centre channel, with ``act_tdata[31:0]`` and ``[159:128]``, which
+  the parser decodes in the same cycle; the other data bits and the keep
+  bits lie outside them. At the windows' south ends the parser's inputs
+  missed 800 ps by 25 ps of wire (``runs/grade_1250.rst``, Pins and a
+  shared trunk). The gather's two popped flags sit in a 7 x 12 um fence
+  beside the staging SRAM that faces ``res_tready``.
 - A fence holds the activation parser in the west column: its registers,
   every logic cell whose loads all lie in the fence, and the activation
   port buffers. With the registers alone there, the logic and buffers
@@ -642,6 +651,20 @@ on a clean placement the skew has still to be shown. The inputs' hold grows with
 their capture clock, and the layout tool reads that clock up to 15.6 ps
 earlier than sign-off, so the routed stage reads hold as sign-off does and
 mends what is under 4 ps there (``flow/dwc_top/hold_eco.tcl``).
+
+On the clean placement with the handshake pins in the middle of their
+windows the same skew met 800 ps and every clock target (run
+``closure-28``), and with the shared trunk below it still does
+(``closure-35``: derated skew within 100 ps, clock report 22 of 22).
+
+The tree's padding is shared where it can be: after the balance, the
+padding buffers that every chain from the junction has move ahead of the
+junction into the trunk, and the chains are balanced again to the target
+less what they gave up. The trunk aims at 500 ps on the estimate, since
+with trunk buffers the routed taps come out about 20 ps after the estimate
+and the landing's SLVT swaps that take them back cost power; the slice H
+aims at 300 ps and the fabric taps 10 ps late, because the landing can only
+take a tap earlier.
 
 Workload energy keeps release 1.3's bar of 2,378.34 nJ in both grades,
 12.97 nJ above release 1.3's 2,365.37 nJ. The energy per cycle is fixed by

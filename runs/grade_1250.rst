@@ -604,6 +604,127 @@ still reads -25.2 ps on the flow's parasitics, on the parser's inputs, and
 the hold cells 10.6%. Closing 800 ps on the placement that a clean build
 makes is open. The excerpts are ``runs/excerpts/release_11_signoff.txt``.
 
+.. _pins-and-trunk:
+
+Pins and a shared trunk
+-----------------------
+
+The clean placement missed 800 ps at the parser's inputs, and the paths
+showed why: ``act_tvalid``, ``act_tready``, ``act_tlast`` and ``act_tuser``
+stood at the south end of the west pin window (y = 35 to 42 um), 75 um from
+the parser's registers (84 of them between y = 100 and 120 um), and their
+cones took 90 to 130 ps of port buffer, wire and rebuffers, with logic of
+the accept fan-out placed as far south as y = 8 um. ``act_tdata[149]``
+(a live flag bit) zig-zagged through the column between y = 100 and 125 um.
+The handshakes and the bits that the parser decodes in the same cycle
+(``act_tdata[31:0]`` and ``[159:128]``) now stand in the middle of the
+window, the other data bits and ``act_tkeep`` outside them (``closure-26``,
+a whole top build). Every parser input then met 800 ps at the top's
+sign-off, and the one miss left was ``res_tready`` to
+``u_gather.popped_last`` (-6.2 ps), whose register had followed its loads
+into the south-west corner, 350 um from the pin. The result handshakes moved
+to the middle of the east window in the same way (``closure-28``): the top's
+800 ps sign-off, flat timing at 800 ps and the clock report (22 of 22) all
+passed, with the top's hold cells at 9.8%. That layout spent 2,407.9 nJ on
+the workload at 888 ps, 1.2% over the bar.
+
+The energy went to the clock. Each of the 68 chains from the junction to a
+tap still carried three or four padding buffers after the balance, about
+64 ps that each chain drove on its own, and the routed taps came out a
+median 19 to 28 ps after their aims, so the landing swapped 442 to 611
+chain buffers to SLVT to bring them back. The padding that every chain has
+now moves ahead of the junction into the trunk, and the chains are balanced
+and trimmed again to the target less what they gave up; without that second
+balance the slice H, whose chain keeps BUFx12f, came out 21.5 ps late
+(``closure-27``). The trunk aims at 500 ps on the estimate in place of
+515 ps, which had been set when the estimate read the tree 40 to 60 ps late
+with no trunk buffer, and the slice H at 300 ps in place of 304 ps. Those
+steps took the top's own power at 888 ps from 38.054 to 35.850 mW
+(``closure-31``), under the bar, but the earliest fabric flop came out at
+428.9 ps derated (the landing can only take a tap earlier) and
+``popped_last``, now in the centre channel, missed by 2.0 ps. The fabric
+taps lead by 10 ps in place of 6, and the two popped flags are held in a
+7 x 12 um fence beside the staging SRAM that faces ``res_tready``
+(``closure-35``). Without the fence the same flow missed that path by
+7.0 ps (``closure-36``). Shared gate taps were tried once more and left out
+(``closure-33``: -20.8 ps on the flow's reading).
+
+Each figure below is the top's sign-off (``--only slack,clocks`` at 800 ps,
+``--only slack,power`` at 888 ps), the project's clock report and flat
+timing at 800 ps, on a whole top build of each flow with 4 threads; energy
+adds four times the slice's own 28.985 mW (``release-11``, the same slice).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - 800 ps setup / hold
+     - clock report
+     - flat 800 ps
+     - workload energy
+   * - ``closure-26``
+     - activation pins in the middle
+     - -6.2 / +9.6 ps
+     - 19 of 22
+     - -11.3 ps
+     - 2,419.1 nJ
+   * - ``closure-28``
+     - result pins in the middle too
+     - +4.1 / +7.4 ps
+     - 22 of 22
+     - passes
+     - 2,407.9 nJ
+   * - ``closure-27``
+     - ``closure-26``, common padding, no second balance
+     - -7.1 / +7.9 ps
+     - 18 of 22
+     - -15.7 ps
+     - 2,399.3 nJ
+   * - ``closure-31``
+     - ``closure-28``, common padding with the second balance, trunk
+       500 ps, slice H 300 ps
+     - -2.0 / +4.2 ps
+     - 21 of 22
+     - -2.9 ps
+     - 2,373.4 nJ
+   * - ``closure-32``
+     - ``closure-28``, trunk 500 ps, slice H 300 ps
+     - +4.8 / +0.1 ps
+     - 21 of 22
+     - -0.1 ps
+     - 2,397.3 nJ
+   * - ``closure-35``
+     - ``closure-31``, fabric lead 10 ps, result-flag fence
+     - +8.7 / +2.5 ps
+     - 22 of 22
+     - passes
+     - 2,370.6 nJ
+   * - ``closure-36``
+     - ``closure-35`` without the fence
+     - -7.0 / +6.4 ps
+     - 22 of 22
+     - -5.4 ps
+     - 2,370.5 nJ
+
+``closure-35`` also passes flat timing at 888 ps, the shares (top hold
+cells 8.4%, SLVT 1.4% of the top's cells), the spares and the final
+floorplan check, and spends about 2,369.3 nJ at 800 ps (the top's own
+39.498 mW plus the slice's 32.040 mW at 800 ps of ``release-11``). Its
+chains hold 638 buffers (136 SLVT) against 827 (437 SLVT) in
+``closure-28``. The margins are thin: 8.7 ps of setup and 2.5 ps of hold at
+800 ps, and 7.7 nJ of energy (0.3%).
+
+Two things learned on the way. The layout flow gave the same slice, byte
+for byte in its final DEF, with 4 and with 8 threads, so the runs above
+with 4 threads stand for a release run with either. The flow's own final
+timing line comes from a stage that reads the constraints, whose port
+delays count from the register at the mean clock arrival, before it
+extracts the routed wires; on ``closure-35`` it read -20.0 ps at the
+parser's inputs where the stage before, which read them on routed
+parasitics, read +2.5 ps and sign-off +8.7 ps. The cause was read from the
+scripts and not traced further; only sign-off's figures are used here.
+
 Resets at 800 ps
 ----------------
 

@@ -133,3 +133,14 @@ release-11,dwc_slice_1250mhz,signoff,26.0,0.0,,12.6,0,0,3993.4,54.6,same layout 
 release-11,dwc_top,signoff,58.5,0.0,,7.6,0,0,4114.4,,SIGNOFF OPEN on energy 2395.3 nJ (153.19 mW); its placement was made anew with the slice's LVT-recovered views where closure-16 to closure-24 had kept release-9's; the trunk took no buffer (registers at 499.4 ps on the estimate) and the tree came out early; make signoff 4 failed: dwc_top_1250mhz; clock report (derated skew 107.4 ps; fabric flops from 428.8 ps); flat timing at 800 ps (-32.0 ps over 21); top hold cells 10.3%; not the release
 release-11,dwc_top_1250mhz,signoff,-29.5,,,7.6,0,0,4114.4,,SIGNOFF FAIL on slack: setup -29.5 ps over 12 endpoints (act_tuser[0] to u_parser.act_tready) with no pending row; OPEN on the bench race; levels; energy 2394.1 nJ (169.42 mW)
 closure-25,dwc_top,9_final,-25.2,-267.0,23.7,9.4,0,0,4100.8,,release-11's placement with the trunk adding a buffer while the registers are more than 0.8 of a step under its target: two buffers (503.2 ps); slice ports landed from -14.1 to -0.1 ps; 800 ps setup -25.2 ps on the flow's parasitics on the parser's inputs; hold cells 10.6%; flow timing only
+closure-26,dwc_top,9_final,6.5,0.0,22.7,9.6,0,0,4136.1,65.0,"closure-25's flow from a clean top build with the stream handshakes (act_tvalid, act_tready, act_tlast, act_tuser) and act_tdata[31:0] and [159:128] in the middle of the west pin window in place of its south end; top sign-off at 800 ps -6.2 ps over 1 endpoint (res_tready to u_gather.popped_last, placed in the south-west corner), parser inputs met; flat 800 ps -11.3 ps; clock report 19 of 22 (slice ports 305.9 and 305.5 ps, top SRAM lead 59.4 ps); own power 38.773 mW at 888 ps, 2,419.1 nJ; 611 landing swaps; flow built with 8 threads"
+closure-27,dwc_top,9_final,-14.5,-24.5,24.9,11.1,0,0,3915.6,64.8,"closure-26 with the padding common to every chain (3 buffers, one kept) moved into the trunk after the trim, no rebalance; own power 37.504 mW, 2,399.3 nJ; the slice H, whose chain keeps BUFx12f, lost less delay than the BUFx12 chains and came out 21.5 ps late after 5 swaps: slice ports 309.5 to 311.8 ps in the clock report; top sign-off at 800 ps -7.1 ps (popped_last); flat 800 ps -15.7 ps"
+closure-28,dwc_top,9_final,8.6,0.0,24.2,9.7,0,0,3987.3,64.9,"closure-26 with the result handshakes (res_tvalid, res_tready, res_tlast, res_tuser) in the middle of the east window too; top sign-off at 800 ps +4.1 ps, hold +7.4 ps; clock report 22 of 22; flat 800 ps passes; top hold cells 9.8% by check-shares; own power 38.054 mW at 888 ps, 2,407.9 nJ over the bar; 442 landing swaps"
+closure-29,dwc_top,9_final,2.3,0.0,19.6,9.8,0,0,3915.4,64.8,"closure-28 with the common padding taken after the first balance (1 buffer, one kept) and the chains balanced again to the lowered target; slice ports landed 6.7 ps late; flow timing only"
+closure-30,dwc_top,9_final,-16.2,-112.4,13.6,1.1,0,0,3870.0,64.7,"closure-28 with the common padding taken after the trim (3 buffers, none kept), the target lowered by the registers' fall (64.6 ps) and the chains balanced and trimmed again; 9 trunk buffers; the slice H came out 32.4 ps late and the landing had 3 swaps: -17.5 ps left; res_tready paths -16.2 ps on the flow's reading; flow timing only"
+closure-31,dwc_top,9_final,2.8,0.0,19.5,10.5,0,0,3918.8,64.8,"closure-30 with the trunk aimed at 500 ps in place of 515 and the slice H at 300 ps in place of 304; 237 landing swaps; own power 35.850 mW, 2,373.4 nJ under the bar; top sign-off at 800 ps -2.0 ps (res_tready to popped_last, placed in the centre channel); flat 800 ps -2.9 ps; clock report 21 of 22 (fabric flops from 428.9 ps derated)"
+closure-32,dwc_top,9_final,8.1,0.0,19.6,10.9,0,0,3977.3,64.8,"closure-28 with the trunk at 500 ps and the slice H at 300 ps, no common padding; 156 landing swaps; top sign-off at 800 ps +4.8 ps, hold +0.1 ps; own power 37.377 mW, 2,397.3 nJ; clock report 21 of 22 (derated skew 106.3 ps, u_parser.check_rank to u_gather.g_queue data); flat 800 ps -0.1 ps"
+closure-33,dwc_top,9_final,-20.8,-405.0,16.2,4.0,0,0,3856.8,64.7,"closure-31 with gates of one kind within 40 um sharing a tap; -20.8 ps at 800 ps on the flow's reading; left out, not read by sign-off"
+closure-34,dwc_top,9_final,-7.1,-18.8,25.7,11.1,0,0,4073.0,64.9,"closure-31 with u_gather.popped and popped_last in a 7 x 12 um fence beside the staging SRAM that faces res_tready; 1,131 hold buffers at global route, -7.1 ps at the parser's inputs on the flow's reading; not read by sign-off"
+closure-35,dwc_top,9_final,-20.0,-127.2,12.4,-0.9,0,0,3878.5,64.7,"closure-34 with the fabric taps leading by 10 ps in place of 6: top sign-off at 800 ps +8.7 ps, hold +2.5 ps, at 888 ps +82.1 ps; clock report 22 of 22; flat timing passes at 888 and 800 ps; top hold cells 8.4% by check-shares; own power 35.670 mW at 888 ps (2,370.6 nJ) and 39.498 mW at 800 ps (about 2,369.3 nJ with the slice's 800 ps power of release-11); 138 landing swaps, 638 chain buffers (136 SLVT); the flow's 9_final line reads the port paths against a reference register chosen before its extraction (8_eco read +2.5 ps); the flow of the release commit"
+closure-36,dwc_top,9_final,-0.0,-0.0,22.4,9.8,0,0,3853.0,64.7,"closure-35 without the result-flag fence: top sign-off at 800 ps -7.0 ps (res_tready to popped_last); flat 800 ps -5.4 ps; clock report 22 of 22; own power 35.664 mW, 2,370.5 nJ"
