@@ -602,7 +602,7 @@ under the target. On ``release-11``'s placement that took two buffers
 (503.2 ps) and the slice ports landed (``closure-25``), but 800 ps setup
 still reads -25.2 ps on the flow's parasitics, on the parser's inputs, and
 the hold cells 10.6%. Closing 800 ps on the placement that a clean build
-makes is open. The excerpts are ``runs/excerpts/release_11_signoff.txt``.
+makes was open at that point; the next section closes it. The excerpts are ``runs/excerpts/release_11_signoff.txt``.
 
 .. _pins-and-trunk:
 
@@ -802,46 +802,48 @@ builds outside the repository, and gate-level simulation was not run in
 What is open
 ------------
 
-- The flow at the head of the repository (``closure-25``'s) has not been
-  read by a whole sign-off. Its last clean build, ``release-11``, missed
-  800 ps by 29.5 ps at the top and failed the clock report and the top's
-  hold-cell share; ``closure-21`` met every target but the energy on a
-  stale placement, as above.
-- The 1.25 GHz top of the release layout misses setup by 24.9 ps at its
-  own sign-off and by 33.7 ps in flat timing on the sign-off parasitics (86
-  endpoints), on the activation and result inputs, so the period it
-  reaches is about 834 ps (run ``release-9``). The best layout, ``closure-3`` (4.6 ps short,
-  about 805 ps), had a slice die over the outline.
 - The locked testbench's reset runs fail at 800 ps from a race of its own
-  (run ``ring-1``), as above.
-- The workload energy of the layout built to 800 ps is 2,415.8 nJ at
-  888 ps and 2,414.3 nJ at 800 ps (``release-9``), 1.6% over release 1.3's
-  bar of 2,378.34 nJ. Each slice draws 29.112 mW at 888 ps against
-  28.568 mW in release 1.3, for 4% more cell area and 29% SLVT, and the
-  top's own share rose about 1 mW. The estimate above, which counted only
-  the gates, missed the cost of building the slices to 800 ps. Shared gate
-  taps and the LVT recoveries took it to 2,396.7 nJ in ``release-10``,
-  still 0.8% over, on a layout that is not the release, and the repair on
-  global routes that mends only misses over 30 ps to 2,395.3 nJ in
-  ``release-11`` (0.7% over), also not the release. IR is 1.74% at
-  888 ps and 1.93% at 800 ps at the top, under the 1.95% that would have
-  called for grid work, and 0.42% in the slice.
-- Useful skew on the input taps is bounded by sign-off's port-register
-  skew (5% of the period) and the 100 ps derated skew. At +25 ps (+15 ps
-  on the parser's check tap) it met both, 800 ps setup and every clock
-  target in ``closure-21``, on the stale placement; on a clean placement it
-  has not (``release-11``, ``closure-25``).
+  (run ``ring-1``), as above: the eight bench, coverage, mutant and
+  gate-level items of the 1.25 GHz configurations and the top's levels
+  check on the open slice run.
+- The margins of the release layout at 800 ps are thin: setup +8.7 ps and
+  hold +2.5 ps at the top's sign-off, flat setup +7.6 ps and flat hold
+  +1.7 ps (``act_tdata[24]`` to ``u_parser.check_last_allowed`` at FF, the
+  check tap aimed 15 ps late), and the energy 7.7 nJ (0.3%) under the bar.
+  Small changes of the flow move the top's input paths by 5 to 10 ps
+  (``closure-34`` against ``closure-35``), so a change to the top's flow
+  needs a whole sign-off before it is trusted.
+- IR is 1.73% at 888 ps and 1.91% at 800 ps at the top, under the 1.95%
+  that would call for grid work, and 0.38% and 0.42% in the slice.
+- The flow's own final timing line reads the port paths against a reference
+  register chosen before its extraction, as above.
 
 Release run
 -----------
 
-``release-9`` (``make signoff`` from a clean checkout of ``bb7ac76``, 88
-minutes) gave SIGNOFF PASS for ``dwc_slice`` and SIGNOFF OPEN for the
-other three configurations, every open item on the pending list::
+``release-12`` (``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of ``78c7b80`` beside the lock, 87 minutes, the flow at its
+default of 4 threads) built the same top as ``closure-35``, byte for byte
+in its placed and routed DEF, and gave::
 
     SIGNOFF PASS dwc_slice: 28 passed
     SIGNOFF OPEN dwc_slice_1250mhz (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
-    SIGNOFF OPEN dwc_top (not signed off): 28 passed; open: goals
-    SIGNOFF OPEN dwc_top_1250mhz (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, slack, levels, goals
+    SIGNOFF PASS dwc_top: 29 passed
+    SIGNOFF OPEN dwc_top_1250mhz (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels
+    0 failed
 
-The project's checks ended with 1 failed, the flat timing at 800 ps.
+Every open item is on the pending list, with the bench's race as its
+cause. The top's 800 ps setup is +8.7 ps, its energy 2,370.6 nJ at 888 ps
+and 2,369.3 nJ at 800 ps, and every project check passes: flat timing at
+888 ps (+66.3 ps setup, +1.7 ps hold) and at 800 ps (+7.6 ps, +1.7 ps),
+the clock report (22 of 22: derated skew 92.7 ps, fabric flops 433.2 to
+506.2 ps derated, slice ports 300.4 to 301.1 ps, top SRAMs 84.1 to 97.4 ps
+ahead), the shares (top hold cells 8.4%, slice 6.5%; SLVT slice 20.1%, top
+1.4%), spares, floorplan, scan shift, the reset check and the views
+read-back in both grades. The excerpts are
+``runs/excerpts/release_12_signoff.txt``.
+
+``release-9`` (``bb7ac76``, 88 minutes), the first record of release 1.4,
+had missed 800 ps at the top by 24.9 ps and the energy bar in both grades
+(2,415.8 nJ), with 1 of the project's checks failed (flat timing at
+800 ps).

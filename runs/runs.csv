@@ -144,3 +144,6 @@ closure-33,dwc_top,9_final,-20.8,-405.0,16.2,4.0,0,0,3856.8,64.7,"closure-31 wit
 closure-34,dwc_top,9_final,-7.1,-18.8,25.7,11.1,0,0,4073.0,64.9,"closure-31 with u_gather.popped and popped_last in a 7 x 12 um fence beside the staging SRAM that faces res_tready; 1,131 hold buffers at global route, -7.1 ps at the parser's inputs on the flow's reading; not read by sign-off"
 closure-35,dwc_top,9_final,-20.0,-127.2,12.4,-0.9,0,0,3878.5,64.7,"closure-34 with the fabric taps leading by 10 ps in place of 6: top sign-off at 800 ps +8.7 ps, hold +2.5 ps, at 888 ps +82.1 ps; clock report 22 of 22; flat timing passes at 888 and 800 ps; top hold cells 8.4% by check-shares; own power 35.670 mW at 888 ps (2,370.6 nJ) and 39.498 mW at 800 ps (about 2,369.3 nJ with the slice's 800 ps power of release-11); 138 landing swaps, 638 chain buffers (136 SLVT); the flow's 9_final line reads the port paths against a reference register chosen before its extraction (8_eco read +2.5 ps); the flow of the release commit"
 closure-36,dwc_top,9_final,-0.0,-0.0,22.4,9.8,0,0,3853.0,64.7,"closure-35 without the result-flag fence: top sign-off at 800 ps -7.0 ps (res_tready to popped_last); flat 800 ps -5.4 ps; clock report 22 of 22; own power 35.664 mW, 2,370.5 nJ"
+release-12,dwc_slice,signoff,114.0,0.0,,12.6,0,0,3993.4,54.6,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of 78c7b80 beside the lock (87 minutes, flow at 4 threads): SIGNOFF PASS (28); 28.985 mW; at 800 ps SIGNOFF OPEN on the locked bench's reset race alone, setup +26.0 ps, 32.040 mW; release 1.4"
+release-12,dwc_top,signoff,82.1,0.0,,2.5,0,0,3878.5,64.7,"SIGNOFF PASS (29) with the energy goal: 2,370.6 nJ (151.61 mW, 4.52 pJ per pixel) against 2,378.34 nJ; the same top as closure-35 (identical routed DEF); every project check passes: flat timing +66.3 / +1.7 ps at 888 ps and +7.6 / +1.7 ps at 800 ps, clock report 22 of 22 (derated skew 92.7 ps), top hold cells 8.4%; make signoff 0 failed; release 1.4"
+release-12,dwc_top_1250mhz,signoff,8.7,0.0,,2.5,0,0,3878.5,64.7,"SIGNOFF OPEN on the locked bench's reset race (bench, coverage, mutants, gatesim) and the levels check that reads the open slice run; slack, clocks, power, IR (1.91%) and goals pass: 2,369.3 nJ (167.66 mW); release 1.4"

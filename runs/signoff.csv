@@ -9,8 +9,8 @@ dwc_slice,excepted_endpoints,0
 dwc_slice,exceptions,5
 dwc_slice,hold_slack_ns,0.012629
 dwc_slice,period_ns,0.888
-dwc_slice,power_mw,29.1115
-dwc_slice,setup_slack_ns,0.125099
+dwc_slice,power_mw,28.9845
+dwc_slice,setup_slack_ns,0.113991
 dwc_slice,synth_cells,21344
 dwc_slice,timed_endpoints,12376
 dwc_slice,wire_length_um,152698
@@ -24,45 +24,45 @@ dwc_slice_1250mhz,excepted_endpoints,0
 dwc_slice_1250mhz,exceptions,5
 dwc_slice_1250mhz,hold_slack_ns,0.012629
 dwc_slice_1250mhz,period_ns,0.8
-dwc_slice_1250mhz,power_mw,32.1787
-dwc_slice_1250mhz,setup_slack_ns,0.037099
+dwc_slice_1250mhz,power_mw,32.0403
+dwc_slice_1250mhz,setup_slack_ns,0.025991
 dwc_slice_1250mhz,synth_cells,21344
 dwc_slice_1250mhz,timed_endpoints,12376
 dwc_slice_1250mhz,wire_length_um,152698
 dwc_top,bench_pixels_per_kcycle,31869
 dwc_top,bench_pixels_per_kcycle_w16,31148
 dwc_top,bench_pixels_per_kcycle_w8,21671
-dwc_top,cell_area_um2,4072.18
+dwc_top,cell_area_um2,3878.47
 dwc_top,core_area_um2,95895.1
 dwc_top,die_area_um2,97319.9
-dwc_top,energy_per_pixel_pj,4.60773
+dwc_top,energy_per_pixel_pj,4.52157
 dwc_top,excepted_endpoints,480
 dwc_top,exceptions,17
-dwc_top,hold_slack_ns,0.005527
+dwc_top,hold_slack_ns,0.002485
 dwc_top,max_delays_ns,0.888
 dwc_top,period_ns,0.888
-dwc_top,power_mw,154.497
-dwc_top,setup_slack_ns,0.063109
+dwc_top,power_mw,151.608
+dwc_top,setup_slack_ns,0.082117
 dwc_top,synth_cells,13363
 dwc_top,timed_endpoints,19038
-dwc_top,wire_length_um,574579
+dwc_top,wire_length_um,573163
 dwc_top_1250mhz,bench_pixels_per_kcycle,31869
 dwc_top_1250mhz,bench_pixels_per_kcycle_w16,31148
 dwc_top_1250mhz,bench_pixels_per_kcycle_w8,21671
-dwc_top_1250mhz,cell_area_um2,4072.18
+dwc_top_1250mhz,cell_area_um2,3878.47
 dwc_top_1250mhz,core_area_um2,95895.1
 dwc_top_1250mhz,die_area_um2,97319.9
-dwc_top_1250mhz,energy_per_pixel_pj,4.60499
+dwc_top_1250mhz,energy_per_pixel_pj,4.51899
 dwc_top_1250mhz,excepted_endpoints,480
 dwc_top_1250mhz,exceptions,17
-dwc_top_1250mhz,hold_slack_ns,0.005527
+dwc_top_1250mhz,hold_slack_ns,0.002485
 dwc_top_1250mhz,max_delays_ns,0.8
 dwc_top_1250mhz,period_ns,0.8
-dwc_top_1250mhz,power_mw,170.85
-dwc_top_1250mhz,setup_slack_ns,-0.024891
+dwc_top_1250mhz,power_mw,167.659
+dwc_top_1250mhz,setup_slack_ns,0.008748
 dwc_top_1250mhz,synth_cells,13363
 dwc_top_1250mhz,timed_endpoints,19038
-dwc_top_1250mhz,wire_length_um,574579
+dwc_top_1250mhz,wire_length_um,573163
 dwc_top_eco,bench_pixels_per_kcycle,31869
 dwc_top_eco,bench_pixels_per_kcycle_w16,31148
 dwc_top_eco,bench_pixels_per_kcycle_w8,21671
