@@ -489,7 +489,8 @@ plan's findings.
      - The grade's limits and constraints keep 400, 445 and 440 ps, and
        ``doc/integration.rst`` states them.
      - Port paths of the 1.25 GHz sign-off at SS and FF and flat timing at
-       800 ps (``release-9``); they are the grade's open misses.
+       800 ps: missed in ``release-9``, met in ``release-12`` (+8.7 ps at
+       the top's sign-off, +7.6 ps flat).
    * - A clock gate that heads a branch across its registers clocks its
        enable about 200 ps early, and the result stream's ready input then
        misses the gate by 67 ps at 800 ps.
@@ -540,7 +541,8 @@ plan's findings.
        derated skew 95.9 ps, 800 ps setup +11.7 ps at the top's sign-off
        and +5.8 ps flat, on a stale placement; the clean build
        ``release-11`` missed 800 ps by 29.5 ps and the derated skew
-       (107.4 ps), open.
+       (107.4 ps); with the handshake pins in the middle of their windows
+       the clean build ``release-12`` meets both (+8.7 ps, 92.7 ps).
    * - Each of the gather's sixteen split gates has a chain padded to the
        slowest tap, about 1.7 mW at 888 ps.
      - medium

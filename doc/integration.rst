@@ -193,10 +193,11 @@ are 1.8 um wide and 10 um apart on each rail, VDD at 6.28 um and VSS at
 positions are in ``signoff/dwc_top.toml`` (written by
 ``scripts/bump_sources.py``). Static IR drop is held to 2% inside the top and
 1% inside each slice, which leaves the SoC nothing of the 3% per rail at the
-block's bumps. Release run ``release-8`` reads 1.71% at the top and 0.36% in
-a slice, at 151.3 mW for the whole engine on the workload (TT, the SRAMs'
-full-load figures included), 2,365 nJ over the run, against 169.0 mW for
-release 1.2's design.
+block's bumps. Release run ``release-12`` (release 1.4) reads 1.73% at the
+top and 0.38% in a slice at 888 ps, at 151.6 mW for the whole engine on the
+workload (TT, the SRAMs' full-load figures included), 2,370.6 nJ over the
+run, and 1.91% and 0.42% at 800 ps, at 167.7 mW and 2,369.3 nJ. Release 1.3
+(``release-8``) read 1.71% and 0.36% at 151.3 mW.
 
 Each SRAM is clocked through a clock gate of its own, which opens only in
 cycles with an access and while ``scan_en`` is high. A result beat that

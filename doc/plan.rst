@@ -647,7 +647,7 @@ sign-off's clocks item passes in both grades. That layout kept the top's
 placement of ``release-9``, made before the slice's LVT recovery; the clean
 build of the same flow (``release-11``) placed anew, missed 800 ps by
 29.5 ps at the parser's inputs and failed the derated skew (107.4 ps), so
-on a clean placement the skew has still to be shown. The inputs' hold grows with
+on a clean placement the skew was still to be shown then. The inputs' hold grows with
 their capture clock, and the layout tool reads that clock up to 15.6 ps
 earlier than sign-off, so the routed stage reads hold as sign-off does and
 mends what is under 4 ps there (``flow/dwc_top/hold_eco.tcl``).
