@@ -456,8 +456,9 @@ plan's findings.
      - The bar stays 2,378.34 nJ in both grades, in the common top
        configuration; no lane stage was added, and every fix is charged
        against the 12.97 nJ left.
-     - The energy goal of ``dwc_top`` and ``dwc_top_1250mhz`` in run
-       ``release-9``.
+     - The energy goal of ``dwc_top`` and ``dwc_top_1250mhz``: missed in
+       run ``release-9`` (2,415.8 nJ), met in ``release-12`` (2,370.6 and
+       2,369.3 nJ).
    * - 17: The throughput goal has no spare cycle, so a register on the
        parser path that sets the layer gap (``live_beat``) takes the
        workload from 16,451 to 16,452 cycles and fails 31,869.
@@ -465,8 +466,8 @@ plan's findings.
      - No fix adds a cycle. The gate splits change no register's timing in
        cycles, and the parser and gather paths were fixed by gates, hold
        cells and placement.
-     - Sign-off's bench goal at both levels in both grades (``release-9``);
-       the bench's 31,869 in each RTL commit's message.
+     - Sign-off's bench goal at both levels in both grades (``release-9``,
+       ``release-12``); the bench's 31,869 in each RTL commit's message.
    * - 18: IR at 800 ps was called unchanged, where the same energy in 11%
        less time is 11% more power (top about 1.90% of 2%).
      - medium
@@ -474,7 +475,7 @@ plan's findings.
        IR at the 1.25 GHz SRAM figures; grid work follows any step past
        1.95%.
      - The ``ir`` check of ``dwc_slice_1250mhz`` and ``dwc_top_1250mhz`` in
-       ``release-9``.
+       ``release-9`` and ``release-12`` (top 1.91%, slice 0.42%).
    * - 19: A slice that just meets 800 ps fails in the top, whose check of
        its model reads about 8 ps worse.
      - high
@@ -482,7 +483,7 @@ plan's findings.
        reads +38.8 ps there (``trial-1``) and keeps its margin after the
        LVT recovery.
      - Slice sign-off slack at 800 ps and the top's check of the slice's
-       model in ``release-9``.
+       model in ``release-9`` and ``release-12`` (slice +26.0 ps).
    * - 20: Outside delays scaled with the period would pass the part and
        miss in the SoC by about 40 ps.
      - high
@@ -502,17 +503,18 @@ plan's findings.
        shorter and the fabric flops land at 419 ps, under their 430 ps
        window.
      - high
-     - The trunk brings the register estimate to 515 ps and the landing
-       trims it back.
+     - The trunk brings the register estimate to 515 ps, 500 ps since
+       ``closure-31``, and the landing trims it back.
      - Fabric flops at 434.7 to 505.1 ps in ``closure-3``; the clock report
-       of ``release-9``.
+       of ``release-9`` and of ``release-12`` (433.2 to 506.2 ps).
    * - Built to 800 ps the slice holds 32.5% SLVT, over the 32% cap, and its
        larger netlist sizes a die over the outline's 1%.
      - high
      - SLVT cells with slack go back to LVT on the routed slice, down to
-       29%, and the die is the outline fixed at RTL freeze.
+       29% in ``release-9`` and 20.1% in ``release-12``, and the die is the
+       outline fixed at RTL freeze.
      - Shares and the die area goal of both slice configurations in
-       ``release-9``.
+       ``release-9`` and ``release-12``.
    * - With the core clock at 800 ps the bench's minimum core reset is
        20.0 ns in place of 20.4 ns, and a write in flight when the core
        reset is asserted is answered OK, where the interface asks for
