@@ -13,15 +13,17 @@ module dwc_reg_bank
   input  logic [31:0] req_data,
   output logic        ack_toggle,
   output logic [2:0]  rsp_status,
-  output logic        rsp_cleared,      // the access was cut off by a reset
   output logic [31:0] rsp_data,
 
   // ENGINE
   input  logic        busy,
+  input  logic        header_open,      // a header can move in this cycle
+  output logic        access_pending,
   input  logic        discarding,
   input  logic        order_error,
   input  logic        frame_error,
-  input  logic        layer_done,
+  input  logic        empty_layer_done,
+  input  logic        result_layer_done,
   input  logic        result_beat,
   input  logic [9:0]  live_channels,
   output logic        enable,
@@ -30,6 +32,7 @@ module dwc_reg_bank
 
   logic        handshake_ok;
   logic        req_seen;
+  logic        ctrl_write;
   logic        execute;
   logic [2:0]  access_status;
   logic [31:0] read_value;
@@ -59,21 +62,21 @@ module dwc_reg_bank
     .sync_out(req_seen)
   );
 
-  assign execute = handshake_ok && (req_seen != ack_toggle);
+  // A CTRL write waits while a header can move, so that its BUSY answer and
+  // the header agree. Every pending access holds headers back for the cycle
+  // after, in which the write then executes.
+  assign access_pending = handshake_ok && (req_seen != ack_toggle);
+  assign ctrl_write = req_write && (req_register == REG_CTRL);
+  assign execute = access_pending && !(ctrl_write && header_open);
 
-  // The response only changes together with the acknowledge, so the ring
-  // side never samples it while it moves. A reset that clears a raised
-  // acknowledge marks the response as cut off.
+  // The response changes only together with the acknowledge, and the ring
+  // side reads it only while the synchronized acknowledge closes the handshake.
   always_ff @(posedge clk) begin
     if (!handshake_ok) begin
       ack_toggle <= 1'b0;
-      if (ack_toggle) begin
-        rsp_cleared <= 1'b1;
-      end
     end else if (execute) begin
       ack_toggle <= req_seen;
       rsp_status <= access_status;
-      rsp_cleared <= 1'b0;
       rsp_data <= read_value;
     end
   end
@@ -144,9 +147,7 @@ module dwc_reg_bank
         frame_err <= 1'b0;
       end
 
-      if (layer_done) begin
-        layers <= layers + 32'd1;
-      end
+      layers <= layers + 32'(empty_layer_done) + 32'(result_layer_done);
 
       if (result_beat) begin
         result_beats <= result_beats + 32'd1;

@@ -15,10 +15,13 @@ module dwc_ring (
 
   // ENGINE
   input  logic       busy,
+  input  logic       header_open,
+  output logic       access_pending,
   input  logic       discarding,
   input  logic       order_error,
   input  logic       frame_error,
-  input  logic       layer_done,
+  input  logic       empty_layer_done,
+  input  logic       result_layer_done,
   input  logic       result_beat,
   input  logic [9:0] live_channels,
   output logic       enable,
@@ -35,7 +38,6 @@ module dwc_ring (
   logic [31:0] req_data;
   logic        ack_toggle;
   logic [2:0]  rsp_status;
-  logic        rsp_cleared;
   logic [31:0] rsp_data;
 
   // RESET COPIES
@@ -75,7 +77,6 @@ module dwc_ring (
     .req_data(req_data),
     .ack_toggle(ack_toggle),
     .rsp_status(rsp_status),
-    .rsp_cleared(rsp_cleared),
     .rsp_data(rsp_data)
   );
 
@@ -90,13 +91,15 @@ module dwc_ring (
     .req_data(req_data),
     .ack_toggle(ack_toggle),
     .rsp_status(rsp_status),
-    .rsp_cleared(rsp_cleared),
     .rsp_data(rsp_data),
     .busy(busy),
+    .header_open(header_open),
+    .access_pending(access_pending),
     .discarding(discarding),
     .order_error(order_error),
     .frame_error(frame_error),
-    .layer_done(layer_done),
+    .empty_layer_done(empty_layer_done),
+    .result_layer_done(result_layer_done),
     .result_beat(result_beat),
     .live_channels(live_channels),
     .enable(enable),

@@ -19,7 +19,6 @@ module dwc_ring_node
   output logic [31:0] req_data,
   input  logic        ack_toggle,       // clk domain
   input  logic [2:0]  rsp_status,       // clk domain, stable while the handshake is closed
-  input  logic        rsp_cleared,
   input  logic [31:0] rsp_data
 );
 
@@ -61,13 +60,15 @@ module dwc_ring_node
   logic        out_forward;
   logic        out_read;
   logic        out_access;
-  logic        out_follow;        // response still read from the core side
+  logic        out_follow;        // response not yet taken from the core side
   logic        out_final;
   logic        out_hit;
   logic [2:0]  out_status;
   logic [31:0] out_data;
 
   logic        commit;
+  logic        reset_seen;        // core reset seen since the access was sent
+  logic        response_ready;    // acknowledge seen, response held on the core side
   logic [2:0]  status_now;
   logic [31:0] data_now;
   logic [1:0]  data_index;
@@ -176,21 +177,28 @@ module dwc_ring_node
 
   // ANSWER
   // The frame record moves to the output side when byte 6 arrives, one cycle
-  // before byte 0 reaches the last stage. While it follows the open access,
-  // the response comes straight from the core side's held flops.
+  // before byte 0 reaches the last stage. The response is taken from the core
+  // side in the first cycle in which the synchronized acknowledge closes the
+  // handshake, and kept, so that a later reset of the core side, which clears
+  // its acknowledge, cannot turn an executed access into one not yet
+  // answered. Only ring_clk registers and synchronizer outputs decide the
+  // status.
   //
   // The acknowledge has passed its synchronizer at most three ring cycles
   // after the request at 200 MHz against 1.125 GHz, and at most five with
-  // both clocks at 100 MHz. A read leaves five cycles before its byte 2 is
-  // formed and a write six cycles before its status, so both are in time.
+  // both clocks at 100 MHz, or six for a CTRL write that waits a cycle for a
+  // header. A read leaves five cycles before its byte 2 is formed and a write
+  // six cycles before its status, so both are in time.
   assign commit = out_active && out_read && (out_count == 3'd2);
+  assign reset_seen = out_hit || !core_rst_n;
+  assign response_ready = out_follow && !handshake_open;
   assign data_now = out_follow ? rsp_data : out_data;
   assign data_index = 2'(out_count - 3'd2);
 
   always_comb begin
-    if (out_access && !out_final && (out_hit || !core_rst_n)) begin
+    if (out_access && !out_final && reset_seen) begin
       status_now = STATUS_IN_RESET;
-    end else if (out_follow && (handshake_open || rsp_cleared)) begin
+    end else if (out_follow && handshake_open) begin
       status_now = STATUS_IN_RESET;
     end else if (out_follow) begin
       status_now = rsp_status;
@@ -244,11 +252,16 @@ module dwc_ring_node
         out_final <= 1'b1;
       end
 
-      // Keep the response before the next access replaces it on the core side.
-      if (commit || (out_follow && launch)) begin
+      if (response_ready && !reset_seen) begin
+        out_data <= rsp_data;
+      end
+
+      if (commit) begin
         out_follow <= 1'b0;
         out_status <= status_now;
-        out_data <= data_now;
+      end else if (response_ready && !reset_seen) begin
+        out_follow <= 1'b0;
+        out_status <= rsp_status;
       end
     end
   end
@@ -296,7 +309,9 @@ module dwc_ring_node
     end
   end
 
+  // The synchronized ring reset also gates the valid output, so that no byte
+  // leaves in the cycle before the edge at which the node resets.
   assign ring_out_data = byte_data[STAGES-1];
-  assign ring_out_valid = byte_valid[STAGES-1];
+  assign ring_out_valid = byte_valid[STAGES-1] && ring_rst_n;
 
 endmodule

@@ -45,6 +45,7 @@ module dwc_top
 );
 
   // CORE RESET
+  logic core_sync_n;                 // synchronizer output
   logic core_rst_n;
   logic slice_rst_n [SLICES];
 
@@ -67,6 +68,8 @@ module dwc_top
   logic        order_error;
   logic        frame_error;
   logic        empty_layer_done;
+  logic        header_open;
+  logic        access_pending;
 
   // DISTRIBUTOR
   logic                 beat_header;
@@ -112,16 +115,25 @@ module dwc_top
   logic [WORD_BITS-1:0]  slice_pix_data [SLICES];
 
   // CORE RESET
+  // The engine's logic, here as in the slices, takes the reset from a
+  // register behind the synchronizer. act_tready and res_tvalid are gated at
+  // their pins by synchronizers of their own, which assert at the latest one
+  // edge after this one, so both are low before the logic behind them resets
+  // however each synchronizer resolves.
   dwc_reset_sync u_reset_sync (
     .clk(clk),
     .rst_in_n(rst_n),
     .test_mode(test_mode),
-    .rst_out_n(core_rst_n)
+    .rst_out_n(core_sync_n)
   );
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= core_sync_n;
+  end
 
   for (genvar i = 0; i < SLICES; i++) begin : g_slice_reset
     always_ff @(posedge clk) begin
-      slice_rst_n[i] <= core_rst_n;
+      slice_rst_n[i] <= core_sync_n;
     end
   end
 
@@ -129,6 +141,8 @@ module dwc_top
   dwc_top_parser u_parser (
     .clk(clk),
     .rst_n(core_rst_n),
+    .reset_pin_n(rst_n),
+    .test_mode(test_mode),
     .scan_en(scan_en),
     .act_tdata(act_tdata),
     .act_tuser(act_tuser),
@@ -137,6 +151,8 @@ module dwc_top
     .act_tready(act_tready),
     .enable(enable),
     .check_order(check_order),
+    .access_pending(access_pending),
+    .header_open(header_open),
     .sram_free(sram_free),
     .read_row(read_row),
     .read_row_done(read_row_done),
@@ -242,6 +258,7 @@ module dwc_top
     .clk(clk),
     .rst_n(core_rst_n),
     .reset_pin_n(rst_n),
+    .test_mode(test_mode),
     .scan_en(scan_en),
     .layer_push(gather_push),
     .layer_sizes(gather_sizes),
@@ -359,7 +376,7 @@ module dwc_top
   // REGISTER RING
   dwc_ring u_ring (
     .clk(clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(core_sync_n),
     .rst_n(rst_n),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
@@ -372,7 +389,10 @@ module dwc_top
     .discarding(discarding),
     .order_error(order_error),
     .frame_error(frame_error),
-    .layer_done(empty_layer_done || result_layer_done),
+    .header_open(header_open),
+    .access_pending(access_pending),
+    .empty_layer_done(empty_layer_done),
+    .result_layer_done(result_layer_done),
     .result_beat(result_beat),
     .live_channels(live_channels),
     .enable(enable),

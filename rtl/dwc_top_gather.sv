@@ -4,7 +4,8 @@ module dwc_top_gather
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 reset_pin_n,       // holds the checks off until rst_n has settled
+  input  logic                 reset_pin_n,       // core reset pin, for the port's synchronizer and the checks
+  input  logic                 test_mode,
   input  logic                 scan_en,
 
   // LAYERS
@@ -92,6 +93,9 @@ module dwc_top_gather
   logic                 pop;
   logic                 popped;         // kept beside the result port
   logic                 popped_last;
+  logic                 out_valid;
+  logic                 port_valid;       // copy of out_valid for the port
+  logic                 port_rst_n;
   logic [1:0]           queue_count;
   logic [1:0]           count_if_free;
   logic [1:0]           count_if_held;
@@ -164,7 +168,7 @@ module dwc_top_gather
   // register or the queue behind it. The count is taken from registers alone
   // and does not look at res_tready, which arrives late in the cycle, so the
   // queue holds two beats to keep one beat a cycle.
-  assign queued = {2'b0, res_tvalid} + {1'b0, queue_count} + {2'b0, arrive};
+  assign queued = {2'b0, out_valid} + {1'b0, queue_count} + {2'b0, arrive};
   assign room = (queued < 3'd3);
   assign read = read_possible && room;
   assign bypass = capture_valid && !hold_valid && (read_index == write_index) && room;
@@ -303,8 +307,8 @@ module dwc_top_gather
   // register cannot take it at once. res_tready thus reaches only the output
   // register enable and the queue pointers.
   assign queue_empty = (queue_count == 2'd0);
-  assign pop = res_tvalid && res_tready;
-  assign out_free = !res_tvalid || res_tready;
+  assign pop = out_valid && res_tready;
+  assign out_free = !out_valid || res_tready;
   assign out_load = out_free && (!queue_empty || arrive);
   assign queue_pop = out_free && !queue_empty;
   assign queue_push = arrive && !(queue_empty && out_free);
@@ -375,9 +379,30 @@ module dwc_top_gather
     end
   end
 
+  // The port has a valid register and a reset synchronizer of its own beside
+  // the pin, so that res_tvalid is low at least one cycle before the edge at
+  // which the gather resets.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_tvalid <= 1'b0;
+      out_valid <= 1'b0;
+      port_valid <= 1'b0;
+    end else begin
+      out_valid <= !out_free || !queue_empty || arrive;
+      port_valid <= !out_free || !queue_empty || arrive;
+    end
+  end
+
+  dwc_reset_sync u_port_reset (
+    .clk(clk),
+    .rst_in_n(reset_pin_n),
+    .test_mode(test_mode),
+    .rst_out_n(port_rst_n)
+  );
+
+  assign res_tvalid = port_valid && port_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       queue_count <= '0;
       queue_head <= 1'b0;
       queue_tail <= 1'b0;
@@ -386,7 +411,6 @@ module dwc_top_gather
       result_beat <= 1'b0;
       layer_done <= 1'b0;
     end else begin
-      res_tvalid <= !out_free || !queue_empty || arrive;
       queue_count <= out_free ? count_if_free : count_if_held;
       queue_head <= queue_head ^ queue_pop;
       queue_tail <= queue_tail ^ queue_push;

@@ -4,6 +4,8 @@ module dwc_top_parser
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 reset_pin_n,       // core reset pin, for the port's synchronizer
+  input  logic                 test_mode,
   input  logic                 scan_en,
 
   // ACTIVATION STREAM
@@ -16,6 +18,8 @@ module dwc_top_parser
   // CONTROL
   input  logic                 enable,
   input  logic                 check_order,
+  input  logic                 access_pending,    // ring access not yet executed
+  output logic                 header_open,       // a header can move in this cycle
   input  logic                 sram_free,         // previous layer's descriptors all read
   input  logic [3:0]           read_row,          // rows whose reads are all issued, modulo 16
   input  logic                 read_row_done,     // the last read of a row is issued in this cycle
@@ -104,6 +108,9 @@ module dwc_top_parser
   logic        ready_held;
   logic        ready_taken;
   logic        ready_offered;
+  logic        enable_held;
+  logic        ready;             // act_tready before the reset gate
+  logic        port_rst_n;
 
   logic        check_header;
   logic        check_desc;
@@ -233,7 +240,8 @@ module dwc_top_parser
   // them. After the last descriptor beat the stream pauses for one cycle,
   // because whether a pixel or a header comes next depends on that beat's
   // data, which is too late to decide the next ready or state.
-  assign header_room = enable && sram_free;
+  assign enable_held = enable && !access_pending;
+  assign header_room = enable_held && sram_free;
   assign rows_ahead = fill_row - read_row;
   assign room_less = (rows_ahead - 4'd1 <= 4'd2);
   assign room_same = (rows_ahead <= 4'd2);
@@ -243,14 +251,14 @@ module dwc_top_parser
 
   always_comb begin
     case (state_now)
-      DISCARD: ready_held = enable;
+      DISCARD: ready_held = enable_held;
       HEADER: ready_held = header_room;
       DESC: ready_held = 1'b1;
       default: ready_held = pixel_room;
     endcase
 
     case (state)
-      DISCARD: ready_taken = beat_is_header || enable;
+      DISCARD: ready_taken = beat_is_header || enable_held;
       HEADER: ready_taken = 1'b1;
       DESC: ready_taken = !last_desc;
       default: ready_taken = layer_end ? header_room : pixel_room_after;
@@ -263,11 +271,23 @@ module dwc_top_parser
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      act_tready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      act_tready <= act_tvalid ? ready_offered : ready_held;
+      ready <= act_tvalid ? ready_offered : ready_held;
     end
   end
+
+  // The port's own synchronizer, in the parser's column, gates act_tready at
+  // least one cycle before the edge at which the parser resets.
+  dwc_reset_sync u_port_reset (
+    .clk(clk),
+    .rst_in_n(reset_pin_n),
+    .test_mode(test_mode),
+    .rst_out_n(port_rst_n)
+  );
+
+  assign act_tready = ready && port_rst_n;
+  assign header_open = ready && (state == HEADER || state == DISCARD);
 
   // The descriptor count and flag rest at zero outside the descriptor beats,
   // which keeps act_tvalid off their clear.
