@@ -48,8 +48,10 @@ dwc_top_BLACKBOXES := dwc_slice
 dwc_top_LAYOUT_VIEWS := $(BUILD)/dwc_slice/dwc_slice.lef \
   $(foreach corner,ss tt ff,$(BUILD)/dwc_slice/$(call grade_name,dwc_slice,$(FLOW_GRADE))_$(corner).lib)
 dwc_slice_GDS :=
-dwc_slice_VIEWS := $(BUILD)/dwc_slice/dwc_slice.lef \
-  $(foreach grade,$(GRADES),$(foreach corner,ss tt ff,$(BUILD)/dwc_slice/$(call grade_name,dwc_slice,$(grade))_$(corner).lib))
+dwc_slice_VIEWS := $(BUILD)/dwc_slice/dwc_slice.lef $(BUILD)/dwc_slice/dwc_slice.spef \
+  $(foreach name,$(foreach grade,$(GRADES),$(call grade_name,dwc_slice,$(grade))), \
+    $(foreach corner,ss tt ff,$(BUILD)/dwc_slice/$(name)_$(corner).lib) \
+    $(foreach mode,func shift,$(BUILD)/dwc_slice/$(name).$(mode).sdc))
 dwc_top_GDS := $(BUILD)/dwc_slice/dwc_slice.gds
 # The slice's line-buffer SRAMs have no layout either.
 dwc_top_EMPTY := $(dwc_slice_MACROS)
@@ -159,18 +161,41 @@ CELL_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 
 $(foreach block,dwc_slice dwc_top,$(eval $(call block_rules,$(block))))
 
+# HAND-OFF PARASITICS
+# The hand-off SPEF is extracted again from the final DEF with the kit's via
+# resistances, as sign-off extracts, and the models and constraints are
+# written from it. The flow's own extraction leaves the vias out.
+EXTRACT_CMD ?= openroad -exit -threads $(FLOW_THREADS)
+
 # SLICE VIEWS FOR THE TOP
-# The abstract, and a timing model for each grade and corner, each model
-# written in a session with that grade's constraints and that corner alone.
+# The abstract, the SPEF extracted as the top's is, and for each grade a timing
+# model per corner and the constraints of each mode. Each model is written in a
+# session with that grade's constraints and that corner alone, from the SPEF.
 $(BUILD)/dwc_slice/dwc_slice.lef: $(BUILD)/dwc_slice/9_final.odb flow/stages/abstract.tcl
 	BLOCK=dwc_slice BUILD_DIR=$(BUILD)/dwc_slice VIEW=lef $(PNR_CMD) flow/stages/abstract.tcl \
 	  > $(BUILD)/dwc_slice/logs/abstract_lef.log 2>&1 || (tail -20 $(BUILD)/dwc_slice/logs/abstract_lef.log; false)
 
-$(BUILD)/dwc_slice/dwc_slice_1250mhz_%.lib: $(BUILD)/dwc_slice/9_final.odb flow/stages/abstract.tcl constraints/dwc_slice.func.sdc
+$(BUILD)/dwc_slice/dwc_slice.spef: $(BUILD)/dwc_slice/9_final.odb flow/stages/spef.tcl
+	BLOCK=dwc_slice BUILD_DIR=$(BUILD)/dwc_slice $(EXTRACT_CMD) flow/stages/spef.tcl \
+	  > $(BUILD)/dwc_slice/logs/spef.log 2>&1 || (tail -20 $(BUILD)/dwc_slice/logs/spef.log; false)
+
+$(BUILD)/dwc_slice/dwc_slice_1250mhz_%.lib: $(BUILD)/dwc_slice/9_final.odb $(BUILD)/dwc_slice/dwc_slice.spef \
+  flow/stages/abstract.tcl constraints/dwc_slice.func.sdc
 	DWC_GRADE=1250mhz BLOCK=dwc_slice BUILD_DIR=$(BUILD)/dwc_slice VIEW=$* $(PNR_CMD) flow/stages/abstract.tcl \
 	  > $(BUILD)/dwc_slice/logs/abstract_1250mhz_$*.log 2>&1 || (tail -20 $(BUILD)/dwc_slice/logs/abstract_1250mhz_$*.log; false)
 
-$(BUILD)/dwc_slice/dwc_slice_%.lib: $(BUILD)/dwc_slice/9_final.odb flow/stages/abstract.tcl constraints/dwc_slice.func.sdc
+$(BUILD)/dwc_slice/dwc_slice_%.lib: $(BUILD)/dwc_slice/9_final.odb $(BUILD)/dwc_slice/dwc_slice.spef \
+  flow/stages/abstract.tcl constraints/dwc_slice.func.sdc
+	DWC_GRADE=1125mhz BLOCK=dwc_slice BUILD_DIR=$(BUILD)/dwc_slice VIEW=$* $(PNR_CMD) flow/stages/abstract.tcl \
+	  > $(BUILD)/dwc_slice/logs/abstract_$*.log 2>&1 || (tail -20 $(BUILD)/dwc_slice/logs/abstract_$*.log; false)
+
+$(BUILD)/dwc_slice/dwc_slice_1250mhz.%.sdc: $(BUILD)/dwc_slice/9_final.odb $(BUILD)/dwc_slice/dwc_slice.spef \
+  flow/stages/abstract.tcl constraints/dwc_slice.%.sdc
+	DWC_GRADE=1250mhz BLOCK=dwc_slice BUILD_DIR=$(BUILD)/dwc_slice VIEW=$* $(PNR_CMD) flow/stages/abstract.tcl \
+	  > $(BUILD)/dwc_slice/logs/abstract_1250mhz_$*.log 2>&1 || (tail -20 $(BUILD)/dwc_slice/logs/abstract_1250mhz_$*.log; false)
+
+$(BUILD)/dwc_slice/dwc_slice.%.sdc: $(BUILD)/dwc_slice/9_final.odb $(BUILD)/dwc_slice/dwc_slice.spef \
+  flow/stages/abstract.tcl constraints/dwc_slice.%.sdc
 	DWC_GRADE=1125mhz BLOCK=dwc_slice BUILD_DIR=$(BUILD)/dwc_slice VIEW=$* $(PNR_CMD) flow/stages/abstract.tcl \
 	  > $(BUILD)/dwc_slice/logs/abstract_$*.log 2>&1 || (tail -20 $(BUILD)/dwc_slice/logs/abstract_$*.log; false)
 
@@ -184,14 +209,9 @@ abstract-dwc_slice: $(dwc_slice_VIEWS)
 # routed netlist. The check reads the views back and starts no
 # layout run, so views-dwc_top comes first.
 
-# The hand-off SPEF is extracted again from the final DEF with the kit's via
-# resistances, as sign-off extracts, and the models and constraints are
-# written from it. The flow's own extraction leaves the vias out.
-EXTRACT_CMD ?= openroad -exit -threads $(FLOW_THREADS)
-
-$(BUILD)/dwc_top/dwc_top.spef: $(BUILD)/dwc_top/9_final.odb $(dwc_top_LAYOUT_VIEWS) flow/stages/top_spef.tcl
-	BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top $(EXTRACT_CMD) flow/stages/top_spef.tcl \
-	  > $(BUILD)/dwc_top/logs/top_spef.log 2>&1 || (tail -20 $(BUILD)/dwc_top/logs/top_spef.log; false)
+$(BUILD)/dwc_top/dwc_top.spef: $(BUILD)/dwc_top/9_final.odb $(dwc_top_LAYOUT_VIEWS) flow/stages/spef.tcl
+	BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top $(EXTRACT_CMD) flow/stages/spef.tcl \
+	  > $(BUILD)/dwc_top/logs/spef.log 2>&1 || (tail -20 $(BUILD)/dwc_top/logs/spef.log; false)
 
 $(BUILD)/dwc_top/dwc_top.lef: $(BUILD)/dwc_top/9_final.odb $(dwc_top_LAYOUT_VIEWS) flow/stages/top_views.tcl
 	BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top VIEW=lef $(PNR_CMD) flow/stages/top_views.tcl \
