@@ -292,6 +292,13 @@ early-dwc_slice_1250mhz: $(BUILD)/dwc_slice/5_place.odb
 early-dwc_top_1250mhz: $(BUILD)/dwc_top/5_place.odb
 	env -u DWC_GRADE signoff run signoff/dwc_top_1250mhz.toml --early $(BUILD)/dwc_top/5_place.def
 
+# The top's own fault for the crossings check swaps the final DEF for the
+# synthesized netlist, which is all that the check reads.
+crossing-netlist-dwc_top: $(BUILD)/dwc_top/1_synth.v
+	BLOCK=dwc_top BUILD_DIR=$(BUILD)/dwc_top NETLIST=$(BUILD)/dwc_top/1_synth.v openroad -exit flow/stages/netlist_def.tcl \
+	  > $(BUILD)/dwc_top/logs/netlist_def.log 2>&1 || (tail -20 $(BUILD)/dwc_top/logs/netlist_def.log; false)
+.PHONY: crossing-netlist-dwc_top
+
 # Every level is rebuilt to its GDS and judged whole in both grades, the
 # slice first, because the top's levels check reads the slice's run of the
 # same grade in the folder beside its own. Sign-off names the grade of each

@@ -94,8 +94,17 @@ reason = "the ring side holds the request while the handshake is open, and the c
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_bank.rsp_status", "u_ring.u_bank.rsp_data", "u_ring.u_bank.rsp_cleared"]
-reason = "the core side changes the response only together with the acknowledge toggle, and the ring side takes it only once the synchronized acknowledge has closed the handshake"
+from = ["u_ring.u_bank.rsp_status", "u_ring.u_bank.rsp_data"]
+reason = "the core side changes the response only when it executes a request, together with the acknowledge toggle, and the ring side reads it only while the synchronized acknowledge closes the handshake of the access it follows, in which no further request can have been sent, then keeps its own copy; every status decision of the ring side comes from ring_clk registers and the synchronizer outputs"
+
+# The same crossing as it stood before the ring node took the response only
+# under a closed handshake: a clk flag that a reset raised, read by the answer
+# unsynchronized. The crossings check must refuse it on the synthesized
+# netlist, which is all that it reads.
+[[fault]]
+patch = "tests/faults/raw_reset_flag.patch"
+build = "make crossing-netlist-dwc_top"
+fails = "crossings"
 
 # Bumps 50 um apart on each rail, VSS rows between the VDD rows, over the M9
 # straps. Each bump feeds its strap at five points under a 16 um pad.
