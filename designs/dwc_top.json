@@ -78,7 +78,8 @@
       "+test=mixed +seed=2 +ring_phase_ns=4.4",
       "+test=tlast +seed=1",
       "+test=tlast_next +seed=1 +ring_phase_ns=2.13",
-      "+test=tlast_clear +seed=1 +ring_phase_ns=1.91"
+      "+test=tlast_clear +seed=1 +ring_phase_ns=1.91",
+      "+test=ctrl_header +seed=1 +ring_phase_ns=3.29"
     ]
   },
   "spec": "doc/interface.rst",
