@@ -79,7 +79,8 @@
       "+test=tlast +seed=1",
       "+test=tlast_next +seed=1 +ring_phase_ns=2.13",
       "+test=tlast_clear +seed=1 +ring_phase_ns=1.91",
-      "+test=ctrl_header +seed=1 +ring_phase_ns=3.29"
+      "+test=ctrl_header +seed=1 +ring_phase_ns=3.29",
+      "+test=layers_tie +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
