@@ -80,7 +80,8 @@
       "+test=tlast_next +seed=1 +ring_phase_ns=2.13",
       "+test=tlast_clear +seed=1 +ring_phase_ns=1.91",
       "+test=ctrl_header +seed=1 +ring_phase_ns=3.29",
-      "+test=layers_tie +seed=1"
+      "+test=layers_tie +seed=1",
+      "+test=write_ring_reset +seed=1 +ring_phase_ns=0.71"
     ]
   },
   "spec": "doc/interface.rst",
