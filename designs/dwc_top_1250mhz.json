@@ -81,7 +81,8 @@
       "+test=tlast_clear +seed=1 +ring_phase_ns=1.91",
       "+test=ctrl_header +seed=1 +ring_phase_ns=3.29",
       "+test=layers_tie +seed=1",
-      "+test=write_ring_reset +seed=1 +ring_phase_ns=0.71"
+      "+test=write_ring_reset +seed=1 +ring_phase_ns=0.71",
+      "+test=stream_reset_edge +seed=1 +ring_phase_ns=2.41"
     ]
   },
   "spec": "doc/interface.rst",
