@@ -423,6 +423,55 @@ reset) and fails at 0.86 ns (20.000 ns). The bench is locked, so these runs
 stay open for the 1.25 GHz configurations, and with them their coverage,
 mutant and gate-level checks, which run the same bench.
 
+Register and reset races
+------------------------
+
+Four runs check rules of the DWC engine interface at the edges where two
+events meet. They stand in the design file after the twelve runs above.
+
+``ctrl_header`` writes 0x2 to ``CTRL`` while it holds 0x3 and offers a
+header at 45 steps one ``clk`` period apart, from 3 to about 11 ring cycles
+after byte 0 of the frame, first to the idle engine (layer 5 of the case
+``ring``) and then behind an all-pruned layer of two channels. An OK answer
+must leave ``CTRL`` at 0x2 and the header waiting with ``act_tready`` low
+until the bench writes 0x3, unless the layer had already ended before the
+answer. A BUSY answer needs a header taken before the answer and leaves
+``CTRL`` at 0x3. Both answers must appear in each pass. Behind a layer with
+live channels the race cannot be shown, because every ``CTRL`` write is
+BUSY until that layer's last result beat, long after the next header has
+moved. The run failed on the RTL of commit ``f8e2250``, where three steps
+answered OK and the header was taken with ``CTRL.ENABLE`` clear.
+
+``layers_tie`` builds two layers in the bench. The first has W = 1, H = 1
+and one live channel (pattern 0 with w3 = 1 and scale 1, so that its one
+result is the pixel), and the second two fully pruned channels in one
+descriptor beat with ``act_tlast``. The result beat waits with
+``res_tready`` low while the second header moves, and ``res_tready`` then
+rises from three cycles before to three cycles after the descriptor beat
+is offered. ``LAYERS`` must grow by two at each of the seven lags and read
+14 at the end. The run failed on the RTL of commit ``f8e2250``, where
+``LAYERS`` grew by one when both beats moved at the same edge.
+
+``write_ring_reset`` writes a new value to ``SCRATCH`` and asserts
+``ring_rst_n`` alone for the minimum length, falling 4.0 to 7.5 ring cycles
+after byte 6 arrived in steps of 0.1. The write has reached the core by
+then and the core is never reset, so the answer must be lost in the node's
+reset or OK, and ``SCRATCH`` must read the new value afterwards. The run
+failed on the RTL of commit ``f8e2250``, which answered IN_RESET for falls
+from 5.1 to 6.5 ring cycles after byte 6.
+
+``stream_reset_edge`` streams layer 5 of the case ``ring`` (W = 128) and
+asserts ``rst_n`` at five phases from 0.15 to 0.95 of a ``clk`` period
+after an edge, once with an activation beat offered and ``act_tready``
+high and once with a result beat waiting and ``res_tready`` high. The
+producer resets six cycles later and offers the next layer's header
+through the rest of the reset. No beat may move on either stream from the
+third ``clk`` edge after the fall to the third edge after the rise, which
+holds when ``act_tready`` and ``res_tvalid`` are low after the second edge
+after the fall, and the layer after the reset must be exact. The run
+failed on the RTL of commit ``f8e2250``, where a beat moved at the third
+edge after the fall.
+
 Not covered
 -----------
 
