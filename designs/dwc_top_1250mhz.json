@@ -78,11 +78,7 @@
       "+test=mixed +seed=2 +ring_phase_ns=4.4",
       "+test=tlast +seed=1",
       "+test=tlast_next +seed=1 +ring_phase_ns=2.13",
-      "+test=tlast_clear +seed=1 +ring_phase_ns=1.91",
-      "+test=ctrl_header +seed=1 +ring_phase_ns=3.29",
-      "+test=layers_tie +seed=1",
-      "+test=write_ring_reset +seed=1 +ring_phase_ns=0.71",
-      "+test=stream_reset_edge +seed=1 +ring_phase_ns=2.41"
+      "+test=tlast_clear +seed=1 +ring_phase_ns=1.91"
     ]
   },
   "spec": "doc/interface.rst",

@@ -19,7 +19,8 @@ Clocks
   match launch and capture in the neighbours that share the link.
 - ``ring_clk`` is asynchronous to ``clk`` and may run at any frequency up to
   200 MHz in function. Both clocks run at 100 MHz in scan shift.
-- Both clocks must run while either reset is asserted.
+- Both clocks must run while either reset is asserted. ``ring_clk`` may
+  stop while neither reset is asserted.
 
 Resets
 ------
@@ -146,9 +147,9 @@ Slice budgets
 -------------
 
 The slice is hardened once and placed four times, so one set of budgets
-holds for every placement: 500 ps outside the slice for each input and
-output, the rest of the 888 ps period inside less setup and uncertainty
-(363 ps), 300 ps of clock latency to the slice's clock pin and 145 to
+holds for every placement and both grades: 460 ps outside the slice for
+each input and output, the rest of the period inside less setup and
+uncertainty (403 ps at 888 ps, 315 ps at 800 ps), 300 ps of clock latency to the slice's clock pin and 145 to
 185 ps from that pin to its flops, at SS. Each share counts from the mean
 clock arrival of that slice's flops, and a port is timed at the cells its
 net feeds inside the slice, so the wire across the edge counts outside.

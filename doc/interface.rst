@@ -27,14 +27,18 @@ Clocks and resets
 
 Each reset passes a two-flop synchronizer in each clock domain that uses it,
 for assertion as well as release, and the synchronized level is then used as
-a synchronous reset. Assertion is synchronized too, because a reset edge that
+a synchronous reset. In the core clock the engine's logic, in the top as in
+the slices, takes it through one more register, and ``act_tready`` and
+``res_tvalid`` are gated at their pins by synchronizers of their own, which
+run at most one edge behind the engine's, so that both are low before the
+logic behind them resets. Assertion is synchronized too, because a reset edge that
 reaches ordinary flops inside the setup window of a clock edge could leave
 the stream handshake flops in disagreement. With ``test_mode`` high the
 synchronizers are bypassed and the reset pins act directly.
 
 Both clocks must run while either reset is asserted. The minimum lengths
 below cover two synchronizer stages in the slower domain, the register that
-carries the core reset into each slice, and one clear cycle.
+carries the core reset into the engine's logic, and one clear cycle.
 
 .. list-table::
    :header-rows: 1
@@ -47,18 +51,27 @@ carries the core reset into each slice, and one clear cycle.
        speed)
      - Aborts the running layer and clears the scheduler, line-buffer
        control, gather and registers. ``act_tready`` and ``res_tvalid`` are
-       low while it is asserted and for the synchronizer cycles after it.
-       After release the engine discards activation beats until a header
-       beat (see below). A ring access to the core while it is asserted, or
-       in flight when it is asserted, is answered as in reset. The fabric
-       pass-through keeps running.
+       low after the second ``clk`` edge after it falls (the third where
+       their synchronizers resolve late) and through the fourth edge after
+       it rises. The logic behind them resets from the fourth edge after
+       the fall, one edge after the synchronizers, so no beat moves at an
+       edge at which it resets. After release the engine discards activation beats until
+       a header beat (see below). A ring access to the core while it is
+       asserted, or in flight when it is asserted (a frame still arriving
+       counts as in flight), is answered as in reset. The fabric pass-through
+       keeps running.
    * - ``ring_rst_n``
      - the longer of 4 ``ring_clk`` and 23 ``clk`` periods (20 ns at full
        speed)
-     - Idles the ring node. ``ring_out_valid`` is low and arriving bytes are
-       dropped while it is asserted, and frames passing through are lost.
-       The core, its registers and both streams keep running. An access in
-       flight is executed at most once, never twice.
+     - Idles the ring node. It acts from the third ``ring_clk`` edge after
+       it falls, with ``ring_out_valid`` low after the second, and the node
+       takes bytes again from the third edge after it rises. Frames passing
+       through are lost. After it the node cuts frames from the first byte
+       that it takes, so the whole ring is reset together and no run of
+       bytes goes on through the release. The core, its registers and both
+       streams keep running. An access in flight is executed at most once,
+       never twice, and an executed access is answered OK or its answer is
+       lost.
 
 Either reset clears the access handshake on both sides. The ring side and
 the core side each hold their toggle at 0 while their own reset or their
@@ -261,7 +274,7 @@ of the last beat is ignored. Each 128-bit descriptor is:
    * - [116:112]
      - shift, 0 to 31
 
-Other bits are reserved. A channel whose four weights are all zero is fully
+Other bits are reserved and ignored. A channel whose four weights are all zero is fully
 pruned: it takes no input and gives no output, and software folds its
 constant output into the next layer.
 
@@ -299,8 +312,9 @@ Checks and recovery
 The engine knows the type and count of every beat from the header. A beat of
 another type than expected, or ``act_tlast`` on another beat than the last,
 sets ``STATUS.FRAME_ERR`` and the beat is used as the expected type. With
-``CTRL.CHECK_ORDER`` set, a descriptor or pixel beat whose ``act_tuser[10:2]``
-differs from the expected number sets ``STATUS.ORDER_ERR``.
+``CTRL.CHECK_ORDER`` set, a descriptor or pixel beat, or a beat used as one,
+whose ``act_tuser[10:2]`` differs from the expected number sets
+``STATUS.ORDER_ERR``.
 
 From release 1.2 a missing ``act_tlast`` is checked as well. The last beat of
 a layer (its last pixel beat, or its last descriptor beat where no channel is
@@ -312,7 +326,7 @@ flag. Release 1.1 and earlier do not check a missing ``act_tlast``.
 After ``rst_n`` the engine accepts and discards beats (``STATUS.DISCARDING``
 set) until a header beat arrives, which starts a layer. While it discards,
 ``act_tready`` follows ``CTRL.ENABLE``, because any beat may be the header,
-and the beats are not checked. A producer that was not reset therefore
+and the beats, the header that ends it included, are not checked. A producer that was not reset therefore
 finishes its layer into the void, and the next layer is taken whole.
 
 Arithmetic
@@ -375,11 +389,12 @@ Layer sequencing and flow control
 
 - during ``rst_n`` and its synchronizer cycles;
 - at a header, while ``CTRL.ENABLE`` is clear;
+- at a header, in the cycle after a ring access reaches the core, so that a
+  write to ``CTRL`` is executed in a cycle in which no header moves;
 - at a header, while the scheduler has not yet read the last descriptor of
   the layer before (the descriptor SRAMs hold one layer), which can take a
   few cycles after the last descriptor read while the empty lanes of the last
   slot are loaded;
-- at a header, while four earlier layers still have results in the engine;
 - for one cycle after the last descriptor beat of a layer, while the engine
   decides from that beat whether a pixel beat or the next header follows;
 - at a pixel beat whose line-buffer bank still holds a row that the engine
@@ -398,7 +413,7 @@ engine gives one result beat a cycle (with ``LANES`` below 8, ceil(8n /
 ``LANES``) cycles for a slot row of n words), apart from the first row of each
 group for W below 33, whose slots take up to 4 cycles each because the walk
 loads 4 entries a slot (at W = 8 this costs about 30 cycles a group), and a gap
-of about C/2 + 3 cycles at each layer boundary while the next layer's
+of at most C/2 + 3 cycles at each layer boundary while the next layer's
 descriptors arrive.
 
 The ring node
@@ -464,10 +479,19 @@ A read is sent to the core after byte 1, or up to two bytes later while the
 previous access of the node is still open, and a write after byte 6, so that
 a 6-byte remainder is never executed. Both go by a request and acknowledge
 handshake with toggle synchronizers and held data.
-The core executes it within a few ``clk`` cycles. The acknowledge is back in
-time for the response for every clock ratio that the requirements allow, so
-RETRY is given only when frames for this node follow each other faster than
-the handshake.
+The core executes it within a few ``clk`` cycles, and a write to ``CTRL`` one
+cycle later where a header could move in its first cycle. The acknowledge is
+back in time for the response for every clock ratio that the requirements
+allow. RETRY is given only to a read whose byte 3, or a write whose byte 6,
+arrives while the node's previous access is unacknowledged, which the allowed
+clock ratios never give.
+
+The node takes the response from the core side in the first ``ring_clk``
+cycle in which it sees the acknowledge, and keeps it. Only the node's own
+registers and synchronizer outputs decide an answer, so each answer is either
+OK with the register's value or IN_RESET, and a ring reset alone cannot turn
+an executed access into IN_RESET. In reset a read or write is answered
+IN_RESET rather than ERROR, and op 3 at hop 0 is always answered ERROR.
 
 Registers
 ~~~~~~~~~
@@ -518,12 +542,18 @@ Registers
      - 0
      - free for software
 
-A layer runs (``STATUS.BUSY``) from its header beat to its last result beat,
-or to its last descriptor beat where no channel is live, and ends there.
-``STATUS`` reads 0x8 after a core reset, because the engine discards beats
-until the first header. Where a write to
-``STATUS`` clears a bit in the same cycle as the engine sets it, the bit
-stays set. A counter read in the cycle that it counts gives either value.
+Other bits read as 0 and are ignored on write. A layer runs
+(``STATUS.BUSY``) from its header beat to its last result beat, or to its
+last descriptor beat where no channel is live, and ends there. Two layers
+that end in the same cycle both count in ``LAYERS``. A write to ``CTRL`` that
+meets a header is answered BUSY where the header moved first, and is
+otherwise executed before the header can move, which then sees the new
+``CTRL.ENABLE``. A beat shows in ``STATUS``, ``LAYERS``, ``RESULT_BEATS`` and
+``LIVE`` at most two ``clk`` cycles after it moves. ``STATUS`` reads 0x8
+after a core reset, because the engine discards beats until the first
+header. Where a write to ``STATUS`` clears a bit in the same cycle as the
+engine sets it, the bit stays set. A counter read in the cycle that it
+counts gives either value.
 
 Fabric pass-through
 -------------------

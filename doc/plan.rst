@@ -38,7 +38,8 @@ and a fan-out, and one command stream serves all of them.
 Throughput is 32 output pixels (128 MACs) a cycle with ``LANES`` = 8. The
 specification's goal is at least 30,400 output pixels per 1000 cycles,
 from the first to the last result beat of the bench's workload of two
-layers back to back.
+layers back to back, both at W 128 and H 16: C 136 with 8 pruned channels,
+then C 130 with 2.
 
 Sizing
 ------
@@ -315,17 +316,10 @@ Timing budgets
 Port budgets count from the mean clock arrival at our registers, at every
 corner.
 
-The slice's ports have one budget for all four placements, 500 ps in and
-500 ps out with minimum 0. On the top's side an input path is the
-distributor register's clock to output and the route to the slice pin, which
-reached the pin 206 ps after the clock at placement, plus 50 ps of clock
-skew between the levels, so the top keeps about 244 ps. Inside the slice
-888 - 25 - 500 = 363 ps remain, of which the path from pin to input register
-takes 61 to 96 ps. On the output side the slice's clock to output is 133 ps
-against 363 ps, and the longest top route, from ``pix_data`` to the gather's
-capture register in the east column (about 300 um, 281 ps), with 37 ps of
-setup and 50 ps of skew, leaves the top about 132 ps. Minimum delays are 0, and every port has a BUFx4 (LVT) driver and a
-5 fF load.
+The slice's ports have one budget for all four placements and both grades,
+460 ps outside the slice in and out with minimum 0, which leaves the slice
+403 ps inside at 888 ps and 315 ps at 800 ps, as derived under Budgets at
+800 ps below. Every port has a BUFx4 (LVT) driver and a 5 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -551,7 +545,7 @@ layout built to 800 ps with no design change (run ``trial-1``,
      - 335 ps
      - met, 1.5 ps in hand
    * - slice ports, outside and inside
-     - 500 and 363 ps
+     - 460 and 403 ps
      - 460 and 315 ps
      - worst outside 306 ps in, 350 ps out; inside 199 ps in, 188 ps out
    * - line-buffer read, SRAM clock to output 240 ps and the bank select

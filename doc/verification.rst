@@ -64,17 +64,17 @@ transforms, and the fabric bus. A run that makes fewer than 50 checks
 fails. ``python3 tb/run.py`` builds the bench in Verilator and runs every
 entry of ``designs/dwc_top.json``.
 
-Sign-off allows twelve runs in the design's bench. From release 1.3 the
-bench has the fifteen runs of release 1.2, so twelve stand in the design
-file (``workload``, ``backpressure``, ``overlap``, ``memories``, the first
-``resets``, ``reset_sweep``, ``fabric``, ``ring``, ``mixed`` and the three
-``tlast`` runs), and three run as an extra bench of the same top in the
-top's sign-off configuration: the second ``resets`` run, which repeats the
-first with another seed and a random start, ``ranking`` and ``widths``.
-Sign-off runs the extra bench on the RTL only, for the bench, coverage and
-mutants, and leaves it out at a release. These three are therefore never
-simulated on the netlists, whose function against the RTL rests on
-equivalence and on the other runs there.
+Sign-off allows twelve runs in the design's bench. The bench has the
+fifteen runs of release 1.2 and the four race runs below, so twelve stand in
+the design file (``workload``, ``backpressure``, ``overlap``, ``memories``,
+the first ``resets``, ``reset_sweep``, ``fabric``, ``ring``, ``mixed`` and
+the three ``tlast`` runs), and seven run as an extra bench of the same top in
+the top's sign-off configuration: the second ``resets`` run, which repeats
+the first with another seed and a random start, ``ranking``, ``widths`` and
+the four race runs. Sign-off runs the extra bench on the RTL only, for the
+bench, coverage and mutants, and leaves it out at a release. These seven are
+therefore never simulated on the netlists, whose function against the RTL
+rests on equivalence and on the other runs there.
 
 The four-state check (a script in ``tools/``) runs the bench's
 ``known_outputs`` test in the four-state simulator and fails if a control
@@ -427,7 +427,10 @@ Register and reset races
 ------------------------
 
 Four runs check rules of the DWC engine interface at the edges where two
-events meet. They stand in the design file after the twelve runs above.
+events meet. The design's bench holds its twelve runs already, so these run
+with the extra bench of the top's sign-off configuration: on the RTL only,
+for the bench, coverage and mutants, and not on the netlists or at a
+release.
 
 ``ctrl_header`` writes 0x2 to ``CTRL`` while it holds 0x3 and offers a
 header at 45 steps one ``clk`` period apart, from 3 to about 11 ring cycles

@@ -49,7 +49,9 @@ model = ["rtl/models/fakeram_256x64.sv", "rtl/models/dwc_sram_model.sv"]
 # Runs of the bench beyond the design's twelve: the second resets run repeats
 # the first with another seed and a random start, and ranking and widths check
 # the arithmetic and the order that equivalence carries onto the netlists.
-# They run on the RTL alone.
+# The last four check the register and reset races (a CTRL write against a
+# header, two layer ends in one cycle, a write around a ring reset alone, and
+# the stream handshakes at the core reset's edge). They run on the RTL alone.
 [[extra_bench]]
 top = "dwc_tb"
 files = ["tb/dwc_tb_pkg.sv", "tb/dwc_tb.sv"]
@@ -58,6 +60,10 @@ plusargs = [
   "+test=resets +seed=2 +ring_phase_ns=3.91 +verilator+rand+reset+2",
   "+test=ranking +seed=1",
   "+test=widths +seed=1",
+  "+test=ctrl_header +seed=1 +ring_phase_ns=3.29",
+  "+test=layers_tie +seed=1",
+  "+test=write_ring_reset +seed=1 +ring_phase_ns=0.71",
+  "+test=stream_reset_edge +seed=1 +ring_phase_ns=2.41",
 ]
 
 # Scan flops and chains come from the layout flow
