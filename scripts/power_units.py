@@ -68,7 +68,7 @@ REGISTER_RULES = [
     (re.compile(r"^u_sequencer\."), SEQUENCER),
     (re.compile(r"^u_fabric\."), FABRIC),
     (re.compile(r"^u_ring\."), RING),
-    (re.compile(r"^(u_reset_sync\.|slice_rst_n)"), RESETS),
+    (re.compile(r"^(u_reset_sync\.|slice_rst_n|core_rst_n)"), RESETS),
 ]
 
 SRAM_RULES = [

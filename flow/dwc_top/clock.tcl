@@ -151,3 +151,13 @@ set ::clock(gate_reaches) {
   u_parser.u_height_gate.u_icg 120.0
   u_parser.u_channels_gate.u_icg 120.0
 }
+
+# The result register's gates take their enable from res_tready. The
+# registers of a gate follow their pins along the east window, up to 80 um
+# apart, and a gate moved to the junction for that then needed 114 ps of
+# buffers to bring res_tready's enable 200 um west (-158.4 ps at 800 ps after
+# routing, run closure-37), so each stays beside its registers with a small
+# tree below it.
+for {set part 0} {$part < 8} {incr part} {
+  dict set ::clock(gate_reaches) [format {u_gather.g_out_gate\[%d\].u_gate.u_icg} $part] 120.0
+}

@@ -176,8 +176,11 @@ pins_narrow_to_layer_width
 # (closure-35).
 lassign [[[$block findBTerm res_tready] getBBox] yCenter] ready_y
 set ready_y [expr {$ready_y / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+# The result port's own valid register and reset synchronizer join them,
+# because the valid register, gated at the pin by the core's synchronizer,
+# followed that synchronizer's nets 290 um west (run closure-37).
 fp_fence result_flags [list [expr {$stage_x - 8.0}] [expr {$ready_y - 6.0}] [expr {$stage_x - 1.0}] [expr {$ready_y + 6.0}]] \
-  {u_gather.popped$_DFF_P_ u_gather.popped_last$_DFF_P_}
+  {u_gather.popped$_DFF_P_ u_gather.popped_last$_DFF_P_ u_gather.port_valid$_DFF_P_ u_gather.u_port_reset.*}
 
 # FABRIC STRIPS
 # Stage 1 of the bus and stage 2 of the credit sit in the south strip, the

@@ -35,7 +35,8 @@ set ::routing(end_iteration) 64
 # SCAN
 set ::scan(chains) {clk 48 10 ring_clk 58 1}
 set ::scan(max_length) 512
-set ::scan(excluded) {u_reset_sync.* u_ring.u_ring_reset_ring.* u_ring.u_core_reset_ring.* u_ring.u_ring_reset_core.*}
+set ::scan(excluded) {u_reset_sync.* u_parser.u_port_reset.* u_gather.u_port_reset.* u_ring.u_ring_reset_ring.* \
+  u_ring.u_core_reset_ring.* u_ring.u_ring_reset_core.*}
 set ::scan(no_chain_end) {*.meta$*}   ;# a first synchronizer stage never ends a chain
 set ::scan(band) 10.8
 

@@ -364,7 +364,11 @@ proc tree_split {taps junction_net junction_at distance master min_padding per_s
 # more than the tolerance back one chain buffer, and then weakens the chain's
 # last buffers one size at a time, from masters listed strongest first,
 # until the tap meets its target within the tolerance. A step that overshoots
-# is undone.
+# is undone. A chain keeps its last buffer, because with none left to weaken
+# the tap would stay early, which the landing after routing cannot mend,
+# while it can take a late tap earlier: the slice H, 2.6 ps late with one
+# buffer, lost it, stayed 12.4 ps early and landed the slice clock ports at
+# 294.0 to 296.5 ps against 295 to 305 (run closure-39).
 proc tree_trim {taps team target masters tolerance rounds corner} {
   set state {}
   dict for {name tap} $taps {
@@ -390,7 +394,7 @@ proc tree_trim {taps team target masters tolerance rounds corner} {
             incr changed
           }
           dict set state $name {done {} 0.0}
-        } elseif {$round == 0 && $count > 0} {
+        } elseif {$round == 0 && $count > 1} {
           incr count -1
           tree_set_chain $name $source $cell $path $count [[ord::get_db] findMaster [lindex $masters 0]]
           dict set taps $name [lreplace $tap 2 2 $count]
