@@ -523,13 +523,16 @@ plan's findings.
      - The ring node remembers a core reset seen while a frame arrives and
        answers that access as in reset without launching it. The
        ``reset_sweep`` run still fails at 800 ps after a ring reset, on a
-       race in the locked bench: its reset is exactly four ring periods and
-       ends on a ring edge. It is listed open for both 1.25 GHz
+       race in the bench: its reset is exactly four ring periods and ends on
+       a ring edge. It is listed open for both 1.25 GHz
        configurations.
      - The bench of ``dwc_top_1250mhz`` in ``release-9``: ``resets`` (seeds
        1 and 2) pass at 800 ps, ``reset_sweep`` fails; every run passes at
        888 ps. Run ``ring-1``: the unchanged RTL passes both runs at
-       0.87 ns and fails at 0.86 ns.
+       0.87 ns and fails at 0.86 ns. In ``release-13``
+       ``reset_sweep`` fails at 800 ps in the RTL and on both netlists,
+       and at the top ``resets`` fails on both netlists and in the mutant
+       check's RTL, as in ``release-12``.
    * - Useful skew on the taps that capture the stream inputs moves port
        registers away from the mean arrival that the port budgets count
        from, and widens the core skew.

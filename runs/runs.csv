@@ -147,3 +147,10 @@ closure-36,dwc_top,9_final,-0.0,-0.0,22.4,9.8,0,0,3853.0,64.7,"closure-35 withou
 release-12,dwc_slice,signoff,114.0,0.0,,12.6,0,0,3993.4,54.6,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of 78c7b80 beside the lock (87 minutes, flow at 4 threads): SIGNOFF PASS (28); 28.985 mW; at 800 ps SIGNOFF OPEN on the locked bench's reset race alone, setup +26.0 ps, 32.040 mW; release 1.4"
 release-12,dwc_top,signoff,82.1,0.0,,2.5,0,0,3878.5,64.7,"SIGNOFF PASS (29) with the energy goal: 2,370.6 nJ (151.61 mW, 4.52 pJ per pixel) against 2,378.34 nJ; the same top as closure-35 (identical routed DEF); every project check passes: flat timing +66.3 / +1.7 ps at 888 ps and +7.6 / +1.7 ps at 800 ps, clock report 22 of 22 (derated skew 92.7 ps), top hold cells 8.4%; make signoff 0 failed; release 1.4"
 release-12,dwc_top_1250mhz,signoff,8.7,0.0,,2.5,0,0,3878.5,64.7,"SIGNOFF OPEN on the locked bench's reset race (bench, coverage, mutants, gatesim) and the levels check that reads the open slice run; slack, clocks, power, IR (1.91%) and goals pass: 2,369.3 nJ (167.66 mW); release 1.4"
+closure-37,dwc_top,7_route,-158.4,-349.6,5.3,-2.7,0,0,3779.0,64.6,"first layout of the mended RTL, act_tready and res_tvalid gated by the core synchronizer; res_tready to the third result gate, moved beside the junction (registers spread 80 um), -158.4 ps; port valid register 290 um from its pin; stopped before the routed repair"
+closure-38,dwc_top,6_cts,-131.6,-3698.5,9.4,6.0,,,,64.6,"result gates kept at their registers, port valid register in the result fence; the core synchronizer in the middle of the die gives res_tvalid 416 ps against 285 ps (-131.6 ps after the tree); stopped"
+closure-39,dwc_top,9_final,6.1,0.0,17.7,6.9,0,0,3855.7,64.7,"port synchronizers at both stream pins, logic reset one register behind the core synchronizer: top sign-off +6.2 / +6.6 ps at 800 ps (clocks pass), +67.7 / +6.6 ps at 888 ps, own power 34.658 mW; flat +10.0 / +3.2 ps at 800 ps; clock report 20 of 22 (slice clock ports 294.0 and 294.5 ps, the trim took the slice H's last chain buffer)"
+closure-40,dwc_top,9_final,16.9,0.0,16.2,6.7,0,0,3838.4,64.7,"the trim keeps a chain's last buffer: top sign-off +17.5 / +2.0 ps at 800 ps (clocks pass), +83.3 / +2.0 ps at 888 ps, own power 34.798 mW (2,356.9 nJ with the slice's 28.985 mW); flat +15.2 / +5.3 ps at 800 ps and +78.2 / +5.3 ps at 888 ps; clock report 22 of 22 (slice clock ports 300.7 to 303.7 ps, derated skew 98.2 ps)"
+release-13,dwc_slice,signoff,114.0,0.0,,12.6,0,0,3993.4,54.6,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of b0af84a beside the lock (109 minutes, flow at 4 threads): SIGNOFF PASS (28); 28.985 mW, the same slice layout as release-12; at 800 ps SIGNOFF OPEN on the bench's reset_sweep race alone, setup +26.0 ps, 32.040 mW; release 1.5"
+release-13,dwc_top,signoff,83.3,0.0,,2.0,0,0,3838.4,64.7,"SIGNOFF PASS (30) with the energy goal and the planted crossing fault: 2,357 nJ (150.74 mW, 4.50 pJ per pixel) against 2,378.34 nJ; the same top DEF as closure-40; every project check passes: flat timing +78.2 / +5.3 ps at 888 ps and +15.2 / +5.3 ps at 800 ps, clock report 22 of 22 (derated skew 98.2 ps), top hold cells 7.5%; make signoff 0 failed; release 1.5"
+release-13,dwc_top_1250mhz,signoff,17.5,0.0,,2.0,0,0,3838.4,64.7,"SIGNOFF OPEN on the bench's reset race (reset_sweep; resets on the netlists and in the mutant check's RTL) and the levels check that reads the open slice run; slack, clocks, power, IR (1.91%), goals and the planted fault pass: 2,356 nJ (166.69 mW); release 1.5"

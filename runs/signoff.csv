@@ -32,37 +32,37 @@ dwc_slice_1250mhz,wire_length_um,152698
 dwc_top,bench_pixels_per_kcycle,31869
 dwc_top,bench_pixels_per_kcycle_w16,31148
 dwc_top,bench_pixels_per_kcycle_w8,21671
-dwc_top,cell_area_um2,3878.47
+dwc_top,cell_area_um2,3838.42
 dwc_top,core_area_um2,95895.1
 dwc_top,die_area_um2,97319.9
-dwc_top,energy_per_pixel_pj,4.52157
-dwc_top,excepted_endpoints,480
+dwc_top,energy_per_pixel_pj,4.49554
+dwc_top,excepted_endpoints,488
 dwc_top,exceptions,17
-dwc_top,hold_slack_ns,0.002485
+dwc_top,hold_slack_ns,0.001995
 dwc_top,max_delays_ns,0.888
 dwc_top,period_ns,0.888
-dwc_top,power_mw,151.608
-dwc_top,setup_slack_ns,0.082117
-dwc_top,synth_cells,13363
-dwc_top,timed_endpoints,19038
-dwc_top,wire_length_um,573163
+dwc_top,power_mw,150.736
+dwc_top,setup_slack_ns,0.083316
+dwc_top,synth_cells,13344
+dwc_top,timed_endpoints,19043
+dwc_top,wire_length_um,568194
 dwc_top_1250mhz,bench_pixels_per_kcycle,31869
 dwc_top_1250mhz,bench_pixels_per_kcycle_w16,31148
 dwc_top_1250mhz,bench_pixels_per_kcycle_w8,21671
-dwc_top_1250mhz,cell_area_um2,3878.47
+dwc_top_1250mhz,cell_area_um2,3838.42
 dwc_top_1250mhz,core_area_um2,95895.1
 dwc_top_1250mhz,die_area_um2,97319.9
-dwc_top_1250mhz,energy_per_pixel_pj,4.51899
-dwc_top_1250mhz,excepted_endpoints,480
+dwc_top_1250mhz,energy_per_pixel_pj,4.49286
+dwc_top_1250mhz,excepted_endpoints,488
 dwc_top_1250mhz,exceptions,17
-dwc_top_1250mhz,hold_slack_ns,0.002485
+dwc_top_1250mhz,hold_slack_ns,0.001995
 dwc_top_1250mhz,max_delays_ns,0.8
 dwc_top_1250mhz,period_ns,0.8
-dwc_top_1250mhz,power_mw,167.659
-dwc_top_1250mhz,setup_slack_ns,0.008748
-dwc_top_1250mhz,synth_cells,13363
-dwc_top_1250mhz,timed_endpoints,19038
-dwc_top_1250mhz,wire_length_um,573163
+dwc_top_1250mhz,power_mw,166.69
+dwc_top_1250mhz,setup_slack_ns,0.017485
+dwc_top_1250mhz,synth_cells,13344
+dwc_top_1250mhz,timed_endpoints,19043
+dwc_top_1250mhz,wire_length_um,568194
 dwc_top_eco,bench_pixels_per_kcycle,31869
 dwc_top_eco,bench_pixels_per_kcycle_w16,31148
 dwc_top_eco,bench_pixels_per_kcycle_w8,21671
