@@ -243,8 +243,8 @@ Release 1.2 sets ``STATUS.FRAME_ERR`` for a layer's last beat accepted with
 ``act_tlast`` low (DWC engine interface, Checks and recovery). Release 1.2
 carried the change in metal on the routed top of release 1.1, with the RTL
 and bench change kept as a patch in ``eco/``. From release 1.3 the change
-is part of ``rtl/`` and ``tb/``, and the bench in ``tb/`` is the locked
-release 1.2 bench. The RTL part changes two terms of ``frame_error``'s next
+is part of ``rtl/`` and ``tb/``, and the bench in ``tb/`` holds the runs of
+the release 1.2 bench unchanged. The RTL part changes two terms of ``frame_error``'s next
 state, from ``check_last && !check_last_allowed`` to
 ``check_last != check_last_allowed``, and adds no register.
 
@@ -419,9 +419,11 @@ also ends on one. The node then sees a ring reset on three edges where the
 bench's model counts four, and in ``resets`` the first access byte is driven
 at the instant the core reset ends and is taken one ring cycle after the
 bench logs it. The unchanged RTL passes both runs at 0.87 ns (a 20.010 ns
-reset) and fails at 0.86 ns (20.000 ns). The bench is locked, so these runs
-stay open for the 1.25 GHz configurations, and with them their coverage,
-mutant and gate-level checks, which run the same bench.
+reset) and fails at 0.86 ns (20.000 ns). These runs stay as written and open
+for the 1.25 GHz configurations, and with them their coverage, mutant and
+gate-level checks, which run the same bench. In ``release-13``
+``reset_sweep`` fails at 0.8 ns in the RTL and on both netlists, and at the
+top ``resets`` fails on both netlists and in the mutant check's RTL.
 
 Register and reset races
 ------------------------
