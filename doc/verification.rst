@@ -444,8 +444,7 @@ answer. A BUSY answer needs a header taken before the answer and leaves
 ``CTRL`` at 0x3. Both answers must appear in each pass. Behind a layer with
 live channels the race cannot be shown, because every ``CTRL`` write is
 BUSY until that layer's last result beat, long after the next header has
-moved. The run failed on the RTL of commit ``f8e2250``, where three steps
-answered OK and the header was taken with ``CTRL.ENABLE`` clear.
+moved.
 
 ``layers_tie`` builds two layers in the bench. The first has W = 1, H = 1
 and one live channel (pattern 0 with w3 = 1 and scale 1, so that its one
@@ -454,16 +453,13 @@ descriptor beat with ``act_tlast``. The result beat waits with
 ``res_tready`` low while the second header moves, and ``res_tready`` then
 rises from three cycles before to three cycles after the descriptor beat
 is offered. ``LAYERS`` must grow by two at each of the seven lags and read
-14 at the end. The run failed on the RTL of commit ``f8e2250``, where
-``LAYERS`` grew by one when both beats moved at the same edge.
+14 at the end.
 
 ``write_ring_reset`` writes a new value to ``SCRATCH`` and asserts
 ``ring_rst_n`` alone for the minimum length, falling 4.0 to 7.5 ring cycles
 after byte 6 arrived in steps of 0.1. The write has reached the core by
 then and the core is never reset, so the answer must be lost in the node's
-reset or OK, and ``SCRATCH`` must read the new value afterwards. The run
-failed on the RTL of commit ``f8e2250``, which answered IN_RESET for falls
-from 5.1 to 6.5 ring cycles after byte 6.
+reset or OK, and ``SCRATCH`` must read the new value afterwards.
 
 ``stream_reset_edge`` streams layer 5 of the case ``ring`` (W = 128) and
 asserts ``rst_n`` at five phases from 0.15 to 0.95 of a ``clk`` period
@@ -473,13 +469,18 @@ producer resets six cycles later and offers the next layer's header
 through the rest of the reset. No beat may move on either stream from the
 third ``clk`` edge after the fall to the third edge after the rise, which
 holds when ``act_tready`` and ``res_tvalid`` are low after the second edge
-after the fall, and the layer after the reset must be exact. The run
-failed on the RTL of commit ``f8e2250``, where a beat moved at the third
-edge after the fall.
+after the fall, and the layer after the reset must be exact.
 
 Not covered
 -----------
 
+- A register answer fixed around a reset where the ring side would read a
+  core-side flag outside a closed handshake. Zero-delay simulation cannot
+  show such a race. The crossings check holds the response crossing to a
+  qualified structure, and the top's planted fault (the old flag) shows it
+  failing.
+- The four race runs on the netlists: they run on the RTL only, with the
+  extra bench.
 - RETRY at the nominal clocks. A read right behind a write for this node
   leaves three ring cycles after the write and its acknowledge is back by
   then, so frames at 1.125 GHz and 200 MHz never give RETRY. The bench
