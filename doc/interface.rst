@@ -325,8 +325,10 @@ flag. Release 1.1 and earlier do not check a missing ``act_tlast``.
 
 After ``rst_n`` the engine accepts and discards beats (``STATUS.DISCARDING``
 set) until a header beat arrives, which starts a layer. While it discards,
-``act_tready`` follows ``CTRL.ENABLE``, because any beat may be the header,
-and the beats, the header that ends it included, are not checked. A producer that was not reset therefore
+``act_tready`` is as at a header (it follows ``CTRL.ENABLE``, and is low in
+the cycles after a ring access given under Layer sequencing and flow
+control), because any beat may be the header, and the beats, the header that
+ends it included, are not checked. A producer that was not reset therefore
 finishes its layer into the void, and the next layer is taken whole.
 
 Arithmetic
@@ -389,8 +391,9 @@ Layer sequencing and flow control
 
 - during ``rst_n`` and its synchronizer cycles;
 - at a header, while ``CTRL.ENABLE`` is clear;
-- at a header, in the cycle after a ring access reaches the core, so that a
-  write to ``CTRL`` is executed in a cycle in which no header moves;
+- at a header, in the cycle after a ring access reaches the core, and in the
+  cycle after that for a write to ``CTRL`` that met a header that could move,
+  so that a write to ``CTRL`` is executed in a cycle in which no header moves;
 - at a header, while the scheduler has not yet read the last descriptor of
   the layer before (the descriptor SRAMs hold one layer), which can take a
   few cycles after the last descriptor read while the empty lanes of the last
