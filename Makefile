@@ -370,10 +370,13 @@ grade-designs-check:
 # goes one stage past global placement, because its legalized placement is
 # what the keep-outs and the equivalence are judged on. The 1.25 GHz grade's
 # early check of the top reads the top's legalized placement, for which the
-# slice is laid out to its final stage and its views written.
+# slice is laid out to its final stage and its views written. Sign-off's
+# bench, coverage and mutants judge the 8-lane engine, which does not
+# elaborate the branches for fewer lanes; lanes-bench runs the bench at 6
+# and 7 lanes and lanes-fault shows it catching a planted fault there.
 CI_STEPS := bench-dwc_top bench-dwc_slice grade-designs-check place-dwc_slice equiv-dwc_slice early-dwc_slice \
   early-dwc_top early-dwc_slice_1250mhz early-dwc_top_1250mhz check-floorplan-test check-floorplan-dwc_slice spares-check-placed-dwc_slice scan-check-test scan-check-dwc_slice model-test checks-test \
-  eco-test eco-bench-frozen eco-meet eco-meet-test metal-eco-test power-test
+  eco-test eco-bench-frozen eco-meet eco-meet-test metal-eco-test power-test lanes-test lanes-bench lanes-fault
 ci:
 	@failed=0; passed=0; \
 	for step in $(CI_STEPS); do \

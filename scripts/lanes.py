@@ -25,11 +25,17 @@ def rate_goal(lanes):
     return LANE_RATE * lanes * RATE_PERCENT // 100
 
 
-def copy_rtl(lanes, source, work):
+def copy_rtl(lanes, source, work, patch=None):
     rtl = work / "rtl"
     if rtl.exists():
         shutil.rmtree(rtl)
     shutil.copytree(source, rtl)
+    if patch is not None:
+        # A planted fault, as a patch of rtl/ from the project's root
+        result = subprocess.run(["patch", "-p1", "--batch", "-d", str(work), "-i", str(patch)],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            raise SystemExit(f"{patch} does not apply: {result.stdout}{result.stderr}")
     package = rtl / "dwc_pkg.sv"
     text, count = LANES_LINE.subn(rf"\g<1>{lanes}\g<2>", package.read_text())
     if count != 1:
@@ -65,7 +71,7 @@ def run_bench(design_path, out):
     return result.returncode, result.stdout
 
 
-def parse_runs(text, expected):
+def parse_runs(text, expected, need_rate=True):
     # A line that is not understood counts as a failure
     runs = []
     rate = None
@@ -85,9 +91,20 @@ def parse_runs(text, expected):
                 rate = int(found.group(1))
     if len(runs) != expected:
         problems.append(f"{len(runs)} bench runs reported, {expected} expected")
-    if rate is None:
+    if need_rate and rate is None:
         problems.append("no workload figure")
     return runs, rate, problems
+
+
+def caught_runs(runs, logs):
+    # Runs that failed on a result seen at the engine's ports: the bench
+    # prints a MISMATCH line for each result beat that differs
+    caught = []
+    for number, (plusargs, verdict) in enumerate(runs):
+        log = logs / f"run{number:02d}.log"
+        if verdict == "FAIL" and log.exists() and "MISMATCH" in log.read_text():
+            caught.append(plusargs)
+    return caught
 
 
 def count_cells(netlist):
@@ -113,11 +130,14 @@ def synthesize(lanes_build, rtl, threads):
     return count_cells(netlist)
 
 
-def regress(lanes, source, build, threads, skip_synth):
+def regress(lanes, source, build, threads, mode, patch=None):
+    # mode: "full" (bench, rate, synthesis), "no-synth" (synthesis counted as
+    # not run), "bench" (bench and rate only) or "fault" (a planted fault,
+    # which some bench run must show as a mismatch at the ports)
     work = build / str(lanes)
     work.mkdir(parents=True, exist_ok=True)
-    rtl = copy_rtl(lanes, source, work)
-    lines = [f"LANES {lanes}"]
+    rtl = copy_rtl(lanes, source, work, patch)
+    lines = [f"LANES {lanes}" + (f" with {patch.relative_to(ROOT)}" if patch else "")]
     problems = []
 
     # BENCH
@@ -126,9 +146,10 @@ def regress(lanes, source, build, threads, skip_synth):
     design_path = work / "dwc_top.json"
     design_path.write_text(json.dumps(local, indent=2))
     runs, rate = [], None
-    if build_bench(design, rtl, work / "bench", threads):
+    built = build_bench(design, rtl, work / "bench", threads)
+    if built:
         status, text = run_bench(design_path, work / "bench")
-        runs, rate, parse_problems = parse_runs(text, len(design["bench"]["plusargs"]))
+        runs, rate, parse_problems = parse_runs(text, len(design["bench"]["plusargs"]), need_rate=mode != "fault")
         problems += parse_problems
         if status != 0 and all(verdict == "PASS" for _, verdict in runs):
             problems.append(f"bench exited with {status}")
@@ -136,8 +157,19 @@ def regress(lanes, source, build, threads, skip_synth):
         problems.append(f"bench build failed, see {work / 'bench' / 'build.log'}")
     for plusargs, verdict in runs:
         lines.append(f"  bench {verdict}  {plusargs}")
-        if verdict != "PASS":
+        if verdict != "PASS" and mode != "fault":
             problems.append(f"bench run failed: {plusargs}")
+
+    if mode == "fault":
+        if built:
+            caught = caught_runs(runs, work / "bench")
+            lines.append(f"  fault shown at the ports by {len(caught)} of {len(runs)} runs")
+            if not caught:
+                problems.append("no bench run shows the fault as a mismatch at the ports")
+        lines += [f"  problem: {p}" for p in problems]
+        lines.append(f"LANES {lanes} fault {'CAUGHT' if not problems else 'MISSED'}")
+        (work / "summary.txt").write_text("\n".join(lines) + "\n")
+        return lines, not problems
 
     # RATE
     goal = rate_goal(lanes)
@@ -148,7 +180,9 @@ def regress(lanes, source, build, threads, skip_synth):
             problems.append(f"workload rate {rate} below {goal}")
 
     # TRIAL SYNTHESIS
-    if skip_synth:
+    if mode == "bench":
+        lines.append("  synthesis not part of this check (make lanes runs it)")
+    elif mode == "no-synth":
         lines.append("  synthesis not run")
         problems.append("synthesis not run")
     else:
@@ -171,22 +205,30 @@ def main():
     parser.add_argument("--build", default="build/lanes")
     parser.add_argument("--rtl", default="rtl", help="RTL folder to copy")
     parser.add_argument("--threads", type=int, default=3)
-    parser.add_argument("--no-synth", action="store_true", help="bench only, which counts as a failure")
+    group = parser.add_mutually_exclusive_group()
+    group.add_argument("--no-synth", action="store_true", help="bench only, which counts as a failure")
+    group.add_argument("--bench-only", action="store_true", help="bench and workload rate; synthesis is not judged")
+    group.add_argument("--fault", type=Path, help="planted fault (a patch of rtl/) that the bench must show")
     args = parser.parse_args()
 
     build = (ROOT / args.build).resolve()
     os.environ["FLOW_THREADS"] = str(args.threads)
+    mode = "fault" if args.fault else "bench" if args.bench_only else "no-synth" if args.no_synth else "full"
+    patch = (ROOT / args.fault).resolve() if args.fault else None
     passed = True
     report = []
     for lanes in args.lanes:
-        if not 6 <= lanes <= 8:
-            raise SystemExit(f"LANES {lanes} is outside 6 to 8")
-        lines, ok = regress(lanes, (ROOT / args.rtl).resolve(), build, args.threads, args.no_synth)
+        # A planted fault of the narrow lanes does not exist at 8 lanes
+        low, high = (6, 7) if mode == "fault" else (6, 8)
+        if not low <= lanes <= high:
+            raise SystemExit(f"LANES {lanes} is outside {low} to {high}")
+        lines, ok = regress(lanes, (ROOT / args.rtl).resolve(), build, args.threads, mode, patch)
         print("\n".join(lines), flush=True)
         report += lines
         passed &= ok
     (build / "summary.txt").write_text("\n".join(report) + "\n")
-    print(f"lanes regression {'PASS' if passed else 'FAIL'}: {' '.join(map(str, args.lanes))}")
+    what = "planted fault" if mode == "fault" else "lanes regression"
+    print(f"{what} {'PASS' if passed else 'FAIL'}: {' '.join(map(str, args.lanes))}")
     sys.exit(0 if passed else 1)
 
 

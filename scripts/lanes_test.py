@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import sys
+import tempfile
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -25,8 +26,31 @@ def verdict(text, expected):
     return not problems and all(v == "PASS" for _, v in runs) and rate is not None
 
 
+# A planted fault counts as shown only by a failed run whose log holds a
+# mismatch at the ports: (name, verdicts, log texts, runs expected to count)
+MISMATCH = "MISMATCH at 231.324 ns, clk cycle 261, ring cycle 46: layer 1 result beat 1: expected ...\nBENCH FAIL\n"
+ASSERTION = "%Error: dwc_slice.sv:322: Assertion failed in dwc_tb.dut.u_slice0.g_narrow.second_cycle_free\n"
+FAULT_CASES = [
+    ("a run fails on a mismatch", ["PASS", "FAIL"], ["BENCH PASS\n", MISMATCH], 1),
+    ("every run passes", ["PASS", "PASS"], ["BENCH PASS\n", "BENCH PASS\n"], 0),
+    ("a run fails on an assertion only", ["FAIL", "PASS"], [ASSERTION, "BENCH PASS\n"], 0),
+    ("a failed run without its log", ["FAIL"], [None], 0),
+]
+
+
 def main():
     failed = 0
+    for name, verdicts, logs, expected in FAULT_CASES:
+        with tempfile.TemporaryDirectory() as folder:
+            for number, text in enumerate(logs):
+                if text is not None:
+                    (Path(folder) / f"run{number:02d}.log").write_text(text)
+            runs = [(f"+test=case{number}", v) for number, v in enumerate(verdicts)]
+            seen = len(lanes.caught_runs(runs, Path(folder)))
+        ok = seen == expected
+        failed += not ok
+        print(f"{'ok  ' if ok else 'MISS'} fault, {name}: {seen} run(s) count")
+
     for name, text, expected, passes in CASES:
         seen = verdict(text, expected)
         ok = seen == passes
