@@ -471,6 +471,30 @@ third ``clk`` edge after the fall to the third edge after the rise, which
 holds when ``act_tready`` and ``res_tvalid`` are low after the second edge
 after the fall, and the layer after the reset must be exact.
 
+Fewer lanes
+-----------
+
+The specification allows 6 to 8 lanes a slice and ``LANES`` is 8. CI runs
+the design's bench at 6 and 7 lanes on a copy of the RTL with ``LANES`` set
+in the package (``make lanes-bench``): every run must pass and the workload
+must give 95% of full rate. In run ``lanes-3`` all 12 runs pass at both,
+with 23,273 and 26,947 pixels per 1000 cycles against goals of 22,800 and
+26,600. ``make lanes`` adds a trial synthesis of the slice, outside CI
+(``runs/lanes.rst``).
+
+At 6 and 7 lanes a word leaves the slice from one or two lane cycles, and
+the lanes read a span of the window and the next word of the slot, kept in
+the look-ahead register at the emit. A fault in that register, its load
+taken in every cycle but an emit (``rtl/dwc_slice.sv`` line 261), reaches
+the top's result port as wrong pixels wherever the lanes read the
+look-ahead word, and exists only at fewer lanes.
+``make lanes-fault`` (in CI) builds the engine at 6 lanes with that fault
+(``tests/faults/narrow_ahead_load.patch``) and passes only if a run of the
+bench fails with a mismatch at the ports; a build failure or an assertion
+alone fails it. In run ``lanes-3`` 10 of the 12 runs showed it, all but
+``reset_sweep``, which has no result beat, and ``tlast_clear``; at 7 lanes
+the same 10 runs failed.
+
 Not covered
 -----------
 
@@ -490,15 +514,14 @@ Not covered
   across the event and checks both ends against the read-back. Only the
   probe run (``make eco-meet``) checks the meeting itself, inside the
   register bank, and only for ``FRAME_ERR``.
-- ``LANES`` below 8 is checked only by ``make lanes``, outside CI, which
-  runs every bench run and the workload at 6 and 7 lanes on a copy of the
-  RTL and synthesizes the slice (``runs/lanes.rst``). All 12 runs pass at
-  both, with 23,273 and 26,947 pixels per 1000 cycles against goals of
-  22,800 and 26,600 (run ``lanes-2``). Coverage, mutants and sign-off
-  judge the 8-lane design, which does not elaborate the branches for fewer
-  lanes, and fewer lanes have no layout, equivalence or gate-level run.
-  With these branches in the RTL the slice's mutant draw moved. Its new
-  survivor is ``lane_enable[3]`` stuck at 1 (see Slice survivors).
+- ``LANES`` below 8 has no mutant draw and no coverage figure: sign-off's
+  coverage and mutants judge the 8-lane design, which does not elaborate
+  the branches for fewer lanes, and only four faults put in by hand have
+  been run through the bench there (the planted one under Fewer lanes and
+  three in ``runs/lanes.rst``). Fewer lanes have no layout, equivalence or
+  gate-level run. With these branches in the RTL the slice's mutant draw
+  moved. Its new survivor is ``lane_enable[3]`` stuck at 1 (see Slice
+  survivors).
 - The slice's clock gate enables, which only power shows, and its pins
   under descriptor timings and entries that the top never uses. The bench
   of the slice alone covers the latter, counted by sign-off's coverage and

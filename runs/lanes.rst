@@ -167,12 +167,35 @@ which has no result beat:
    * - top emits without the free cycle (``!lane_busy`` left out)
      - the slice's ``second_cycle_free`` assertion
 
+In CI
+-----
+
+Run ``lanes-3`` is ``make lanes-bench`` and ``make lanes-fault`` on the RTL
+of ``c2de3b3`` (unchanged since ``2484744``), with 3 threads. CI runs both.
+
+``make lanes-bench`` is the bench and the rate of ``make lanes`` without the
+synthesis. Every run passed at both values, with the figures of
+``lanes-2``: 23,273 pixels per 1000 cycles at 6 lanes and 26,947 at 7.
+
+``make lanes-fault`` puts a fault of the look-ahead word into the copy at 6
+lanes: its load taken in every cycle but an emit (``rtl/dwc_slice.sv`` line
+261, ``tests/faults/narrow_ahead_load.patch``). It passes only if a bench
+run fails with a mismatch at the top's ports. Ten of the 12 runs did, all
+but ``reset_sweep`` and ``tlast_clear``; the first, in ``overlap``, at
+layer 1, result beat 1::
+
+    MISMATCH at 231.324 ns, clk cycle 261, ring cycle 46: layer 1 result beat 1: expected user 000 keep ffffffff last 0 data 02eae4ea0819de0825000a1a2416f7fc06030506050506082ed116d44aeafbcd, seen user 000 keep ffffffff last 0 data 02eae4ea0202e00825000a1a0000f7fc06030506050506082ed116d4000013cd
+
+The same fault at 7 lanes failed the same 10 runs. At 8 lanes the look-ahead
+word is not elaborated.
+
 Open
 ----
 
-- The branches below 8 lanes are checked only by ``make lanes``. Sign-off,
-  its coverage and its mutants judge the 8-lane design, which does not
-  elaborate them, and CI does not run the regression.
+- The branches below 8 lanes have no mutant draw or coverage figure.
+  Sign-off, its coverage and its mutants judge the 8-lane design, which
+  does not elaborate them. CI runs the bench at 6 and 7 lanes and one
+  planted fault; the three faults above were run once, by hand.
 - At 6 and 7 lanes there is no layout, no timing beyond synthesis with
   ideal clocks, and no equivalence or gate-level check. The synthesis slack
   (-55.5 and -52.8 ps) lies beyond the -44 ps that the 8-lane slice met at

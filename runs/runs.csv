@@ -154,3 +154,5 @@ closure-40,dwc_top,9_final,16.9,0.0,16.2,6.7,0,0,3838.4,64.7,"the trim keeps a c
 release-13,dwc_slice,signoff,114.0,0.0,,12.6,0,0,3993.4,54.6,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of b0af84a beside the lock (109 minutes, flow at 4 threads): SIGNOFF PASS (28); 28.985 mW, the same slice layout as release-12; at 800 ps SIGNOFF OPEN on the bench's reset_sweep race alone, setup +26.0 ps, 32.040 mW; release 1.5"
 release-13,dwc_top,signoff,83.3,0.0,,2.0,0,0,3838.4,64.7,"SIGNOFF PASS (30) with the energy goal and the planted crossing fault: 2,357 nJ (150.74 mW, 4.50 pJ per pixel) against 2,378.34 nJ; the same top DEF as closure-40; every project check passes: flat timing +78.2 / +5.3 ps at 888 ps and +15.2 / +5.3 ps at 800 ps, clock report 22 of 22 (derated skew 98.2 ps), top hold cells 7.5%; make signoff 0 failed; release 1.5"
 release-13,dwc_top_1250mhz,signoff,17.5,0.0,,2.0,0,0,3838.4,64.7,"SIGNOFF OPEN on the bench's reset race (reset_sweep; resets on the netlists and in the mutant check's RTL) and the levels check that reads the open slice run; slack, clocks, power, IR (1.91%), goals and the planted fault pass: 2,356 nJ (166.69 mW); release 1.5"
+lanes-3,dwc_top,bench,,,,,,,,,make lanes-bench at c2de3b3: 12 of 12 bench runs pass at 6 lanes (23273 px/kcycle; goal 22800) and at 7 (26947; goal 26600); no synthesis
+lanes-3,dwc_top,bench,,,,,,,,,make lanes-fault at c2de3b3: look-ahead load taken in every cycle but an emit (rtl/dwc_slice.sv:261) at 6 lanes; 10 of 12 runs fail with mismatches at the result port (all but reset_sweep and tlast_clear); at 7 lanes the same 10
